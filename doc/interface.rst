@@ -1,0 +1,623 @@
+Bayonne-ME interface specification
+==================================
+
+Bayonne-ME takes two pixel lanes from the sensor front end on their forwarded
+clock, writes half and quarter resolution copies of each frame to system
+memory, predicts the displacement of every row from gyro and lens-shift
+samples, and searches every 16x16 half-resolution block around that
+prediction. This document gives what is seen at the ports and registers, with
+the arithmetic that a reference model must repeat bit for bit. Sizes are in
+full-resolution pixels unless a level is named.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic on it
+   * - clk_core
+     - 1.000 ns
+     - stream control, pyramid, trajectory, matcher, AXI4 master, results, ring read ports
+   * - fwd_clk
+     - 1.250 ns
+     - lane capture and the FIFO write side
+   * - hclk
+     - 2.500 ns
+     - AHB-Lite registers, sample staging, ring write ports
+
+The three clocks are asynchronous to each other. In scan shift one 100 MHz
+test clock drives all three clock pins.
+
+Each reset pin is active low and asynchronous at the pin. It asserts its
+domain at once and is released on the second rising edge of the domain's
+clock, which must run for at least four cycles after release. In test_mode
+the synchronizers are bypassed and the pins reset their domains directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+   * - core_rst_n
+     - clk_core logic, except the AXI4 port side, which drains first
+   * - fwd_rst_n
+     - fwd_clk logic
+   * - hrst_n
+     - hclk logic, except the few flops that answer AHB transfers during reset
+   * - axi_aresetn
+     - the AXI4 port side, asserted with the interconnect's own reset and at power-up
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - link_lane0, link_lane1
+     - in
+     - 11
+     - fwd_clk
+     - pixel lanes, bit 10 is the marker
+   * - fwd_clk
+     - in
+     - 1
+     -
+     - forwarded clock of the lanes
+   * - axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*
+     - 
+     -
+     - clk_core
+     - AXI4 master, 128-bit data, 40-bit address, 4-bit ID
+   * - axi_aresetn
+     - in
+     - 1
+     - clk_core
+     - reset of the interconnect, active low
+   * - res_valid, res_ready, res_data
+     - out, in, out
+     - 1, 1, 64
+     - clk_core
+     - records to the warp engine
+   * - ahb_*
+     - 
+     -
+     - hclk
+     - AHB-Lite slave, 32-bit data, 12-bit address
+   * - irq
+     - out
+     - 1
+     - hclk
+     - level interrupt, STATUS and IRQ_MASK
+   * - clk_core, hclk, core_rst_n, fwd_rst_n, hrst_n
+     - in
+     - 1
+     -
+     - clocks and resets
+   * - test_mode, scan_en, scan_in, scan_out
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - scan_clk
+     - test access
+
+AXI4 signals that the port leaves out take their defaults: AxSIZE is the full
+bus width (16 bytes), AxBURST is INCR, AxCACHE, AxPROT and AxLOCK are zero.
+Bursts are 1 to 16 beats, so axi_awlen[7:4] and axi_arlen[7:4] are always
+zero, and no burst crosses a 4 KB boundary. axi_awid is 0 for pyramid writes
+and 1 for prediction table writes. Reads use IDs 0 to 15, one for each
+outstanding burst, and their data may return interleaved. axi_bready and
+axi_rready are high except in reset. A response other than OKAY sets
+AXI_ERROR in STATUS, and the data is used as returned.
+
+Every output leaves a flop, except ahb_hreadyout. AXI4 and results inputs go
+into a flop or a skid buffer with no logic ahead of it.
+
+Pixel link
+----------
+
+Each fwd_clk rising edge carries one word on each lane. A word with bit 10
+clear is a pixel: lane 0 carries the even pixel and lane 1 the odd pixel of a
+pair, each 10 bits of luma. A marker has bit 10 set on both lanes. Its code is
+lane 0 bits [9:6] and its 16-bit payload is lane 0 bits [5:0] above lane 1
+bits [9:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Payload
+   * - 0
+     - IDLE
+     - ignored
+   * - 1
+     - FRAME_START
+     - frame timestamp, ticks
+   * - 2
+     - ROW_TIME
+     - row time, ticks with 8 fractional bits
+   * - 3
+     - ROW_START
+     - row index, bits [12:0]; bits [15:13] zero
+   * - 4
+     - FRAME_END
+     - ignored
+
+A frame is sent as FRAME_START, ROW_TIME, at least 64 IDLE words, and then
+for each row r from 0 to HEIGHT-1 a ROW_START with index r followed by
+WIDTH/2 pixel pairs. IDLE words may stand anywhere between rows. FRAME_END
+follows the last pixel of the last row. The frame header is FRAME_START and
+ROW_TIME together. A tick is the time unit of the sensor hub; the block
+never converts it.
+
+Pixels are rounded to 8 bits on capture: ``p8 = min((p10 + 2) >> 2, 255)``.
+IDLE words are not written to the FIFO.
+
+Link errors
+~~~~~~~~~~~
+
+Each of the following sets LINK_ERROR, ends the frame in progress as aborted
+and drops lane words until the next FRAME_START:
+
+- a word whose lanes disagree on bit 10, a reserved code (5 to 15), or a
+  ROW_START payload with bits [15:13] set;
+- ROW_START with an index other than the next row, a pixel pair outside a
+  row or beyond WIDTH/2 pairs, ROW_START before the row before it is
+  complete, or ROW_TIME that does not follow FRAME_START directly;
+- FRAME_END before HEIGHT complete rows (a truncated frame);
+- FRAME_START during a frame (the frame in progress is aborted, and the new
+  FRAME_START is taken).
+
+FIFO overflow sets LINK_OVERFLOW and aborts the frame in the same way. The
+FIFO holds 16 words and is read at one word a clk_core cycle, so it overflows
+only while the pyramid is stalled by the AXI4 write path.
+
+Frames and buffers
+------------------
+
+A frame is taken only when ENABLE is set, the core's copy of the
+configuration is loaded, and the core is out of reset. WIDTH and HEIGHT are
+read from the core's copy at FRAME_START and held for the frame. Each taken
+frame gets the next of the three frame buffers in rotation (0, 1, 2, 0, ...)
+and the next frame sequence number (modulo 2^16, 0 after reset).
+
+At FRAME_START the buffer that is next in rotation must be free: the matcher
+must have finished with it both as the current frame and as the reference.
+If it is not, the frame is dropped: BUFFER_BUSY is set, no record, write or
+prediction is made for it, the buffer and sequence number are not advanced,
+and the next frame after it has no reference.
+
+The reference of frame k is frame k-1 if frame k-1 was taken directly before
+it (no drop, no reset in between), else frame k has no reference.
+
+Memory layout
+~~~~~~~~~~~~~
+
+BASEn holds address bits [39:12] of buffer n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Contents
+   * - 0x000_0000
+     - half-resolution plane, row y at y * 4096, WIDTH/2 bytes a row
+   * - 0x100_0000
+     - quarter-resolution plane, row y at y * 2048, WIDTH/4 bytes a row
+   * - 0x180_0000
+     - prediction table, 16 bytes an entry; entry b at b * 16
+
+Pixel x of a row is at byte x, so a beat holds 16 pixels, pixel x at bits
+[8x+7:8x] of the beat's x mod 16.
+
+Half resolution: ``h[y][x] = (f[2y][2x] + f[2y][2x+1] + f[2y+1][2x] + f[2y+1][2x+1] + 2) >> 2``.
+Quarter resolution is the same reduction of the half-resolution plane.
+
+Table entry b (block row b, 0 to 134) and entry 255 (the frame entry):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Block row entry
+     - Frame entry
+   * - [15:0]
+     - pred_x of the block row's middle row
+     - F_x
+   * - [31:16]
+     - pred_y of that row
+     - F_y
+   * - [47:32]
+     - frame sequence number
+     - frame sequence number
+   * - [48]
+     - 1
+     - 1
+   * - [127:49]
+     - 0
+     - 0
+
+The middle row of block row b is full-resolution row
+``32b + min(32, HEIGHT - 32b) / 2`` (integer division), so a partial last
+block row (4K: 16 rows) uses the middle of the rows present. The frame entry
+of frame k holds F of frame k and is written when the header of frame k+1 is
+taken, if frame k ended with FRAME_END and frame k+1 is taken directly after
+it.
+
+A block row of frame k is complete when every half and quarter plane write
+of its rows has its B response. The number of complete block rows of each
+buffer is kept, set to 0 when a frame starts in the buffer and after reset,
+and left where it stopped when a frame is aborted.
+
+Registers
+---------
+
+The AHB-Lite slave decodes 32-bit registers at word addresses. HSIZE other
+than a word, HPROT and HBURST are ignored; every transfer moves the whole
+register. Reads take one wait state; writes and IDLE take none. Unmapped
+addresses read 0 and ignore writes with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0xBA7E01nn
+     - [31:16] 0xBA7E, [15:8] version 1, [7:0] SAD columns
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE
+   * - 0x008
+     - STATUS
+     - RW1C
+     - 0
+     - [0] FRAME_DONE, [1] LINK_OVERFLOW, [2] LINK_ERROR, [3] WBUF_OVERFLOW, [4] BUFFER_BUSY, [5] AXI_ERROR, [6] SAMPLE_FLAG; [16] ACTIVE (RO)
+   * - 0x00C
+     - IRQ_MASK
+     - RW
+     - 0
+     - [6:0] enables of STATUS [6:0]
+   * - 0x010
+     - FRAME_SIZE
+     - RW
+     - 0
+     - [12:0] WIDTH (multiple of 32, 64 to 7680), [28:16] HEIGHT (even, 32 to 4320)
+   * - 0x014
+     - FOCAL
+     - RW
+     - 0
+     - [15:0] projection scale, unsigned
+   * - 0x018
+     - QOS
+     - RW
+     - 0
+     - [3:0] axi_awqos, [7:4] axi_arqos
+   * - 0x01C
+     - FRAME_COUNT
+     - RO
+     - 0
+     - [15:0] frames ended with FRAME_END since reset of the hclk domain
+   * - 0x020, 0x024, 0x028
+     - BASE0 to BASE2
+     - RW
+     - 0
+     - [27:0] address bits [39:12] of the buffer
+   * - 0x040
+     - GYRO_W0
+     - WO
+     -
+     - [15:0] rate 0, [31:16] rate 1
+   * - 0x044
+     - GYRO_W1
+     - WO
+     -
+     - [15:0] rate 2, [31:16] timestamp; commits the sample
+   * - 0x048
+     - OIS_W0
+     - WO
+     -
+     - [15:0] shift x, [31:16] shift y
+   * - 0x04C
+     - OIS_W1
+     - WO
+     -
+     - [15:0] reserved (stored), [31:16] timestamp; commits the sample
+   * - 0x050
+     - RING_STATUS
+     - RO
+     - 0
+     - [7:0] gyro samples committed, [23:16] OIS samples committed (modulo 256)
+
+STATUS bits [6:0] are set by events and cleared by writing 1. An event in the
+same cycle as the clearing write wins. irq is high while any STATUS bit is set
+together with its IRQ_MASK bit; it is driven from a flop.
+
+Configuration copies to the core through a handshake. A write to CTRL,
+FRAME_SIZE, FOCAL, QOS or BASEn is seen by the core within 20 core cycles plus
+4 hclk cycles, and a frame uses the copy that stood at its FRAME_START.
+Software changes FRAME_SIZE and BASEn only while ENABLE is clear or between
+frames.
+
+Samples
+~~~~~~~
+
+A sample is committed to its ring by the W1 write, only if its W0 was written
+after the last commit and after the hclk domain's reset ended. A W1 without
+such a W0 is discarded. Each ring holds 128 samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring entry bits
+     - Gyro ring
+     - OIS ring
+   * - [15:0]
+     - rate 0 (pitch, y), signed
+     - shift x, signed, 1/16 half-resolution pixel
+   * - [31:16]
+     - rate 1 (yaw, x), signed
+     - shift y, signed, 1/16 half-resolution pixel
+   * - [47:32]
+     - rate 2 (roll), signed
+     - reserved
+   * - [63:48]
+     - timestamp, ticks
+     - timestamp, ticks
+
+A sample whose W1 write completes at least 40 core cycles before a row
+marker leaves the FIFO is used for that row; a later one may or may not be.
+
+Row predictions
+---------------
+
+Times are 24-bit values in ticks with 8 fractional bits, compared modulo
+2^24: ``a`` is later than or equal to ``b`` when ``(a - b) mod 2^24 < 2^23``.
+A sample timestamp T stands for ``T * 256``.
+
+Row r of a frame with timestamp TS and row time RT has the time
+``t(r) = (TS * 256 + r * RT) mod 2^24``.
+
+Bracket
+~~~~~~~
+
+For each ring, the bracket of time t is the pair of consecutive samples
+(lo, hi) with lo at or before t and hi later than t. Samples are taken in
+commit order. The value at t is then
+
+- ``dt = (t - T_lo * 256) mod 2^24``, ``span = (T_hi - T_lo) mod 2^16``
+- ``recip = floor(2^24 / span)``, and frac = 0 if span is 0
+- ``frac = min((dt * recip) >> 16, 65536)``
+- ``v = v_lo + (((v_hi - v_lo) * frac) >>> 16)`` for each field, in signed
+  arithmetic wide enough not to overflow
+
+When no such pair exists, the value is that of the nearest sample and the
+row's flag for that ring is set: the newest sample when t is later than all
+samples, the oldest held one when t is before it, and zero with the flag when
+the ring is empty. A sample that has been overwritten (128 or more commits
+behind the newest) counts as missing.
+
+When a row's time first passes the newest sample of a ring, the ring enters a
+gap. During a gap every row is flagged and takes the newest sample from before
+the gap, whatever the timestamps compare to, until a sample committed after
+the gap began is later than the row's time. If the ticks from the gap's start
+to that row (the sum of the row times and blanking spans since) are 16,384 or
+more, the samples from before the gap are discarded, and brackets start from
+the samples committed after it.
+
+After a reset of the hclk domain the rings are empty.
+
+Integration and projection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each axis a (0 pitch, 1 yaw, 2 roll), with the interpolated rate w_a(r)
+of row r:
+
+- ``inc_a(r) = (w_a(r) * RT) >>> 8`` (signed 16 by unsigned 16 bits)
+- ``I_a(r) = sat32(I_a(r-1) + inc_a(r))``, with ``I_a(-1) = 0``
+
+sat32 limits to the signed 32-bit range, and sat16 to the signed 16-bit
+range. With the interpolated OIS shifts o_x(r) and o_y(r) and FOCAL f:
+
+- ``pred_x(r) = sat16(sat16((f * I_1(r)) >>> 24) - o_x(r))``
+- ``pred_y(r) = sat16(sat16((f * I_0(r)) >>> 24) - o_y(r))``
+
+Predictions are signed, in 1/16 half-resolution pixel. The flag SATURATED is
+set when any sat32 or sat16 of the row limited its value.
+
+When the header of the next taken frame with timestamp TS' arrives directly
+after a frame that ended with FRAME_END after row H-1:
+
+- ``gap = (TS' * 256 - t(H-1) - RT) mod 2^24``, taken as unsigned
+- ``F_a = sat32(I_a(H-1) + ((w_a(H-1) * gap) >>> 8))`` for a = 0, 1
+- ``F_x = sat16((f * F_1) >>> 24)``, ``F_y = sat16((f * F_0) >>> 24)``
+
+These are the rotation between the two frame starts, projected, with no OIS
+term.
+
+Search
+------
+
+Blocks are 16x16 at half resolution: WIDTH/32 block columns and
+ceil(HEIGHT/32) block rows. Blocks are searched in raster order, block row by
+block row, once the current frame's block row and every reference row that
+the search may read are complete.
+
+For block (bx, by) of frame k with reference k-1, P_k(b) is the table entry
+of block row b of frame k, and F_{k-1} the frame entry of frame k-1. The
+centre, in 1/16 half-resolution pixel, is
+
+``c = F_{k-1} + P_k(by) - P_{k-1}(by)``, computed in 18 bits and saturated to 16.
+
+If any of the three entries is missing (valid bit clear or another sequence
+number), c is 0 and NO_PRED is set. The integer centre is
+``cx = (c_x + 8) >>> 4`` and likewise cy; the quarter centre is ``qx = cx >>> 1``,
+``qy = cy >>> 1``.
+
+Coordinates outside a plane are clamped to its edge:
+``clamp(x) = min(max(x, 0), size - 1)``, separately for x and y, with the
+plane's own width and height.
+
+Quarter level, 289 candidates of 8x8:
+
+``SADq(dx, dy) = sum over i, j in 0..7 of |Q_k[8by+i][8bx+j] - Q_{k-1}[clamp(8by+i+qy+dy)][clamp(8bx+j+qx+dx)]|``
+
+for dy and dx in -8 to 8. The current block's rows and columns are clamped in
+the same way in a partial last block row.
+
+Half level, 25 candidates of 16x16 around ``hx = 2 (qx + dxq)``, ``hy = 2 (qy + dyq)``
+where (dxq, dyq) is the best quarter candidate:
+
+``SADh(rx, ry) = sum over i, j in 0..15 of |H_k[16by+i][16bx+j] - H_{k-1}[clamp(16by+i+hy+ry)][clamp(16bx+j+hx+rx)]|``
+
+for ry and rx in -2 to 2. At both levels the best candidate has the least SAD;
+among equal ones the first with dy (ry) ascending, then dx (rx) ascending,
+wins. The residual vector is ``vx = hx + rx - cx``, ``vy = hy + ry - cy``.
+
+Reference rows: the search may read half-resolution rows
+``16by + 2qy - 18`` to ``16by + 2qy + 33``, clamped. The block is searched
+only if frame k has a reference and every one of these clamped rows lies in
+a complete block row of the reference buffer. Otherwise INVALID is set, and
+the vector and both SADs are 0. CLAMPED is set when any coordinate that the
+search reads was clamped.
+
+Records
+-------
+
+res_data carries one record per transfer. Row records go first: no block
+record is offered from 16 cycles before each expected row marker until that
+row's prediction has been accepted. The expected marker is the last row
+marker plus the last row-to-row spacing in core cycles. If no marker comes by
+64 cycles after the expected time, block records go on.
+
+With res_ready high, the record of row r is on res_data with res_valid high no
+later than 18 core cycles after its ROW_START leaves the FIFO.
+
+Row record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:62]
+     - 01
+   * - [61]
+     - GYRO_FLAG: the gyro value is a nearest sample, not a bracket
+   * - [60]
+     - OIS_FLAG: the same for the OIS ring
+   * - [59]
+     - SATURATED
+   * - [58]
+     - FIRST: row 0 of the frame
+   * - [57:45]
+     - row index
+   * - [44:32]
+     - roll, ``I_2 >>> 19``
+   * - [31:16]
+     - pred_y
+   * - [15:0]
+     - pred_x
+
+Block record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:62]
+     - 10
+   * - [61]
+     - INVALID
+   * - [60]
+     - NO_PRED
+   * - [59]
+     - CLAMPED
+   * - [58]
+     - LAST: the last block of the frame
+   * - [57:50]
+     - block column
+   * - [49:42]
+     - block row
+   * - [41:40]
+     - frame sequence number, bits [1:0]
+   * - [39:34]
+     - vx, signed
+   * - [33:28]
+     - vy, signed
+   * - [27:16]
+     - quarter SAD of the best candidate, limited to 4095
+   * - [15:0]
+     - half SAD of the best candidate
+
+A row record is emitted for every row of a taken frame. Block records come
+for every block of every taken frame, in raster order.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Its own domain
+     - The other domains
+   * - fwd_rst_n
+     - capture flops and FIFO write side clear
+     - the core empties the FIFO, ends the frame in progress as aborted and waits for the next FRAME_START
+   * - core_rst_n
+     - processing stops, the AXI4 port drains, results go quiet, the configuration copy reloads
+     - the link side drops lane words until the core takes frames again; registers keep their values
+   * - hrst_n
+     - registers to reset values, ring pointers clear, transfers answered with ERROR
+     - the core sees the rings empty (rows flagged), finishes the frame in progress with its held configuration and takes no new frame until ENABLE is set again
+   * - axi_aresetn
+     - the AXI4 port side clears at once, with no drain
+     - the core is held in reset with it
+
+core_rst_n: the AXI4 port side is not cleared at once. The reset's assertion
+reaches it through its synchronizer. An address already valid stays valid
+until accepted; an accepted write burst is finished with WSTRB zero; every
+outstanding R beat and B response is taken and discarded; no new address is
+issued. A record on res_data stays valid until accepted. The rest of the core
+leaves reset when the drain is done, the configuration copy has reloaded and
+core_rst_n has been released. No frame is taken before that, and a
+FRAME_START on the link before it is dropped with its frame.
+
+hrst_n: an AHB transfer whose address phase falls while the hclk domain is in
+reset, or in the first hclk cycle after release, is answered with a two-cycle
+ERROR response; a write has no effect. A sample is committed only when both
+its words arrived after release.
+
+Where requests meet
+-------------------
+
+- A ring entry committed while the core reads the ring: the core reads only
+  entries whose commit it has seen through the pointer synchronizer, so it
+  never reads a half-written entry. An entry overwritten before it is used
+  counts as missing.
+- An AHB write during the configuration reload: the core ends with the value
+  written, and the reload counts as done after the first complete copy; a
+  frame taken in between uses that copy.
+- A block row read against its writes: the matcher reads a block row only
+  after all its writes have B responses, so reads never return data older
+  than the frame's.
+- Row predictions against block records on res_data: a row record always goes
+  ahead of a block record that is waiting in the same cycle, and the hold-off
+  above keeps the port free for it.
+- A STATUS clearing write in the cycle of a new event: the event wins.
