@@ -32,8 +32,11 @@ The three clocks are asynchronous to each other. In scan shift one 100 MHz
 test clock drives all three clock pins.
 
 Each reset pin is active low and asynchronous at the pin. It asserts its
-domain at once and is released on the second rising edge of the domain's
-clock, which must run for at least four cycles after release. In test_mode
+domain's synchronizer at once and is released on the second rising edge of
+the domain's clock. Logic behind the synchronizer takes the reset on clock
+edges, so the domain's clock must run for at least two cycles while the pin
+is low and for at least four cycles after the pin is released. This holds for
+axi_aresetn too, whose domain is clk_core. In test_mode
 the synchronizers are bypassed and the pins reset their domains directly.
 
 .. list-table::
@@ -116,8 +119,10 @@ outstanding burst, and their data may return interleaved. axi_bready and
 axi_rready are high except in reset. A response other than OKAY sets
 AXI_ERROR in STATUS, and the data is used as returned.
 
-Every output leaves a flop, except ahb_hreadyout. AXI4 and results inputs go
-into a flop or a skid buffer with no logic ahead of it.
+Every output leaves a flop. AXI4 and results inputs go into a flop or a skid
+buffer with no logic ahead of it. The AHB-Lite address phase is decoded from
+the pins into the flops of ahb_hreadyout and ahb_hresp on the edge that ends
+the address phase, so no path runs from an input straight to an output.
 
 Pixel link
 ----------
@@ -176,8 +181,13 @@ and drops lane words until the next FRAME_START:
   FRAME_START is taken).
 
 FIFO overflow sets LINK_OVERFLOW and aborts the frame in the same way. The
-FIFO holds 16 words and is read at one word a clk_core cycle, so it overflows
-only while the pyramid is stalled by the AXI4 write path.
+FIFO holds 16 words and is read at one word a clk_core cycle. The pyramid
+never holds the FIFO for longer than its own buffering covers: when the
+write path has stalled past what the 16-beat write buffer holds, the pyramid
+sets WBUF_OVERFLOW, aborts the frame and goes on reading and discarding
+words, so a write stall sets WBUF_OVERFLOW alone. LINK_OVERFLOW guards against a
+core side that reads slower than the link writes, for example a clk_core
+that runs slower than fwd_clk.
 
 Frames and buffers
 ------------------

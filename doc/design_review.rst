@@ -1,0 +1,204 @@
+Bayonne-ME design review
+========================
+
+The plan was reviewed by reading it against the requirements, with no other
+input. Concrete cases were worked through it step by step, and its area, pin,
+timing, clock and power budgets were recomputed. Every finding below held for
+the plan as read, and the fix now stands in the plan or in the interface
+specification. R1 to R16 come from the first reading and R17 to R22 from a
+second reading of the corrected plan. Each failing case became a test or a
+run, named in the last column.
+
+Names in the last column are bench runs unless stated otherwise. Rows marked
+open are covered by layout and sign-off runs that have not been recorded in
+runs/ yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The integrator was cleared at each frame start and the centre was
+       pred(k) - pred(k-1), so a steady pan cancelled out. At 8K30 with a
+       focal length of 2,740 half-resolution pixels, 0.2 rad/s moves a row
+       18 pixels between frames, past the +/-18 reach, and every block
+       misses.
+     - high
+     - Integrate across blanking up to the next frame's timestamp, store the
+       frame-to-frame rotation F, and centre at F(k-1) + P(k) - P(k-1).
+     - pan
+   * - R2
+     - The span reciprocal started when the bracket advanced at the row
+       marker. A 16-cycle divider put such a row on res_data at about cycle
+       30, and row 0 after blanking at 33 to 43, against 18.
+     - high
+     - Reciprocal computed when the upper sample is prefetched, a sample
+       present only once it is ready, bracket of row r+1 settled during row
+       r, blanking brackets follow the projected frame timestamp, 64 IDLE
+       words after the header.
+     - samples
+   * - R3
+     - One burst per window row and per block was about 100 bursts a block.
+       With 8 reads outstanding, 8K30 needed a mean read latency under
+       8 x 1,028 / 100 = 82 ns.
+     - high
+     - Strips of four blocks (25 bursts a block), 16 reads outstanding, the
+       whole half-resolution area prefetched, 250 ns assumed latency.
+     - workload
+   * - R4
+     - The link cannot be stalled and the FIFO covers 20 ns. At the 1.2
+       bytes/ns write peak, a 300 ns write stall needs 360 bytes that the
+       plan did not hold.
+     - medium
+     - 16-beat write buffer (210 ns), bursts of at least 4 beats,
+       axi_awqos, and overflow specified (WBUF_OVERFLOW, frame aborted).
+     - wstall
+   * - R5
+     - A clock gate's enable cleared on the first edge of reset and stopped
+       the clock, so gated valid bits stayed unknown and res_valid or
+       axi_awvalid could be X after reset.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset, and the
+       reset length rule is stated.
+     - four-state reset simulation
+   * - R6
+     - AHB transfers during hrst_n, or in the first cycle after it, ended
+       OKAY and were lost. A sample whose first word was lost was committed
+       with zero rates.
+     - high
+     - Transfers in reset get a two-cycle ERROR from flops that run during
+       reset, and a sample commits only when both words arrived after
+       release.
+     - h_reset
+   * - R7
+     - With every AHB input and output registered, a read's data phase was
+       loaded on the edge that captured its address phase, so reads returned
+       stale data or IDLE got a wait state. HREADYOUT was also forced low in
+       reset.
+     - high
+     - Address phase decoded from the pins into the HREADYOUT register, one
+       wait state on reads and none on writes or IDLE, HREADYOUT high in
+       reset.
+     - registers
+   * - R8
+     - With core_rst_n alone in mid-traffic and the interconnect running, a
+       half-sent write burst and outstanding reads left stale beats and
+       responses that corrupted the next frame.
+     - high
+     - Drain on core reset, with the open burst finished at WSTRB zero,
+       every R and B taken and discarded and no new address.
+     - core_reset
+   * - R9
+     - After core_rst_n alone the first frame start (9 to 12.5 ns) raced the
+       configuration reload from hclk (8 to 14 ns), so a frame could use a
+       zero base address.
+     - medium
+     - No frame is taken before the reload is done.
+     - core_reset
+   * - R10
+     - A frame cut short left stale block rows in its buffer. An 8K frame cut
+       at row 2,000 made the next frame match 54% of its blocks against data
+       four frames old. The first frame after reset has no reference.
+     - medium
+     - Per-buffer count of complete block rows, cleared by reset and frame
+       start and left where an abort stops it, and INVALID for blocks whose
+       reference is missing.
+     - fwd_reset
+   * - R11
+     - A block record held on res_data by res_ready low for 7 cycles pushed a
+       row prediction past cycle 18.
+     - medium
+     - The bound holds with res_ready high, and block records are held off
+       before each expected row marker.
+     - backpressure
+   * - R12
+     - A flow SDC with scan_en at 1 left every register behind a clock gate
+       untimed, so shift hold was not repaired.
+     - medium
+     - The flow's SDC leaves scan_en and test_mode free, and sign-off holds
+       them by case analysis.
+     - open (shift-mode hold at FF on the first routed layout)
+   * - R13
+     - A double-width clock trunk (48 nm on M5, 64 nm on M6) is not a width
+       the kit allows, so DRC fails along it.
+     - high
+     - Minimum width with double spacing, or a listed width.
+     - open (DRC of the first routed layout)
+   * - R14
+     - SRAM clock and address pins sit at the top of the west edge. On the
+       north edge in R0 they were about 92 um above the logic, which cost
+       insertion (about 370 ps against 350), skew and hold buffers.
+     - medium
+     - North-edge macros flipped (MX or R180), SRAM clock pins on their own
+       leaf buffers.
+     - open (clock tree trial, insertion and skew at every SRAM clock pin)
+   * - R15
+     - With RW0 to RW3 in one row and CB0 and CB1 below them, the SAD region
+       was about 3,000 um2 for 16,400 cells, 79% local density at N = 2 and
+       115% at N = 3.
+     - medium
+     - RW in two pairs either side of a full-height SAD region, CB in the
+       south-east, under 60% at N = 3.
+     - open (placement density and routing overflow over the SAD region at
+       N = 2 and 3)
+   * - R16
+     - The SRAM views are typical only, so SS read slacks were about 70 ps
+       optimistic. The 1,402 SRAM inputs need up to five hold buffers each,
+       which the cell count left out. The last 4K block row has no middle
+       row.
+     - medium
+     - 80 ps of extra SRAM slack, reported as an estimate. N set from the
+       placed count after hold repair. A partial block row uses the middle
+       of the rows present.
+     - wide_rows (partial row), workload (rate at the chosen N), open (SS
+       macro pin slacks, placed count after hold repair)
+   * - R17
+     - The drain waited forever after a reset that also reset the
+       interconnect, since no response would come, and its state was
+       undefined at power-up.
+     - high
+     - axi_aresetn clears the port side at once, and the drain serves
+       core_rst_n alone.
+     - fabric_reset
+   * - R18
+     - Dropping AWVALID or ARVALID at once on core_rst_n could leave the
+       interconnect with an accepted address that the block never served,
+       and breaks the AXI4 rule that VALID stays until READY.
+     - high
+     - The reset reaches the port through its synchronizer, and an asserted
+       VALID is held until READY, counted and then drained.
+     - core_reset
+   * - R19
+     - The 16-cycle hold-off of block records ended before the row
+       prediction existed, so a block record stalled by res_ready could stand
+       where the warp engine expects the prediction.
+     - medium
+     - The hold-off lasts until that row's prediction is accepted.
+     - backpressure
+   * - R20
+     - A block counted as searchable when its reference block row was
+       complete, even if its displaced window reached rows of an aborted
+       frame that were never written.
+     - medium
+     - Every clamped reference row that the search may read must lie in a
+       complete block row, and the three table entries must be present.
+     - fwd_reset
+   * - R21
+     - Under a long results stall nothing stopped a new frame from
+       overwriting a buffer that the matcher still needed.
+     - high
+     - At frame start the next buffer must be free, or the frame is dropped
+       with BUFFER_BUSY.
+     - backpressure
+   * - R22
+     - After a sample gap longer than half the 16-bit timestamp range, a
+       stale sample compared as later than the row, so stale brackets passed
+       unflagged.
+     - medium
+     - The gap rule of "Bracket" in the interface specification.
+     - samples

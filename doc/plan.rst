@@ -1,0 +1,455 @@
+Bayonne-ME plan
+===============
+
+Bayonne-ME estimates the residual motion between consecutive frames in the
+phone ISP. Two 11-bit pixel lanes arrive from the sensor front end on their
+forwarded clock. The block rounds the pixels to 8 bits, writes half and
+quarter resolution copies of each frame to system memory, predicts the
+displacement of each row from the gyro and lens-shift samples that the sensor
+hub writes into it, and searches each 16x16 half-resolution block around that
+prediction. Row predictions and block vectors go to the warp engine on a
+64-bit valid/ready port.
+
+We harden it flat as one level, ``bayonne_me``, in ASAP7 at 1.0 GHz, with
+about 48,000 cells and 11 SRAMs as placed. At this size one flat run times and
+signs off the whole block, and its two hard spots, the link capture and the
+SAD columns, are local problems that a partition would not make easier. What
+is seen at the ports and registers is given in the interface specification.
+
+Units and data flow
+-------------------
+
+Lane words are captured next to the west pins on fwd_clk into a 16-entry flop
+FIFO, which clk_core reads at one word (two pixels) a cycle. stream_ctrl
+decodes the markers and hands pixels to the pyramid and row events to the
+trajectory unit. The pyramid writes both levels through the AXI4 master. The
+trajectory unit turns ring samples into one record per row and one prediction
+table entry per block row. When all writes of a block row and its table entry
+have their B responses, the matcher fetches the current blocks and the
+previous frame's reference window in strips of four blocks and searches them.
+result_arb puts row records ahead of block records.
+
+Frames rotate through three buffers in system memory, because the matcher is
+still reading frame k-1 while the pyramid writes frame k. A frame whose buffer
+the matcher still needs is dropped at its start.
+
+============  =========  ======================================================  ============  =====
+Unit          Clock      Job                                                     SRAMs         Cells
+============  =========  ======================================================  ============  =====
+link_capture  fwd_clk    22 capture flops, rounding to 8 bits, FIFO write                      500
+link_fifo     fwd_clk,   16 x 22 bits, Gray pointers, overflow flag                            1,300
+              clk_core
+stream_ctrl   clk_core   markers, row and column counts, row times, geometry                   900
+                         checks, buffers
+pyramid       clk_core   2x2 sums at two pixels a cycle, line buffers, write     LB0 to LB2    4,000
+                         packing
+trajectory    clk_core   brackets, reciprocals, interpolation, integrator,       RG0, RG1      8,000
+                         projection, table                                       read ports
+matcher_ctrl  clk_core   strip schedule, fetch, buffer swap, search centres,     RW0 to RW3,   3,000
+                         block-row counts                                        CB0, CB1
+sad_column    clk_core   N copies of 64 absolute differences, adder tree, band                 7,500
+                         registers
+best_select   clk_core   least SAD, quarter-to-half refinement                                 800
+axi_master    clk_core   16 reads and 4 writes outstanding, 16-beat write                      5,500
+                         buffer, drain
+result_arb    clk_core   record formats, row records first, hold-off                           600
+ahb_regs      hclk       registers, sample staging, interrupt, reset response    RG0, RG1      2,500
+                                                                                 write ports
+crossings     all        reset_ctrl, cfg_handshake, event_sync, reset and                      800
+                         pointer synchronizers
+============  =========  ======================================================  ============  =====
+
+N is SAD_COLUMNS in the package (1 to 3). With N = 2 the units add up to about
+43,000 cells at synthesis.
+
+Clocks and modes
+----------------
+
+=========  ========================  =========  ======  ============================================
+SDC clock  Source pins               Period     Mode    Registers
+=========  ========================  =========  ======  ============================================
+clk_core   clk_core                  1.000 ns   func    all not listed below, the nine single-port
+                                                        SRAMs, ring read ports
+fwd_clk    fwd_clk                   1.250 ns   func    capture flops, FIFO storage and write
+                                                        pointer
+hclk       hclk                      2.500 ns   func    AHB-Lite slave, registers, sample staging,
+                                                        ring write ports
+scan_clk   clk_core, fwd_clk, hclk   10.0 ns    shift   all scan flops
+=========  ========================  =========  ======  ============================================
+
+The three functional clocks are asynchronous. Each crossing goes through a
+synchronizer wrapper, a Gray-coded pointer, or a handshake with held data.
+Each is bounded by set_max_delay -ignore_clock_latency at the destination
+period with set_false_path -hold, not by clock groups.
+
+- link FIFO write pointer to clk_core and read pointer to fwd_clk, in Gray
+  code
+- link_accept from clk_core to fwd_clk, and the link reset to clk_core
+- configuration from hclk to clk_core, and status events, frame count and
+  ACTIVE back to hclk, by handshake
+- ring write pointers from hclk to clk_core in Gray code, and the hclk reset
+  as ring_rst
+
+In the shift mode the tester drives one 100 MHz clock into all three clock
+pins, defined once as scan_clk with three sources. No clock mux sits inside
+the block, and chains need no lockup latch because each stays in one domain.
+
+Setup uncertainty is 3% of each period (30, 37.5, 75 and 300 ps) and hold
+uncertainty 8 ps. Derates are 5% on cells and nets and 10% on the SRAMs, whose
+views are typical only. Sign-off holds scan_en and test_mode by case analysis.
+The flow's SDC leaves both free so that shift paths get hold repair, because
+an ICG with SE held at 1 passes no edge in the timer.
+
+Resets
+------
+
+- core_rst_n, fwd_rst_n, hrst_n and axi_aresetn are active low and
+  asynchronous at the pins.
+- Each has its own two-stage reset_sync, which asserts at once and releases on
+  the second rising edge of its clock.
+- Other flops take the synchronized reset synchronously, because no ASAP7 scan
+  flop has an asynchronous reset. The reset network is timed as data.
+- Each clock gate's enable is ORed with its domain's reset, so that gated
+  flops see clock edges while the reset is asserted.
+- The clock must run for at least four cycles after release.
+- In test_mode the synchronizers are bypassed and the pins reset their domains
+  directly.
+- Datapath registers written before they are read carry no reset.
+
+Each reset alone behaves as the interface specification states in "Resets of
+one domain". The mechanism behind each row is:
+
+===========  =========================================  ============================================
+Reset alone  Its own domain                             Other domains
+===========  =========================================  ============================================
+fwd_rst_n    u_fwd_rst_sync clears the capture flops    link_fifo reports the reset, and the core
+             and the FIFO write side                    empties the FIFO, aborts the frame and waits
+                                                        for FRAME_START
+core_rst_n   u_core_rst_sync raises core_rst_req, and   link_accept falls through its synchronizer
+             reset_ctrl holds core_rst until            and lane words are dropped, while the
+             drain_done and reload_done                 registers keep their values
+hrst_n       u_h_rst_sync clears the registers and      ring_rst empties the rings for the core,
+             ring pointers, but not the reset-response  which flags rows, finishes the frame with
+             flops                                      its held configuration and waits for ENABLE
+axi_aresetn  u_axi_rst_sync clears the AXI4 port side   reset_ctrl holds core_rst while it is
+             with no drain                              asserted
+===========  =========================================  ============================================
+
+On core_rst_n alone the interconnect keeps running, so the port side drains
+instead of clearing. A VALID already asserted is held until READY and counted,
+an accepted write burst is finished with WSTRB zero, and all outstanding R
+beats and B responses are taken and discarded. Dropping VALID at the pin would
+break the AXI4 handshake rule and could leave an accepted address unserved.
+The drain needs a live interconnect, so axi_aresetn clears the port side at
+once with no drain, and it is asserted at power-up.
+
+A frame cut short leaves its buffer's count of complete block rows where it
+stopped. A block of the next frame is searched only if every clamped reference
+row that its search may read lies in a complete block row and all three of its
+prediction table entries are present.
+
+Memories
+--------
+
+==========  ==================  ============  ==============  ======================================
+Instances   Macro               Size (um)     Clock           Use
+==========  ==================  ============  ==============  ======================================
+LB0, LB1    fakeram_256x128     16.72 x 84.0  clk_core        even full-resolution row, up to 7,680
+                                                              pixels
+LB2         fakeram_256x128     16.72 x 84.0  clk_core        even half-resolution row, up to 3,840
+                                                              pixels
+RW0 to RW3  fakeram_256x128     16.72 x 84.0  clk_core        reference strips, two macros a buffer,
+                                                              even and odd window rows
+CB0, CB1    fakeram_256x64      16.72 x 42.0  clk_core        current blocks at both levels, one
+                                                              macro a buffer
+RG0, RG1    fakeregfile_128x64  8.36 x 33.6   hclk, clk_core  gyro and OIS rings, hclk writes
+==========  ==================  ============  ==============  ======================================
+
+The wrappers are sram_256x128, sram_256x64 and ring_ram_128x64. Macro area is
+7 x 1,404.5 + 2 x 702.2 + 2 x 280.9 = 11,798 um2, taken as 11,800. The kit has
+no usable model of the register file, so models/ holds a model written for the
+project. Read data comes one cycle after the access and is used only in that
+cycle.
+
+All signal pins are on the macro's west edge in R0, on M4, with clock, enable,
+write enable and address in the top 6 um. The macros have 1,402 signal inputs
+(7 x 138 + 2 x 74 + 2 x 144), each with a 50 ps hold requirement at all
+corners.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area and the macros at a starting
+utilization of 52%. About 43,000 cells at 0.123 um2 each give 5,300 um2, so
+the core area is (5,300 + 11,800) / 0.52 = 32,900 um2. At 1.5:1 with the long
+edges north and south the core is sqrt(1.5 x 32,900) = 222 um wide and 148 um
+high.
+
+Scan flops (0.36 against 0.29 um2), hold and clock buffers and repair add to
+the cell area after synthesis. At 20% growth the utilization rises to (6,400 +
+11,800) / 32,900 = 55%, and the outline stays.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Two 84 um macros do not fit one above the other in 148 um, so the seven tall
+macros take separate columns:
+
+- A west strip 22 um wide holds the link pins, the capture column and the link
+  FIFO.
+- LB0 to LB2 stand on the south edge east of that strip, 8 um apart, in MY
+  with their pins east toward the pyramid. They reach 22 + 3 x 16.72 + 2 x 8 =
+  88 um from the west core edge.
+- RW0 and RW1, the SAD region, and RW2 and RW3 stand against the north edge
+  with RW3 flush with the east edge, 4 x 16.72 + 2 x 8 + 40 = 123 um wide.
+- CB0 and CB1 stand on the south edge under RW2 and RW3, with their pins west
+  toward the SAD region, and RG0 and RG1 under RW0 and RW1.
+
+The two groups take 211 um of the 222 um width and leave an 11 um gap east of
+LB2 for its pins and the clock pin. The logic stands in the bands beside the
+macros, 64 um high over the line buffers and under the north row.
+
+The reference windows stand in two pairs either side of the SAD columns so
+that their reads meet in the middle. The SAD region is about 40 um wide and
+the full core height, 5,900 um2. With the SAD columns and best_select at 20%
+over their synthesized area it holds 2,300 um2 at N = 2 (39%) and 3,400 um2 at
+N = 3 (58%), under 60% at the block's congestion peak.
+
+North-edge macros are flipped so that their clock and address corner faces
+south toward the logic and the clock root, RW0 and RW1 in R180 (pins east) and
+RW2 and RW3 in MX (pins west). In R0 the clock pin would sit 84 um higher, a
+buffer level of insertion and skew.
+
+Each macro's pin edge faces a channel of at least 8 um under a soft blockage,
+or the SAD region, for pin escape and up to five hold buffers on each input.
+Macros stand on the manufacturing grid with their M4 pins on the M4 tracks,
+and the rows beside them keep a tap within 30 um. The 11 um gap is the only
+slack in the width, so a wider channel would have to come from a narrower SAD
+region.
+
+Pins
+~~~~
+
+======  ============================================================  =====
+Edge    Ports                                                         Pins
+======  ============================================================  =====
+West    link_lane0, link_lane1, and fwd_clk between the two lanes     23
+North   AXI4 master, over the middle of the edge                      408
+East    res_valid, res_ready, res_data                                66
+South   AHB-Lite, irq, clk_core, hclk, the four resets, test_mode,    118
+        scan_en, scan_in, scan_out
+======  ============================================================  =====
+
+Link and clock root
+~~~~~~~~~~~~~~~~~~~
+
+The link pins stand on M4 four rows apart, from 20 um above the south edge,
+lane 0 below fwd_clk and lane 1 above it. Each of the 22 capture flops stands
+in the row of its own pin, in one column 2 to 4 um from the pins, so each
+pin-to-D path is a port buffer and a short straight wire of the same length.
+The column is placed by script and fixed before global placement. The link
+FIFO stands east of it in the west strip.
+
+clk_core enters on the south edge at about 40% of the width from the west, in
+the gap east of the line buffers. From there the trunk runs north to the
+middle of the block below the macro row. The capture column is about 90 um
+from this root, well over the 20 um that keeps the core tree's large buffers
+away from the matched fwd_clk spine. hclk enters with the AHB pins east of the
+sample rings.
+
+M7 tracks
+~~~~~~~~~
+
+Every third M7 track, counted from the first track at the die's west edge, is
+left free for camera-subsystem buses that cross the block. M7 runs vertically
+at a 64 nm pitch, so a 222 um block has about 3,470 tracks and keeps 1,157 of
+them free. No shape of the block lies on a reserved track, and the LEF leaves
+them clear of obstruction. Signal routing stops at M7, and the grid's M7
+straps are one track (0.032 um) wide on the other tracks.
+
+Clock trees
+-----------
+
+========  ========================================================  ==========  ========
+Clock     Structure                                                 Insertion   Skew
+========  ========================================================  ==========  ========
+clk_core  trunk on M5 and M6 from the south pin, then the tree      280 (350)   50 (80)
+          builder with a skew bound, SRAM clock pins on dedicated
+          leaf buffers
+fwd_clk   one buffer at the middle of the capture column driving a  150 (275)   10 (15)
+          matched spine to the 22 capture flops, a second branch
+          to the FIFO
+hclk      tree builder                                              250 (350)   50 (80)
+========  ========================================================  ==========  ========
+
+Figures are targets at SS in ps, with limits in parentheses. The skew of
+fwd_clk is its spread across a lane's capture flops, at SS and FF, and its
+275 ps insertion limit comes from hold at capture (see Pixel link at the
+pins).
+
+The clk_core trunk has minimum width and double spacing, because the kit
+allows only listed widths (0.024, 0.12 and 0.216 um on M5, 0.032, 0.16 and
+0.288 um on M6). We expect the trunk and four or five buffer levels to give
+about 280 ps, 70 ps under the limit. Insertion and skew count the SRAM clock
+pins. The FIFO branch of fwd_clk arrives later than the spine, so the paths
+from the capture flops need hold buffers.
+
+Clock gates (clock_gate around the ICG cell, test enable on scan_en) stop each
+SAD column, the pyramid and the trajectory unit when idle. The trajectory
+unit's gate stays open while a frame is active or samples arrive.
+
+Power grid
+----------
+
+- M1 and M2 rails under the standard-cell rows
+- M5 and M6 straps over the core
+- M7 straps, one track wide on the free tracks, which are the block's power
+  pins
+- M5 straps over each SRAM joining its M4 supply pins to the core grid's M6
+
+The limit is a static drop of 3% per rail at the typical corner, 21 mV of 0.7
+V, counted from the M7 pins. It is this level's share only. The chip's grid
+adds its drop on top, so the chip's limit must be shared out between the
+levels. We assume 1.5 mW for each SRAM, 2.1 mA at 0.7 V and 16.5 mW for all
+eleven. The logic's share comes from the workload's activity on the routed
+netlist.
+
+Scan
+----
+
+Chain 0 holds the fwd_clk flops, chain 1 the hclk flops, and chains 2 to 7 the
+clk_core flops, balanced in length. Chains are stitched by location after the
+first global placement, and the flow rewires scan_out, which the RTL ties low.
+Reset synchronizers and the AHB reset-response flops are not scanned. Data
+synchronizers are scanned but never end a chain, since their first stage
+captures an asynchronous signal.
+
+Matcher throughput
+------------------
+
+A SAD column computes one 8x8 candidate (64 pixels) a cycle. For each block
+the matcher searches +/-8 at quarter resolution, 17 x 17 = 289 candidates of
+8x8, and then +/-2 at half resolution around twice the best quarter vector, 25
+candidates of 16x16 at four column cycles each. The reach is +/-18
+half-resolution pixels, and a block takes 289 + 25 x 4 = 389 column cycles.
+With the loading of the reference bands this is about 420/N + 15 cycles a
+block, 225 at N = 2.
+
+8K30 at half resolution is 3,840 x 2,160 pixels, 240 x 135 = 32,400 blocks a
+frame and 972,000 blocks/s, which allows 1,028 cycles a block at 1.0 GHz.
+4K120 is 120 x 68 = 8,160 blocks a frame, with a partial last block row, and
+979,200 blocks/s, which allows 1,021 cycles. Our goal is 1,000 cycles a block,
+which the workload run reports as ``FIGURE block_cycles``.
+
+Read traffic
+~~~~~~~~~~~~
+
+The matcher fetches strips of four blocks, one burst for each window row:
+
+- the quarter-resolution window, 24 rows of 48 bytes (1,152 bytes)
+- the whole half-resolution area of the +/-18 reach, 52 rows of 100 bytes
+  (5,200 bytes), so that the refinement does not wait for memory
+- the current blocks, 16 half rows of 64 bytes and 8 quarter rows of 32 bytes
+  (1,280 bytes)
+
+The window takes 6.4 KB of an 8 KB RW buffer, and the current blocks 1.3 KB of
+a 2 KB CB buffer. A strip is 24 + 52 + 24 = 100 bursts, 25 a block, and 477 to
+592 beats depending on alignment, 120 to 148 a block.
+
+With 16 reads in flight and a mean read latency L, a block's 25 bursts take 25
+x L / 16. At L = 250 ns that is 391 ns a block. The next strip's fetch
+overlaps this strip's search, so we expect about 400 cycles a block, under the
+goal by a factor of 2.5. The goal would be lost above 1,000 x 16 / 25 =
+640 ns. The bench's memory model uses 250 ns, which is the latency we ask of
+the interconnect. At the goal rate the R channel is busy at most 148 cycles in
+1,000.
+
+Write buffer
+~~~~~~~~~~~~
+
+The link brings at most 800 M x 2 = 1.6 pixels/ns and cannot be stalled. On
+every fourth full-resolution row the pyramid writes half-resolution pixels at
+0.8 bytes/ns and quarter-resolution pixels at 0.4 bytes/ns, a peak of 1.2
+bytes/ns. The 16-beat write buffer holds 256 bytes, so it covers 256 / 1.2 =
+213 ns of stall on the write channel, which we state as 210 ns. The 16-word
+link FIFO adds 20 ns at the link rate and is kept as margin. A longer stall
+aborts the frame.
+
+Prediction latency
+------------------
+
+The prediction of a row must reach res_data within 18 clk_core cycles of its
+ROW_START leaving the FIFO, with res_ready high. The bracket of row r+1 is
+settled while row r streams, and a span's reciprocal is computed when its
+upper sample is prefetched, so nothing waits on a divider at the marker.
+
+======  ============================================================
+Cycle   Step
+======  ============================================================
+0       ROW_START leaves the FIFO
+1       row time t(r) and the settled bracket selected
+2, 3    interpolation fraction, dt times the span reciprocal
+4, 5    gyro rates (3 axes) and OIS shifts (2 axes) interpolated
+6, 7    rotation increments, rate times row time
+8       integrator, 32-bit add and saturate
+9, 10   projection by FOCAL
+11      OIS shift subtracted
+12      row record registered in result_arb
+13      record on res_data
+======  ============================================================
+
+result_arb offers no block record from 16 cycles before each expected row
+marker until that row's record has been accepted. Of the five cycles left to
+the bound, one covers a marker that comes earlier than expected, when a block
+record may still stand on res_data. The shortest row (WIDTH 64) lasts 40 ns,
+so two rows do not share the pipeline.
+
+A sample needs about 30 core cycles from the end of its W1 write to a settled
+bracket. The ring write and its pointer take about 5 on hclk, the pointer
+synchronizer 3, the prefetch read 2 and the reciprocal 16, and selection the
+rest. The specification's 40 cycles keep ten in hand. After a frame header the
+link format gives at least 64 IDLE words, 80 ns, for the header's correction.
+
+Pixel link at the pins
+----------------------
+
+Each lane's data is valid at the pins from 350 ps before to 300 ps after the
+rising edge of fwd_clk at its pin. The SDC states this as an input delay of
+900 ps maximum and 300 ps minimum against the fwd_clk pin. Let the clock reach
+a capture flop L_c after the pin edge and its data reach D L_d after the pin.
+With the SS scan flop's setup and hold under 45 and 30 ps:
+
+- setup needs L_c - L_d >= 45 + 37.5 - 350 = -267 ps
+- hold needs L_c - L_d <= 300 - 30 - 8 = 262 ps
+
+The pin-to-D path is a port buffer and a few um of wire, about 30 ps at SS.
+Hold therefore binds the clock. With the 5% derate, fwd_clk must reach the
+capture flops within (262 + 0.95 x 30) / 1.05 = 275 ps at SS. At the 150 ps
+target L_c - L_d is about 120 ps, which leaves about 135 ps of hold margin and
+385 ps of setup margin.
+
+Within each lane the fwd_clk arrival at its 11 flops may spread by at most
+15 ps, and the pin-to-D delay by at most 25 ps, at SS and FF after routing.
+Two bits of a lane can thus differ by 40 ps in L_c - L_d, which both margins
+cover. Both spreads are reported for each lane at both corners.
+
+Timing budgets
+--------------
+
+SLVT cells may make up at most 35% of the cells. The paths that need them are
+the SAD adder trees, the integrator and the projection. At N = 2 the two SAD
+columns are 15,000 of about 48,000 cells, 31%, so even all of them would fit.
+At N = 3 they are 40%, and only part of them can be SLVT.
+
+The SRAM views are typical only, and the kit's cells are about 1.45 times
+slower at SS than at TT. The macro's 218 ps read access would be about 1.45 x
+218 = 316 ps at SS, against 1.1 x 218 = 240 ps with sign-off's 10% derate,
+76 ps apart. SRAM read and write paths therefore keep 80 ps of slack at SS
+beyond sign-off. Their slacks, and all figures that rest on these views, are
+estimates.
+
+Hold repair adds the most cells. The 1,402 SRAM inputs take three to five hold
+buffers each, 4,200 to 7,000 cells, and the trees and other repair add about
+1,500. With N = 2 that takes 43,000 cells to between 48,700 and 51,500. We set
+N from the placed count after hold repair in the first trial, to come nearest
+48,000. At N = 1 the estimate of 435 cycles a block still meets the goal.
