@@ -1,0 +1,91 @@
+// Configuration copy from the register clock to the core clock.
+module cfg_handshake
+  import bayonne_pkg::*;
+(
+  input  logic hclk,
+  input  logic h_rst,
+  input  cfg_t cfg_h,
+  input  logic cfg_h_update,   // a configuration register was written
+  input  logic clk,
+  input  logic rst_req,        // core reset request, synchronized
+  output cfg_t cfg,
+  output logic reload_done
+);
+
+  // HANDSHAKE
+  logic send_toggle;
+  logic take_toggle;
+  cfg_t held;                  // snapshot in flight, stable until acknowledged
+
+  // REGISTER SIDE
+  logic take_toggle_h;
+  logic loaded_h;
+  logic dirty;                 // written since the last snapshot
+  logic busy;
+  logic send;
+
+  sync_bits #(.WIDTH(1)) u_ack_sync (
+    .clk  (hclk),
+    .d    (take_toggle),
+    .q    (take_toggle_h)
+  );
+
+  sync_bits #(.WIDTH(1)) u_loaded_sync (
+    .clk  (hclk),
+    .d    (reload_done),
+    .q    (loaded_h)
+  );
+
+  assign busy = send_toggle != take_toggle_h;
+  assign send = !h_rst & !busy & (dirty | cfg_h_update | !loaded_h);
+
+  // The toggle is cleared by h_rst so that it starts known. A snapshot that is
+  // in flight then arrives once more, which changes nothing, because it is a copy.
+  always_ff @(posedge hclk) begin
+    if (h_rst) begin
+      send_toggle <= 1'b0;
+      dirty <= 1'b1;
+    end else if (send) begin
+      send_toggle <= !send_toggle;
+      dirty <= 1'b0;
+    end else if (cfg_h_update) begin
+      dirty <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (send) begin
+      held <= cfg_h;
+    end
+  end
+
+  // CORE SIDE
+  logic send_toggle_core;
+  logic arrived;
+
+  sync_bits #(.WIDTH(1)) u_send_sync (
+    .clk  (clk),
+    .d    (send_toggle),
+    .q    (send_toggle_core)
+  );
+
+  assign arrived = send_toggle_core != take_toggle;
+
+  always_ff @(posedge clk) begin
+    take_toggle <= send_toggle_core;
+    if (arrived) begin
+      cfg <= held;
+    end
+  end
+
+  // A copy that lands while the request is still high does not count, so the
+  // register side keeps sending until one lands after it.
+  always_ff @(posedge clk) begin
+    if (rst_req) begin
+      reload_done <= 1'b0;
+    end else if (arrived) begin
+      reload_done <= 1'b1;
+    end
+  end
+
+endmodule
