@@ -88,7 +88,7 @@ package bayonne_pkg;
   // FRAME CONTROL FROM THE STREAM CONTROLLER
   typedef struct packed {
     logic [1:0]  buffer;       // frame buffer 0 to 2
-    logic [15:0] sequence;     // accepted frames, modulo 2^16
+    logic [15:0] seq_number;   // accepted frames, modulo 2^16
     logic [15:0] timestamp;    // frame timestamp, ticks
     logic [15:0] row_time;     // ticks, 8 fractional bits
     logic [12:0] width;
