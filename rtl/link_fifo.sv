@@ -1,0 +1,191 @@
+// Sixteen-word flop FIFO from the forwarded clock to the core clock.
+module link_fifo
+  import bayonne_pkg::*;
+(
+  // WRITE SIDE
+  input  logic              fwd_clk,
+  input  logic              fwd_rst,
+  input  logic              wvalid,
+  input  logic [FIFO_W-1:0] wdata,
+
+  // READ SIDE
+  input  logic              clk,
+  input  logic              rst,
+  output logic              rvalid,
+  input  logic              rready,
+  output logic [FIFO_W-1:0] rdata,
+  output logic              overflow,    // pulse, a word was lost
+  output logic              link_reset   // level, the write side is or was just in reset
+);
+
+  localparam int PTR_W = $clog2(FIFO_DEPTH) + 1;
+
+  logic [FIFO_W-1:0] entries [FIFO_DEPTH];
+  logic [PTR_W-1:0]  read_bin;
+  logic [PTR_W-1:0]  read_gray;
+  logic [PTR_W-1:0]  read_next;
+  logic              empty;
+  logic              load;
+  logic              reset_held;
+
+  // WRITE POINTER
+  logic [PTR_W-1:0] write_bin;
+  logic [PTR_W-1:0] write_gray;
+  logic [PTR_W-1:0] write_next;
+  logic [PTR_W-1:0] read_gray_fwd;
+  logic             restart;
+  logic             restart_flag;
+  logic             reset_ack;
+  logic             full;
+  logic             overflow_toggle;
+
+  sync_bits #(.WIDTH(PTR_W)) u_read_gray_sync (
+    .clk (fwd_clk),
+    .d   (read_gray),
+    .q   (read_gray_fwd)
+  );
+
+  sync_bits #(.WIDTH(1)) u_reset_ack_sync (
+    .clk (fwd_clk),
+    .d   (reset_held),
+    .q   (reset_ack)
+  );
+
+  // RESTART HANDSHAKE
+  // A write-side reset is held as restart until the read side has seen it and
+  // cleared its pointer, however short the reset and whatever the clock ratio.
+  // Until then the read pointer seen here may be stale or half-way through its
+  // jump to zero, so full counts from zero instead. No mix of old and new bits
+  // can read zero before the jump is complete.
+  always_ff @(posedge fwd_clk) begin
+    if (fwd_rst) begin
+      restart <= 1'b1;
+    end else if (reset_ack && read_gray_fwd == '0) begin
+      restart <= 1'b0;
+    end
+    restart_flag <= fwd_rst | restart;
+  end
+
+  assign full = restart ? (write_gray == {2'b11, {(PTR_W-2){1'b0}}})
+                        : (write_gray == {~read_gray_fwd[PTR_W-1:PTR_W-2], read_gray_fwd[PTR_W-3:0]});
+  assign write_next = write_bin + 1'b1;
+
+  always_ff @(posedge fwd_clk) begin
+    if (fwd_rst) begin
+      write_bin <= '0;
+      write_gray <= '0;
+      overflow_toggle <= 1'b0;
+    end else begin
+      if (wvalid && !full) begin
+        write_bin <= write_next;
+        write_gray <= write_next ^ (write_next >> 1);
+      end
+      if (wvalid && full) begin
+        overflow_toggle <= ~overflow_toggle;
+      end
+    end
+  end
+
+  always_ff @(posedge fwd_clk) begin
+    if (wvalid && !full && !fwd_rst) begin
+      entries[write_bin[PTR_W-2:0]] <= wdata;
+    end
+  end
+
+  // CROSSINGS INTO THE CORE
+  logic [PTR_W-1:0] write_gray_sync;
+  logic [PTR_W-1:0] write_gray_late;
+  logic             reset_seen;
+  logic             overflow_sync;
+  logic             overflow_late;
+  logic             overflow_last;
+
+  sync_bits #(.WIDTH(PTR_W)) u_write_gray_sync (
+    .clk (clk),
+    .d   (write_gray),
+    .q   (write_gray_sync)
+  );
+
+  sync_bits #(.WIDTH(1)) u_reset_sync (
+    .clk (clk),
+    .d   (restart_flag),
+    .q   (reset_seen)
+  );
+
+  sync_bits #(.WIDTH(1)) u_overflow_sync (
+    .clk (clk),
+    .d   (overflow_toggle),
+    .q   (overflow_sync)
+  );
+
+  // The write pointer and the overflow toggle jump when the write side resets.
+  // They take one stage more than the reset, so the read side is always in
+  // its flush before a jumped value reaches it. The flush also lasts one cycle
+  // past the reset, so the pointer it sees afterwards has settled.
+  always_ff @(posedge clk) begin
+    write_gray_late <= write_gray_sync;
+    overflow_late <= overflow_sync;
+    overflow_last <= overflow_late;
+    reset_held <= reset_seen;
+  end
+
+  assign link_reset = reset_seen | reset_held;
+
+  // READ POINTER AND HEAD WORD
+  // The oldest word is moved into a head register, so the stream controller
+  // decodes it from a flop and the crossing ends at a flop.
+  logic              flush;
+  logic              head_valid;
+  logic [FIFO_W-1:0] head_word;
+  logic              take;
+
+  assign empty = (read_gray == write_gray_late);
+  assign read_next = read_bin + 1'b1;
+
+  // The flush flag is a register to keep the core reset off the read path.
+  // It trails the reset by a cycle, which is still ahead of a jumped pointer.
+  always_ff @(posedge clk) begin
+    flush <= rst | link_reset;
+  end
+
+  assign rvalid = head_valid & ~flush;
+  assign take = rvalid & rready;
+
+  // In a core reset alone the words still held are read and dropped one a
+  // cycle, so the read pointer only ever moves in Gray steps.
+  assign load = ~empty & ~link_reset & (rst | (~flush & (~head_valid | take)));
+
+  always_ff @(posedge clk) begin
+    if (link_reset) begin
+      read_bin <= '0;
+      read_gray <= '0;
+    end else if (load) begin
+      read_bin <= read_next;
+      read_gray <= read_next ^ (read_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush || link_reset) begin
+      head_valid <= 1'b0;
+    end else if (load) begin
+      head_valid <= 1'b1;
+    end else if (take) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_word <= entries[read_bin[PTR_W-2:0]];
+    end
+  end
+
+  assign rdata = head_word;
+
+  // OVERFLOW PULSE
+  always_ff @(posedge clk) begin
+    overflow <= (overflow_late ^ overflow_last) & ~link_reset & ~rst;
+  end
+
+endmodule
