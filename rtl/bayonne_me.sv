@@ -521,6 +521,7 @@ module bayonne_me
     .clk          (clk_core),
     .rst          (core_rst),
     .core_rst_req (core_rst_req),
+    .axi_rst      (axi_rst),
     .frame_start  (frame_start),
     .frame_end    (frame_end),
     .frame_abort  (frame_abort),
