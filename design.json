@@ -8,20 +8,26 @@
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/ring_ram_128x64.sv",
-    "rtl/reset_ctrl.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/axi_master.sv",
+    "rtl/best_select.sv",
     "rtl/cfg_handshake.sv",
     "rtl/event_sync.sv",
-    "rtl/ahb_regs.sv",
     "rtl/link_capture.sv",
     "rtl/link_fifo.sv",
-    "rtl/stream_ctrl.sv",
-    "rtl/pyramid.sv",
-    "rtl/trajectory.sv",
-    "rtl/sad_column.sv",
-    "rtl/best_select.sv",
     "rtl/matcher_ctrl.sv",
-    "rtl/axi_master.sv",
+    "rtl/matcher_feed.sv",
+    "rtl/matcher_fetch.sv",
+    "rtl/pyramid.sv",
+    "rtl/pyramid_writer.sv",
+    "rtl/reset_ctrl.sv",
     "rtl/result_arb.sv",
+    "rtl/sad_column.sv",
+    "rtl/stream_ctrl.sv",
+    "rtl/traj_recip.sv",
+    "rtl/traj_table.sv",
+    "rtl/traj_tracker.sv",
+    "rtl/trajectory.sv",
     "rtl/bayonne_me.sv"
   ],
   "inc": [],
@@ -38,17 +44,17 @@
   ],
   "bench": {
     "top": "bayonne_me_tb",
-    "files": ["tb/bayonne_me_tb.sv"],
+    "files": ["tb/model/bayonne_model_pkg.sv", "tb/bayonne_bench_pkg.sv", "tb/link_driver.sv", "tb/axi_memory.sv", "tb/axi_checker.sv", "tb/ahb_master.sv", "tb/ahb_checker.sv", "tb/result_monitor.sv", "tb/bayonne_me_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=pan", "+test=core_reset", "+test=fwd_reset", "+test=h_reset", "+test=fabric_reset", "+test=link_errors", "+test=wide_rows", "+test=samples", "+test=wstall", "+test=backpressure", "+test=registers"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/model/bayonne_model_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_block_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -205,7 +205,12 @@ prediction is made for it, the buffer and sequence number are not advanced,
 and the next frame after it has no reference.
 
 The reference of frame k is frame k-1 if frame k-1 was taken directly before
-it (no drop, no reset in between), else frame k has no reference.
+it, else frame k has no reference. A dropped frame, a FRAME_START that the
+core does not take, and a reset of the core domain break the chain. An
+aborted frame (a link error, a truncated frame or a reset of the fwd_clk
+domain) does not: it stays the reference of the next frame with the block
+rows that it completed. The first frame taken after a core reset goes to
+buffer 0 with sequence number 0.
 
 Memory layout
 ~~~~~~~~~~~~~
@@ -228,7 +233,8 @@ Pixel x of a row is at byte x, so a beat holds 16 pixels, pixel x at bits
 [8x+7:8x] of the beat's x mod 16.
 
 Half resolution: ``h[y][x] = (f[2y][2x] + f[2y][2x+1] + f[2y+1][2x] + f[2y+1][2x+1] + 2) >> 2``.
-Quarter resolution is the same reduction of the half-resolution plane.
+Quarter resolution is the same reduction of the half-resolution plane. The
+quarter plane has floor(HEIGHT/4) rows when HEIGHT/2 is odd.
 
 Table entry b (block row b, 0 to 134) and entry 255 (the frame entry):
 
@@ -421,13 +427,24 @@ samples, the oldest held one when t is before it, and zero with the flag when
 the ring is empty. A sample that has been overwritten (128 or more commits
 behind the newest) counts as missing.
 
-When a row's time first passes the newest sample of a ring, the ring enters a
-gap. During a gap every row is flagged and takes the newest sample from before
-the gap, whatever the timestamps compare to, until a sample committed after
-the gap began is later than the row's time. If the ticks from the gap's start
-to that row (the sum of the row times and blanking spans since) are 16,384 or
-more, the samples from before the gap are discarded, and brackets start from
-the samples committed after it.
+When a row's time is later than the newest sample of a ring, the ring enters
+a gap. A row exactly at the newest sample takes that sample with the flag but
+starts no gap. During a gap every row is flagged and takes the newest sample
+from before the gap, whatever the timestamps compare to, until a sample
+committed after the gap began is later than the row's time. The gap's length
+is the sum, from the row that started it, of each row's time step
+``(t(r) - t(previous row)) mod 2^24``, saturated at 16,384 ticks, and it is
+tested at the row where the gap ends. If it has reached 16,384 ticks, the
+samples from before the gap are discarded, and brackets start from the
+samples committed after it. The gap state is cleared by a reset of the core
+domain and of the hclk domain.
+
+A sample whose reciprocal is not yet computed counts as not yet committed.
+After a reset of the core domain alone, brackets use only the newest
+committed sample and later ones, because the commit count modulo 256 cannot
+tell how many older ones the ring holds. When timestamps are out of order,
+the bracket is the first consecutive pair in commit order that satisfies the
+rule; the block does not check the order.
 
 After a reset of the hclk domain the rings are empty.
 
@@ -456,8 +473,10 @@ after a frame that ended with FRAME_END after row H-1:
 - ``F_a = sat32(I_a(H-1) + ((w_a(H-1) * gap) >>> 8))`` for a = 0, 1
 - ``F_x = sat16((f * F_1) >>> 24)``, ``F_y = sat16((f * F_0) >>> 24)``
 
-These are the rotation between the two frame starts, projected, with no OIS
-term.
+These are the rotation between the two frame starts, projected with the
+FOCAL of the frame that ended, with no OIS term. F carries no flags, and
+SATURATED covers rows only. FRAME_COUNT counts taken frames that end with
+FRAME_END.
 
 Search
 ------
@@ -503,7 +522,13 @@ Reference rows: the search may read half-resolution rows
 only if frame k has a reference and every one of these clamped rows lies in
 a complete block row of the reference buffer. Otherwise INVALID is set, and
 the vector and both SADs are 0. CLAMPED is set when any coordinate that the
-search reads was clamped.
+search reads was clamped, and is 0 on an INVALID block. A frame without a
+reference gives INVALID and NO_PRED on every block, and its table entries are
+not read. The best quarter candidate is chosen on its full SAD; only the
+record field is limited to 4095.
+
+An aborted frame gives block records only for the block rows that it
+completed, and none of them carries LAST.
 
 Records
 -------
