@@ -290,6 +290,8 @@ module bayonne_me
   // STREAM CONTROL
   frame_t       frame;
   logic         frame_start;
+  logic         header_taken;
+  logic [15:0]  header_time;
   logic         frame_end;
   logic         frame_abort;
   logic         row_start;
@@ -316,6 +318,8 @@ module bayonne_me
     .buffers_busy  (buffers_busy),
     .frame         (frame),
     .frame_start   (frame_start),
+    .header_taken  (header_taken),
+    .header_time   (header_time),
     .frame_end     (frame_end),
     .frame_abort   (frame_abort),
     .row_start     (row_start),
@@ -386,6 +390,8 @@ module bayonne_me
     .cfg          (cfg),
     .frame        (frame),
     .frame_start  (frame_start),
+    .header_taken (header_taken),
+    .header_time  (header_time),
     .frame_end    (frame_end),
     .frame_abort  (frame_abort),
     .row_start    (row_start),

@@ -18,6 +18,8 @@ module stream_ctrl
   input  logic [2:0]        buffers_busy,
   output frame_t            frame,
   output logic              frame_start,
+  output logic              header_taken,
+  output logic [15:0]       header_time,
   output logic              frame_end,
   output logic              frame_abort,
   output logic              row_start,    // in the cycle the ROW_START word leaves the FIFO
@@ -119,6 +121,7 @@ module stream_ctrl
 
   assign row_start = take & is_row_start & row_start_ok & ~forced_stop;
   assign row_index = payload[12:0];
+  assign header_time = header_timestamp;
 
   // FIFO READ
   // Pairs wait for the pyramid. A complete header waits until the pyramid has
@@ -252,6 +255,7 @@ module stream_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_start <= 1'b0;
+      header_taken <= 1'b0;
       frame_end <= 1'b0;
       frame_abort <= 1'b0;
       link_error <= 1'b0;
@@ -259,6 +263,7 @@ module stream_ctrl
       link_accept <= 1'b0;
     end else begin
       frame_start <= (state == WAIT) & pix_ready & ~forced_stop;
+      header_taken <= take & is_row_time & (state == HEADER) & ~forced_stop;
       frame_end <= take & is_frame_end & frame_end_ok & ~forced_stop;
       frame_abort <= (state == ACTIVE) & (forced_stop | word_error);
       link_error <= word_error & ~forced_stop;

@@ -1,4 +1,4 @@
-// Bracket tracker of one sample ring: prefetch, span reciprocal, gap state and row snapshot.
+// Bracket tracker of one sample ring: search, prefetch, span reciprocal, gap state and row snapshot.
 module traj_tracker #(
   parameter int FIELDS = 3            // values in a ring entry, 16 bits each
 ) (
@@ -13,11 +13,11 @@ module traj_tracker #(
   input  logic [63:0] rdata,
 
   // TIMES
-  input  logic [15:0] track_ticks,    // time the bracket is settled for, whole ticks
   input  logic        row,
-  input  logic [23:0] row_time,
+  input  logic [23:0] row_time,       // of the next row, the bracket's time
   input  logic [23:0] row_step,       // time since the previous row
   input  logic        retime,         // row_time changes at this edge
+  input  logic        seek,           // row_time jumps to a new frame at this edge
 
   // SNAPSHOT OF THE ROW
   output logic [16*FIELDS-1:0] snap_base,
@@ -32,20 +32,15 @@ module traj_tracker #(
     IDLE,
     READ,
     CAPTURE,
-    CHECK,
     SCAN,
     START,
-    DIVIDE
+    DIVIDE,
+    ISSUE,
+    COMPARE
   } state_t;
 
-  typedef enum logic [1:0] {
-    LOAD_LO,
-    LOAD_HI,
-    STEP_BACK
-  } kind_t;
-
   state_t      state;
-  kind_t       kind;
+  logic        probing;               // the read in flight is a search probe
 
   logic [7:0]  wptr_seen;
   logic [7:0]  committed;             // commits modulo 256
@@ -63,6 +58,13 @@ module traj_tracker #(
   logic [7:0]  scan_index;            // next sample to read in a scan
   logic        scan_more;
 
+  logic        seek_wanted;
+  logic [7:0]  seek_base;             // oldest sample that the search may return
+  logic [7:0]  seek_low;              // samples below this position are at or before the time
+  logic [7:0]  seek_high;             // samples from this position on are later than the time
+  logic [7:0]  probe_position;
+  logic [15:0] probe_stamp;
+
   logic        gap;
   logic [16*FIELDS-1:0] gap_value;
   logic [7:0]  gap_base;              // first sample committed after the gap began
@@ -76,6 +78,10 @@ module traj_tracker #(
   logic        recip_busy;
   logic        recip_done;
   logic [24:0] recip;
+
+  logic [15:0] track_ticks;           // bracket time in whole ticks
+
+  assign track_ticks = row_time[23:8];
 
   // COMMIT COUNT
   logic [7:0] binary;
@@ -97,14 +103,16 @@ module traj_tracker #(
   logic        need_lo;
   logic        need_hi;
   logic        can_advance;
-  logic        can_back;
+  logic [8:0]  held_sum;
+  logic [7:0]  held;                  // samples the search may reach, at most the ring
 
   assign distance = committed - lo_index;
   assign overwritten = (distance > 8'd128);
   assign need_lo = !lo_valid && (distance != 8'd0);
   assign need_hi = lo_valid && !hi_valid && (distance >= 8'd2);
   assign can_advance = hi_valid && !earlier(track_ticks, hi[63:48]);
-  assign can_back = lo_valid && earlier(track_ticks, lo[63:48]) && (behind != 8'd0) && (distance < 8'd128);
+  assign held_sum = {1'b0, distance} + {1'b0, behind};
+  assign held = (held_sum > 9'd128) ? 8'd128 : held_sum[7:0];
 
   // ROW CLASSIFICATION
   typedef enum logic [2:0] {
@@ -171,12 +179,14 @@ module traj_tracker #(
       pick = PICK_HI;
     end else begin
       pick = PICK_LO;
-      gap_enter = 1'b1;
+      gap_enter = (row_minus_lo != 24'd0);
     end
   end
 
   // SNAPSHOT
-  // A pick other than a bracket gets a zero difference, so it interpolates to its base.
+  // A pick other than a bracket gets a zero difference and fraction, so it
+  // interpolates to its base. The fraction is cleared too because it is never
+  // formed while the ring is empty.
   always_ff @(posedge clk) begin
     if (row) begin
       case (pick)
@@ -187,7 +197,7 @@ module traj_tracker #(
         default: snap_base <= '0;
       endcase
       snap_diff <= (pick == PICK_BRACKET) ? diff : '0;
-      snap_frac <= frac;
+      snap_frac <= (pick == PICK_BRACKET) ? frac : '0;
       snap_flag <= (pick != PICK_BRACKET);
     end
   end
@@ -221,6 +231,37 @@ module traj_tracker #(
     end
   end
 
+  // SEARCH
+  // A frame header moves the time by a frame period or more, which a scan at
+  // one sample a cycle cannot follow. The bracket is then found by halving the
+  // held samples, one probe in three cycles, and the normal loads finish it.
+  // An empty ring drops the request. Timestamps are taken as rising in commit order.
+  logic        probe_later;
+  logic [7:0]  low_next;
+  logic [7:0]  high_next;
+  logic [8:0]  middle_sum;
+  logic [7:0]  middle;
+  logic [7:0]  found;
+  logic        searching;
+
+  assign searching = (state == ISSUE) || (state == COMPARE) || (probing && (state == READ || state == CAPTURE));
+  assign probe_later = earlier(track_ticks, probe_stamp);
+  assign low_next = (state == COMPARE && !probe_later) ? probe_position + 8'd1 : seek_low;
+  assign high_next = (state == COMPARE && probe_later) ? probe_position : seek_high;
+  assign middle_sum = {1'b0, low_next} + {1'b0, high_next} - 9'd1;
+  assign middle = 8'(middle_sum >> 1);
+  assign found = (low_next == 8'd0) ? 8'd0 : low_next - 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      seek_wanted <= 1'b0;
+    end else if (seek || (row && force_advance && searching)) begin
+      seek_wanted <= 1'b1;
+    end else if (!(row && force_advance) && (lo_valid || distance == 8'd0)) begin
+      seek_wanted <= 1'b0;
+    end
+  end
+
   // FETCH AND STEP
   // After a reset of the core alone only the newest sample is taken, because a
   // count modulo 256 cannot tell how many older ones the ring holds.
@@ -235,14 +276,6 @@ module traj_tracker #(
       hi_valid <= 1'b0;
       behind <= '0;
       recip_start <= 1'b0;
-    end else if (overwritten) begin
-      state <= IDLE;
-      ren <= 1'b0;
-      lo_index <= committed - 8'd128;
-      lo_valid <= 1'b0;
-      hi_valid <= 1'b0;
-      behind <= '0;
-      recip_start <= 1'b0;
     end else if (row && force_advance) begin
       // The end of a long gap moves lo, so any fetch in flight is dropped.
       state <= IDLE;
@@ -252,13 +285,30 @@ module traj_tracker #(
       lo_index <= lo_index + 8'd1;
       hi_valid <= 1'b0;
       behind <= '0;
+    end else if (seek_wanted && lo_valid) begin
+      // Any fetch or divide in flight is dropped, and lo stays in use until the
+      // result. A search runs on when lo is overwritten, because it replaces lo.
+      state <= ISSUE;
+      ren <= 1'b0;
+      recip_start <= 1'b0;
+      seek_low <= '0;
+      seek_high <= held;
+      seek_base <= committed - held;
+    end else if (overwritten && !searching) begin
+      state <= IDLE;
+      ren <= 1'b0;
+      lo_index <= committed - 8'd128;
+      lo_valid <= 1'b0;
+      hi_valid <= 1'b0;
+      behind <= '0;
+      recip_start <= 1'b0;
     end else begin
       ren <= 1'b0;
       recip_start <= 1'b0;
       case (state)
         IDLE: begin
           if (need_lo) begin
-            kind <= LOAD_LO;
+            probing <= 1'b0;
             read_index <= lo_index[6:0];
             ren <= 1'b1;
             state <= READ;
@@ -269,14 +319,7 @@ module traj_tracker #(
             if (behind != 8'd128) begin
               behind <= behind + 8'd1;
             end
-          end else if (can_back) begin
-            kind <= STEP_BACK;
-            read_index <= lo_index[6:0] - 7'd1;
-            ren <= 1'b1;
-            hi_valid <= 1'b0;
-            state <= READ;
           end else if (need_hi) begin
-            kind <= LOAD_HI;
             read_index <= lo_index[6:0] + 7'd1;
             ren <= 1'b1;
             scan_index <= lo_index + 8'd2;
@@ -288,22 +331,35 @@ module traj_tracker #(
           state <= CAPTURE;
         end
         CAPTURE: begin
-          if (kind == LOAD_LO) begin
+          if (probing) begin
+            probe_stamp <= rdata[63:48];
+            state <= COMPARE;
+          end else begin
             lo <= rdata;
             lo_valid <= 1'b1;
             state <= IDLE;
-          end else begin
-            hi <= rdata;
-            state <= CHECK;
           end
         end
-        CHECK: begin
-          span <= lo[63:48] - hi[63:48];
-          state <= START;
+        ISSUE, COMPARE: begin
+          seek_low <= low_next;
+          seek_high <= high_next;
+          if (low_next != high_next) begin
+            probing <= 1'b1;
+            probe_position <= middle;
+            read_index <= 7'(seek_base + middle);
+            ren <= 1'b1;
+            state <= READ;
+          end else begin
+            lo_index <= seek_base + found;
+            behind <= found;
+            lo_valid <= 1'b0;
+            hi_valid <= 1'b0;
+            state <= IDLE;
+          end
         end
         // Reads run one a cycle ahead of the compare, and a sample that the
         // tracked time has passed becomes lo without its reciprocal, so that a
-        // bracket far behind catches up at a sample a cycle. Read data is only
+        // bracket behind catches up at a sample a cycle. Read data is only
         // registered in its own cycle, as the ring's access time leaves no room.
         SCAN: begin
           if (fetched_valid && !fetched_passed) begin
@@ -336,12 +392,6 @@ module traj_tracker #(
           if (recip_done) begin
             state <= IDLE;
             hi_valid <= 1'b1;
-            if (kind == STEP_BACK) begin
-              lo <= hi;
-              hi <= lo;
-              lo_index <= lo_index - 8'd1;
-              behind <= behind - 8'd1;
-            end
           end
         end
         default: begin
@@ -349,7 +399,7 @@ module traj_tracker #(
         end
       endcase
 
-      // A gap fixes the oldest sample that a step back may reach.
+      // A gap fixes the oldest sample that a search may reach.
       if (row && gap_enter) begin
         behind <= '0;
       end else if (row && gap_leave && discard) begin
@@ -371,16 +421,11 @@ module traj_tracker #(
   end
 
   // DIFFERENCE OF THE BRACKET
-  logic [63:0] diff_upper;
-  logic [63:0] diff_lower;
   logic [17*FIELDS-1:0] diff_next;
-
-  assign diff_upper = (kind == STEP_BACK) ? lo : hi;
-  assign diff_lower = (kind == STEP_BACK) ? hi : lo;
 
   always_comb begin
     for (int i = 0; i < FIELDS; i++) begin
-      diff_next[17 * i +: 17] = {diff_upper[16 * i + 15], diff_upper[16 * i +: 16]} - {diff_lower[16 * i + 15], diff_lower[16 * i +: 16]};
+      diff_next[17 * i +: 17] = {hi[16 * i + 15], hi[16 * i +: 16]} - {lo[16 * i + 15], lo[16 * i +: 16]};
     end
   end
 
@@ -465,6 +510,6 @@ module traj_tracker #(
     return 16'(time_ticks - stamp) >= 16'h8000;
   endfunction
 
-  assign active = (state != IDLE) || recip_busy || frac_busy || frac_stale || need_lo || need_hi || can_advance || can_back || overwritten || (wptr_gray != wptr_seen);
+  assign active = (state != IDLE) || recip_busy || frac_busy || frac_stale || seek_wanted || need_lo || need_hi || can_advance || overwritten || (wptr_gray != wptr_seen);
 
 endmodule

@@ -12,6 +12,8 @@ module trajectory
   input  frame_t            frame,    // width is not needed here
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic              frame_start,
+  input  logic              header_taken,
+  input  logic [15:0]       header_time,
   input  logic              frame_end,
   input  logic              frame_abort,
   input  logic              row_start,
@@ -59,12 +61,13 @@ module trajectory
 
   // The unit's own activity reaches the gate through a flop on the free clock,
   // to keep the gate's enable path short. A gated cycle lost at the start of
-  // an activity only stalls the unit, because every gated register holds.
+  // an activity only stalls the unit, because every gated register holds. The
+  // frame start is counted too, so that the header's search loses no cycle.
   always_ff @(posedge clk) begin
-    activity <= busy || gyro_active || ois_active;
+    activity <= busy || gyro_active || ois_active || frame_start || header_taken;
   end
 
-  assign clock_en = rst || ring_rst || frame_start || frame_end || frame_abort || wdone || activity;
+  assign clock_en = rst || ring_rst || frame_start || header_taken || frame_end || frame_abort || wdone || activity;
 
   clock_gate u_clock_gate (
     .clk     (clk),
@@ -95,10 +98,6 @@ module trajectory
   // FRAME CONTEXT
   logic        frame_active;
   logic        frame_ended;       // the last frame ended with FRAME_END
-  logic        frame_seen;
-  logic        period_valid;
-  logic [15:0] frame_ts;
-  logic [15:0] previous_ts;
   logic [15:0] row_time;
   logic [12:0] frame_height;
   logic [15:0] frame_seq;
@@ -120,14 +119,10 @@ module trajectory
     if (rst) begin
       frame_active <= 1'b0;
       frame_ended <= 1'b0;
-      frame_seen <= 1'b0;
-      period_valid <= 1'b0;
       generation <= 1'b0;
     end else if (frame_start) begin
       frame_active <= 1'b1;
       frame_ended <= 1'b0;
-      frame_seen <= 1'b1;
-      period_valid <= frame_seen;
       generation <= !generation;
     end else if (frame_end) begin
       frame_active <= 1'b0;
@@ -140,8 +135,6 @@ module trajectory
 
   always_ff @(posedge gclk) begin
     if (frame_start) begin
-      previous_ts <= frame_ts;
-      frame_ts <= frame.timestamp;
       row_time <= frame.row_time;
       frame_height <= frame.height;
       frame_seq <= frame.seq_number;
@@ -156,31 +149,24 @@ module trajectory
   end
 
   // ROW TIMES
-  // During blanking the brackets follow the projected start of the next frame.
+  // The brackets are settled for the next row's time, and through blanking for
+  // the time after the last row. A frame start searches them afresh.
   logic [23:0] next_time;
   logic [23:0] last_time;
-  logic [15:0] track_ticks;
   logic [23:0] following_time;
   logic [23:0] row_step;
-  logic [15:0] projected_ts;
 
-  assign projected_ts = frame_ts + frame_ts - previous_ts;
   assign following_time = next_time + {8'h00, row_time};
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       next_time <= '0;
       last_time <= '0;
-      track_ticks <= '0;
-    end else if (frame_start) begin
-      next_time <= {frame.timestamp, 8'h00};
-      track_ticks <= frame.timestamp;
+    end else if (header_taken) begin
+      next_time <= {header_time, 8'h00};
     end else if (row_taken) begin
       next_time <= following_time;
       last_time <= next_time;
-      track_ticks <= following_time[23:8];
-    end else if (frame_end && period_valid) begin
-      track_ticks <= projected_ts;
     end
   end
 
@@ -206,11 +192,11 @@ module trajectory
     .ren        (gyro_ren),
     .raddr      (gyro_raddr),
     .rdata      (gyro_rdata),
-    .track_ticks (track_ticks),
     .row        (row_taken),
     .row_time   (next_time),
     .row_step   (row_step),
-    .retime     (row_taken || frame_start),
+    .retime     (row_taken || header_taken),
+    .seek       (header_taken),
     .snap_base  (gyro_base),
     .snap_diff  (gyro_diff),
     .snap_frac  (gyro_frac),
@@ -226,11 +212,11 @@ module trajectory
     .ren        (ois_ren),
     .raddr      (ois_raddr),
     .rdata      (ois_rdata),
-    .track_ticks (track_ticks),
     .row        (row_taken),
     .row_time   (next_time),
     .row_step   (row_step),
-    .retime     (row_taken || frame_start),
+    .retime     (row_taken || header_taken),
+    .seek       (header_taken),
     .snap_base  (ois_base),
     .snap_diff  (ois_diff),
     .snap_frac  (ois_frac),
@@ -308,7 +294,6 @@ module trajectory
   always_ff @(posedge gclk) begin
     if (frame_start) begin
       step_wanted <= frame_ended && frame.has_reference;
-      step_end <= next_time;
       step_seq <= frame_seq;
       step_table <= frame_table;
       step_focal <= frame_focal;
@@ -316,6 +301,9 @@ module trajectory
   end
 
   always_ff @(posedge gclk) begin
+    if (frame_end) begin
+      step_end <= next_time;
+    end
     if (frame_stage[1]) begin
       step_gap <= next_time - step_end;
     end
