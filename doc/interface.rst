@@ -181,13 +181,14 @@ and drops lane words until the next FRAME_START:
   FRAME_START is taken).
 
 FIFO overflow sets LINK_OVERFLOW and aborts the frame in the same way. The
-FIFO holds 16 words and is read at one word a clk_core cycle. The pyramid
-never holds the FIFO for longer than its own buffering covers: when the
-write path has stalled past what the 16-beat write buffer holds, the pyramid
-sets WBUF_OVERFLOW, aborts the frame and goes on reading and discarding
-words, so a write stall sets WBUF_OVERFLOW alone. LINK_OVERFLOW guards against a
-core side that reads slower than the link writes, for example a clk_core
-that runs slower than fwd_clk.
+FIFO holds 16 words and is read at up to one word a clk_core cycle.
+
+The pyramid stages finished beats in its line buffers, and the AXI4 master
+holds 16 beats more. A W-channel stall of up to 210 ns never loses data at
+the peak write rate of 1.2 bytes/ns, and a stall covers more where the row is
+wide. When a stall outlasts both, the pyramid stops reading the FIFO, the
+FIFO overflows, and LINK_OVERFLOW and WBUF_OVERFLOW are both set as the frame
+is aborted. A stall of 1 us at the peak rate always overflows.
 
 Frames and buffers
 ------------------

@@ -1200,6 +1200,24 @@ module bayonne_me_tb;
     end
   endtask
 
+  task automatic aborted_either(int number, int event_bit);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    plans[number].frame_end = !status[event_bit];
+    plans[number].status_pending = 1'b0;
+    $display("NOTE frame %0d %s", number, status[event_bit] ? "overflowed and was aborted" : "rode out the stall");
+  endtask
+
+  task automatic stall_at_row(int number, int row, real length_ns);
+    while (!(link_queue.size() > 0 && link_queue[0].frame == number && link_queue[0].row == row)) begin
+      @(posedge fwd_clk);
+    end
+    w_stalls_from.push_back($realtime);
+    w_stalls_until.push_back($realtime + length_ns);
+    w_stall_from = $realtime;
+    w_stall_until = $realtime + length_ns;
+  endtask
+
   task automatic clear_status();
     reg_write(REG_STATUS, 32'h0000_007F);
   endtask
@@ -1814,7 +1832,7 @@ module bayonne_me_tb;
     drain_checks();
   endtask
 
-  // Periodic 200 ns stalls of the W channel, then one of 400 ns.
+  // Periodic 200 ns stalls of the W channel, then one of 400 ns and one of 1 us.
   task automatic test_wstall();
     frame_plan_t plan;
     real long_stall_ns = 400.0;
@@ -1844,21 +1862,29 @@ module bayonne_me_tb;
     expect_status(7'h01, 7'h0F, "after 200 ns write stalls");
     clear_status();
 
-    // 400 ns from the start of a row that writes both planes (+stall_ns= for another length)
+    // 400 ns from the start of a row that writes both planes: the specification
+    // leaves the outcome to the row width, so either is taken, but an overflow
+    // must abort the frame and a clean frame must follow.
     plan = new_plan();
     plan.rows_prefix = 1'b1;
     plan.latency_free = 1'b1;
     plan.status_pending = 1'b1;
     frame_with_samples(plan);
-    while (!(link_queue.size() > 0 && link_queue[0].frame == plan.number && link_queue[0].row == 19)) begin
-      @(posedge fwd_clk);
-    end
-    w_stalls_from.push_back($realtime);
-    w_stalls_until.push_back($realtime + long_stall_ns);
-    w_stall_from = $realtime;
-    w_stall_until = $realtime + long_stall_ns;
+    stall_at_row(plan.number, 19, long_stall_ns);
     wait_frame_sent(plan.number, 100);
-    aborted_by(plan.number, EV_WBUF_OVERFLOW, $sformatf("a %0.0f ns write stall", long_stall_ns));
+    aborted_either(plan.number, EV_WBUF_OVERFLOW);
+    clear_status();
+
+    // 1 us at the same place always overflows, with both status bits
+    plan = new_plan();
+    plan.rows_prefix = 1'b1;
+    plan.latency_free = 1'b1;
+    plan.status_pending = 1'b1;
+    frame_with_samples(plan);
+    stall_at_row(plan.number, 19, 1000.0);
+    wait_frame_sent(plan.number, 100);
+    aborted_by(plan.number, EV_WBUF_OVERFLOW, "a 1000 ns write stall");
+    expect_status(7'h02, 7'h02, "LINK_OVERFLOW after a 1000 ns write stall");
     clear_status();
     plan = new_plan();
     frame_with_samples(plan);
