@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 # FOUR-STATE RUNS
 if [ "$1" = "--four-state" ]; then
   shift
-  exec make -s -f tools/sim.mk bench-poppy POPPY_TESTS="${*:-registers}"
+  exec make -s -f tools/sim.mk bench-four-state FOUR_STATE_TESTS="${*:-registers}"
 fi
 
 # EVERY RUN, OR THE NAMED ONES

@@ -1,0 +1,141 @@
+# Units are ps and fF, as in the ASAP7 libraries.
+
+# TEST PORTS
+# Sign-off holds scan_en and test_mode at 0 in this mode. The layout flow sets
+# ::test_ports_free to 1 before reading this file and leaves both free, so that
+# shift paths behind the clock gates stay timed and get their hold repair
+# together with the functional ones (an ICG whose SE is held at 1 passes no
+# edge in the timer).
+if {![info exists ::test_ports_free]} {
+  set ::test_ports_free 0
+}
+set test_ports [get_ports {scan_en test_mode}]
+if {!$::test_ports_free} {
+  # functional mode, scan shift off
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode, reset synchronizers in use
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# CLOCKS
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name fwd_clk -period 1250 [get_ports fwd_clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 37.5 [get_clocks fwd_clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+# The SRAM views are typical only, so they take 10% both ways.
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+# typical-only SRAM views, late side
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# LINK
+# The lane budget counts from the fwd_clk pin, so no reference pin is taken.
+set link_inputs [get_ports {link_lane0[*] link_lane1[*]}]
+set_input_delay -clock fwd_clk -max 900 $link_inputs
+set_input_delay -clock fwd_clk -min 300 $link_inputs
+
+# AXI4 MASTER
+set core_outside [at_mean_arrival clk_core]
+set axi_inputs [get_ports {axi_awready axi_wready axi_bid[*] axi_bresp[*] axi_bvalid axi_arready axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid}]
+set axi_outputs [get_ports {axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awqos[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_wvalid axi_bready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arqos[*] axi_arvalid axi_rready}]
+set_input_delay {*}$core_outside -max 450 $axi_inputs
+set_input_delay {*}$core_outside -min 0 $axi_inputs
+set_output_delay {*}$core_outside -max 450 $axi_outputs
+set_output_delay {*}$core_outside -min 0 $axi_outputs
+
+# RESULTS
+set_input_delay {*}$core_outside -max 400 [get_ports res_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports res_ready]
+set_output_delay {*}$core_outside -max 400 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {res_valid res_data[*]}]
+
+# AHB-LITE SLAVE AND INTERRUPT
+set h_outside [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay {*}$h_outside -max 1250 $ahb_inputs
+set_input_delay {*}$h_outside -min 0 $ahb_inputs
+set_output_delay {*}$h_outside -max 1250 $ahb_outputs
+set_output_delay {*}$h_outside -min 0 $ahb_outputs
+set_output_delay {*}$h_outside -max 1000 [get_ports irq]
+set_output_delay {*}$h_outside -min 0 [get_ports irq]
+
+# SCAN PORTS
+# Chain 0 holds the fwd_clk flops, chain 1 the hclk flops, chains 2 to 7 the
+# clk_core flops, so each scan port is timed against its chain's clock.
+set fwd_outside [at_mean_arrival fwd_clk]
+set_input_delay {*}$fwd_outside -max 500 [get_ports {scan_in[0]}]
+set_input_delay {*}$fwd_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$fwd_outside -max 500 [get_ports {scan_out[0]}]
+set_output_delay {*}$fwd_outside -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$h_outside -max 1000 [get_ports {scan_in[1]}]
+set_input_delay {*}$h_outside -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$h_outside -max 1000 [get_ports {scan_out[1]}]
+set_output_delay {*}$h_outside -min 0 [get_ports {scan_out[1]}]
+set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 400 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 400 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+# Left free in the flow, scan_en and test_mode reach every domain. Both are
+# static in each mode, where sign-off holds them, so here they only need to
+# reach every pin within a cycle of each clock.
+if {$::test_ports_free} {
+  set_input_delay {*}$core_outside 0 $test_ports
+  set_input_delay {*}$fwd_outside 0 -add_delay $test_ports
+  set_input_delay {*}$h_outside 0 -add_delay $test_ports
+}
+
+# RESETS
+# core_rst_n and axi_aresetn are asynchronous and enter through reset_sync, bounded by the clk_core period
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n axi_aresetn}]
+# no hold or removal check on these asynchronous pins
+set_false_path -hold -from [get_ports {core_rst_n axi_aresetn}]
+# fwd_rst_n is asynchronous and enters through reset_sync, bounded by the fwd_clk period
+set_max_delay 1250 -ignore_clock_latency -from [get_ports fwd_rst_n]
+# no hold or removal check on this asynchronous pin
+set_false_path -hold -from [get_ports fwd_rst_n]
+# hrst_n is asynchronous and enters through reset_sync, bounded by the hclk period
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hrst_n]
+# no hold or removal check on this asynchronous pin
+set_false_path -hold -from [get_ports hrst_n]
+
+# CROSSINGS
+# The three clocks are asynchronous, and every crossing ends in a synchronizer,
+# a Gray pointer or data held behind a handshake. Each is bounded by the
+# destination period, and has no hold check.
+# into clk_core, bounded by its period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {fwd_clk hclk}] -to [get_clocks clk_core]
+# asynchronous into clk_core, no hold check
+set_false_path -hold -from [get_clocks {fwd_clk hclk}] -to [get_clocks clk_core]
+# into fwd_clk, bounded by its period
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks {clk_core hclk}] -to [get_clocks fwd_clk]
+# asynchronous into fwd_clk, no hold check
+set_false_path -hold -from [get_clocks {clk_core hclk}] -to [get_clocks fwd_clk]
+# into hclk, bounded by its period
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks {clk_core fwd_clk}] -to [get_clocks hclk]
+# asynchronous into hclk, no hold check
+set_false_path -hold -from [get_clocks {clk_core fwd_clk}] -to [get_clocks hclk]

@@ -1,0 +1,46 @@
+# Units are ps and fF, as in the ASAP7 libraries.
+
+# TEST PORTS
+# scan_en and test_mode are held at 1 in scan shift: every chain shifts and
+# the tester drives each reset pin straight into its domain.
+# scan shift mode
+set_case_analysis 1 [get_ports scan_en]
+# test mode, reset synchronizers bypassed
+set_case_analysis 1 [get_ports test_mode]
+
+# CLOCKS
+# The tester drives one 100 MHz clock into all three clock pins.
+create_clock -name scan_clk -period 10000 [get_ports {clk_core fwd_clk hclk}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+# The SRAM views are typical only, so they take 10% both ways.
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+# typical-only SRAM views, late side
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PORTS
+# Every data port, resets included, is timed at 40% of the test clock.
+set scan_outside [at_mean_arrival scan_clk]
+set data_inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan_outside -max 4000 $data_inputs
+set_input_delay {*}$scan_outside -min 0 $data_inputs
+set_output_delay {*}$scan_outside -max 4000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]

@@ -1,0 +1,98 @@
+# MACRO PLACEMENT
+# The SRAMs' pins sit on their west edge in R0, with clock and address at the
+# top, so every macro on the north edge is flipped to turn that corner south.
+set channel 8.0
+set sad_width 40.0
+set west_strip 22.0
+
+set core [[block] getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+set core_x2 [microns [$core xMax]]
+set core_y2 [microns [$core yMax]]
+
+set line_buffers {}
+set windows {}
+set current_blocks {}
+set rings {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macros]] {
+  set master [[$inst getMaster] getName]
+  set unit [lindex [split [$inst getName] ./] 0]
+  switch -glob $master:$unit {
+    fakeram_256x128:u_pyramid { lappend line_buffers $inst }
+    fakeram_256x128:* { lappend windows $inst }
+    fakeram_256x64:* { lappend current_blocks $inst }
+    fakeregfile_128x64:* { lappend rings $inst }
+    default { flow_error "macro [$inst getName] of $master has no place in the floorplan" }
+  }
+}
+foreach {group count} {line_buffers 3 windows 4 current_blocks 2 rings 2} {
+  if {[llength [set $group]] != $count} {
+    flow_error "expected $count macros for $group, found [llength [set $group]]"
+  }
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# The M4 pins must meet the M4 tracks (48 nm pitch), so y is snapped into the
+# core on that pitch, and the macro is then placed exactly there.
+proc place_sram {inst x y orientation} {
+  set pitch 0.048
+  set y_low [microns [[[block] getCoreArea] yMin]]
+  set y [expr {$y > $y_low + 1.0 ? $pitch * floor($y / $pitch + 1e-6) : $pitch * ceil($y / $pitch - 1e-6)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "FLOORPLAN macro %-36s %-18s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+}
+
+lassign [macro_size [lindex $windows 0]] sram_width sram_height
+lassign [macro_size [lindex $current_blocks 0]] block_width block_height
+lassign [macro_size [lindex $rings 0]] ring_width ring_height
+
+# Line buffers facing east, flush south
+set x [expr {$core_x + $west_strip}]
+foreach inst $line_buffers {
+  place_sram $inst $x $core_y MY
+  set x [expr {$x + $sram_width + $channel}]
+}
+set line_buffer_east [expr {$x - $channel}]
+
+# Reference windows flush north, pairs facing the SAD region
+set window_y [expr {$core_y2 - $sram_height}]
+set rw3_x [expr {$core_x2 - $sram_width}]
+set rw2_x [expr {$rw3_x - $channel - $sram_width}]
+set sad_x [expr {$rw2_x - $sad_width}]
+set rw1_x [expr {$sad_x - $sram_width}]
+set rw0_x [expr {$rw1_x - $channel - $sram_width}]
+place_sram [lindex $windows 0] $rw0_x $window_y R180
+place_sram [lindex $windows 1] $rw1_x $window_y R180
+place_sram [lindex $windows 2] $rw2_x $window_y MX
+place_sram [lindex $windows 3] $rw3_x $window_y MX
+
+# Current blocks flush south-east, facing the SAD region
+place_sram [lindex $current_blocks 0] $rw2_x $core_y R0
+place_sram [lindex $current_blocks 1] $rw3_x $core_y R0
+
+# Sample rings flush south, beside the AHB pins
+place_sram [lindex $rings 0] $rw0_x $core_y R0
+place_sram [lindex $rings 1] [expr {$rw0_x + $ring_width + $channel}] $core_y R0
+
+check_macros $channel
+
+# CHANNELS
+# Soft blockages keep logic out of the channels between macros, which hold the
+# pin escapes and the hold buffers of the SRAM inputs.
+proc soft_blockage {x1 y1 x2 y2} {
+  set blockage [odb::dbBlockage_create [block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  $blockage setSoft
+}
+foreach {west east} [list {*}[lrange $line_buffers 0 1] {*}[lrange $line_buffers 1 2] \
+    {*}[lrange $windows 0 1] {*}[lrange $windows 2 3] {*}$current_blocks {*}$rings] {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  soft_blockage [microns [$west_box xMax]] [microns [expr {max([$west_box yMin], [$east_box yMin])}]] \
+    [microns [$east_box xMin]] [microns [expr {min([$west_box yMax], [$east_box yMax])}]]
+}

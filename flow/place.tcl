@@ -1,0 +1,38 @@
+source flow/setup.tcl
+read_libraries
+read_db $build/2_floorplan.odb
+read_constraints
+
+# GLOBAL PLACEMENT
+# A first timing-driven placement gives the flops their places, the chains
+# are stitched along them, and an incremental pass settles the new nets.
+set density 0.60
+global_placement -timing_driven -density $density -random_seed 1
+source flow/scan_stitch.tcl
+global_placement -incremental -density $density -random_seed 1
+
+# REPAIR
+# Every port gets a buffer of its own, then slew, load and fanout are mended
+# (scan_en among them), and setup is repaired on placed wires.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies 3_place
+check_constraints 3_place
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place.v
+
+# The equivalence check compares the functional netlist: scan outputs come
+# off this copy, as they come off the reference.
+foreach bterm [[block] getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place_equiv.v
