@@ -263,8 +263,10 @@ module pyramid
   assign s3_pair = s3_row[12:2];
 
   always_ff @(posedge gclk) begin
-    if (s3_valid && s3_col[3:0] != 4'd15) begin
-      half_pack[8*s3_col[3:0] +: 8] <= s3_half;
+    for (int slot = 0; slot < 15; slot++) begin
+      if (s3_valid && s3_col[3:0] == 4'(slot)) begin
+        half_pack[8*slot +: 8] <= s3_half;
+      end
     end
   end
 
@@ -346,8 +348,10 @@ module pyramid
   assign quarter_done = s4_valid & ((quarter_slot == 4'd15) | s4_last);
 
   always_ff @(posedge gclk) begin
-    if (s4_valid && quarter_slot != 4'd15) begin
-      quarter_pack[8*quarter_slot +: 8] <= quarter_pixel;
+    for (int slot = 0; slot < 15; slot++) begin
+      if (s4_valid && quarter_slot == 4'(slot)) begin
+        quarter_pack[8*slot +: 8] <= quarter_pixel;
+      end
     end
   end
 
