@@ -78,3 +78,12 @@ Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
 repair 33 s, placed timing 5 s, floorplan check 8 s, equivalence 34 s, the
 early sign-off run 6 min.
+   * - 06
+     - RTL, SAD_COLUMNS = 1
+     - bench only: 9 of 12 runs fail
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
