@@ -20,6 +20,7 @@ RUN_SYNTH = SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) TOP=$(TOP) SDC=$(FUNC_SDC)
 # The layout tool takes OpenROAD's Tcl; each stage script runs in a session
 # of its own and ends with exit.
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # EQUIVALENCE
 # The reference is the RTL as written, in word-level cells, with the SRAMs as

@@ -71,3 +71,97 @@ bench-four-state:
 
 bench-clean:
 	rm -rf $(SIM_BUILD)/verilator $(SIM_BUILD)/runs $(SIM_BUILD)/poppy
+
+# GATE-LEVEL RUNS
+# Scan shift and four-state reset on a netlist, with the kit's cell models:
+# make scan-sim NETLIST=build/bayonne_me/3_place.v
+NETLIST ?= build/bayonne_me/6_final.v
+CHAINS ?= build/bayonne_me/reports/3_scan_chains.rpt
+GATE_BUILD ?= $(SIM_BUILD)/gate
+GATE_THREADS ?= 1
+GATE_TIMEOUT ?= 600
+KIT_MODELS ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
+SCAN_CASE ?= $(SIM_ROOT)/tests/cases/scan_cut_chain
+RESET_CASE ?= $(SIM_ROOT)/tests/cases/reset_gated_valid
+CUT_CHAIN ?= 4
+
+GATE_NETLIST = $(abspath $(NETLIST))
+GATE_CHAINS = $(abspath $(CHAINS))
+
+# The kit has models of its RVT cells alone. The LVT and SLVT cells have the
+# same function, so their models are the RVT ones under the other names, and
+# the filler, tap and decap cells of the routed netlist are empty modules.
+# The kit's own clock gate model is used, not tb/icg_cell.sv.
+KIT_FILES = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
+GATE_CELLS = $(GATE_BUILD)/asap7_cells.v
+
+$(GATE_CELLS): $(KIT_FILES)
+	@mkdir -p $(GATE_BUILD)
+	@for vt in R L SL; do \
+	  for file in $(KIT_FILES); do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; \
+	  done; \
+	done > $@.tmp
+	@mv $@.tmp $@
+
+# The cell models carry no delays, so the netlist runs with specify blocks off.
+GATE_SIM = $(POPPY) sim $(GATE_CELLS) $(MODEL_FILES) --timescale 1ns/1ps -nospecify \
+  --threads 1 --build-threads $(GATE_THREADS)
+
+# One bench run: $(1) netlist, $(2) bench file under tb/, $(3) log, $(4) plusargs.
+# Prints the verdict and the run time, and leaves the exit code in status. A
+# run past GATE_TIMEOUT seconds is stopped and counts as failed.
+define gate_run
+test -f $(1) || { echo "no netlist $(1)"; exit 1; }; \
+mkdir -p $(dir $(3)); start=$$(date +%s.%N); \
+timeout $(GATE_TIMEOUT) $(GATE_SIM) $(1) $(SIM_ROOT)/tb/$(2) --top $(basename $(notdir $(2))) $(4) > $(3) 2>&1; status=$$?; \
+printf '%s: %s (exit %d, %.1f s)\n' $(notdir $(3)) "$$(grep -x '[A-Z]* PASS\|[A-Z]* FAIL' $(3) | tail -n 1)" \
+  $$status $$(echo "$$(date +%s.%N) - $$start" | bc)
+endef
+
+# A bad case passes only when its run fails, every line of $(2) is found in
+# an error, and every error holds a line of $(3).
+define expect_failures
+{ [ $$status -ne 0 ] && grep -qx '[A-Z]* FAIL' $(1); } || { echo "$(1): the bad case was not caught"; exit 1; }; \
+grep '^ERROR: ' $(1) | sed 's/^ERROR: [^ ]* //' > $(1).errors; \
+while read -r expected; do \
+  grep -qF -- "$$expected" $(1).errors || { echo "$(1): expected error missing: $$expected"; exit 1; }; \
+done < $(2); \
+if grep -vF -f $(3) $(1).errors; then echo "$(1): errors beyond $(notdir $(3))"; exit 1; fi; \
+echo "$(notdir $(1)): $$(wc -l < $(1).errors) errors, as expected"
+endef
+
+.PHONY: scan-sim scan-sim-test reset-sim reset-sim-test
+
+scan-sim: $(GATE_CELLS)
+	@test -f $(GATE_CHAINS) || { echo "no chain report $(GATE_CHAINS)"; exit 1; }
+	@$(call gate_run,$(GATE_NETLIST),scan/scan_shift_tb.sv,$(GATE_BUILD)/scan_shift.log,+chains=$(GATE_CHAINS)); \
+	  grep '^chain\|^ERROR' $(GATE_BUILD)/scan_shift.log; \
+	  [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(GATE_BUILD)/scan_shift.log
+
+# The case netlist in tests/cases, then the given netlist with one chain cut.
+scan-sim-test: $(GATE_CELLS)
+	@$(call gate_run,$(SCAN_CASE).v,scan/scan_shift_tb.sv,$(GATE_BUILD)/scan_case.log,+chains=$(SCAN_CASE).rpt); \
+	  $(call expect_failures,$(GATE_BUILD)/scan_case.log,$(SCAN_CASE).expect,$(SCAN_CASE).expect)
+	@test -f $(GATE_NETLIST) && test -f $(GATE_CHAINS) || { echo "no netlist or chain report"; exit 1; }
+	@awk -v chain=$(CUT_CHAIN) -v expect=$(GATE_BUILD)/scan_cut.expect -f $(SIM_ROOT)/scripts/scan_cut_chain.awk \
+	  $(GATE_CHAINS) $(GATE_NETLIST) > $(GATE_BUILD)/scan_cut.v
+	@$(call gate_run,$(GATE_BUILD)/scan_cut.v,scan/scan_shift_tb.sv,$(GATE_BUILD)/scan_cut.log,+chains=$(GATE_CHAINS)); \
+	  $(call expect_failures,$(GATE_BUILD)/scan_cut.log,$(GATE_BUILD)/scan_cut.expect,$(GATE_BUILD)/scan_cut.expect)
+
+reset-sim: $(GATE_CELLS)
+	@$(call gate_run,$(GATE_NETLIST),reset/reset_four_state_tb.sv,$(GATE_BUILD)/reset_four_state.log,); \
+	  grep 'known since\|edges checked\|^ERROR' $(GATE_BUILD)/reset_four_state.log; \
+	  [ $$status -eq 0 ] && grep -qx 'RESET PASS' $(GATE_BUILD)/reset_four_state.log
+
+# The case netlist in tests/cases, then the given netlist with every clock gate
+# closed, which must leave res_valid unknown.
+reset-sim-test: $(GATE_CELLS)
+	@$(call gate_run,$(RESET_CASE).v,reset/reset_four_state_tb.sv,$(GATE_BUILD)/reset_case.log,); \
+	  $(call expect_failures,$(GATE_BUILD)/reset_case.log,$(RESET_CASE).expect,$(RESET_CASE).expect)
+	@test -f $(GATE_NETLIST) || { echo "no netlist $(GATE_NETLIST)"; exit 1; }
+	@awk -f $(SIM_ROOT)/scripts/reset_close_gates.awk $(GATE_NETLIST) > $(GATE_BUILD)/reset_closed.v
+	@echo 'res_valid is x' > $(GATE_BUILD)/reset_closed.expect
+	@echo ' is x at ' > $(GATE_BUILD)/reset_closed.allowed
+	@$(call gate_run,$(GATE_BUILD)/reset_closed.v,reset/reset_four_state_tb.sv,$(GATE_BUILD)/reset_closed.log,); \
+	  $(call expect_failures,$(GATE_BUILD)/reset_closed.log,$(GATE_BUILD)/reset_closed.expect,$(GATE_BUILD)/reset_closed.allowed)
