@@ -14,6 +14,7 @@ lib_set = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS := $(call lib_set,SS)
+FAST_LIBS := $(call lib_set,FF)
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -36,10 +37,11 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 include tools/flow.mk
--include tools/sim.mk
+include tools/sim.mk
 
 export TOP BUILD THREADS PLATFORM_DIR FUNC_SDC TECH_LEF DONT_USE
 export FLOW_SLOW_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+export FLOW_FAST_LIBS := $(FAST_LIBS) $(MACRO_LIBS)
 export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 stamp = python3 scripts/stamp.py
@@ -48,9 +50,16 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins
 	flow/pdn.tcl flow/capture.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
+FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: ci all synth floorplan place timing early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
-all: timing
+.PHONY: ci all synth floorplan place timing cts route eco finish measure measure-test gds views gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+all: layout
+
+# The whole layout with its own measurements and gate-level runs
+layout: gds measure gate-sims
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
@@ -92,6 +101,140 @@ $(BUILD)/reports/3_timing.rpt: $(STAMPS)/timing
 
 timing: $(BUILD)/reports/3_timing.rpt
 
+# CLOCK TREES
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	@$(stamp) $@ $< $(CTS_SCRIPTS) $(FUNC_SDC) tools/flow.mk $(LAYOUT_HOOKS) --text "$(FLOW_FAST_LIBS)"
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(RUN_LAYOUT) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -30 $(LOGS)/4_cts.log; exit 1)
+	@grep "^TIMING" $(LOGS)/4_cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+# ROUTING
+$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+	@$(stamp) $@ $< $(ROUTE_SCRIPTS) $(FUNC_SDC) tools/flow.mk $(LAYOUT_HOOKS)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(RUN_LAYOUT) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -30 $(LOGS)/5_route.log; exit 1)
+	@grep "^TIMING" $(LOGS)/5_route.log
+
+route: $(BUILD)/5_route.odb
+
+# TIMING ECO ON THE ROUTED DESIGN
+$(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
+	@$(stamp) $@ $< $(ECO_SCRIPTS) $(FUNC_SDC) tools/flow.mk $(LAYOUT_HOOKS)
+
+$(BUILD)/5_2_eco.odb: $(STAMPS)/eco
+	$(RUN_LAYOUT) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -30 $(LOGS)/5_eco.log; exit 1)
+	@grep "^TIMING" $(LOGS)/5_eco.log
+
+eco: $(BUILD)/5_2_eco.odb
+
+# EXTRACTION AND RESULTS
+$(STAMPS)/finish: $(BUILD)/5_2_eco.odb FORCE
+	@$(stamp) $@ $< $(FINISH_SCRIPTS) $(FUNC_SDC) tools/flow.mk
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish
+	$(RUN_LAYOUT) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -30 $(LOGS)/6_finish.log; exit 1)
+	@grep "^TIMING" $(LOGS)/6_finish.log
+
+finish: $(BUILD)/6_final.odb
+
+# GDS
+# The SRAMs have no layout in the kit, so their cells hold only the outline
+# and sign-off takes them as black boxes.
+CELL_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PYTHON_EXE ?= python3
+GDS_ARGS = --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+	$(foreach gds,$(CELL_GDS),--gds $(gds)) $(foreach macro,$(MACROS),--abstract $(macro))
+
+$(STAMPS)/gds: $(BUILD)/6_final.odb FORCE
+	@$(stamp) $@ $(BUILD)/6_final.def scripts/def_to_gds.py --text "$(GDS_ARGS)"
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/def_to_gds.py $(BUILD)/6_final.def $@ $(GDS_ARGS) --routed > $(LOGS)/6_gds.log 2>&1 || (tail -30 $(LOGS)/6_gds.log; exit 1)
+	@grep -A12 "signal vias" $(LOGS)/6_gds.log
+
+gds: $(BUILD)/6_final.gds
+
+# HAND-OFF VIEWS
+# A session for each mode and corner. The kit has one set of extraction
+# rules, so the typical corner reads the slow corner's parasitics.
+VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+view_libs = $(call lib_set,$(1)) $(MACRO_LIBS)
+view_spef = $(BUILD)/6_final_$(if $(filter FF,$(1)),FF,SS).spef
+
+define RUN_VIEW
+VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" VIEW_SPEF=$(call view_spef,$(2)) $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/7_views_$(1)_$(2).log 2>&1 || (tail -30 $(LOGS)/7_views_$(1)_$(2).log; exit 1)
+@grep -h "^VIEWS" $(LOGS)/7_views_$(1)_$(2).log
+
+endef
+
+$(STAMPS)/views: $(BUILD)/6_final.odb FORCE
+	@$(stamp) $@ $< $(BUILD)/6_final.v $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef flow/setup.tcl flow/views.tcl \
+		constraints/func.sdc constraints/shift.sdc tools/flow.mk --text "$(foreach corner,$(VIEW_CORNERS),$(call view_libs,$(corner)))"
+
+$(VIEWS)/$(TOP).lef: $(STAMPS)/views
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call RUN_VIEW,$(mode),$(corner))))
+	cp $(BUILD)/6_final.v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/6_final_SS.spef $(VIEWS)/$(TOP)_SS.spef
+	cp $(BUILD)/6_final_FF.spef $(VIEWS)/$(TOP)_FF.spef
+
+views: $(VIEWS)/$(TOP).lef
+
+# Each bad case breaks one rule on purpose, and the check must catch it.
+gds-test:
+	@mkdir -p $(BUILD)/gds-test
+	$(PYTHON_EXE) scripts/def_to_gds.py tests/cases/gds_routed.def $(BUILD)/gds-test/routed.gds $(GDS_ARGS) --routed
+	$(PYTHON_EXE) scripts/def_to_gds.py tests/cases/gds_no_layout.def $(BUILD)/gds-test/no_layout.gds $(GDS_ARGS) \
+		--lef $(PLATFORM_DIR)/lef/fakeram_512x8.lef --expect-fail "fakeram_512x8 has no GDS"
+	$(PYTHON_EXE) scripts/def_to_gds.py tests/cases/gds_no_lef.def $(BUILD)/gds-test/no_lef.gds $(GDS_ARGS) \
+		--expect-fail "INVx1_OTHER_75t_R is in the DEF but in no LEF"
+	$(PYTHON_EXE) scripts/def_to_gds.py tests/cases/gds_lost_via.def $(BUILD)/gds-test/lost_via.gds $(GDS_ARGS) \
+		--expect-fail "V2 has 2 cut shapes in the GDS"
+
+views-test: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/views-test
+	VIEW_DATABASE=$(BUILD)/3_place.odb VIEW_CHECK_LEF=tests/cases/abstract_m7_blocked.lef \
+		$(RUN_LAYOUT) flow/views.tcl > $(BUILD)/views-test/check.log 2>&1; test $$? -eq 1
+	grep "FLOW ERROR: an M7 obstruction covers the reserved M7 track" $(BUILD)/views-test/check.log
+
+# GATE-LEVEL SIMULATIONS
+# Scan shift through every chain and the four-state reset run, on the final
+# netlist, each with its bad case.
+gate-sims: $(BUILD)/6_final.odb
+	$(MAKE) -s scan-sim scan-sim-test reset-sim reset-sim-test NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/reports/3_scan_chains.rpt
+
+# LAYOUT MEASUREMENTS
+MEASURE_REPORTS := $(BUILD)/reports/6_measure_SS.rpt $(BUILD)/reports/6_measure_FF.rpt
+
+$(BUILD)/reports/6_measure_%.rpt: $(BUILD)/6_final.odb flow/measure.tcl flow/setup.tcl $(FUNC_SDC)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	MEASURE_CORNER=$* MEASURE_DB=$< MEASURE_SPEF=$(BUILD)/6_final_$*.spef MEASURE_REPORT=$@ \
+		$(RUN_LAYOUT) flow/measure.tcl > $(LOGS)/6_measure_$*.log 2>&1 || (tail -30 $(LOGS)/6_measure_$*.log; exit 1)
+
+measure: $(MEASURE_REPORTS)
+	python3 scripts/check_measure.py --require-spef $(MEASURE_REPORTS)
+
+# The bad reports break each rule on purpose, and measure_absent.rpt stands
+# for a measurement that never ran: the check must catch every one.
+measure-test:
+	python3 scripts/check_measure.py --require-spef tests/cases/measure_bad_SS.rpt tests/cases/measure_bad_FF.rpt \
+		tests/cases/measure_absent.rpt \
+		--expect-fail "is not understood" --expect-fail "not on an extracted SPEF" \
+		--expect-fail "lane0 fwd_clk arrival spread 19.5 ps" --expect-fail "lane1 pin-to-D spread 30.6 ps" \
+		--expect-fail "lane1 reports bits" --expect-fail "lane1 has 10 capture flops" \
+		--expect-fail "lane1 clock spread 0.805 ps disagrees" \
+		--expect-fail "clk_core insertion delay 362.4 ps" --expect-fail "hclk skew 93.4 ps" \
+		--expect-fail "SLVT cells are 37.1%" --expect-fail "12 of the 13 SRAM clock pins" \
+		--expect-fail "section cells is missing" --expect-fail "the report ends early" \
+		--expect-fail "cannot read the report"
+
 # CHECKS
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(THREADS)
@@ -117,7 +260,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 
 equiv: $(EQUIV_DIR)/passed
 
-ci-flow: timing check-floorplan check-floorplan-test early equiv
+ci-flow: timing check-floorplan check-floorplan-test measure-test gds-test views-test early equiv
 
 # CI
 # The sign-off checks that need only the sources, then the flow through

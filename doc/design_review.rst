@@ -55,8 +55,11 @@ runs/ yet.
        bytes/ns write peak, a 300 ns write stall needs 360 bytes that the
        plan did not hold.
      - medium
-     - 16-beat write buffer (210 ns), bursts of at least 4 beats,
-       axi_awqos, and overflow specified (WBUF_OVERFLOW, frame aborted).
+     - 16-beat write buffer (210 ns at the peak rate), bursts of at least
+       4 beats, axi_awqos, and overflow specified as the pyramid builds it:
+       a longer stall may still be ridden out on a wide row, a 1 us stall
+       always overflows, sets LINK_OVERFLOW and WBUF_OVERFLOW and aborts
+       the frame, and the next frame is clean.
      - wstall
    * - R5
      - A clock gate's enable cleared on the first edge of reset and stopped

@@ -160,8 +160,9 @@ LB2         fakeram_256x128     16.72 x 84.0  clk_core        even half-resoluti
                                                               pixels
 RW0 to RW3  fakeram_256x128     16.72 x 84.0  clk_core        reference strips, two macros a buffer,
                                                               even and odd window rows
-CB0, CB1    fakeram_256x64      16.72 x 42.0  clk_core        current blocks at both levels, one
-                                                              macro a buffer
+CB0, CB1    fakeram_256x64      16.72 x 42.0  clk_core        current blocks at both levels, CB0
+                                                              the low half of each beat, CB1
+                                                              the high half
 RG0, RG1    fakeregfile_128x64  8.36 x 33.6   hclk, clk_core  gyro and OIS rings, hclk writes
 ==========  ==================  ============  ==============  ======================================
 
@@ -382,6 +383,9 @@ The prediction of a row must reach res_data within 18 clk_core cycles of its
 ROW_START leaving the FIFO, with res_ready high. The bracket of row r+1 is
 settled while row r streams, and a span's reciprocal is computed when its
 upper sample is prefetched, so nothing waits on a divider at the marker.
+Row 0 has no row before it, so its bracket is settled by a search of the
+rings when the frame header is taken, in the 64 IDLE words that follow the
+header, rather than by projecting the frame timestamp across blanking.
 
 ======  ============================================================
 Cycle   Step

@@ -37,15 +37,40 @@ proc macro_size {inst} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
-# The M4 pins must meet the M4 tracks (48 nm pitch), so y is snapped into the
-# core on that pitch, and the macro is then placed exactly there.
+# The M4 pins must meet the M4 tracks (48 nm pitch from 12 nm), so y is
+# snapped into the core to the nearest place where the centre of a signal
+# pin lies on a track. A macro flipped in y (MX, R180) measures its pins
+# from its top edge, which shifts that place by half a pitch here.
+proc signal_pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+  }
+  flow_error "[$master getName] has no M4 signal pin"
+}
+
 proc place_sram {inst x y orientation} {
   set pitch 0.048
+  set track_offset 0.012
+  set master [$inst getMaster]
+  set centre [signal_pin_centre $master]
+  if {$orientation in {MX R180}} {
+    set centre [expr {[microns [$master getHeight]] - $centre}]
+  }
+  set base [expr {$track_offset - $centre}]
   set y_low [microns [[[block] getCoreArea] yMin]]
-  set y [expr {$y > $y_low + 1.0 ? $pitch * floor($y / $pitch + 1e-6) : $pitch * ceil($y / $pitch - 1e-6)}]
+  set steps [expr {($y - $base) / $pitch}]
+  set steps [expr {$y > $y_low + 1.0 ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+  set y [expr {round(($base + $steps * $pitch) * 1000) / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  puts [format "FLOORPLAN macro %-36s %-18s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+  puts [format "FLOORPLAN macro %-36s %-18s %8.3f %8.3f %s" [$inst getName] [$master getName] $x $y $orientation]
 }
 
 lassign [macro_size [lindex $windows 0]] sram_width sram_height
@@ -76,9 +101,13 @@ place_sram [lindex $windows 3] $rw3_x $window_y MX
 place_sram [lindex $current_blocks 0] $rw2_x $core_y R0
 place_sram [lindex $current_blocks 1] $rw3_x $core_y R0
 
-# Sample rings flush south, beside the AHB pins
-place_sram [lindex $rings 0] $rw0_x $core_y R0
-place_sram [lindex $rings 1] [expr {$rw0_x + $ring_width + $channel}] $core_y R0
+# Sample rings flush south, beside the AHB pins. Both stand at the same
+# place against the vertical tracks (0.576 um, the common pitch of M1 to M7),
+# so that their dense pin fields meet the router alike.
+set rg1_x [expr {$rw0_x + $ring_width + $channel}]
+set rg0_x [expr {$rg1_x - 0.576 * ceil(($ring_width + $channel) / 0.576)}]
+place_sram [lindex $rings 0] $rg0_x $core_y R0
+place_sram [lindex $rings 1] $rg1_x $core_y R0
 
 check_macros $channel
 
@@ -96,3 +125,14 @@ foreach {west east} [list {*}[lrange $line_buffers 0 1] {*}[lrange $line_buffers
   soft_blockage [microns [$west_box xMax]] [microns [expr {max([$west_box yMin], [$east_box yMin])}]] \
     [microns [$east_box xMin]] [microns [expr {min([$west_box yMax], [$east_box yMax])}]]
 }
+
+# RING PIN FIELD
+# The register files have a signal pin on every third M4 track, between
+# supply stripes that end 24 nm inside the macro. Each pin can only be left
+# straight west on its own track, so a strip west of RG0 is kept free of
+# cells for those escapes; RG1 has the channel for it. The strip starts
+# west of the row ends that the tap halo leaves, where the end caps stand.
+set ring_box [[lindex $rings 0] getBBox]
+set row_end [expr {[microns [$ring_box xMin]] - 1.5}]
+set escape 3.0
+odb::dbBlockage_create [block] [dbu [expr {$row_end - $escape}]] [$ring_box yMin] [dbu $row_end] [$ring_box yMax]

@@ -48,13 +48,41 @@ proc flow_error {message} {
   exit 1
 }
 
-# Unconstrained endpoints and unclocked registers stop the flow.
+# Unconstrained endpoints and unclocked registers stop the flow. Inputs that
+# the design never reads (sign-off's unread_input list) end nowhere, and once
+# their port buffers are gone the timer lists them as endpoints.
+set unread_inputs {ahb_haddr[0] ahb_haddr[1] ahb_hburst[*] ahb_hprot[*] ahb_hsize[*] ahb_htrans[0] axi_bid[1] axi_bid[2] axi_bid[3]}
+
 proc check_constraints {stage} {
   set report $::reports/${stage}_check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
   set text [read [set handle [open $report]]][close $handle]
-  if {[regexp -nocase {unconstrained|unclocked|no clock|not connected|loop} $text]} {
-    puts $text
+  set gaps {}
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {unconstrained endpoints} $line]} {
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      set unread 0
+      foreach pattern $::unread_inputs {
+        if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+          set unread 1
+        }
+      }
+      if {!$unread} {
+        lappend gaps "unconstrained endpoint $name"
+      }
+      continue
+    }
+    set listing 0
+    if {[regexp -nocase {unconstrained|unclocked|no clock|not connected|loop} $line]} {
+      lappend gaps $line
+    }
+  }
+  if {[llength $gaps]} {
+    puts [join $gaps \n]
     flow_error "check_setup found gaps in the constraints at $stage, see $report"
   }
 }
@@ -124,4 +152,60 @@ proc macros {} {
     }
   }
   return $found
+}
+
+# From the clock tree on, setup is repaired at SS and hold at FF. The SRAMs
+# have typical views only, which both corners share.
+proc read_corner_libraries {} {
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  define_corners SS FF
+  foreach lib $::env(FLOW_SLOW_LIBS) {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner FF $lib
+  }
+}
+
+# Options that only this layout tool takes come from the tool's own hook
+# file; without one, the stages run on OpenROAD's options alone.
+proc source_layout_hooks {} {
+  set ::cts_options {}
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    uplevel #0 [list source $::env(LAYOUT_HOOKS)]
+  }
+}
+
+# One corner at a time, so that no figure pairs SS with FF.
+proc report_clock_latency_summary {stage} {
+  set report $::reports/${stage}.rpt
+  file delete $report
+  foreach corner {SS FF} {
+    report_clock_skew -setup -corner $corner -digits 1 >> $report
+    report_clock_skew -hold -corner $corner -digits 1 >> $report
+  }
+}
+
+# Worst setup at SS and worst hold at FF, by clock, in the log and a report.
+proc report_stage_timing {stage} {
+  set report [open $::reports/${stage}_timing.rpt w]
+  foreach clock {clk_core fwd_clk hclk} {
+    with_output_to_variable setup [list report_checks -path_delay max -corner SS -path_group $clock -format end -digits 1]
+    with_output_to_variable hold [list report_checks -path_delay min -corner FF -path_group $clock -format end -digits 1]
+    set setup_slack none
+    set hold_slack none
+    regexp {\s(-?[0-9.]+) \((?:VIOLATED|MET)\)} $setup -> setup_slack
+    regexp {\s(-?[0-9.]+) \((?:VIOLATED|MET)\)} $hold -> hold_slack
+    set line [format "TIMING %s %-9s setup at SS %8s ps, hold at FF %8s ps" $stage $clock $setup_slack $hold_slack]
+    puts $line
+    puts $report $line
+  }
+  with_output_to_variable tns {report_tns -digits 1}
+  puts $report "SS and FF $tns"
+  report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $::reports/${stage}_paths.rpt
+  report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded -digits 1 >> $::reports/${stage}_paths.rpt
+  close $report
 }

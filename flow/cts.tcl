@@ -1,0 +1,187 @@
+source flow/setup.tcl
+read_corner_libraries
+read_db $build/3_place.odb
+read_constraints
+source_layout_hooks
+
+# CLOCK WIRES
+# Clock nets are routed on M4 to M7, so the tree is sized for M5 wires rather
+# than the platform's average clock layer.
+set_wire_rc -clock -layer M5
+set_max_transition 60 -clock_path [all_clocks]
+
+# SINKS KEPT OFF THE TREE
+# The lane capture flops get their own spine and the SRAM clock pins their
+# own leaf buffers once the trees stand, so both are taken off their clock
+# nets while the tree builder runs. The net that each pin was on is kept.
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk CLK}} {
+      return $iterm
+    }
+  }
+  flow_error "no clock pin on [$inst getName]"
+}
+
+set capture_pins {}
+foreach inst [[block] getInsts] {
+  if {[regexp {^u_link_capture\.lane[01]_q} [$inst getName]]} {
+    lappend capture_pins [clock_pin $inst]
+  }
+}
+if {[llength $capture_pins] != 22} {
+  flow_error "found [llength $capture_pins] lane capture flops, expected 22"
+}
+set fwd_net [[[block] findBTerm fwd_clk] getNet]
+foreach iterm $capture_pins {
+  if {[$iterm getNet] ne $fwd_net} {
+    flow_error "capture flop [[$iterm getInst] getName] is not on the fwd_clk pin's net"
+  }
+  $iterm disconnect
+}
+
+set sram_pins {}
+foreach inst [macros] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+if {[llength $sram_pins] != 13} {
+  flow_error "found [llength $sram_pins] SRAM clock pins, expected 13"
+}
+
+# TREES
+# The root net of each tree runs from the clock pin to the first buffer near
+# the middle of its sinks, which for clk_core is the trunk from the south pin
+# to the core centre. Root nets take the double-spacing rule at minimum width.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -apply_ndr root_only -sink_clustering_enable -balance_levels {*}$cts_options
+
+# FWD_CLK SPINE
+# One buffer in the middle of the capture column drives all 22 flops on a
+# net of its own, straight from the pin, so that the lanes see one edge.
+set capture_x 0
+set capture_y 0
+foreach iterm $capture_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set capture_x [expr {$capture_x + $x}]
+  set capture_y [expr {$capture_y + $y}]
+}
+set capture_x [expr {$capture_x / 22}]
+set capture_y [expr {$capture_y / 22}]
+set spine_net [odb::dbNet_create [block] fwd_clk_spine]
+$spine_net setSigType CLOCK
+set spine_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] fwd_clk_spine_buffer]
+$spine_buffer setLocation [expr {$capture_x + [dbu 1.5]}] $capture_y
+$spine_buffer setPlacementStatus PLACED
+[$spine_buffer findITerm A] connect $fwd_net
+[$spine_buffer findITerm Y] connect $spine_net
+foreach iterm $capture_pins {
+  $iterm connect $spine_net
+}
+
+# SRAM LEAF BUFFERS
+# Each SRAM clock pin hangs on a buffer of its own beside the macro's clock
+# corner, fed from the input of the nearest leaf buffer of its own tree, so
+# that the macro sees the edge its neighbouring flops see. The search stays
+# on buffers, so that it never passes a clock gate into another tree.
+# Leaves that drive only clock gates sit higher in the tree than those at
+# the registers, so they are passed over.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[[$iterm getInst] getMaster] eq "NULL"} continue
+    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_leaf_inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set below [[$inst findITerm Y] getNet]
+    if {$below eq "NULL"} continue
+    set deeper [tree_leaf_inputs $below]
+    if {[llength $deeper]} {
+      lappend found {*}$deeper
+    } elseif {[drives_registers $below]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set leaf_count 0
+foreach entry $sram_pins {
+  lassign $entry iterm net_name
+  set source_net [[block] findNet $net_name]
+  if {$source_net eq "NULL"} {
+    flow_error "clock net $net_name of [[$iterm getInst] getName] is gone after the tree"
+  }
+  set leaves [tree_leaf_inputs $source_net]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {![llength $leaves]} {
+    set feed $source_net
+  } else {
+    set best {}
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign [[$leaf getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $leaf
+      }
+    }
+    set feed [$best getNet]
+  }
+  set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_leaf"
+  set leaf_net [odb::dbNet_create [block] $name]
+  $leaf_net setSigType CLOCK
+  set leaf_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${name}_buffer]
+  $leaf_buffer setLocation [expr {$pin_x - [dbu 3.0]}] $pin_y
+  $leaf_buffer setPlacementStatus PLACED
+  [$leaf_buffer findITerm A] connect $feed
+  [$leaf_buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  incr leaf_count
+  puts [format "CTS %s fed from %s" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$feed getName]]
+}
+puts "CTS SRAM leaf buffers: $leaf_count"
+
+detailed_placement
+global_connect
+foreach inst [list $spine_buffer] {
+  $inst setPlacementStatus FIRM
+}
+
+# TIMING REPAIR
+# The constraints are read again now that the tree exists, so that port
+# budgets count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency_summary 4_cts_latency
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies 4_cts
+check_constraints 4_cts
+report_stage_timing 4_cts
+
+write_db $build/4_cts.odb

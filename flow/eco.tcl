@@ -1,0 +1,36 @@
+source flow/setup.tcl
+read_corner_libraries
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+source_layout_hooks
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ROUTED TIMING
+# The extracted parasitics are read back for each corner, so that the
+# repairs below time the routed wires rather than an estimate.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef -corner SS $build/5_route.spef
+read_spef -corner FF $build/5_route.spef
+report_stage_timing 5_route
+
+# TIMING ECO
+# The last hold misses, mostly at the SRAM inputs and the scan inputs, are
+# mended on the routed wires. Fillers make way for the new buffers and come
+# back after them, and only the changed nets are routed again.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 0
+detailed_placement
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_placement -verbose
+check_supplies 5_eco
+write_db $build/5_2_eco.odb
