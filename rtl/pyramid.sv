@@ -136,9 +136,14 @@ module pyramid
   logic         full_write;
   logic         full_hazard;
 
+  // The pairs are packed with constant selects. A variable select here turns
+  // into a part-select with a negative base in the mutation netlist, which the
+  // simulator reads from bit 0 instead.
   always_ff @(posedge gclk) begin
-    if (accept && even_row && pair_slot != 3'd7) begin
-      full_pack[16*pair_slot +: 16] <= pix_data;
+    for (int slot = 0; slot < 7; slot++) begin
+      if (accept && even_row && pair_slot == 3'(slot)) begin
+        full_pack[16*slot +: 16] <= pix_data;
+      end
     end
   end
 

@@ -12,6 +12,8 @@ module bayonne_me_tb;
   // the two-flop pointer synchronizer. The bench cannot see the FIFO, so the
   // latency it reports is never below the true one while the FIFO is empty.
   localparam int FIFO_ALLOWANCE = 3;
+  localparam int HOLD_LEAD = 16;        // block records stop this many cycles before an expected marker
+  localparam int LEAD_MARGIN = 11;
   localparam int COMMIT_LEAD = 40;      // core cycles a sample must lead a marker by
   localparam int FRAME_TICKS = 2048;
   localparam int ROWS_TICKS = 1536;
@@ -752,6 +754,10 @@ module bayonne_me_tb;
     wait_core(4);
   endtask
 
+  // A block may take up to the goal of 1,000 cycles with no record and no
+  // memory beat, so a shorter quiet window can end inside a block.
+  localparam int QUIET_CYCLES = 1100;
+
   // No record, burst or beat for the given number of core cycles.
   task automatic wait_quiet(int cycles, int limit = 400000);
     int still = 0;
@@ -795,6 +801,8 @@ module bayonne_me_tb;
   int block_cycles_worst = -1;
   int hold_rows_checked = 0;
   int rows_either = 0;                  // rows with a sample committed too late to be sure of
+  int lead_rows_checked = 0;
+  longint block_offers[$];              // core cycles at which block records were offered
 
   typedef struct {
     logic [63:0] data;
@@ -814,6 +822,7 @@ module bayonne_me_tb;
         row_records.push_back(record);
       end else if (record.data[63:62] == REC_BLOCK) begin
         block_records.push_back(record);
+        block_offers.push_back(record.offered);
       end else begin
         bench_error($sformatf("record %016h of no known type", record.data));
       end
@@ -870,6 +879,7 @@ module bayonne_me_tb;
     bit [63:0] expected;
     record_queue_t block_queue;
     raw_row_t pixels;
+    bit judged_before [2];
 
     split_records();
     key = marker_key(plan.number, 8191);
@@ -898,10 +908,12 @@ module bayonne_me_tb;
     end
 
     // ROWS
+    judged_before = '{1'b0, 1'b0};
     for (int row = 0; row < plan.rows_marked; row++) begin
       bit found;
       int raw;
       longint offered_limit;
+      bit judged = 1'b0;
 
       key = marker_key(plan.number, row);
       if (!marker_cycle.exists(key)) begin
@@ -948,12 +960,31 @@ module bayonne_me_tb;
           rows_unjudged++;
         end else begin
           rows_judged++;
+          judged = (raw <= LATENCY_GOAL);
           if (raw > latency_worst) begin
             latency_worst = raw;
           end
           if (raw > LATENCY_GOAL) begin
             bench_error($sformatf("frame %0d row %0d: prediction %0d core cycles after its marker", plan.number, row, raw));
           end
+        end
+
+        // NO BLOCK RECORD AHEAD OF AN EXPECTED MARKER
+        // The bench sees markers LEAD_MARGIN cycles earlier at most than the
+        // design expects them, FIFO and spacing jitter included.
+        if (row >= 2 && judged && judged_before[0] && judged_before[1]) begin
+          longint previous = marker_cycle[marker_key(plan.number, row - 1)];
+          longint opens = 2 * previous - marker_cycle[marker_key(plan.number, row - 2)] - HOLD_LEAD + LEAD_MARGIN;
+          lead_rows_checked++;
+          foreach (block_offers[i]) begin
+            if (block_offers[i] >= opens && block_offers[i] < actual.offered) begin
+              bench_error($sformatf("frame %0d row %0d: block record offered in cycle %0d, inside the hold-off from %0d to the prediction in %0d",
+                                    plan.number, row, block_offers[i], opens, actual.offered));
+            end
+          end
+        end
+        while (block_offers.size() > 0 && block_offers[0] < capture - 4096) begin
+          void'(block_offers.pop_front());
         end
 
         // RESULTS HELD LOW AROUND THE MARKER
@@ -965,6 +996,9 @@ module bayonne_me_tb;
           end
         end
       end
+
+      judged_before[1] = judged_before[0];
+      judged_before[0] = judged;
 
       if (row < plan.rows_full) begin
         pixels = new[plan.width];
@@ -1155,7 +1189,7 @@ module bayonne_me_tb;
     while (plans_checked < plans.size()) begin
       @(posedge clk_core);
     end
-    wait_quiet(600);
+    wait_quiet(QUIET_CYCLES);
     compare_blocks(1'b1);
   endtask
 
@@ -1230,8 +1264,8 @@ module bayonne_me_tb;
     if (latency_worst < 0 && rows_judged == 0) begin
       bench_error("no row was judged for latency");
     end
-    $display("NOTE rows %0d checked (%0d with a late sample), %0d judged for latency, %0d not; %0d blocks; %0d memory bytes; %0d held rows",
-             rows_checked, rows_either, rows_judged, rows_unjudged, blocks_checked, planes_checked, hold_rows_checked);
+    $display("NOTE rows %0d checked (%0d with a late sample), %0d judged for latency, %0d not; %0d blocks; %0d memory bytes; %0d held rows; %0d hold-offs",
+             rows_checked, rows_either, rows_judged, rows_unjudged, blocks_checked, planes_checked, hold_rows_checked, lead_rows_checked);
     $display("NOTE AXI: %0d write bursts, %0d read bursts, %0d reads outstanding at most, W held off %0d cycles; res_ready low %0d cycles",
              write_bursts, read_bursts, reads_outstanding_peak, w_stalled_cycles, ready_low_cycles);
     $display("FIGURE prediction_latency %0d", latency_worst);
@@ -1447,6 +1481,36 @@ module bayonne_me_tb;
       frame_with_samples(plan);
       wait_frame_sent(plan.number, 800);
     end
+
+    // B responses held back through the reset, so the drain outlasts the
+    // reload and a frame sent after release is dropped
+    plan = new_plan();
+    plan.rows_prefix = 1'b1;
+    plan.blocks_prefix = 1'b1;
+    plan.core_reset_after = 1'b1;
+    plan.latency_free = 1'b1;
+    frame_with_samples(plan);
+    while (!(link_queue.size() > 0 && link_queue[0].frame == plan.number && link_queue[0].row == 36)) begin
+      @(posedge clk_core);
+    end
+    b_valid_percent = 0;
+    wait_core(100);
+    if (pending_writes.size() == 0) begin
+      bench_error("core_reset: no write waits for its B response at the reset");
+    end
+    core_rst_n = 1'b0;
+    flush_link(plan.number);
+    wait_core(200);
+    core_rst_n = 1'b1;
+    wait_core(150);
+    plan = new_plan();
+    plan.outcome = NOT_TAKEN;
+    start_frame(plan);
+    wait_core(400);
+    b_valid_percent = 100;
+    wait_frame_sent(plan.number, 400);
+    plan = new_plan();
+    frame_with_samples(plan);
     drain_checks();
   endtask
 
@@ -1498,6 +1562,7 @@ module bayonne_me_tb;
     start_frame(plan);
 
     // Cut after three block rows again, the next frame taken 40 cycles after release
+    // In test_mode the pin resets the link domain directly, with no synchronizer
     plan = new_plan();
     plan.stop_after = 96;
     start_frame(plan);
@@ -1505,6 +1570,7 @@ module bayonne_me_tb;
     motion.pitch = 200;
     samples_up_to(next_timestamp + 16'(3 * FRAME_TICKS));
     wait_core(300);
+    test_mode = 1'b1;
     fwd_rst_n = 1'b0;
     wait_core(5);
     fwd_rst_n = 1'b1;
@@ -1514,6 +1580,7 @@ module bayonne_me_tb;
     plan = new_plan();
     frame_with_samples(plan);
     drain_checks();
+    test_mode = 1'b0;
     expect_status(7'h00, 7'h0E, "after the link resets");
   endtask
 
@@ -1724,7 +1791,8 @@ module bayonne_me_tb;
     drain_checks();
   endtask
 
-  // 7,680-pixel rows and a frame height with half a block row left over.
+  // 7,680-pixel rows, a frame height with half a block row left over, and
+  // frames of more than 256 rows.
   task automatic test_wide_rows();
     frame_plan_t plan;
 
@@ -1736,8 +1804,17 @@ module bayonne_me_tb;
       frame_with_samples(plan);
     end
     wait_frame_sent(plan.number);
-    wait_quiet(400);
+    wait_quiet(QUIET_CYCLES);
     configure(256, 48, 16'd700, 28'h1140000);
+    for (int frame = 0; frame < 2; frame++) begin
+      plan = new_plan();
+      frame_with_samples(plan);
+    end
+    wait_frame_sent(plan.number);
+    wait_quiet(QUIET_CYCLES);
+
+    // Half-resolution row numbers above 127 in the search clamp
+    configure(64, 272, 16'd700, 28'h1180000);
     for (int frame = 0; frame < 2; frame++) begin
       plan = new_plan();
       frame_with_samples(plan);
@@ -1931,7 +2008,7 @@ module bayonne_me_tb;
     clear_status();
     ar_ready_percent = 60;
     r_valid_percent = 70;
-    wait_quiet(400);
+    wait_quiet(QUIET_CYCLES);
     for (int frame = 0; frame < 2; frame++) begin
       plan = new_plan();
       frame_with_samples(plan);
