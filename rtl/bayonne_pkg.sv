@@ -2,7 +2,7 @@
 package bayonne_pkg;
 
   // SIZING
-  localparam int SAD_COLUMNS = 2;          // 1 to 3
+  localparam int SAD_COLUMNS = 1;          // 1 to 3
   localparam int ADDR_W = 40;
   localparam int DATA_W = 128;
   localparam int STRB_W = DATA_W / 8;

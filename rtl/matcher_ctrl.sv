@@ -34,9 +34,11 @@ module matcher_ctrl
   localparam int FEED_BYTES = LAST_OFFSET + BAND_BYTES;
   localparam int TAG_W = 14;
   localparam int HALF_SWEEPS = COLUMNS > 1 ? 1 : 2;
+  localparam int HALF_POSITIONS = COLUMNS > 1 ? POSITIONS : 5;
   localparam logic [1:0] BAND_ROTATE = 2'd0;
   localparam logic [1:0] BAND_JUMP = 2'd1;
   localparam logic [1:0] BAND_SHIFT = 2'd2;
+  localparam logic [1:0] BAND_HALF_JUMP = 2'd3;
 
   // FRAMES IN THE BUFFERS
   // The row counts follow the unit that writes the buffer until the next frame
@@ -823,7 +825,11 @@ module matcher_ctrl
   // BAND PROGRAM
   // Eight shifts fill the band, then each band row gives POSITIONS candidates
   // and a jump to the next row, and two rotations flush the SAD pipeline.
-  // Half level band rows 5 to 7 and positions 5 and above only pass through.
+  // Half level band rows 5 to 7 take one shift each. A single column also ends
+  // each half level band row after its five candidates, because it would
+  // otherwise spend most of a block on positions that hold none. With more
+  // columns the window reads bound the block, so half level rows keep
+  // POSITIONS steps and the bands need no second realignment.
   typedef enum logic [1:0] {BAND_IDLE, BAND_FILL, BAND_RUN, BAND_FLUSH} band_t;
 
   band_t            band;
@@ -846,21 +852,19 @@ module matcher_ctrl
   logic             next_valid;
   logic [TAG_W-1:0] next_tag;
   logic             candidate_valid;
-  logic             candidate_last_pos;
+  logic             pass_row;        // half level band rows 5 to 7
+  logic             row_last_step;
   logic             candidate_last_row;
 
   assign band_start = feed_start;
   assign feed_take = step && step_op != BAND_ROTATE;
-  assign candidate_last_pos = band_pos == 5'(POSITIONS - 1);
+  assign pass_row = band_half && band_row > 5'd4 && band_row < 5'd8;
+  assign row_last_step = band_half ? pass_row || band_pos == 5'(HALF_POSITIONS - 1) : band_pos == 5'(POSITIONS - 1);
   assign candidate_last_row = band_row == band_rows_last;
-  assign load_second = band == BAND_RUN && band_half && next_step && band_row == 5'd4 && candidate_last_pos;
+  assign candidate_valid = !pass_row && (!band_half || band_pos < 5'd5);
+  assign load_second = band == BAND_RUN && band_half && next_step && band_row == 5'd4 && row_last_step;
 
   always_comb begin
-    if (band_half) begin
-      candidate_valid = (band_row < 5'd5 || band_row > 5'd7) && band_pos < 5'd5;
-    end else begin
-      candidate_valid = 1'b1;
-    end
     next_step = 1'b0;
     next_op = BAND_ROTATE;
     next_valid = 1'b0;
@@ -875,7 +879,7 @@ module matcher_ctrl
       next_tag[13] = band_last_sweep && candidate_last_row && band_pos == 5'd4;
     end else begin
       next_tag[11] = band_row == 5'd0 && band_pos == 5'd0;
-      next_tag[13] = candidate_last_row && candidate_last_pos;
+      next_tag[13] = candidate_last_row && row_last_step;
     end
     case (band)
       BAND_FILL: begin
@@ -883,9 +887,17 @@ module matcher_ctrl
         next_step = feed_ready;
       end
       BAND_RUN: begin
-        next_op = (candidate_last_pos && !candidate_last_row) ? BAND_JUMP : BAND_ROTATE;
+        if (!row_last_step || candidate_last_row) begin
+          next_op = BAND_ROTATE;
+        end else if (pass_row) begin
+          next_op = BAND_SHIFT;
+        end else if (band_half) begin
+          next_op = BAND_HALF_JUMP;
+        end else begin
+          next_op = BAND_JUMP;
+        end
         next_valid = candidate_valid;
-        next_step = (next_op != BAND_JUMP || feed_ready) && (!candidate_valid || load_ready);
+        next_step = (next_op == BAND_ROTATE || feed_ready) && (!candidate_valid || load_ready);
       end
       BAND_FLUSH: begin
         next_step = 1'b1;
@@ -919,7 +931,7 @@ module matcher_ctrl
           end
         end
         BAND_RUN: begin
-          if (next_step && candidate_last_row && candidate_last_pos) begin
+          if (next_step && candidate_last_row && row_last_step) begin
             band <= BAND_FLUSH;
           end
         end
@@ -956,7 +968,7 @@ module matcher_ctrl
         end
         BAND_RUN: begin
           band_count <= 3'd0;
-          if (candidate_last_pos) begin
+          if (row_last_step) begin
             band_pos <= 5'd0;
             band_row <= band_row + 5'd1;
           end else begin
@@ -1004,9 +1016,10 @@ module matcher_ctrl
     assign cur_row_in = blocks_rdata[load_select[c]];
 
     sad_column #(
-      .BAND_BYTES (BAND_BYTES),
-      .POSITIONS  (POSITIONS),
-      .TAG_W      (TAG_W)
+      .BAND_BYTES     (BAND_BYTES),
+      .POSITIONS      (POSITIONS),
+      .HALF_POSITIONS (HALF_POSITIONS),
+      .TAG_W          (TAG_W)
     ) u_sad_column (
       .clk       (column_clk),
       .cur_clk   (cur_clk),

@@ -2,12 +2,13 @@
 module sad_column #(
   parameter int BAND_BYTES = 16,        // band width, positions per row plus 7
   parameter int POSITIONS = 9,          // candidate positions per band row
+  parameter int HALF_POSITIONS = 9,     // steps of a half level band row
   parameter int TAG_W = 14
 ) (
   input  logic                    clk,         // gated column clock
   input  logic                    cur_clk,     // gated clock of the current block rows
   input  logic                    rst,
-  input  logic [1:0]              op,          // rotate, jump, or shift up without realignment
+  input  logic [1:0]              op,          // rotate, jump, shift up, or half level jump
   input  logic [8*BAND_BYTES-1:0] feed_row,    // new bottom row, window column 0 first
   input  logic [63:0]             cur_row,     // new bottom row of the current block
   input  logic                    in_valid,
@@ -19,12 +20,15 @@ module sad_column #(
 
   localparam logic [1:0] BAND_ROTATE = 2'd0;
   localparam logic [1:0] BAND_JUMP = 2'd1;
+  localparam logic [1:0] BAND_HALF_JUMP = 2'd3;
   localparam int REALIGN = POSITIONS - 1;
+  localparam int HALF_REALIGN = HALF_POSITIONS - 1;
 
   // REFERENCE BAND
   // Rotate moves every row one position left, circularly. Jump shifts the rows
   // up, loads the new bottom row and turns the kept rows back by POSITIONS - 1,
   // so that a band row starts at position 0 again after its last candidate.
+  // The half level jump turns them back by HALF_POSITIONS - 1.
   logic [7:0] band [8][BAND_BYTES];
 
   always_ff @(posedge clk) begin
@@ -36,6 +40,8 @@ module sad_column #(
           band[row][pos] <= feed_row[8*pos +: 8];
         end else if (op == BAND_JUMP) begin
           band[row][pos] <= band[row + 1][(pos + BAND_BYTES - REALIGN) % BAND_BYTES];
+        end else if (op == BAND_HALF_JUMP) begin
+          band[row][pos] <= band[row + 1][(pos + BAND_BYTES - HALF_REALIGN) % BAND_BYTES];
         end else begin
           band[row][pos] <= band[row + 1][pos];
         end
