@@ -30,6 +30,7 @@ DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_
 # DESIGN
 RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 SYNTH_DIR := $(BUILD)/synth
@@ -39,7 +40,7 @@ LOGS := $(BUILD)/logs
 include tools/flow.mk
 include tools/sim.mk
 
-export TOP BUILD THREADS PLATFORM_DIR FUNC_SDC TECH_LEF DONT_USE
+export TOP BUILD THREADS PLATFORM_DIR FUNC_SDC SHIFT_SDC TECH_LEF DONT_USE
 export FLOW_SLOW_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
 export FLOW_FAST_LIBS := $(FAST_LIBS) $(MACRO_LIBS)
 export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -53,6 +54,7 @@ TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
 ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
+SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
 .PHONY: ci all synth floorplan place timing cts route eco finish measure measure-test gds views gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
@@ -129,10 +131,18 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/eco
 	$(RUN_LAYOUT) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -30 $(LOGS)/5_eco.log; exit 1)
 	@grep "^TIMING" $(LOGS)/5_eco.log
 
-eco: $(BUILD)/5_2_eco.odb
+# The shift mode's hold ECO follows the functional one.
+$(STAMPS)/eco_shift: $(BUILD)/5_2_eco.odb FORCE
+	@$(stamp) $@ $< $(SHIFT_ECO_SCRIPTS) $(SHIFT_SDC) tools/flow.mk $(LAYOUT_HOOKS)
+
+$(BUILD)/5_3_shift_eco.odb: $(STAMPS)/eco_shift
+	$(RUN_LAYOUT) flow/eco_shift.tcl > $(LOGS)/5_eco_shift.log 2>&1 || (tail -30 $(LOGS)/5_eco_shift.log; exit 1)
+	@grep "^TIMING" $(LOGS)/5_eco_shift.log
+
+eco: $(BUILD)/5_3_shift_eco.odb
 
 # EXTRACTION AND RESULTS
-$(STAMPS)/finish: $(BUILD)/5_2_eco.odb FORCE
+$(STAMPS)/finish: $(BUILD)/5_3_shift_eco.odb FORCE
 	@$(stamp) $@ $< $(FINISH_SCRIPTS) $(FUNC_SDC) tools/flow.mk
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish

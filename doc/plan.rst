@@ -288,11 +288,22 @@ fwd_clk is its spread across a lane's capture flops, at SS and FF, and its
 275 ps insertion limit comes from hold at capture (see Pixel link at the
 pins).
 
-The clk_core trunk has minimum width and double spacing, because the kit
-allows only listed widths (0.024, 0.12 and 0.216 um on M5, 0.032, 0.16 and
-0.288 um on M6). We expect the trunk and four or five buffer levels to give
-about 280 ps, 70 ps under the limit. Insertion and skew count the SRAM clock
-pins. The FIFO branch of fwd_clk arrives later than the spine, so the paths
+The clk_core trunk is the tree's root net, from the south pin to the first
+buffer at the middle of the sinks. It has minimum width and double spacing,
+because the kit allows only listed widths (0.024, 0.12 and 0.216 um on M5,
+0.032, 0.16 and 0.288 um on M6), and like every clock net it is routed on M4
+to M7. Below it the tree builder works to a skew bound of 40 ps. We expect the
+trunk and four or five buffer levels to give about 280 ps, 70 ps under the
+limit. Insertion and skew count the SRAM clock pins.
+
+The SRAM clock pins and the 22 capture flops are taken off their clock nets
+while the trees are built. Each SRAM clock pin then gets a buffer of its own
+beside the macro, fed from the input of the nearest leaf buffer that drives
+registers of the same clock, so the macro sees the edge of its neighbouring
+flops. Leaves that drive only clock gates sit higher in the tree and are not
+used. The fwd_clk spine buffer stands 1.5 um east of the middle of the
+capture column and is fed straight from the pin, and the tree builder makes
+the FIFO branch. The FIFO branch arrives later than the spine, so the paths
 from the capture flops need hold buffers.
 
 Clock gates (clock_gate around the ICG cell, test enable on scan_en) stop each

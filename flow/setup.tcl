@@ -43,6 +43,14 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE)
 }
 
+# The shift mode's constraints, for the hold ECO of the scan paths.
+proc read_shift_constraints {} {
+  read_strict_sdc $::env(SHIFT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set_dont_use $::env(DONT_USE)
+}
+
 proc flow_error {message} {
   puts "FLOW ERROR: $message"
   exit 1
@@ -189,9 +197,9 @@ proc report_clock_latency_summary {stage} {
 }
 
 # Worst setup at SS and worst hold at FF, by clock, in the log and a report.
-proc report_stage_timing {stage} {
+proc report_stage_timing {stage {clocks {clk_core fwd_clk hclk}}} {
   set report [open $::reports/${stage}_timing.rpt w]
-  foreach clock {clk_core fwd_clk hclk} {
+  foreach clock $clocks {
     with_output_to_variable setup [list report_checks -path_delay max -corner SS -path_group $clock -format end -digits 1]
     with_output_to_variable hold [list report_checks -path_delay min -corner FF -path_group $clock -format end -digits 1]
     set setup_slack none

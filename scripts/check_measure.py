@@ -5,7 +5,7 @@ import sys
 
 LANE_CLOCK_SPREAD_PS = 15.0
 PIN_TO_D_SPREAD_PS = 25.0
-INSERTION_PS = 350.0
+INSERTION_PS = {"clk_core": 350.0, "fwd_clk": 275.0, "hclk": 350.0}  # fwd_clk: hold at capture
 SKEW_PS = {"clk_core": 80.0, "hclk": 80.0}
 SLVT_SHARE_PCT = 35.0
 LANES = ("lane0", "lane1")
@@ -191,9 +191,9 @@ class Checker:
             figure = max(early_max - early_min, late_max - late_min)
             self.expect(abs(skew - figure) <= TOLERANCE,
                         f"{where}: clock {name} skew {skew:.3f} ps disagrees with its arrivals ({figure:.3f})")
-            self.expect(insertion <= INSERTION_PS,
-                        f"{where}: clock {name} insertion delay {insertion:.1f} ps, limit {INSERTION_PS:.0f}")
-            self.rows.append((report.corner, name, "insertion delay", insertion, INSERTION_PS))
+            self.expect(insertion <= INSERTION_PS[name],
+                        f"{where}: clock {name} insertion delay {insertion:.1f} ps, limit {INSERTION_PS[name]:.0f}")
+            self.rows.append((report.corner, name, "insertion delay", insertion, INSERTION_PS[name]))
             if name in SKEW_PS:
                 self.expect(skew <= SKEW_PS[name], f"{where}: clock {name} skew {skew:.1f} ps, limit {SKEW_PS[name]:.0f}")
                 self.rows.append((report.corner, name, "skew", skew, SKEW_PS[name]))

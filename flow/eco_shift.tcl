@@ -1,0 +1,32 @@
+source flow/setup.tcl
+read_corner_libraries
+read_db $build/5_2_eco.odb
+set ::clock_tree_built 1
+read_shift_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ROUTED TIMING IN SHIFT
+# One test clock drives all three trees in shift, so paths that cross
+# domains in func, and the reset pins, meet a hold check between trees of
+# different insertion. They are repaired here on the routed wires.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/5_2_eco.spef
+read_spef -corner SS $build/5_2_eco.spef
+read_spef -corner FF $build/5_2_eco.spef
+report_stage_timing 5_shift scan_clk
+
+# HOLD ECO
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+detailed_placement
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_shift_congestion.rpt
+detailed_route -output_drc $reports/5_shift_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_placement -verbose
+check_supplies 5_shift
+write_db $build/5_3_shift_eco.odb
