@@ -57,7 +57,7 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: ci all synth floorplan place timing cts route eco finish measure measure-test gds views gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: signoff ci all synth floorplan place timing cts route eco finish measure measure-test gds views gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -277,8 +277,12 @@ ci-flow: timing check-floorplan check-floorplan-test measure-test gds-test views
 # placement with its own checks. Misses listed in signoff/pending leave the
 # verdict open, not failed.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) ci-flow
+
+# The whole sign-off on the final layout, in its own folder
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(BUILD)

@@ -161,15 +161,22 @@ View                         Contents
 ===========================  =============================================================
 GDS                          merged layout of the block
 LEF                          abstract with pins and obstructions, reserved M7 tracks clear
-Liberty                      one file per corner (SS at 0.63 V and 100 C, TT, FF)
+Liberty                      one file per mode and corner (SS at 0.63 V and 100 C, TT, FF)
 Netlist                      routed Verilog netlist with scan
 SPEF                         parasitics of the routed block
 SDC                          one file per mode (func, shift)
 Per-lane skew report         fwd_clk arrival and pin-to-D spread per lane at SS and FF
 ===========================  =============================================================
 
-The Makefile builds all of them. The SRAM views are typical only, so timing
-through the SRAMs in the Liberty files is an estimate.
+``make gds views measure`` builds all of them into build/bayonne_me/ and its
+views/ folder. Each Liberty file is written in a session of its own with one
+corner loaded, from constraints without the driving cells of the ports, so
+the top adds its own drivers. The kit has one set of extraction rules, so the
+SS and FF parasitics are the same, and TT uses them too. The SRAM views are
+typical only, so timing through the SRAMs in the Liberty files is an
+estimate. The timing models leave out the exceptions that name -through or
+-to points, so they can be tighter than the block. The SRAMs have no layout
+in the kit and stand in the GDS as outlines only.
 
 Scan
 ----

@@ -345,7 +345,10 @@ the matcher searches +/-8 at quarter resolution, 17 x 17 = 289 candidates of
 candidates of 16x16 at four column cycles each. The reach is +/-18
 half-resolution pixels, and a block takes 289 + 25 x 4 = 389 column cycles.
 With the loading of the reference bands this is about 420/N + 15 cycles a
-block, 225 at N = 2.
+block, 225 at N = 2. In practice the band steps, the pass-through rows and the
+window reads add to this: the bench measures 518 cycles a block at N = 1 and
+383 at N = 2. We build N = 1, which comes nearest the planned cell count and
+leaves about half of the 1,000-cycle goal unused.
 
 8K30 at half resolution is 3,840 x 2,160 pixels, 240 x 135 = 32,400 blocks a
 frame and 972,000 blocks/s, which allows 1,028 cycles a block at 1.0 GHz.

@@ -182,7 +182,7 @@ once on a bad input before it is trusted.
    * - pin-to-D delay spread within each lane, routed, SS and FF
      - 25 ps per lane, reported for every lane
    * - insertion delay of every clock, SRAM clock pins included
-     - 350 ps
+     - 350 ps, and 275 ps for fwd_clk (hold at capture)
    * - skew of clk_core and hclk, SRAM clock pins included
      - 80 ps
    * - SLVT cells in the routed netlist
@@ -199,14 +199,39 @@ once on a bad input before it is trusted.
      - no control output (VALID, READY, irq, HREADYOUT, HRESP) unknown after
        each reset (R5)
 
+``make measure`` reads the final database with its extracted parasitics, one
+corner to a session, and ``make measure-test`` shows the check failing on the
+bad reports in tests/cases.
+
+Two gate-level runs in the simulator use the kit's cell models (the LVT and
+SLVT cells take the RVT models under their own names) and the SRAM models in
+models/. The scan run holds test_mode and scan_en high, drives one 100 MHz
+clock into clk_core, fwd_clk and hclk, and shifts a separate pseudo-random
+pattern into each of the eight chains. A chain passes when scan_out first
+becomes known after exactly the number of flops listed in the chain report,
+and then repeats the pattern with the polarity of that many inverting
+stages. The reset run starts with every flop, SRAM and input unknown and the
+clocks running. It holds each reset pin low for the specification's minimum
+of two edges of its domain clock, at power-up and then one pin at a time.
+From four cycles after release, no VALID or READY output, ahb_hreadyout,
+ahb_hresp or irq may be unknown on any clock edge (R5). Each run must fail on
+its case in tests/cases, and on the netlist with one chain cut or every
+clock gate closed. ``make gate-sims`` runs all four on the final netlist.
+
+The shift run looks only at what reaches scan_out, so it cannot tell two
+flops swapped inside a chain from the listed order. The reset run drives no
+traffic, leaving resets in mid-traffic to the bench, and checks that the
+control outputs are known, not their values.
+
 Until a check passes, its miss stands in signoff/pending with its figure.
 
 Continuous integration
 ----------------------
 
-Every landing runs the bench with ``signoff run --only lock,design,bench``
-(mutants from the first landing whose bench passes, coverage from RTL freeze),
+Every landing runs ``signoff run --only lock,design,bench,mutants,coverage``
+on the sources,
 the flow through global placement, equivalence of that netlist with the RTL,
-``signoff run --early`` on the placed design, and the floorplan and scan
-rules. ``make signoff`` runs the rest outside CI, from a clean checkout to
-GDS, with the sign-off command and the checks above.
+``signoff run --early`` on the placed design, the floorplan and scan rules,
+and the bad cases of the own checks. ``make`` builds the rest outside CI,
+from a clean checkout to GDS with the measurements and gate-level runs, and
+``make signoff`` runs the whole sign-off on it.

@@ -101,11 +101,16 @@ place_sram [lindex $windows 3] $rw3_x $window_y MX
 place_sram [lindex $current_blocks 0] $rw2_x $core_y R0
 place_sram [lindex $current_blocks 1] $rw3_x $core_y R0
 
-# Sample rings flush south, beside the AHB pins. Both stand at the same
-# place against the vertical tracks (0.576 um, the common pitch of M1 to M7),
-# so that their dense pin fields meet the router alike.
-set rg1_x [expr {$rw0_x + $ring_width + $channel}]
-set rg0_x [expr {$rg1_x - 0.576 * ceil(($ring_width + $channel) / 0.576)}]
+# Sample rings flush south, beside the AHB pins. The register files have a
+# signal pin on every third M4 track, and the detailed router left spacing
+# and end-of-line faults at those pins unless the macro stood 0.382 um past a
+# multiple of 0.576 um (the common pitch of the vertical tracks M1 to M7);
+# at 0.006 and 0.040 um past it, it did not close. Both rings take that place.
+proc ring_x {x} {
+  return [expr {0.382 + 0.576 * ceil(($x - 0.382) / 0.576 - 1e-6)}]
+}
+set rg0_x [ring_x $rw0_x]
+set rg1_x [ring_x [expr {$rg0_x + $ring_width + $channel}]]
 place_sram [lindex $rings 0] $rg0_x $core_y R0
 place_sram [lindex $rings 1] $rg1_x $core_y R0
 
