@@ -57,11 +57,11 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: signoff ci all synth floorplan place timing cts route eco finish measure measure-test gds views gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: check-scan-enable check-scan-enable-test signoff ci all synth floorplan place timing cts route eco finish measure measure-test gds views gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
-layout: gds measure gate-sims
+layout: gds measure gate-sims check-scan-enable
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
@@ -220,6 +220,18 @@ views-test: $(BUILD)/3_place.odb
 gate-sims: $(BUILD)/6_final.odb
 	$(MAKE) -s scan-sim scan-sim-test reset-sim reset-sim-test NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/reports/3_scan_chains.rpt
 
+# SCAN ENABLE
+# The shift mode drops the hold check at scan flops' D pins, which holds only
+# if every SE pin is on scan_en, through buffers and inverter pairs.
+check-scan-enable: $(BUILD)/6_final.odb
+	python3 scripts/check_scan_enable.py $(BUILD)/6_final.v
+
+# The bad case breaks the rule three ways on purpose.
+check-scan-enable-test:
+	python3 scripts/check_scan_enable.py tests/cases/scan_enable_bad.v \
+		--expect-fail "wrong_enable takes SE from test_mode" --expect-fail "open_enable has no SE connection" \
+		--expect-fail "inverted_enable takes SE from se_inverted, the complement"
+
 # LAYOUT MEASUREMENTS
 MEASURE_REPORTS := $(BUILD)/reports/6_measure_SS.rpt $(BUILD)/reports/6_measure_FF.rpt
 
@@ -270,7 +282,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 
 equiv: $(EQUIV_DIR)/passed
 
-ci-flow: timing check-floorplan check-floorplan-test measure-test gds-test views-test early equiv
+ci-flow: timing check-floorplan check-floorplan-test measure-test gds-test views-test check-scan-enable-test early equiv
 
 # CI
 # The sign-off checks that need only the sources, then the flow through

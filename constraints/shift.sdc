@@ -48,8 +48,10 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 # SCAN FLOP DATA PINS
 # With scan_en at 1 on every SE pin, a scan flop loads SI: its next state in
 # the library, (!D * !SE) + (!D * !SI) + (SE * !SI), does not depend on D.
-# D is therefore not sampled in shift, and paths that cross clock domains in
-# func, which meet here on one test clock, get no hold check at D.
+# D is therefore not sampled in shift, and paths from registers that cross
+# clock domains in func, which meet here on one test clock, get no hold check
+# at D. Ports keep theirs. make check-scan-enable shows that every SE pin is
+# on scan_en.
 set scan_flop_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
 # D of every scan flop, not sampled while scan_en is 1
-set_false_path -hold -to $scan_flop_data
+set_false_path -hold -from [all_registers -clock_pins] -to $scan_flop_data

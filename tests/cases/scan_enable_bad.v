@@ -1,0 +1,36 @@
+module scan_enable_bad (clk, scan_en, test_mode, d, si, q);
+ input clk;
+ input scan_en;
+ input test_mode;
+ input d;
+ input si;
+ output q;
+ wire se_buffered;
+ wire q0;
+ wire q1;
+ wire q2;
+ wire se_inverted;
+ INVx2_ASAP7_75t_R enable_inverter (.A(scan_en),
+    .Y(se_inverted));
+ BUFx2_ASAP7_75t_R enable_buffer (.A(scan_en),
+    .Y(se_buffered));
+ SDFHx1_ASAP7_75t_R good_flop (.CLK(clk),
+    .QN(q0),
+    .D(d),
+    .SE(se_buffered),
+    .SI(si));
+ SDFHx1_ASAP7_75t_R wrong_enable (.CLK(clk),
+    .QN(q1),
+    .D(d),
+    .SE(test_mode),
+    .SI(q0));
+ SDFHx1_ASAP7_75t_R open_enable (.CLK(clk),
+    .QN(q2),
+    .D(d),
+    .SI(q1));
+ SDFHx1_ASAP7_75t_R inverted_enable (.CLK(clk),
+    .QN(q),
+    .D(d),
+    .SE(se_inverted),
+    .SI(q2));
+endmodule
