@@ -45,6 +45,7 @@ module axi_memory
   burst_t responses[$];
   burst_t reads[$];
   int read_turn = 0;                    // burst on the R channel, -1 for none
+  int b_turn = 0;                       // response on the B channel
   bit [15:0] read_ids = '0;
 
   bit trace = 1'b0;
@@ -127,7 +128,8 @@ module axi_memory
       end
 
       if (bvalid && bready) begin
-        burst = responses.pop_front();
+        burst = responses[b_turn];
+        responses.delete(b_turn);
         for (int beat = 0; beat < burst.length; beat++) begin
           pending_writes[burst.beat + beat]--;
           if (pending_writes[burst.beat + beat] == 0) begin
@@ -135,10 +137,17 @@ module axi_memory
           end
         end
       end
+      // Responses of a held ID wait, and the others may pass them.
       if (!bvalid || bready) begin
-        if (responses.size() > 0 && responses[0].due <= $realtime && chance(b_valid_percent)) begin
+        b_turn = -1;
+        foreach (responses[index]) begin
+          if (b_turn < 0 && responses[index].due <= $realtime && !b_held_ids[responses[index].id]) begin
+            b_turn = index;
+          end
+        end
+        if (b_turn >= 0 && chance(b_valid_percent)) begin
           bvalid <= 1'b1;
-          bid <= responses[0].id;
+          bid <= responses[b_turn].id;
           bresp <= b_error_next ? 2'b10 : 2'b00;
           b_error_next = 1'b0;
         end else begin

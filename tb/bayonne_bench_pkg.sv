@@ -47,6 +47,7 @@ package bayonne_bench_pkg;
   int w_ready_percent = 100;
   int ar_ready_percent = 100;
   int b_valid_percent = 100;
+  bit [15:0] b_held_ids = '0;           // B responses of these IDs are held back
   int r_valid_percent = 100;
   bit read_interleave = 1'b0;
   real w_stall_from = -1.0;             // W channel held off between these times

@@ -1242,10 +1242,14 @@ module bayonne_me_tb;
     $display("NOTE frame %0d %s", number, status[event_bit] ? "overflowed and was aborted" : "rode out the stall");
   endtask
 
-  task automatic stall_at_row(int number, int row, real length_ns);
+  task automatic wait_row_queued(int number, int row);
     while (!(link_queue.size() > 0 && link_queue[0].frame == number && link_queue[0].row == row)) begin
       @(posedge fwd_clk);
     end
+  endtask
+
+  task automatic stall_at_row(int number, int row, real length_ns);
+    wait_row_queued(number, row);
     w_stalls_from.push_back($realtime);
     w_stalls_until.push_back($realtime + length_ns);
     w_stall_from = $realtime;
@@ -1733,6 +1737,7 @@ module bayonne_me_tb;
   // Every kind of link error, each followed by a clean frame.
   task automatic test_link_errors();
     frame_plan_t plan;
+    frame_plan_t late_size;
     link_error_t kinds [10] = '{ERROR_LANES, ERROR_CODE, ERROR_ROW_PAYLOAD, ERROR_ROW_INDEX, ERROR_PIXEL_OUTSIDE,
                                 ERROR_ROW_LONG, ERROR_ROW_SHORT, ERROR_ROW_TIME, ERROR_TRUNCATED, ERROR_RESTART};
 
@@ -1788,6 +1793,32 @@ module bayonne_me_tb;
     clear_status();
     plan = new_plan();
     frame_with_samples(plan);
+
+    // FRAME_SIZE written after FRAME_START, while the header waits for the
+    // write responses of the frame before, and restored once rows flow. The
+    // frame must keep the width that stood at its FRAME_START.
+    plan = new_plan();
+    plan.blanking = 20;
+    late_size = new_plan();
+    late_size.header_idle = 240;
+    samples_up_to(late_size.timestamp + 16'(FRAME_TICKS + 256));
+    wait_core(2000);
+    start_frame(plan);
+    start_frame(late_size);
+    while (link_words_sent < plan.last_word - plan.blanking) begin
+      @(posedge clk_core);
+    end
+    b_held_ids[0] = 1'b1;
+    while (link_words_sent < late_size.first_word + 2) begin
+      @(posedge clk_core);
+    end
+    reg_write(REG_FRAME_SIZE, {3'b000, 13'(config_now.height), 3'b000, 13'(2 * config_now.width)});
+    wait_core(60);
+    b_held_ids[0] = 1'b0;
+    while (link_words_sent < late_size.first_word + 2 + late_size.header_idle + 40) begin
+      @(posedge clk_core);
+    end
+    reg_write(REG_FRAME_SIZE, {3'b000, 13'(config_now.height), 3'b000, 13'(config_now.width)});
     drain_checks();
   endtask
 
@@ -1825,6 +1856,8 @@ module bayonne_me_tb;
   // Ring wrap, late, missing and just-arrived samples, and the gap rule.
   task automatic test_samples();
     frame_plan_t plan;
+    frame_plan_t step_back;
+    logic [15:0] gap_end;
 
     configure(128, 64, 16'd900, 28'h1200000);
 
@@ -1883,6 +1916,41 @@ module bayonne_me_tb;
     samples_up_to(plan.timestamp + 16'(FRAME_TICKS));
     start_frame(plan);
     wait_frame_sent(plan.number, 100);
+
+    // Gap of 12,160 ticks in short row steps, ended by a sample committed between frames
+    feeding = 1'b0;
+    while (!feeder_idle) begin
+      @(posedge hclk);
+    end
+    plan = new_plan();
+    plan.row_time = 16'd48640;          // 190 ticks
+    gap_end = plan.timestamp + 16'd12160;
+    start_frame(plan);
+    wait_frame_sent(plan.number, 100);
+    commit_sample(1'b0, 16'd400, 16'd300, 16'd200, gap_end + 16'd100);
+    commit_sample(1'b1, 16'd12, 16'hFFF4, 16'h0000, gap_end + 16'd100);
+    wait_core(200);
+    plan = new_plan();
+    plan.timestamp = gap_end;
+    next_timestamp = gap_end + 16'(FRAME_TICKS);
+    start_frame(plan);
+    wait_frame_sent(plan.number, 100);
+
+    // Rows 1.5 samples apart, then a header back among the samples that the rows passed
+    motion.gyro_step = 16;
+    motion.ois_step = 16;
+    motion.spacing_ns = 60;
+    plan = new_plan();
+    step_back = new_plan();
+    step_back.timestamp = plan.timestamp + 16'd256;
+    gyro_next_ts = plan.timestamp;
+    ois_next_ts = plan.timestamp;
+    feeding = 1'b1;
+    samples_up_to(plan.timestamp + 16'(ROWS_TICKS + 64));
+    wait_core(2000);
+    start_frame(plan);
+    start_frame(step_back);
+    wait_frame_sent(step_back.number, 100);
 
     // Long gap past the timestamp wrap: frames with no new samples for over 16,384 ticks
     feeding = 1'b0;
@@ -1972,6 +2040,7 @@ module bayonne_me_tb;
   // Random back-pressure everywhere, a held results port, and a matcher two frames behind.
   task automatic test_backpressure();
     frame_plan_t plan;
+    int first;
 
     aw_ready_percent = 70;
     w_ready_percent = 75;
@@ -1983,6 +2052,24 @@ module bayonne_me_tb;
     ready_bursts = 1'b1;
     configure(256, 64, 16'd800, 28'h1400000);
     start_motion(900, -250, 100, 250, next_timestamp - 16'd512);
+
+    // Table write responses held from the end of the first frame into the
+    // third, so that the frame entry of the second waits behind three open
+    // writes. Reads are held too, because a frame whose successor has started
+    // no longer waits for its table responses.
+    first = plans.size();
+    fork
+      begin
+        wait_row_queued(first, 56);
+        b_held_ids[1] = 1'b1;
+        wait_row_queued(first + 1, 60);
+        ar_ready_percent = 0;
+        wait_row_queued(first + 2, 8);
+        b_held_ids[1] = 1'b0;
+        wait_core(200);
+        ar_ready_percent = 60;
+      end
+    join_none
     for (int frame = 0; frame < 3; frame++) begin
       plan = new_plan();
       plan.hold_every = 5;
