@@ -6,7 +6,8 @@ input. Concrete cases were worked through it step by step, and its area, pin,
 timing, clock and power budgets were recomputed. Every finding below held for
 the plan as read, and the fix now stands in the plan or in the interface
 specification. R1 to R16 come from the first reading and R17 to R22 from a
-second reading of the corrected plan. Each failing case became a test or a
+second reading of the corrected plan. R23 came from writing tests for the
+mutants after RTL freeze and is open. Each failing case became a test or a
 run, named in the last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
@@ -125,13 +126,14 @@ runs/ yet.
      - medium
      - The flow's SDC leaves scan_en and test_mode free, and sign-off holds
        them by case analysis.
-     - open (shift-mode hold at FF on the first routed layout)
+     - run 09: sign-off hold in shift at SS, TT and FF, after the D-pin
+       exception and the shift ECO (run 08)
    * - R13
      - A double-width clock trunk (48 nm on M5, 64 nm on M6) is not a width
        the kit allows, so DRC fails along it.
      - high
      - Minimum width with double spacing, or a listed width.
-     - open (DRC of the first routed layout)
+     - run 09: sign-off drc and routing on the routed layout
    * - R14
      - SRAM clock and address pins sit at the top of the west edge. On the
        north edge in R0 they were about 92 um above the logic, which cost
@@ -139,7 +141,8 @@ runs/ yet.
      - medium
      - North-edge macros flipped (MX or R180), SRAM clock pins on their own
        leaf buffers.
-     - open (clock tree trial, insertion and skew at every SRAM clock pin)
+     - run 09: ``make measure``, insertion and skew with every SRAM clock
+       pin, and the hold buffer count
    * - R15
      - With RW0 to RW3 in one row and CB0 and CB1 below them, the SAD region
        was about 3,000 um2 for 16,400 cells, 79% local density at N = 2 and
@@ -147,8 +150,8 @@ runs/ yet.
      - medium
      - RW in two pairs either side of a full-height SAD region, CB in the
        south-east, under 60% at N = 3.
-     - open (placement density and routing overflow over the SAD region at
-       N = 2 and 3)
+     - run 02 (placement density at N = 2), run 09 (no global-route
+       overflow at N = 1); N = 3 not routed
    * - R16
      - The SRAM views are typical only, so SS read slacks were about 70 ps
        optimistic. The 1,402 SRAM inputs need up to five hold buffers each,
@@ -158,8 +161,8 @@ runs/ yet.
      - 80 ps of extra SRAM slack, reported as an estimate. N set from the
        placed count after hold repair. A partial block row uses the middle
        of the rows present.
-     - wide_rows (partial row), workload (rate at the chosen N), open (SS
-       macro pin slacks, placed count after hold repair)
+     - wide_rows (partial row), workload (rate at the chosen N), run 09
+       (SS macro pin slacks as estimates, final count after hold repair)
    * - R17
      - The drain waited forever after a reset that also reset the
        interconnect, since no response would come, and its state was
@@ -205,3 +208,15 @@ runs/ yet.
      - medium
      - The gap rule of "Bracket" in the interface specification.
      - samples
+   * - R23
+     - With write ID 1 held back across a frame start, the matcher's
+       PLAN_ROW step stops waiting for the finished frame's table entries
+       (``row_complete || !writing[cur_buffer]``), so it read an entry
+       whose B response had not arrived, and the bench reported a read
+       that overtook its write.
+     - medium
+     - None yet. The interface specification must either bound the table's
+       B responses or the matcher must keep waiting for them; the frozen
+       RTL is unchanged, and the backpressure run holds reads over that
+       window.
+     - open

@@ -1,9 +1,12 @@
 Runs
 ====
 
-WNS and TNS are clk_core's setup at SS in the func mode, on placed wires with
-ideal clocks, 5% OCV and the setup uncertainty. Hold is at SS before the
-tree. Overflow and DRC need a routed layout, which no run has reached yet.
+WNS and TNS are clk_core's setup in the func mode at SS, with 5% OCV and the
+setup uncertainty. Up to run 06 they are on placed wires with ideal clocks,
+and hold is at SS before the tree. From run 08 on they come from the whole
+sign-off on the routed layout (extracted parasitics, every mode and corner),
+hold is the worst of all modes and corners, overflow is the global route's
+and DRC counts the detailed router's faults left and the sign-off deck's.
 Area is the design area after placement repair, macros included. SRAM paths
 rest on typical-only views, so their slack is an estimate.
 
@@ -73,11 +76,6 @@ rest on typical-only views, so their slack is an estimate.
      - not routed
      - not routed
      - 23,071
-
-Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
-placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
-repair 33 s, placed timing 5 s, floorplan check 8 s, equivalence 34 s, the
-early sign-off run 6 min.
    * - 06
      - RTL, SAD_COLUMNS = 1
      - bench only: 9 of 12 runs fail
@@ -87,3 +85,35 @@ early sign-off run 6 min.
      - not routed
      - not routed
      - 
+   * - 07
+     - RTL, one-column search shortened
+     - bench: 12 of 12 runs pass at N = 1, 2 and 3
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+   * - 08
+     - RTL before run 07, SAD_COLUMNS = 2
+     - routed, GDS, whole sign-off: slack fails in shift
+     - +33.1
+     - 0
+     - -106.2 (shift, SS)
+     - 0
+     - 318 at first, then 0
+     - 23,079
+   * - 09
+     - RTL of commit f4dc7d6, SAD_COLUMNS = 1
+     - routed, GDS, whole sign-off
+     - +27.9
+     - 0
+     - +2.5 (shift, FF)
+     - 0
+     - 0
+     - 22,114
+
+Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
+placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
+repair 33 s, placed timing 5 s, floorplan check 8 s, equivalence 34 s, the
+early sign-off run 6 min.
