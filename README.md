@@ -109,7 +109,7 @@ sign-off about 50 minutes.
   the gate-level scan and reset benches.
 - `constraints/`: `func.sdc` and `shift.sdc`.
 - `flow/`: the Tcl stages; `tools/`: everything that names a tool.
-- `scripts/`: the project's own checks, the GDS merge and helpers.
+- `scripts/`: the project's own checks, the GDS merge and small utilities.
 - `signoff/`: the sign-off configuration and the locked limits.
 - `doc/`: the interface specification, plan, design review, integration notes
   and verification plan.
