@@ -103,3 +103,9 @@ max = 1000
 [[goal]]
 figure = "bench_max_prediction_latency"
 max = 18
+
+# OUTLINE
+# The outline fixed at RTL freeze: die 245.59 x 164.43 um (40,383 um2), from 52% starting utilization at 1.5:1.
+[[goal]]
+figure = "die_area_um2"
+max = 40400
