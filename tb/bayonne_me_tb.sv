@@ -2055,19 +2055,14 @@ module bayonne_me_tb;
 
     // Table write responses held from the end of the first frame into the
     // third, so that the frame entry of the second waits behind three open
-    // writes. Reads are held too, because a frame whose successor has started
-    // no longer waits for its table responses.
+    // writes.
     first = plans.size();
     fork
       begin
         wait_row_queued(first, 56);
         b_held_ids[1] = 1'b1;
-        wait_row_queued(first + 1, 60);
-        ar_ready_percent = 0;
         wait_row_queued(first + 2, 8);
         b_held_ids[1] = 1'b0;
-        wait_core(200);
-        ar_ready_percent = 60;
       end
     join_none
     for (int frame = 0; frame < 3; frame++) begin
@@ -2097,6 +2092,34 @@ module bayonne_me_tb;
     r_valid_percent = 70;
     wait_quiet(QUIET_CYCLES);
     for (int frame = 0; frame < 2; frame++) begin
+      plan = new_plan();
+      frame_with_samples(plan);
+    end
+    drain_checks();
+  endtask
+
+  // Table write responses held across a frame start, with reads free. The
+  // matcher of the second frame waits in its last block row for the entry of
+  // row 48, whose response is still held when the third frame starts.
+  task automatic test_table_hold();
+    frame_plan_t plan;
+    logic [39:0] last_entry;
+
+    configure(128, 64, 16'd800, 28'h1600000);
+    start_motion(700, -200, 150, 150, next_timestamp - 16'd512);
+    last_entry = table_address(config_now.base[1], 1);
+    fork
+      begin
+        wait_row_queued(1, 48);
+        b_held_ids[1] = 1'b1;
+        wait_row_queued(2, 8);
+        if (!pending_writes.exists(longint'(last_entry) >>> 4)) begin
+          bench_error($sformatf("table entry 0x%010h was not held across the frame start", last_entry));
+        end
+        b_held_ids[1] = 1'b0;
+      end
+    join_none
+    for (int frame = 0; frame < 3; frame++) begin
       plan = new_plan();
       frame_with_samples(plan);
     end
@@ -2266,6 +2289,7 @@ module bayonne_me_tb;
       "samples": test_samples();
       "wstall": test_wstall();
       "backpressure": test_backpressure();
+      "table_hold": test_table_hold();
       "registers": test_registers();
       default: bench_error($sformatf("no test named %s", test_name));
     endcase
