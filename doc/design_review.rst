@@ -7,8 +7,8 @@ timing, clock and power budgets were recomputed. Every finding below held for
 the plan as read, and the fix now stands in the plan or in the interface
 specification. R1 to R16 come from the first reading and R17 to R22 from a
 second reading of the corrected plan. R23 came from writing tests for the
-mutants after RTL freeze and is open. Each failing case became a test or a
-run, named in the last column.
+mutants after RTL freeze, and R24 from the first detailed route. Each failing
+case became a test or a run, named in the last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
 open are covered by layout and sign-off runs that have not been recorded in
@@ -215,8 +215,9 @@ runs/ yet.
        whose B response had not arrived, and the bench reported a read
        that overtook its write.
      - medium
-     - None yet. The interface specification must either bound the table's
-       B responses or the matcher must keep waiting for them; the frozen
-       RTL is unchanged, and the backpressure run holds reads over that
-       window.
-     - open
+     - The matcher reads a table entry only after its write response. A
+       frame that is no longer written still blocks its row planning while
+       a table write of an earlier frame (or of an aborted frame) waits for
+       its response. The rule stands in "Search" of the interface
+       specification.
+     - table_hold, backpressure

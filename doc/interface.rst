@@ -493,6 +493,12 @@ centre, in 1/16 half-resolution pixel, is
 
 ``c = F_{k-1} + P_k(by) - P_{k-1}(by)``, computed in 18 bits and saturated to 16.
 
+The matcher reads a table entry only after the B response of its write has
+arrived. A block row of frame k waits for its own entry's response, and once
+frame k+1 has started, the matcher waits until every table write issued for
+frame k has its response, however long the interconnect holds it. A read
+therefore never overtakes a table write in the interconnect.
+
 If any of the three entries is missing (valid bit clear or another sequence
 number), c is 0 and NO_PRED is set. The integer centre is
 ``cx = (c_x + 8) >>> 4`` and likewise cy; the quarter centre is ``qx = cx >>> 1``,

@@ -381,6 +381,8 @@ module bayonne_me
   logic [DATA_W-1:0] tab_wdata;
   logic              tab_wdone;
   logic [7:0]        tab_block_rows;
+  logic              tab_pending;
+  logic              tab_prior_pending;
   logic              sample_flag;
 
   trajectory u_trajectory (
@@ -416,6 +418,8 @@ module bayonne_me
     .wdata        (tab_wdata),
     .wdone        (tab_wdone),
     .block_rows   (tab_block_rows),
+    .table_pending (tab_pending),
+    .table_prior_pending (tab_prior_pending),
     .sample_flag  (sample_flag)
   );
 
@@ -444,6 +448,8 @@ module bayonne_me
     .frame_abort    (frame_abort),
     .pyr_block_rows (pyr_block_rows),
     .tab_block_rows (tab_block_rows),
+    .tab_pending    (tab_pending),
+    .tab_prior_pending (tab_prior_pending),
     .buffers_busy   (buffers_busy),
     .rq_valid       (rq_valid),
     .rq_ready       (rq_ready),

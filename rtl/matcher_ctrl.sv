@@ -12,6 +12,8 @@ module matcher_ctrl
   input  logic              frame_abort,
   input  logic [7:0]        pyr_block_rows,
   input  logic [7:0]        tab_block_rows,
+  input  logic              tab_pending,
+  input  logic              tab_prior_pending,
   output logic [2:0]        buffers_busy,
   output logic              rq_valid,
   input  logic              rq_ready,
@@ -205,12 +207,18 @@ module matcher_ctrl
 
   logic        row_complete;
   logic        row_written;
+  logic        table_owed;
   logic [7:0]  blocks_left;
   logic [2:0]  plan_blocks;
   logic        plan_store;
 
   assign row_complete = pyr_rows[cur_buffer] > plan_row && tab_rows[cur_buffer] > plan_row;
   assign row_written = pyr_rows[cur_buffer] > plan_row;
+
+  // A frame that is no longer written may still have table writes without a
+  // response. They belong to an earlier frame once the next one has started,
+  // and to the aborted one once the abort count has run out.
+  assign table_owed = tab_prior_pending || (writing == 3'b000 && tab_pending);
   assign blocks_left = block_cols - plan_block;
   assign plan_blocks = blocks_left > 8'd4 ? 3'd4 : blocks_left[2:0];
   assign plan_store = plan == PLAN_STRIPS && !strip_full[plan_buffer] && (!row_search || job_ready);
@@ -295,7 +303,8 @@ module matcher_ctrl
         PLAN_ROW: begin
           // A block row that its frame never completed, and every block row
           // of a frame without a reference, is recorded as INVALID and NO_PRED.
-          if (row_complete || !writing[cur_buffer]) begin
+          // No table entry is read before its write response.
+          if (row_complete || (!writing[cur_buffer] && !table_owed)) begin
             plan <= (has_reference && row_written) ? PLAN_TABLE : PLAN_STRIPS;
           end
         end

@@ -20,7 +20,8 @@ module traj_table (
   input  logic         wdone,
   output logic [7:0]   block_rows,
 
-  output logic         pending
+  output logic         pending,
+  output logic         prior_pending     // an entry of an earlier frame is not yet acknowledged
 );
 
   // WAITING ENTRY
@@ -129,5 +130,15 @@ module traj_table (
   end
 
   assign pending = wvalid || slot_valid || (tags_used != 3'd0);
+
+  // ENTRIES OF EARLIER FRAMES
+  always_comb begin
+    prior_pending = (slot_valid && slot_generation != generation) || (wvalid && out_generation != generation);
+    for (int n = 0; n < 3; n++) begin
+      if (3'(n) < tags_used && tag_generation[n] != generation) begin
+        prior_pending = 1'b1;
+      end
+    end
+  end
 
 endmodule

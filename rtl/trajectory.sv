@@ -44,6 +44,8 @@ module trajectory
   output logic [DATA_W-1:0] wdata,
   input  logic              wdone,
   output logic [7:0]        block_rows,
+  output logic              table_pending,
+  output logic              table_prior_pending,
 
   output logic              sample_flag
 );
@@ -591,8 +593,11 @@ module trajectory
     .wdata            (wdata),
     .wdone            (wdone),
     .block_rows       (block_rows),
-    .pending          (table_busy)
+    .pending          (table_busy),
+    .prior_pending    (table_prior_pending)
   );
+
+  assign table_pending = table_busy;
 
   assign wfirst = 1'b1;
   assign wlast = 1'b1;
