@@ -16,6 +16,16 @@ global_placement -incremental -density $density -random_seed 1
 # (scan_en among them), and setup is repaired on placed wires.
 estimate_parasitics -placement
 buffer_ports
+
+# Setup repair removes buffers it finds on a critical path, port buffers too,
+# and leaves the port wired straight to logic (hrst_n once met its
+# synchronizer that way). The port nets are held from here on.
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk_core fwd_clk hclk}} {
+    $net setDoNotTouch 1
+  }
+}
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
@@ -32,6 +42,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place.v
 # off this copy, as they come off the reference.
 foreach bterm [[block] getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 0
     odb::dbBTerm_destroy $bterm
   }
 }
