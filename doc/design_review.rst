@@ -221,3 +221,13 @@ runs/ yet.
        its response. The rule stands in "Search" of the interface
        specification.
      - table_hold, backpressure
+   * - R24
+     - The register files routed clean only at one x place against the
+       vertical tracks, found by trial. Any floorplan change could bring back
+       the 321 M4 spacing, end-of-line and short faults of the first detailed
+       route.
+     - medium
+     - The x place is computed from the pin geometry, the M4 to M5 via and
+       the M5 track grid (an M5 track on each pin's outer edge), in the macro
+       placement.
+     - run 11 (layout)

@@ -10,8 +10,9 @@ hub writes into it, and searches each 16x16 half-resolution block around that
 prediction. Row predictions and block vectors go to the warp engine on a
 64-bit valid/ready port.
 
-We harden it flat as one level, ``bayonne_me``, in ASAP7 at 1.0 GHz, with
-about 48,000 cells and 11 SRAMs as placed. At this size one flat run times and
+We harden it flat as one level, ``bayonne_me``, in ASAP7 at 1.0 GHz, with 11
+SRAMs and about 64,000 cells as placed, against the 48,000 first asked for
+(see Units and data flow). At this size one flat run times and
 signs off the whole block, and its two hard spots, the link capture and the
 SAD columns, are local problems that a partition would not make easier. What
 is seen at the ports and registers is given in the interface specification.
@@ -33,34 +34,50 @@ Frames rotate through three buffers in system memory, because the matcher is
 still reading frame k-1 while the pyramid writes frame k. A frame whose buffer
 the matcher still needs is dropped at its start.
 
-============  =========  ======================================================  ============  =====
-Unit          Clock      Job                                                     SRAMs         Cells
-============  =========  ======================================================  ============  =====
-link_capture  fwd_clk    22 capture flops, rounding to 8 bits, FIFO write                      500
-link_fifo     fwd_clk,   16 x 22 bits, Gray pointers, overflow flag                            1,300
+============  =========  ===================================================  ============  =======  =======
+Unit          Clock      Job                                                  SRAMs         Planned  Run 09
+============  =========  ===================================================  ============  =======  =======
+link_capture  fwd_clk    22 capture flops, rounding to 8 bits, FIFO write                   500      119
+link_fifo     fwd_clk,   16 x 22 bits, Gray pointers, overflow flag                         1,300    1,484
               clk_core
-stream_ctrl   clk_core   markers, row and column counts, row times, geometry                   900
-                         checks, buffers
-pyramid       clk_core   2x2 sums at two pixels a cycle, line buffers, write     LB0 to LB2    4,000
-                         packing
-trajectory    clk_core   brackets, reciprocals, interpolation, integrator,       RG0, RG1      8,000
-                         projection, table                                       read ports
-matcher_ctrl  clk_core   strip schedule, fetch, buffer swap, search centres,     RW0 to RW3,   3,000
-                         block-row counts                                        CB0, CB1
-sad_column    clk_core   N copies of 64 absolute differences, adder tree, band                 7,500
-                         registers
-best_select   clk_core   least SAD, quarter-to-half refinement                                 800
-axi_master    clk_core   16 reads and 4 writes outstanding, 16-beat write                      5,500
+stream_ctrl   clk_core   markers, row and column counts, row times,                         900      670
+                         geometry checks, buffers
+pyramid       clk_core   2x2 sums at two pixels a cycle, line buffers,        LB0 to LB2    4,000    5,905
+                         write packing
+trajectory    clk_core   brackets, reciprocals, interpolation, integrator,    RG0, RG1      8,000    15,681
+                         projection, table                                    read ports
+matcher_ctrl  clk_core   strip schedule, fetch, buffer swap, search           RW0 to RW3,   3,000    10,763
+                         centres, block-row counts                            CB0, CB1
+sad_column    clk_core   N copies of 64 absolute differences, adder tree,                   7,500    10,254
+                         band registers
+best_select   clk_core   least SAD, quarter-to-half refinement                              800      1,236
+axi_master    clk_core   16 reads and 4 writes outstanding, 16-beat write                   5,500    9,455
                          buffer, drain
-result_arb    clk_core   record formats, row records first, hold-off                           600
-ahb_regs      hclk       registers, sample staging, interrupt, reset response    RG0, RG1      2,500
-                                                                                 write ports
-crossings     all        reset_ctrl, cfg_handshake, event_sync, reset and                      800
+result_arb    clk_core   record formats, row records first, hold-off                        600      747
+ahb_regs      hclk       registers, sample staging, interrupt, reset          RG0, RG1      2,500    1,238
+                         response                                             write ports
+crossings     all        reset_ctrl, cfg_handshake, event_sync, reset and                   800      1,002
                          pointer synchronizers
-============  =========  ======================================================  ============  =====
+top level     all        inverters and gates between the units, ring                                 1,329
+                         wrappers
+============  =========  ===================================================  ============  =======  =======
 
-N is SAD_COLUMNS in the package (1 to 3). With N = 2 the units add up to about
-43,000 cells at synthesis.
+N is SAD_COLUMNS in the package (1 to 3). The planned column was the estimate
+for each unit, sad_column for one copy, and with N = 2 the units added up to
+about 43,000 cells at synthesis.
+
+The block is built with N = 1 and is larger than planned. Run 09 has 59,883
+cells at synthesis, 63,973 placed and 67,148 in the final netlist, after the
+clock trees, hold repair and the ECOs. These are now the planned size. The
+units over their estimates are the trajectory unit (15,681), matcher control
+(10,763), the AXI4 master (9,455), the SAD column (10,254) and the pyramid
+(5,905). The flat netlists name only registers by unit, so the column for run
+09 comes from a second synthesis of run 09's RTL that optimizes across the
+units and then groups the cells by module. It has the same 59,883 cells and
+the same area as the flat netlist. pyramid counts pyramid_writer and the
+line-buffer wrappers, trajectory its trackers, table and reciprocals, and
+matcher_ctrl counts matcher_fetch, matcher_feed, the window and block
+wrappers and the column's clock gates.
 
 Clocks and modes
 ----------------
@@ -180,15 +197,27 @@ corners.
 Floorplan
 ---------
 
-The core is sized from the synthesized cell area and the macros at a starting
-utilization of 52%. About 43,000 cells at 0.123 um2 each give 5,300 um2, so
-the core area is (5,300 + 11,800) / 0.52 = 32,900 um2. At 1.5:1 with the long
-edges north and south the core is sqrt(1.5 x 32,900) = 222 um wide and 148 um
-high.
+The outline was fixed at RTL freeze and does not follow later changes of the
+netlist. It was sized from the synthesized area at freeze (run 09, 59,883
+cells) at a starting utilization of 52% and 1.5:1, with the long edges north
+and south:
 
-Scan flops (0.36 against 0.29 um2), hold and clock buffers and repair add to
-the cell area after synthesis. At 20% growth the utilization rises to (6,400 +
-11,800) / 32,900 = 55%, and the outline stays.
+- cells 8,757.5 um2 and macros 11,797.6 um2, so the core area is 20,555.1 /
+  0.52 = 39,529 um2
+- core height sqrt(39,529 / 1.5) = 162.3 um, rounded to 601 rows of 0.27 um,
+  162.27 um
+- core width 1.5 x 162.27 = 243.41 um, rounded to 4,508 sites of 0.054 um,
+  243.432 um
+- die 245.592 x 164.430 um, with a margin of 20 sites (1.08 um) at the west
+  and east and 4 rows (1.08 um) at the south and north, so that the rows, the
+  site grid and the die's tracks stay in step
+
+The starting utilization of that netlist is 52.0%. The floorplan check
+reports it for each build and fails outside 48 to 56%, which is 1,580 um2
+(18%) of cell area either way. Past that the outline has to be reviewed
+again. Scan flops, hold and clock buffers and repair add to the cell area
+after synthesis. In run 09 the placed design took 22,114 um2 with the
+macros, 56% of the core.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -200,21 +229,20 @@ macros take separate columns:
   FIFO.
 - LB0 to LB2 stand on the south edge east of that strip, 8 um apart, in MY
   with their pins east toward the pyramid. They reach 22 + 3 x 16.72 + 2 x 8 =
-  88 um from the west core edge.
+  88.2 um from the west core edge.
 - RW0 and RW1, the SAD region, and RW2 and RW3 stand against the north edge
-  with RW3 flush with the east edge, 4 x 16.72 + 2 x 8 + 40 = 123 um wide.
+  with RW3 flush with the east edge, 4 x 16.72 + 2 x 8 + 40 = 122.9 um wide.
 - CB0 and CB1 stand on the south edge under RW2 and RW3, with their pins west
   toward the SAD region, and RG0 and RG1 under RW0 and RW1.
 
-The two groups take 211 um of the 222 um width and leave an 11 um gap east of
-LB2 for its pins and the clock pin. The logic stands in the bands beside the
-macros, 64 um high over the line buffers and under the north row.
+The two groups take 211 um of the 243.4 um width and leave a 32.4 um gap east
+of LB2 for its pins and the clock pin. The logic stands in the bands beside
+the macros, 78 um high over the line buffers and under the north row.
 
 The reference windows stand in two pairs either side of the SAD columns so
-that their reads meet in the middle. The SAD region is about 40 um wide and
-the full core height, 5,900 um2. With the SAD columns and best_select at 20%
-over their synthesized area it holds 2,300 um2 at N = 2 (39%) and 3,400 um2 at
-N = 3 (58%), under 60% at the block's congestion peak.
+that their reads meet in the middle. The SAD region is 40 um wide and the full
+core height, 6,490 um2, and its cell density must stay under 60% at the
+block's congestion peak. At N = 1 it was 44.7% after placement in run 09.
 
 North-edge macros are flipped so that their clock and address corner faces
 south toward the logic and the clock root, RW0 and RW1 in R180 (pins east) and
@@ -224,9 +252,42 @@ buffer level of insertion and skew.
 Each macro's pin edge faces a channel of at least 8 um under a soft blockage,
 or the SAD region, for pin escape and up to five hold buffers on each input.
 Macros stand on the manufacturing grid with their M4 pins on the M4 tracks,
-and the rows beside them keep a tap within 30 um. The 11 um gap is the only
-slack in the width, so a wider channel would have to come from a narrower SAD
-region.
+and the rows beside them keep a tap within 30 um. The 32.4 um gap is the only
+slack in the width, so a wider channel would have to come from it or from a
+narrower SAD region.
+
+Register file position
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each signal pin of fakeregfile_128x64 is a 24 x 24 nm M4 rectangle at the
+macro's west edge in R0 (x from 0 to 0.024 um), on every third M4 track. The
+macro's M4 supply stripes start at x = 0.048 um and its M4 obstruction at
+0.1 um, and M1 to M3 are obstructed over the whole macro. The router can
+therefore reach a pin in two ways only: along the pin's own M4 track from the
+west, or by a V4 via on an M5 track that crosses the pin. The via's M4
+enclosure reaches 0.023 um either side of the cut. Where it reaches past the
+pin's inner end, it falls into the end-of-line keep-out of the supply stripes,
+and the router is left with spacing, end-of-line and short faults on M4 that
+it cannot move.
+
+Let u be the distance of an M5 track inward from the pin's outer edge, with
+the M5 pitch of 0.048 um, twice the pin width. A via on that track stays
+inside the pin if u + 0.023 <= 0.024, and the next track misses the pin if
+u + 0.048 - 0.023 >= 0.024. Both hold only for -0.001 <= u <= 0.001 um, so
+an M5 track must lie on the pin's outer edge. The macro script reads the pin
+shapes, the via and the M5 track grid from the database and takes u = 0, the
+middle of that window. For a flipped macro (MY or R180) the pins are on the
+east edge, and the script mirrors them first. Both rings stand in R0, RG0 at
+x = 121.644 um and RG1 at 138.012 um, where M5 tracks (0.012 + k x 0.048 um)
+run.
+
+The M3 and M7 tracks do not enter the rule. On a small layout of one register
+file with a buffer on each pin, routed at every 1 nm of x over the 0.576 um
+period of the vertical tracks, the 36 places with an M5 track within 1 nm of
+the pin edge all routed clean, at every phase of M3 and M7. The 132 places
+with an M5 track 2 to 12 nm inside the pin all failed, with 269 to 441
+faults. Between these, whether the router used the overhanging via depended
+on the M3 track, and 94 of 408 places failed.
 
 Pins
 ~~~~
@@ -263,7 +324,7 @@ M7 tracks
 
 Every third M7 track, counted from the first track at the die's west edge, is
 left free for camera-subsystem buses that cross the block. M7 runs vertically
-at a 64 nm pitch, so a 222 um block has about 3,470 tracks and keeps 1,157 of
+at a 64 nm pitch, so the 245.6 um die has 3,838 tracks and keeps 1,280 of
 them free. No shape of the block lies on a reserved track, and the LEF leaves
 them clear of obstruction. Signal routing stops at M7, and the grid's M7
 straps are one track (0.032 um) wide on the other tracks.

@@ -6,10 +6,12 @@ read_constraints
 check_constraints 2_floorplan
 
 # CORE SIZE
-# The core is sized from the synthesized cell area and the SRAMs at 52%
-# starting utilization, 1.5 times as wide as it is tall, on the site grid.
-set utilization 0.52
-set aspect 1.5
+# The outline was fixed at RTL freeze, from the synthesized area then at 52%
+# starting utilization and 1.5:1, and it no longer follows the netlist, so that
+# later RTL changes leave the layout where it is. The cell and macro areas are
+# only recorded, for the floorplan check.
+set core_rows 601
+set core_sites 4508
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -29,11 +31,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
-set rows [expr {round($core_height / $row_height)}]
-set sites [expr {round($core_width / $site_width)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 
 # The margin between die and core is whole rows and sites, so that the site
 # grid, the rows and the die's tracks stay in step.
@@ -44,8 +43,9 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-  $cell_area $macro_area $core_width $core_height $rows $sites]
+puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows of %d sites), starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $core_rows $core_sites \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 source flow/tracks.tcl
 source flow/macros.tcl
@@ -67,8 +67,7 @@ source flow/capture.tcl
 set core_box [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set record [open $reports/floorplan.json w]
 puts $record "\{"
-puts $record "  \"utilization\": $utilization,"
-puts $record "  \"aspect\": $aspect,"
+puts $record "  \"die\": \[0, 0, $die_width, $die_height\],"
 puts $record "  \"cell_area_um2\": [format %.2f $cell_area],"
 puts $record "  \"macro_area_um2\": [format %.2f $macro_area],"
 puts $record "  \"core\": \[[join $core_box {, }]\],"

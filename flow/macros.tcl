@@ -101,16 +101,88 @@ place_sram [lindex $windows 3] $rw3_x $window_y MX
 place_sram [lindex $current_blocks 0] $rw2_x $core_y R0
 place_sram [lindex $current_blocks 1] $rw3_x $core_y R0
 
-# Sample rings flush south, beside the AHB pins. The register files have a
-# signal pin on every third M4 track, and the detailed router left spacing
-# and end-of-line faults at those pins unless the macro stood 0.382 um past a
-# multiple of 0.576 um (the common pitch of the vertical tracks M1 to M7);
-# at 0.006 and 0.040 um past it, it did not close. Both rings take that place.
-proc ring_x {x} {
-  return [expr {0.382 + 0.576 * ceil(($x - 0.382) / 0.576 - 1e-6)}]
+# Sample rings flush south, beside the AHB pins. A ring pin is 24 nm of M4
+# at the macro edge, and 24 nm further in start the M4 supply stripes with
+# their end-of-line keep-out. A V4 via that the router drops on an M5 track
+# crossing the pin must therefore keep its M4 enclosure inside the pin. With
+# the pin half an M5 pitch wide that holds only for an M5 track on the pin's
+# outer edge, so x is snapped to put one there. Pins, via and tracks are read
+# from the database.
+proc ring_x {inst x orientation} {
+  set tech [[ord::get_db] getTech]
+  set m4 [$tech findLayer M4]
+  set m5 [$tech findLayer M5]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+
+  set spans {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $m4} {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set spans [lsort -unique $spans]
+  if {[llength $spans] != 1} {
+    flow_error "[$master getName] has M4 signal pins at [llength $spans] x spans, not one"
+  }
+  lassign [lindex $spans 0] pin_low pin_high
+  if {$orientation in {MY R180}} {
+    lassign [list [expr {$width - $pin_high}] [expr {$width - $pin_low}]] pin_low pin_high
+  }
+  if {$pin_low == 0} {
+    set outer 0
+    set inward 1
+  } elseif {$pin_high == $width} {
+    set outer $width
+    set inward -1
+  } else {
+    flow_error "[$master getName] has its M4 pins off the macro edge"
+  }
+  set pin_width [expr {$pin_high - $pin_low}]
+
+  set enclosure ""
+  foreach via [$tech getVias] {
+    if {[$via isDefault] && [$via getBottomLayer] eq $m4 && [$via getTopLayer] eq $m5} {
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $m4} {
+          set enclosure [expr {([$box xMax] - [$box xMin]) / 2}]
+        }
+      }
+    }
+  }
+  if {$enclosure eq ""} {
+    flow_error "the technology has no default via from M4 to M5"
+  }
+
+  set grid [[block] findTrackGrid $m5]
+  if {[$grid getNumGridPatternsX] != 1} {
+    flow_error "M5 has [$grid getNumGridPatternsX] track patterns, not one"
+  }
+  lassign [$grid getGridPatternX 0] origin count pitch
+
+  # An M5 track at offset u inward of the outer edge, and the next one a pitch
+  # further in, land on the pin without overhang for w + e - p <= u <= w - e
+  # (pin width w, enclosure e, pitch p). The middle of that window is taken.
+  set spare [expr {$pitch / 2 - $enclosure}]
+  if {$spare < 0} {
+    flow_error "an M4 to M5 via overhangs [$master getName]'s pins on every M5 track"
+  }
+  set offset [expr {$pin_width - $pitch / 2}]
+  set base [expr {$origin - $outer - $inward * $offset}]
+  set x [dbu $x]
+  set x [expr {$base + $pitch * int(ceil(double($x - $base) / $pitch))}]
+  puts [format "FLOORPLAN ring %s: M5 track %.3f um in from the pin edge, enclosure %.3f um, %.3f um to spare" \
+    [$inst getName] [microns $offset] [microns $enclosure] [microns $spare]]
+  return [microns $x]
 }
-set rg0_x [ring_x $rw0_x]
-set rg1_x [ring_x [expr {$rg0_x + $ring_width + $channel}]]
+
+set rg0_x [ring_x [lindex $rings 0] $rw0_x R0]
+set rg1_x [ring_x [lindex $rings 1] [expr {$rg0_x + $ring_width + $channel}] R0]
 place_sram [lindex $rings 0] $rg0_x $core_y R0
 place_sram [lindex $rings 1] $rg1_x $core_y R0
 

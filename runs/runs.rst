@@ -112,6 +112,15 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,114
+   * - 11
+     - RTL of run 09, frozen outline, register files at the computed place
+     - detailed route
+     - +13.1 (flow, global route)
+     - 
+     - +9.1 (flow, FF, global route)
+     - 0
+     - 0
+     - 22,080
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

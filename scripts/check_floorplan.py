@@ -6,6 +6,8 @@ import re
 import sys
 
 UTILIZATION = 0.52
+UTILIZATION_RANGE = (0.48, 0.56)
+DIE_UM = (245.592, 164.430)  # outline frozen at RTL freeze
 ASPECT = 1.5
 CHANNEL_UM = 8.0
 SAD_DENSITY = 0.60
@@ -127,13 +129,16 @@ class Checker:
         return self.record["core"]
 
     def check_outline(self):
+        x1, y1, x2, y2 = self.design.die
+        self.expect(abs(x2 - x1 - DIE_UM[0]) < 1e-3 and abs(y2 - y1 - DIE_UM[1]) < 1e-3,
+                    f"the die is {x2 - x1:.3f} x {y2 - y1:.3f} um, not the frozen {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f}")
         x1, y1, x2, y2 = self.core()
         width, height = x2 - x1, y2 - y1
         used = (self.record["cell_area_um2"] + self.record["macro_area_um2"]) / (width * height)
-        self.expect(abs(used - UTILIZATION) <= 0.01,
-                    f"starting utilization {used:.3f}, target {UTILIZATION}")
-        self.expect(abs(self.record["utilization"] - UTILIZATION) < 1e-6,
-                    f"the flow sets utilization {self.record['utilization']}, not {UTILIZATION}")
+        low, high = UTILIZATION_RANGE
+        self.expect(low <= used <= high,
+                    f"starting utilization {used:.1%} is outside {low:.0%} to {high:.0%}")
+        print(f"  starting utilization {used:.1%} against {UTILIZATION:.0%}")
         self.expect(abs(width / height - ASPECT) <= 0.02,
                     f"core width to height {width / height:.3f}, target {ASPECT}")
 
