@@ -57,11 +57,11 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: check-scan-enable check-scan-enable-test signoff ci all synth floorplan place timing cts route eco finish measure measure-test gds views gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
-layout: gds measure gate-sims check-scan-enable
+layout: gds measure lanes paths gate-sims check-scan-enable
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
@@ -170,17 +170,24 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 gds: $(BUILD)/6_final.gds
 
 # HAND-OFF VIEWS
-# A session for each mode and corner. The kit has one set of extraction
-# rules, so the typical corner reads the slow corner's parasitics.
+# For each mode, the hand-off SDC is written from the mode's constraints on
+# the final layout and then read alone in a second session, which must time
+# the layout the same. Each corner's timing model is written in a session
+# with that corner alone. The kit has one set of extraction rules, so the
+# typical corner reads the slow corner's parasitics.
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 view_libs = $(call lib_set,$(1)) $(MACRO_LIBS)
 view_spef = $(BUILD)/6_final_$(if $(filter FF,$(1)),FF,SS).spef
+COMMITTED_VIEWS := $(TOP).lef $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib))
 
+# step, mode, corner
 define RUN_VIEW
-VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" VIEW_SPEF=$(call view_spef,$(2)) $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/7_views_$(1)_$(2).log 2>&1 || (tail -30 $(LOGS)/7_views_$(1)_$(2).log; exit 1)
-@grep -h "^VIEWS" $(LOGS)/7_views_$(1)_$(2).log
+VIEW_STEP=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_LIBS="$(call view_libs,$(3))" VIEW_SPEF=$(call view_spef,$(3)) \
+	$(RUN_LAYOUT) flow/views.tcl > $(LOGS)/7_views_$(2)_$(1)_$(3).log 2>&1 || (tail -30 $(LOGS)/7_views_$(2)_$(1)_$(3).log; exit 1)
+@grep -h "^VIEWS" $(LOGS)/7_views_$(2)_$(1)_$(3).log
 
 endef
 
@@ -188,14 +195,23 @@ $(STAMPS)/views: $(BUILD)/6_final.odb FORCE
 	@$(stamp) $@ $< $(BUILD)/6_final.v $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef flow/setup.tcl flow/views.tcl \
 		constraints/func.sdc constraints/shift.sdc tools/flow.mk --text "$(foreach corner,$(VIEW_CORNERS),$(call view_libs,$(corner)))"
 
-$(VIEWS)/$(TOP).lef: $(STAMPS)/views
+$(VIEWS)/passed: $(STAMPS)/views $(BUILD)/6_final.gds
+	@rm -f $@
 	@mkdir -p $(VIEWS) $(LOGS)
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call RUN_VIEW,$(mode),$(corner))))
+	$(foreach mode,$(VIEW_MODES),$(call RUN_VIEW,sdc,$(mode),SS)$(call RUN_VIEW,check,$(mode),SS)$(foreach corner,$(VIEW_CORNERS),$(call RUN_VIEW,model,$(mode),$(corner))))
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(TOP).gds
 	cp $(BUILD)/6_final.v $(VIEWS)/$(TOP).v
 	cp $(BUILD)/6_final_SS.spef $(VIEWS)/$(TOP)_SS.spef
 	cp $(BUILD)/6_final_FF.spef $(VIEWS)/$(TOP)_FF.spef
+	@touch $@
 
-views: $(VIEWS)/$(TOP).lef
+views: $(VIEWS)/passed
+
+# The LEF, timing models and SDCs are committed in views/, and the sign-off
+# compares them with the build's. This copies the build's over them.
+views-update: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # Each bad case breaks one rule on purpose, and the check must catch it.
 gds-test:
@@ -208,11 +224,31 @@ gds-test:
 	$(PYTHON_EXE) scripts/def_to_gds.py tests/cases/gds_lost_via.def $(BUILD)/gds-test/lost_via.gds $(GDS_ARGS) \
 		--expect-fail "V2 has 2 cut shapes in the GDS"
 
+VIEW_TEST := $(BUILD)/views-test
+VIEW_TEST_RUN = VIEW_DATABASE=$(BUILD)/3_place.odb VIEW_OUT=$(VIEW_TEST) VIEW_MODE=func VIEW_CORNER=SS \
+	VIEW_LIBS="$(call view_libs,SS)" $(RUN_LAYOUT) flow/views.tcl
+
+# The hand-off SDC check runs first on the file as written, which must pass,
+# and then on a copy with one budget moved.
 views-test: $(BUILD)/3_place.odb
-	@mkdir -p $(BUILD)/views-test
+	@mkdir -p $(VIEW_TEST)
 	VIEW_DATABASE=$(BUILD)/3_place.odb VIEW_CHECK_LEF=tests/cases/abstract_m7_blocked.lef \
-		$(RUN_LAYOUT) flow/views.tcl > $(BUILD)/views-test/check.log 2>&1; test $$? -eq 1
-	grep "FLOW ERROR: an M7 obstruction covers the reserved M7 track" $(BUILD)/views-test/check.log
+		$(RUN_LAYOUT) flow/views.tcl > $(VIEW_TEST)/m7.log 2>&1; test $$? -eq 1
+	grep "FLOW ERROR: M7 obstructions cover 1280 of the 1280 reserved M7 tracks" $(VIEW_TEST)/m7.log
+	VIEW_DATABASE=$(BUILD)/3_place.odb VIEW_CHECK_LEF=tests/cases/abstract_pin_sides.lef \
+		$(RUN_LAYOUT) flow/views.tcl > $(VIEW_TEST)/pins.log 2>&1; test $$? -eq 1
+	grep "FLOW ERROR: pin clk_core is on the north edge, not the south edge" $(VIEW_TEST)/pins.log
+	grep "FLOW ERROR: pin res_valid touches no edge" $(VIEW_TEST)/pins.log
+	VIEW_CHECK_CLOCK_OUT="tests/cases/clock_out_SS.lib tests/cases/clock_out_FF_slow.lib" \
+		$(RUN_LAYOUT) flow/views.tcl > $(VIEW_TEST)/clock_out.log 2>&1; test $$? -eq 1
+	grep "FLOW ERROR: res_valid clock-to-output (late, from clk_core) is 517.4 ps at FF, 100% of the 517.4 ps at SS" $(VIEW_TEST)/clock_out.log
+	grep "FLOW ERROR: res_data\[0\] has a late arc from clk_core in clock_out_SS.lib but not in" $(VIEW_TEST)/clock_out.log
+	VIEW_STEP=sdc $(VIEW_TEST_RUN) > $(VIEW_TEST)/sdc.log 2>&1 || (tail -30 $(VIEW_TEST)/sdc.log; exit 1)
+	VIEW_STEP=check $(VIEW_TEST_RUN) > $(VIEW_TEST)/check.log 2>&1 || (tail -30 $(VIEW_TEST)/check.log; exit 1)
+	sed -f tests/cases/handoff_budget_drift.sed $(VIEW_TEST)/$(TOP)_func.sdc > $(VIEW_TEST)/drift.sdc
+	VIEW_STEP=check VIEW_HANDOFF_SDC=$(VIEW_TEST)/drift.sdc $(VIEW_TEST_RUN) > $(VIEW_TEST)/drift.log 2>&1; test $$? -eq 1
+	grep "FLOW ERROR: the hand-off SDC times the layout differently" $(VIEW_TEST)/drift.log
+	grep "FLOW ERROR: with constraints/func.sdc \"port axi_arready setup" $(VIEW_TEST)/drift.log
 
 # GATE-LEVEL SIMULATIONS
 # Scan shift through every chain and the four-state reset run, on the final
@@ -257,6 +293,45 @@ measure-test:
 		--expect-fail "section cells is missing" --expect-fail "the report ends early" \
 		--expect-fail "cannot read the report"
 
+# PER-LANE SKEW REPORT
+# The hand-off copy is a generated file, rewritten from the measurement
+# reports on every call.
+LANE_REPORT := views/$(TOP)_lanes.rpt
+
+.PHONY: lanes lanes-test
+lanes: $(MEASURE_REPORTS)
+	python3 scripts/lane_report.py $(MEASURE_REPORTS) --output $(LANE_REPORT)
+
+# Each bad case breaks one rule, and lanes_absent.rpt stands for a
+# measurement that never ran.
+LANES_TEST := $(BUILD)/lanes-test
+lanes-test:
+	python3 scripts/lane_report.py tests/cases/lanes_wide_SS.rpt tests/cases/lanes_FF.rpt --output $(LANES_TEST)/wide.rpt \
+		--expect-fail "lane0 at SS: fwd_clk arrival spread 19.5 ps" --expect-fail "lane1 at SS: pin-to-D spread 30.6 ps"
+	python3 scripts/lane_report.py tests/cases/lanes_missing_flop_SS.rpt tests/cases/lanes_FF.rpt --output $(LANES_TEST)/missing_flop.rpt \
+		--expect-fail "lane1 at SS has no capture flop for bit 7" --expect-fail "lane1 at SS has 10 capture flops"
+	python3 scripts/lane_report.py tests/cases/lanes_FF.rpt --output $(LANES_TEST)/missing_corner.rpt \
+		--expect-fail "no report at corner SS"
+	python3 scripts/lane_report.py tests/cases/lanes_absent.rpt tests/cases/lanes_FF.rpt --output $(LANES_TEST)/absent.rpt \
+		--expect-fail "cannot read tests/cases/lanes_absent.rpt" --expect-fail "no report at corner SS"
+
+# TIMING REPORTS
+# Worst paths by clock, SRAM pin groups, the rotation integrator and the port
+# interfaces, in one session for each mode and corner.
+PATHS_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD)/reports/6_paths_$(mode)_$(corner).rpt))
+paths_mode = $(word 1,$(subst _, ,$(1)))
+paths_corner = $(word 2,$(subst _, ,$(1)))
+
+$(BUILD)/reports/6_paths_%.rpt: $(BUILD)/6_final.odb flow/paths.tcl flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	PATHS_MODE=$(call paths_mode,$*) PATHS_CORNER=$(call paths_corner,$*) PATHS_DB=$< \
+		PATHS_SPEF=$(BUILD)/6_final_$(call paths_corner,$*).spef PATHS_REPORT=$@ \
+		$(RUN_LAYOUT) flow/paths.tcl > $(LOGS)/6_paths_$*.log 2>&1 || (tail -30 $(LOGS)/6_paths_$*.log; exit 1)
+
+.PHONY: paths
+paths: $(PATHS_REPORTS)
+	@grep -h "^PATHS" $(PATHS_REPORTS)
+
 # CHECKS
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(THREADS)
@@ -269,7 +344,7 @@ check-floorplan: $(BUILD)/3_place.odb
 check-floorplan-test:
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def tests/cases/floorplan_bad.json \
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-		--expect-fail "starting utilization" --expect-fail "not flipped" --expect-fail "on the west edge, not east" \
+		--expect-fail "starting utilization 45.6% is outside" --expect-fail "the die is 240.000 x 160.000 um" --expect-fail "not flipped" --expect-fail "on the west edge, not east" \
 		--expect-fail "stands 5.96 um" --expect-fail "reserved M7 tracks lack" --expect-fail "routes on" \
 		--expect-fail "drives nothing"
 
@@ -282,18 +357,23 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 
 equiv: $(EQUIV_DIR)/passed
 
-ci-flow: timing check-floorplan check-floorplan-test measure-test gds-test views-test check-scan-enable-test early equiv
+ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test early equiv
 
 # CI
-# The sign-off checks that need only the sources, then the flow through
-# placement with its own checks. Misses listed in signoff/pending leave the
+# The sign-off checks that need only the sources, and beside them the flow
+# through placement with its own checks. The mutants take most of the time,
+# and the flow needs few cores. Misses listed in signoff/pending leave the
 # verdict open, not failed.
+CI_JOBS := 10
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff-ci
-	$(MAKE) ci-flow
+	$(MAKE) -j 2 --output-sync=target ci-signoff ci-flow
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff-ci
 
 # The whole sign-off on the final layout, in its own folder
-signoff: layout
+signoff: layout views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
 
 clean:

@@ -1,12 +1,60 @@
 Bayonne-ME integration notes
 ============================
 
-Bayonne-ME is one hardened block with four interfaces: the pixel link from the
-sensor front end on the west edge, a 128-bit AXI4 master on the north edge,
-the results port to the warp engine on the east edge, and an AHB-Lite slave
-with clocks, resets and scan on the south edge. What each port does is
-specified in the interface specification. These notes give what the chip has
-to provide around it.
+Bayonne-ME is one flat hardened block, 245.592 by 164.43 um, routed on M1 to
+M7. It has four interfaces: the pixel link from the sensor front end on the
+west edge, a 128-bit AXI4 master on the north edge, the results port to the
+warp engine on the east edge, and an AHB-Lite slave with the clocks, resets
+and scan on the south edge. What each port does is specified in the
+interface specification. These notes give what the chip must provide around
+the block and what it cannot read from the hand-off views.
+
+Figures marked run 09 were measured on the routed layout of run 09, which is
+also the layout that the committed views were built from. Places marked
+(release run) take the figures of the release layout once it is built.
+
+Pins
+----
+
+Pins stand on M4 on the west and east edges and on M5 on the north and south
+edges. The committed LEF is the reference for every position. The spans below
+are pin centres along the edge, counted from the die's lower left corner, as
+the views step reads them from the LEF.
+
+=========  ======================================================  =====  =====  ====================  ====
+Interface  Ports                                                   Edge   Layer  Span (um), run 09     Pins
+=========  ======================================================  =====  =====  ====================  ====
+Link       link_lane0[10:0], fwd_clk, link_lane1[10:0]             west   M4     y 21.180 to 44.940    23
+AXI4       axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*, axi_aresetn   north  M5     x 73.692 to 171.612   409
+Results    res_valid, res_ready, res_data[63:0]                    east   M4     y 54.588 to 77.340    66
+AHB-Lite   ahb_*, hclk, hrst_n, irq                                south  M5     x 148.380 to 186.300  96
+Core       clk_core, core_rst_n                                    south  M5     x 95.484 to 98.460    2
+Test       scan_in[7:0], scan_out[7:0], scan_en, test_mode,        south  M5     x 2.172 to 20.988     19
+           fwd_rst_n
+=========  ======================================================  =====  =====  ====================  ====
+
+- The link pins are 1.08 um apart, from link_lane0[0] at the bottom to
+  link_lane1[10] at the top, with fwd_clk between the lanes at y 33.084.
+  Each pin stands in the row of its capture flop.
+- clk_core is at x 98.460 and hclk at x 156.060 on the south edge.
+- VDD and VSS are 23 M7 straps each, 10.752 um apart, running from y 1.071 to
+  163.359 over the whole block.
+
+The views step checks that every port has a pin on the edge of its
+interface, and prints these spans with each build.
+
+Routing over the block
+----------------------
+
+Every third M7 track, counted from the first track at the die's west edge, is
+free over the whole block for camera-subsystem buses. M7 runs vertically at
+a 64 nm pitch, so the reserved tracks have their centres at x = 0.016 +
+0.192 k um, for k from 0 to 1279. These buses cross the block from north to
+south. A wire on a reserved track must have minimum width (0.032 um) and stay
+on the track, because the neighbouring tracks carry the block's own M7
+shapes. The LEF blocks M7 in 1,279 strips and leaves each reserved track
+clear with the layer's spacing on both sides. All other tracks up to M7
+belong to the block, and M8 and M9 are free for the chip.
 
 Clocks
 ------
@@ -19,43 +67,121 @@ fwd_clk   1.250 ns  sensor front end, forwarded with the lanes  capture flops, F
 hclk      2.500 ns  fabric clock                                AHB-Lite slave, registers, samples
 ========  ========  ==========================================  ==================================
 
-The three clocks are asynchronous to each other and need no phase relation. In
-scan shift the tester drives one 100 MHz clock into all three pins. When the
-sensor stops fwd_clk we recommend holding fwd_rst_n low until the clock runs
-again, so that the frame in progress ends as aborted.
+- The three clocks are asynchronous to each other and need no phase or
+  frequency relation. Each must run at or below the rate in the table.
+- fwd_clk must arrive with the lanes. At the block's pins each lane's data
+  must be valid from 350 ps before to 300 ps after the rising edge of
+  fwd_clk, with all bits of a lane within 30 ps of each other. Chip routing
+  from the pads to these pins counts against that window, so the lanes and
+  fwd_clk should be routed as one matched group.
+- In scan shift the tester drives one 100 MHz clock into all three clock
+  pins. The shift SDC defines it as one clock with the same edge at the
+  three pins, so the chip should feed them from one source with matched
+  routing.
+- Each clock must run for at least two cycles while its reset is asserted
+  and for four cycles after release (see Resets).
+
+The clock trees are inside the block. Their insertion delay from the pin to
+the registers and SRAM clock pins is given below. The timing models carry it
+as clock tree path arcs on each clock pin, so the top can balance its own
+trees against it.
+
+========  ======================  ======================  ==============
+Clock     Insertion at SS (ps)    Insertion at FF (ps)    Release
+========  ======================  ======================  ==============
+clk_core  282 (run 09)            168 (run 09)            (release run)
+fwd_clk   100 (run 09)            58 (run 09)             (release run)
+hclk      164 (run 09)            96 (run 09)             (release run)
+========  ======================  ======================  ==============
+
+Inside the block, fwd_clk reaches each lane's 11 capture flops within 15 ps
+of each other, and the pin-to-D delays of a lane lie within 25 ps. The
+per-lane skew report (views/bayonne_me_lanes.rpt, written by ``make lanes``)
+gives both spreads for each lane at SS and FF.
 
 Resets
 ------
 
 core_rst_n, fwd_rst_n, hrst_n and axi_aresetn are active low and may be
 asserted asynchronously, alone or together, at any time. Each is released
-through its own synchronizer, and its domain leaves reset on the second rising
-edge of its clock after the pin rises. The clock must run for at least four
-cycles after release, and it should run during the reset too, because most
-flops take the reset synchronously.
+through its own synchronizer, and its domain leaves reset on the second
+rising edge of its clock after the pin rises. Logic behind the synchronizer
+takes the reset on clock edges, so the domain's clock must run for at least
+two cycles while the pin is low and for at least four cycles after release.
 
-- No order between the domains is needed. At power-up assert all four and
-  release them in any order.
-- axi_aresetn must be asserted whenever the interconnect's port is reset. It
-  clears the AXI4 side with no drain and holds the core in reset with it. The
-  VALID outputs come from flops and fall on the first clk_core edge of the
-  reset, so clk_core must run while axi_aresetn is low.
-- core_rst_n alone, with the interconnect running, first drains the AXI4 port.
-  An address already valid stays valid until accepted, open write bursts
-  finish with WSTRB zero, and all outstanding responses are taken. The
-  interconnect must keep answering until the drain is done. The core then
-  reloads its configuration from the registers and takes no frame before that.
-- hrst_n alone returns the registers to reset values. AHB transfers during the
-  reset, or in the first hclk cycle after it, are answered with a two-cycle
-  ERROR response.
-- fwd_rst_n alone aborts the frame in progress. The next FRAME_START starts a
-  new frame.
+No order between the domains is needed. At power-up we assert all four and
+release them in any order. axi_aresetn must be asserted whenever the
+interconnect's port is reset, and at power-up.
+
+A reset of one domain alone does the following.
+
+===========  ===============================================  ===============================================
+Reset alone  Its own domain                                   The other domains
+===========  ===============================================  ===============================================
+fwd_rst_n    capture flops and FIFO write side clear          the core empties the FIFO, ends the frame in
+                                                              progress as aborted and waits for the next
+                                                              FRAME_START
+core_rst_n   processing stops, the AXI4 port drains, results  the link side drops lane words until the core
+             go quiet, the configuration copy reloads         takes frames again, and registers keep their
+                                                              values
+hrst_n       registers to reset values, ring pointers clear,  the core sees the rings empty (rows flagged),
+             AHB transfers answered with ERROR                finishes the frame in progress with its held
+                                                              configuration and takes no new frame until
+                                                              ENABLE is set again
+axi_aresetn  the AXI4 port side clears at once, with no       the core is held in reset with it
+             drain
+===========  ===============================================  ===============================================
+
+- With core_rst_n alone and the interconnect running, the AXI4 port drains
+  first. An address already valid stays valid until accepted, an accepted
+  write burst is finished with WSTRB zero, and every outstanding R beat and
+  B response is taken and discarded. The interconnect must keep answering
+  until the drain is done. A record already on res_data stays valid until
+  accepted.
+- With axi_aresetn, axi_awvalid, axi_arvalid and axi_wvalid come from flops
+  and fall on the first clk_core edge after the pin falls, so clk_core must
+  run while axi_aresetn is low.
+- An AHB transfer whose address phase falls while the hclk domain is in
+  reset, or in the first hclk cycle after release, is answered with a
+  two-cycle ERROR response, and a write has no effect.
+- When the sensor stops fwd_clk, we recommend holding fwd_rst_n low until
+  the clock runs again, so that the frame in progress ends as aborted.
 - test_mode bypasses the synchronizers, so that the tester drives each
-  domain's reset from its pin. test_mode and scan_en must be low in functional
-  operation.
+  domain's reset from its pin. test_mode and scan_en must be low in
+  functional operation.
 
-AXI4 port
----------
+Pixel link
+----------
+
+The sensor front end must keep the link format of the interface
+specification. The rules that the block depends on are:
+
+- A marker has bit 10 set on both lanes. Its code is lane 0 bits [9:6] and
+  its payload lane 0 bits [5:0] above lane 1 bits [9:0].
+- A frame is FRAME_START, then ROW_TIME, then at least 64 IDLE words, then
+  for each row r from 0 to HEIGHT-1 a ROW_START with index r followed by
+  WIDTH/2 pixel pairs, and FRAME_END after the last pixel. The trajectory
+  unit settles its sample brackets for the new frame in those 64 IDLE
+  cycles. A shorter gap is not reported as a link error, but the first rows
+  can then take the nearest sample, flagged in their records.
+- IDLE words may stand anywhere between rows. ROW_START payload bits
+  [15:13] must be zero.
+- WIDTH and HEIGHT must match the FRAME_SIZE register of the frame (WIDTH a
+  multiple of 32 from 64 to 7,680, HEIGHT even from 32 to 4,320).
+
+A word that breaks these rules sets LINK_ERROR and aborts the frame, and the
+block then drops lane words until the next FRAME_START. The link cannot be
+stalled. The 16-word FIFO is read at up to one word a clk_core cycle, faster
+than fwd_clk writes it, and overflows only behind a write stall longer than
+the AXI4 write buffer covers.
+
+The sensor hub writes each gyro or OIS sample as two words over AHB-Lite, W0
+and then W1, and the W1 write commits it. A sample whose W1 completes at least
+40 clk_core cycles before a row's ROW_START leaves the FIFO is used for that
+row.
+
+AXI4 master
+-----------
 
 ==================  ================================================================
 Property            Value
@@ -65,123 +191,186 @@ Bursts              INCR, 16 bytes a beat, 1 to 16 beats, never across 4 KB
 Write IDs           0 for the image planes, 1 for the prediction table
 Read IDs            0 to 15, one for each outstanding burst, data may interleave
 Outstanding         16 reads, 4 writes
+Write buffer        16 beats
 QoS                 axi_awqos and axi_arqos from the QOS register
 BREADY, RREADY      high except in reset
 Responses           anything but OKAY sets AXI_ERROR, and data is used as returned
 Budget at the pins  450 ps input and output delay
 ==================  ================================================================
 
-The block is a real-time master. Two figures describe what it tolerates:
+The block is a real-time master, and the interconnect sees it as follows.
 
-- A mean read latency of 250 ns keeps the matcher at its full rate, and the
-  bench's memory model uses that figure. The plan's arithmetic leaves margin
-  up to about 640 ns. Beyond that the matcher falls behind the frames, and a
-  frame whose buffer is still in use is dropped with BUFFER_BUSY.
+- Reads come in strips of about 25 bursts a block, with up to 16 in flight.
+  The bench's memory model answers them with a mean latency of 250 ns, at
+  which the workload run of run 09 sustained 518 clk_core cycles a block
+  against the goal of 1,000. The plan's arithmetic loses that goal above a
+  mean latency of 640 ns. A frame whose buffer is still in use is then
+  dropped with BUFFER_BUSY.
 - A stall of the write path (AWREADY or WREADY low) of up to 210 ns is
-  absorbed by the 16-beat write buffer at the pyramid's peak rate. A longer
-  stall aborts the frame in progress and sets WBUF_OVERFLOW. The interconnect
-  should give axi_awqos the priority that keeps write stalls within that
-  bound.
-
-Slow B responses lose nothing. The matcher reads a block row only after all
-its writes have their B responses, so they only delay the search.
+  absorbed by the write buffer at the pyramid's peak rate of 1.2 bytes/ns.
+  A longer stall can overflow the link FIFO, which aborts the frame and sets
+  WBUF_OVERFLOW and LINK_OVERFLOW. The interconnect should give axi_awqos the
+  priority that keeps write stalls within that bound.
+- Prediction table entries are written with write ID 1, and the block does
+  not read a table entry before the B response of its write has arrived.
+  Once the next frame has started, the matcher waits until every table write
+  of the previous frame has its response, however long the interconnect
+  holds it. The interconnect therefore need not order reads behind writes.
+- The matcher reads a block row of the image planes only after all its
+  writes have their B responses, so slow B responses delay the search but
+  lose nothing.
+- On core_rst_n the port drains as described under Resets. On axi_aresetn
+  it clears with no drain, and the interconnect must be reset with it.
 
 Results port
 ------------
 
 res_valid, res_ready and res_data (64 bits) form a valid/ready channel on
-clk_core with 400 ps input and output delay. Row records go first. The row
-record of each row is on res_data no later than 18 clk_core cycles after that
-row's ROW_START leaves the link FIFO, provided res_ready is high. The warp
-engine takes the prediction at this fixed offset, so it must keep res_ready
-high from 16 cycles before each row start until the row record is taken. Block
-records may be back-pressured freely at other times. A long stall can make the
-next frame find its buffer busy, and that frame is dropped.
+clk_core with 400 ps input and output delay. Row records go first. With
+res_ready high, the row record of each row is on res_data no later than 18
+clk_core cycles after that row's ROW_START leaves the link FIFO. The
+sign-off bench of run 09 measured 16 cycles at worst.
 
-During core_rst_n a record already on res_data stays valid until it is
-accepted, and no record follows until the core leaves reset.
+The warp engine takes the prediction at this fixed offset, so it must keep
+res_ready high from 16 cycles before each row start until the row record is
+taken. The block offers no block record in that window. Block records may be
+back-pressured freely at other times, but a long stall can make the next
+frame find its buffer busy, and that frame is then dropped.
 
-AHB-Lite port and interrupt
----------------------------
+AHB-Lite slave and interrupt
+----------------------------
 
 The slave has 32-bit data and a 12-bit address, with registers at word
 addresses (see "Registers" in the interface specification). Reads take one
 wait state, and writes and IDLE take none. Inputs and outputs have 1.25 ns of
 the 2.5 ns period outside the block.
 
-irq is a level interrupt on hclk, driven from a flop, with an output budget of
-40% of the period. It stays high while a STATUS bit is set together with its
-IRQ_MASK bit.
-
-The sensor hub writes each gyro or OIS sample as two words, W0 and W1, and the
-W1 write commits it. A sample whose W1 completes at least 40 clk_core cycles
-before a row's ROW_START leaves the FIFO is used for that row.
-
-Pixel link
-----------
-
-The two lanes (link_lane0 and link_lane1, 11 bits each) and fwd_clk enter on
-the west edge, with fwd_clk between the lanes. At the block's pins each lane's
-data must be valid from 350 ps before to 300 ps after the rising edge of
-fwd_clk, with all bits of a lane within 30 ps. Chip routing from the pads to
-these pins counts against that window, so the lanes and fwd_clk should be
-routed as one matched group.
-
-Inside the block the 22 capture flops stand in a column next to the pins. The
-per-lane skew report gives, for every lane at SS and FF, the spread of fwd_clk
-arrival across the lane's flops (limit 15 ps) and of the pin-to-D delay (limit
-25 ps).
-
-Routing over the block
-----------------------
-
-Every third M7 track, counted from the first track at the die's west edge, is
-free over the whole block for camera-subsystem buses. M7 runs vertically at a
-64 nm pitch, so these buses cross the block from north to south. A wire on a
-reserved track must have minimum width (0.032 um) and stay on the track,
-because the neighbouring tracks carry the block's own M7 shapes. The LEF
-leaves the reserved tracks clear of obstruction. All other tracks up to M7
-belong to the block, and M8 and M9 are free for the chip.
+irq is a level interrupt on hclk, driven from a flop, with an output budget
+of 1.0 ns. It stays high while a STATUS bit is set together with its IRQ_MASK
+bit.
 
 Power
 -----
 
-VDD and VSS come in on the block's M7 straps, which are its power pins. The
-block's own static drop is limited to 3% per rail at the typical corner, 21 mV
-of 0.7 V, counted from those straps. This is the block's share only. The
-chip's grid adds its drop on top, so the chip must fit its own grid into what
-is left of its total limit. The estimate assumes 1.5 mW for each of the 11
-SRAMs.
+VDD and VSS enter on the block's M7 straps, which are its power pins. The
+block's own static drop is limited to 3% per rail at the typical corner,
+21 mV of 0.7 V, counted from those straps. This is the block's share only.
+The block is flat, so its drop and that of the chip's grid add, and the chip
+must fit its own grid into what is left of the total limit. The estimate
+assumes 1.5 mW for each of the 11 SRAMs, as the specification states.
 
-Hand-off views
---------------
-
-===========================  =============================================================
-View                         Contents
-===========================  =============================================================
-GDS                          merged layout of the block
-LEF                          abstract with pins and obstructions, reserved M7 tracks clear
-Liberty                      one file per mode and corner (SS at 0.63 V and 100 C, TT, FF)
-Netlist                      routed Verilog netlist with scan
-SPEF                         parasitics of the routed block
-SDC                          one file per mode (func, shift)
-Per-lane skew report         fwd_clk arrival and pin-to-D spread per lane at SS and FF
-===========================  =============================================================
-
-``make gds views measure`` builds all of them into build/bayonne_me/ and its
-views/ folder. Each Liberty file is written in a session of its own with one
-corner loaded, from constraints without the driving cells of the ports, so
-the top adds its own drivers. The kit has one set of extraction rules, so the
-SS and FF parasitics are the same, and TT uses them too. The SRAM views are
-typical only, so timing through the SRAMs in the Liberty files is an
-estimate. The timing models leave out the exceptions that name -through or
--to points, so they can be tighter than the block. The SRAMs have no layout
-in the kit and stand in the GDS as outlines only.
+============================================  ====================  ==============
+Figure                                        Run 09                Release
+============================================  ====================  ==============
+Power, typical corner, workload run           67.8 mW               (release run)
+Static drop, worst rail                       0.81% (5.7 mV)        (release run)
+============================================  ====================  ==============
 
 Scan
 ----
 
 The block has eight scan chains, scan_in[7:0] to scan_out[7:0], shifted at
-100 MHz with scan_en high and test_mode high. Chain 0 holds the fwd_clk flops,
-chain 1 the hclk flops, and chains 2 to 7 the clk_core flops. The scan ports
-have 40% of the shift period as input and output delay.
+100 MHz on the one test clock with scan_en and test_mode high. Each chain
+stays in one clock domain, so no lockup latch is needed. The scan ports have
+40% of the shift period (4 ns) as input and output delay. Reset synchronizers
+and the AHB reset-response flops are not scanned. Only shift is timed as a
+test mode. Capture with scan_en low is not constrained as a mode of its own.
+Paths between the three domains meet on the one test clock only in capture,
+and their hold is not checked there, so patterns should not capture across
+domains.
+
+=====  ========  =============  ==============
+Chain  Clock     Flops, run 09  Release
+=====  ========  =============  ==============
+0      fwd_clk   407            (release run)
+1      hclk      606            (release run)
+2      clk_core  2,161          (release run)
+3      clk_core  2,162          (release run)
+4      clk_core  2,162          (release run)
+5      clk_core  2,161          (release run)
+6      clk_core  2,162          (release run)
+7      clk_core  2,162          (release run)
+=====  ========  =============  ==============
+
+The order of the flops in each chain is in the build's scan chain report
+(build/bayonne_me/reports/3_scan_chains.rpt).
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final layout into
+build/bayonne_me/views. The LEF, the six timing models and the two SDCs are
+committed in views/ (``make views-update`` copies them there), and the
+sign-off's rebuilt check fails when they differ from the ones just built.
+The GDS, netlist and SPEF stay build products. Two runs of ``make views`` on
+the layout of run 09 gave the same bytes in every committed file.
+
+==========================  ==========================================  ===============================================
+View                        Made by                                     Checked by
+==========================  ==========================================  ===============================================
+GDS (bayonne_me.gds)        the final DEF merged with the cells' GDS    sign-off DRC and LVS
+LEF (bayonne_me.lef)        abstract of the final layout, each layer    the views step: outline, a pin for every port
+                            blocked whole, M7 in strips between the     on its interface's edge, reserved tracks clear
+                            reserved tracks
+Liberty, one per mode and   a session with that corner's libraries      the views step: FF clock-to-output at most 70%
+corner (SS, TT, FF)         alone, from the hand-off SDC without        of SS on every arc
+                            driving cells
+Netlist (bayonne_me.v)      the final netlist without physical cells    sign-off equivalence and gate-level runs
+SPEF (SS and FF)            extraction of the final layout              sign-off parasitics
+SDC, one per mode           the mode's constraints run on the final     a second session with the hand-off SDC alone
+                            layout and written out resolved             times the layout the same
+Per-lane skew report        ``make lanes`` from the layout measurement  its limits of 15 and 25 ps
+==========================  ==========================================  ===============================================
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session of its own with one corner's
+libraries and parasitics. With several corners loaded, a fast model takes
+the slow clock-to-output, which hides hold misses at the top. The views step
+therefore compares each clock-to-output arc of the FF model with the SS
+model's and fails when one exceeds 70% of it.
+
+The models are written from the hand-off SDC without its set_driving_cell
+lines, so no port has a driving cell and the clock ports carry none into
+their arcs. The top adds its own drivers. The kit has one set of extraction
+rules, so the typical model uses the SS parasitics, and the SS and FF SPEF
+files are the same. The SRAM views of the kit are typical only, and the
+block derates them by 10% both ways at every corner. Arcs through the SRAMs
+in every model therefore rest on typical-only views and are estimates. The
+timing models leave out the exceptions that name -through or -to points, so
+they can be tighter than the block.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+The hand-off SDC of each mode is the mode's constraints run on the final
+layout and written out with every value resolved. Variables are replaced by
+their text, the blocks that only the layout flow takes are left out, and
+each budget that counts from the mean clock arrival names the register
+nearest that mean, with the mean at SS in a comment. The file sources
+nothing and sets no variable. The reasons for the exceptions stay as
+comments.
+
+The reference registers are inside the block, so the hand-off SDC serves for
+timing the block with its netlist and SPEF. At the top, the timing models
+carry the block.
+
+The views step reads the hand-off SDC alone in a second session and fails
+unless the worst setup and hold, the total negative slack, the slack at
+every port and the 20 worst endpoints of each path group equal those with
+the project's constraints.
+
+=====================================  ====================  ====================  ==============
+Check                                  func, run 09          shift, run 09         Release
+=====================================  ====================  ====================  ==============
+Worst setup at SS, constraints and     18.906 ps both        4,811.954 ps both     (release run)
+hand-off SDC
+Worst hold at SS, constraints and      29.832 ps both        29.832 ps both        (release run)
+hand-off SDC
+Ports whose slacks agree               all 617               all 617               (release run)
+FF clock-to-output, largest share of   56% (scan_out[7],     56% (scan_out[7],     (release run)
+SS                                     304.1 against 541.0)  304.1 against 541.0)
+=====================================  ====================  ====================  ==============
+
+The SRAMs have no layout in the kit and stand in the GDS as outlines only.
