@@ -6,7 +6,8 @@ import sys
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+# The clock inverters (CKINVDC) are plain inverters too, and the repair uses them.
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 
 
