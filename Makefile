@@ -372,9 +372,12 @@ ci:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff-ci
 
-# The whole sign-off on the final layout, in its own folder
+# The whole sign-off on the final layout, in its own folder. SIGNOFF_ARGS
+# takes --record or --release.
+SIGNOFF_ARGS ?=
+
 signoff: layout views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)
