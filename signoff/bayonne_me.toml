@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 layout = "build/bayonne_me/6_final"
+views = "build/bayonne_me/views"
 
 [files]
 synth = "build/bayonne_me/synth/synth.v"
@@ -134,3 +135,17 @@ reason = "B responses carry only the write IDs 0 and 1"
 what = "unread_input"
 names = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "every transfer moves a whole word register: size, burst and protection are ignored, addresses are word aligned, and SEQ and NONSEQ are alike"
+
+# HAND-OFF VIEWS
+# make views writes them into the build, and make views-update commits them.
+[[rebuilt]]
+committed = "views/bayonne_me.lef"
+built = "$views/bayonne_me.lef"
+
+[[rebuilt]]
+committed = "views/bayonne_me_*.lib"
+built = "$views/bayonne_me_*.lib"
+
+[[rebuilt]]
+committed = "views/bayonne_me_*.sdc"
+built = "$views/bayonne_me_*.sdc"
