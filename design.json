@@ -48,7 +48,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=pan", "+test=core_reset", "+test=fwd_reset", "+test=h_reset", "+test=fabric_reset", "+test=link_errors", "+test=wide_rows", "+test=samples", "+test=wstall", "+test=backpressure", "+test=table_hold", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=pan", "+test=core_reset", "+test=fwd_reset", "+test=h_reset", "+test=fabric_reset", "+test=link_errors", "+test=wide_rows", "+test=samples", "+test=wstall", "+test=backpressure", "+test=registers"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/model/bayonne_model_pkg.sv",

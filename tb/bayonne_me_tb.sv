@@ -2042,6 +2042,8 @@ module bayonne_me_tb;
     frame_plan_t plan;
     int first;
 
+    table_hold_frames();
+
     aw_ready_percent = 70;
     w_ready_percent = 75;
     ar_ready_percent = 60;
@@ -2100,8 +2102,9 @@ module bayonne_me_tb;
 
   // Table write responses held across a frame start, with reads free. The
   // matcher of the second frame waits in its last block row for the entry of
-  // row 48, whose response is still held when the third frame starts.
-  task automatic test_table_hold();
+  // row 48, whose response is still held when the third frame starts. This
+  // opens the backpressure run, whose frame numbers it takes from 0.
+  task automatic table_hold_frames();
     frame_plan_t plan;
     logic [39:0] last_entry;
 
@@ -2289,7 +2292,6 @@ module bayonne_me_tb;
       "samples": test_samples();
       "wstall": test_wstall();
       "backpressure": test_backpressure();
-      "table_hold": test_table_hold();
       "registers": test_registers();
       default: bench_error($sformatf("no test named %s", test_name));
     endcase
