@@ -220,7 +220,7 @@ runs/ yet.
        a table write of an earlier frame (or of an aborted frame) waits for
        its response. The rule stands in "Search" of the interface
        specification.
-     - table_hold, backpressure
+     - backpressure (its opening table-hold frames)
    * - R24
      - The register files routed clean only at one x place against the
        vertical tracks, found by trial. Any floorplan change could bring back

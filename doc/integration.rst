@@ -9,9 +9,8 @@ and scan on the south edge. What each port does is specified in the
 interface specification. These notes give what the chip must provide around
 the block and what it cannot read from the hand-off views.
 
-Figures marked run 09 were measured on the routed layout of run 09, which is
-also the layout that the committed views were built from. Places marked
-(release run) take the figures of the release layout once it is built.
+Figures are those of the release layout (run 13, the layout of run 12 built
+again from a clean checkout), which the committed views were built from.
 
 Pins
 ----
@@ -22,13 +21,13 @@ are pin centres along the edge, counted from the die's lower left corner, as
 the views step reads them from the LEF.
 
 =========  ======================================================  =====  =====  ====================  ====
-Interface  Ports                                                   Edge   Layer  Span (um), run 09     Pins
+Interface  Ports                                                   Edge   Layer  Span (um)             Pins
 =========  ======================================================  =====  =====  ====================  ====
 Link       link_lane0[10:0], fwd_clk, link_lane1[10:0]             west   M4     y 21.180 to 44.940    23
-AXI4       axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*, axi_aresetn   north  M5     x 73.692 to 171.612   409
-Results    res_valid, res_ready, res_data[63:0]                    east   M4     y 54.588 to 77.340    66
+AXI4       axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*, axi_aresetn   north  M5     x 73.692 to 170.556   409
+Results    res_valid, res_ready, res_data[63:0]                    east   M4     y 61.692 to 77.340    66
 AHB-Lite   ahb_*, hclk, hrst_n, irq                                south  M5     x 148.380 to 186.300  96
-Core       clk_core, core_rst_n                                    south  M5     x 95.484 to 98.460    2
+Core       clk_core, core_rst_n                                    south  M5     x 98.460 to 100.284   2
 Test       scan_in[7:0], scan_out[7:0], scan_en, test_mode,        south  M5     x 2.172 to 20.988     19
            fwd_rst_n
 =========  ======================================================  =====  =====  ====================  ====
@@ -86,13 +85,13 @@ the registers and SRAM clock pins is given below. The timing models carry it
 as clock tree path arcs on each clock pin, so the top can balance its own
 trees against it.
 
-========  ======================  ======================  ==============
-Clock     Insertion at SS (ps)    Insertion at FF (ps)    Release
-========  ======================  ======================  ==============
-clk_core  282 (run 09)            168 (run 09)            (release run)
-fwd_clk   100 (run 09)            58 (run 09)             (release run)
-hclk      164 (run 09)            96 (run 09)             (release run)
-========  ======================  ======================  ==============
+========  ======================  ======================
+Clock     Insertion at SS (ps)    Insertion at FF (ps)
+========  ======================  ======================
+clk_core  291                     174
+fwd_clk   101                     58
+hclk      160                     96
+========  ======================  ======================
 
 Inside the block, fwd_clk reaches each lane's 11 capture flops within 15 ps
 of each other, and the pin-to-D delays of a lane lie within 25 ps. The
@@ -202,7 +201,7 @@ The block is a real-time master, and the interconnect sees it as follows.
 
 - Reads come in strips of about 25 bursts a block, with up to 16 in flight.
   The bench's memory model answers them with a mean latency of 250 ns, at
-  which the workload run of run 09 sustained 518 clk_core cycles a block
+  which the workload run of run 12 sustained 518 clk_core cycles a block
   against the goal of 1,000. The plan's arithmetic loses that goal above a
   mean latency of 640 ns. A frame whose buffer is still in use is then
   dropped with BUFFER_BUSY.
@@ -229,7 +228,7 @@ res_valid, res_ready and res_data (64 bits) form a valid/ready channel on
 clk_core with 400 ps input and output delay. Row records go first. With
 res_ready high, the row record of each row is on res_data no later than 18
 clk_core cycles after that row's ROW_START leaves the link FIFO. The
-sign-off bench of run 09 measured 16 cycles at worst.
+sign-off bench of run 12 measured 16 cycles at worst.
 
 The warp engine takes the prediction at this fixed offset, so it must keep
 res_ready high from 16 cycles before each row start until the row record is
@@ -279,18 +278,18 @@ Paths between the three domains meet on the one test clock only in capture,
 and their hold is not checked there, so patterns should not capture across
 domains.
 
-=====  ========  =============  ==============
-Chain  Clock     Flops, run 09  Release
-=====  ========  =============  ==============
-0      fwd_clk   407            (release run)
-1      hclk      606            (release run)
-2      clk_core  2,161          (release run)
-3      clk_core  2,162          (release run)
-4      clk_core  2,162          (release run)
-5      clk_core  2,161          (release run)
-6      clk_core  2,162          (release run)
-7      clk_core  2,162          (release run)
-=====  ========  =============  ==============
+=====  ========  =====
+Chain  Clock     Flops
+=====  ========  =====
+0      fwd_clk   407
+1      hclk      606
+2      clk_core  2,161
+3      clk_core  2,162
+4      clk_core  2,162
+5      clk_core  2,161
+6      clk_core  2,162
+7      clk_core  2,162
+=====  ========  =====
 
 The order of the flops in each chain is in the build's scan chain report
 (build/bayonne_me/reports/3_scan_chains.rpt).
@@ -303,7 +302,9 @@ build/bayonne_me/views. The LEF, the six timing models and the two SDCs are
 committed in views/ (``make views-update`` copies them there), and the
 sign-off's rebuilt check fails when they differ from the ones just built.
 The GDS, netlist and SPEF stay build products. Two runs of ``make views`` on
-the layout of run 09 gave the same bytes in every committed file.
+the layout of run 09 gave the same bytes in every committed file, and the
+release build's views equal the committed ones (the rebuilt check of runs 12
+and 13).
 
 ==========================  ==========================================  ===============================================
 View                        Made by                                     Checked by
@@ -361,16 +362,16 @@ unless the worst setup and hold, the total negative slack, the slack at
 every port and the 20 worst endpoints of each path group equal those with
 the project's constraints.
 
-=====================================  ====================  ====================  ==============
-Check                                  func, run 09          shift, run 09         Release
-=====================================  ====================  ====================  ==============
-Worst setup at SS, constraints and     18.906 ps both        4,811.954 ps both     (release run)
+=====================================  ====================  ====================
+Check                                  func                  shift
+=====================================  ====================  ====================
+Worst setup at SS, constraints and     29.030 ps both        4,757.691 ps both
 hand-off SDC
-Worst hold at SS, constraints and      29.832 ps both        29.832 ps both        (release run)
+Worst hold at SS, constraints and      23.036 ps both        23.036 ps both
 hand-off SDC
-Ports whose slacks agree               all 617               all 617               (release run)
-FF clock-to-output, largest share of   56% (scan_out[7],     56% (scan_out[7],     (release run)
-SS                                     304.1 against 541.0)  304.1 against 541.0)
-=====================================  ====================  ====================  ==============
+Ports whose slacks agree               all 617               all 617
+FF clock-to-output, largest share of   56% (axi_awqos[0],    56% (axi_awqos[0],
+SS                                     201.1 against 358.1)  201.1 against 358.1)
+=====================================  ====================  ====================
 
 The SRAMs have no layout in the kit and stand in the GDS as outlines only.

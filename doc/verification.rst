@@ -129,12 +129,15 @@ Each run is selected by +test=NAME.
        next frame clean.
      - R4
    * - backpressure
-     - Random READY on every AXI4 channel and random res_ready between rows.
-       Checks the latency of every row against 18 cycles with res_ready high
-       around rows, the block-record hold-off, and a results stall long
-       enough to keep a buffer busy, which must drop the next frame with
-       BUFFER_BUSY.
-     - R11, R19, R21
+     - Opens with three frames whose table write responses (write ID 1) are
+       held from the last block row of the second frame until the third is
+       under way, with reads free, so that the matcher must wait for them.
+       Then random READY on every AXI4 channel and random res_ready between
+       rows. Checks the latency of every row against 18 cycles with res_ready
+       high around rows, the block-record hold-off, that no read overtakes a
+       table write, and a results stall long enough to keep a buffer busy,
+       which must drop the next frame with BUFFER_BUSY.
+     - R11, R19, R21, R23
    * - registers
      - Every register through the AHB-Lite checker: reset values, access
        types, unmapped addresses, IDLE with HSEL high, back-to-back reads,
@@ -229,8 +232,7 @@ Continuous integration
 ----------------------
 
 Every landing runs ``signoff run --only lock,design,bench,mutants,coverage``
-on the sources,
-the flow through global placement, equivalence of that netlist with the RTL,
+on the sources and, beside it, the flow through global placement, equivalence of that netlist with the RTL,
 ``signoff run --early`` on the placed design, the floorplan and scan rules,
 and the bad cases of the own checks. ``make`` builds the rest outside CI,
 from a clean checkout to GDS with the measurements and gate-level runs, and

@@ -121,6 +121,15 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,080
+   * - 12
+     - RTL with the R23 fix, frozen outline, clean checkout
+     - routed, GDS, whole sign-off: design fails on the bench count
+     - +37.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 22,130
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
