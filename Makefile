@@ -39,6 +39,7 @@ LOGS := $(BUILD)/logs
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/mutant_proofs.mk
 
 export TOP BUILD THREADS PLATFORM_DIR FUNC_SDC SHIFT_SDC TECH_LEF DONT_USE
 export FLOW_SLOW_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
