@@ -258,12 +258,12 @@ The block is flat, so its drop and that of the chip's grid add, and the chip
 must fit its own grid into what is left of the total limit. The estimate
 assumes 1.5 mW for each of the 11 SRAMs, as the specification states.
 
-============================================  ====================  ==============
-Figure                                        Run 09                Release
-============================================  ====================  ==============
-Power, typical corner, workload run           67.8 mW               (release run)
-Static drop, worst rail                       0.81% (5.7 mV)        (release run)
-============================================  ====================  ==============
+============================================  ====================
+Figure                                        Release (run 13)
+============================================  ====================
+Power, typical corner, workload run           67.9 mW
+Static drop, worst rail                       0.81% (5.7 mV, VSS)
+============================================  ====================
 
 Scan
 ----

@@ -10,6 +10,10 @@ mutants -j 4``, 912 s). Both bars pass, and the same three mutants as in run
             pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
             pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
 
+A second run on the RTL of commit b106c70, which holds the matcher's wait for
+table write responses, gave the same bars and the same three survivors, with
+111 now at line 390 (1,618 s on two jobs).
+
 We read each mutant's logic in the sign-off's mutation netlist and wrote it
 back as a patch of the RTL, ``tests/cases/mutant_N.patch``. For mutant 1 the
 patched RTL gives the same block_cycles figure as the sign-off's own mutant

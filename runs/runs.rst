@@ -130,6 +130,15 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,130
+   * - 13
+     - release 1.0, the layout of run 12 from a clean checkout
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - +37.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 22,130
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
