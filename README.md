@@ -77,6 +77,9 @@ slack than the sign-off's.
   `make measure`, `make lanes`, `make gate-sims`, `make check-scan-enable`,
   `make check-floorplan`, the GDS merge and the views checks.
 - Hand-off views (below), committed in `views/` and compared with each build.
+- CI (`make ci`, through `.ci/run` with an empty HOME) passed from a clean
+  checkout of commit 8f969ca in 830 s: the mutants took 826 s at 10 jobs,
+  and the flow through placement with its checks ran beside them.
 
 ### Open
 
