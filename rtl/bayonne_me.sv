@@ -225,25 +225,27 @@ module bayonne_me
   logic [63:0] ois_rdata;
 
   ring_ram_128x64 u_rg0 (
-    .wclk   (hclk),
-    .wen    (gyro_wen),
-    .waddr  (gyro_waddr),
-    .wdata  (gyro_wdata),
-    .rclk   (clk_core),
-    .ren    (gyro_ren),
-    .raddr  (gyro_raddr),
-    .rdata  (gyro_rdata)
+    .wclk    (hclk),
+    .wen     (gyro_wen),
+    .waddr   (gyro_waddr),
+    .wdata   (gyro_wdata),
+    .rclk    (clk_core),
+    .ren     (gyro_ren),
+    .raddr   (gyro_raddr),
+    .rdata   (gyro_rdata),
+    .scan_en (scan_en)
   );
 
   ring_ram_128x64 u_rg1 (
-    .wclk   (hclk),
-    .wen    (ois_wen),
-    .waddr  (ois_waddr),
-    .wdata  (ois_wdata),
-    .rclk   (clk_core),
-    .ren    (ois_ren),
-    .raddr  (ois_raddr),
-    .rdata  (ois_rdata)
+    .wclk    (hclk),
+    .wen     (ois_wen),
+    .waddr   (ois_waddr),
+    .wdata   (ois_wdata),
+    .rclk    (clk_core),
+    .ren     (ois_ren),
+    .raddr   (ois_raddr),
+    .rdata   (ois_rdata),
+    .scan_en (scan_en)
   );
 
   // LINK CAPTURE AND FIFO

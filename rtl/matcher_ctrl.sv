@@ -498,39 +498,43 @@ module matcher_ctrl
   end
 
   sram_256x128 u_rw0 (
-    .clk   (clk),
-    .ce    (window_ce[0]),
-    .we    (window_we[0]),
-    .addr  (window_addr[0]),
-    .wdata (wr_data),
-    .rdata (window_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (window_ce[0]),
+    .we      (window_we[0]),
+    .addr    (window_addr[0]),
+    .wdata   (wr_data),
+    .rdata   (window_rdata[0])
   );
 
   sram_256x128 u_rw1 (
-    .clk   (clk),
-    .ce    (window_ce[1]),
-    .we    (window_we[1]),
-    .addr  (window_addr[1]),
-    .wdata (wr_data),
-    .rdata (window_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (window_ce[1]),
+    .we      (window_we[1]),
+    .addr    (window_addr[1]),
+    .wdata   (wr_data),
+    .rdata   (window_rdata[1])
   );
 
   sram_256x128 u_rw2 (
-    .clk   (clk),
-    .ce    (window_ce[2]),
-    .we    (window_we[2]),
-    .addr  (window_addr[2]),
-    .wdata (wr_data),
-    .rdata (window_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (window_ce[2]),
+    .we      (window_we[2]),
+    .addr    (window_addr[2]),
+    .wdata   (wr_data),
+    .rdata   (window_rdata[2])
   );
 
   sram_256x128 u_rw3 (
-    .clk   (clk),
-    .ce    (window_ce[3]),
-    .we    (window_we[3]),
-    .addr  (window_addr[3]),
-    .wdata (wr_data),
-    .rdata (window_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (window_ce[3]),
+    .we      (window_we[3]),
+    .addr    (window_addr[3]),
+    .wdata   (wr_data),
+    .rdata   (window_rdata[3])
   );
 
   // CURRENT BLOCK MEMORIES
@@ -549,21 +553,23 @@ module matcher_ctrl
   assign blocks_addr = blocks_we ? wr_addr : load_addr;
 
   sram_256x64 u_cb0 (
-    .clk   (clk),
-    .ce    (blocks_ce),
-    .we    (blocks_we),
-    .addr  (blocks_addr),
-    .wdata (wr_data[63:0]),
-    .rdata (blocks_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (blocks_ce),
+    .we      (blocks_we),
+    .addr    (blocks_addr),
+    .wdata   (wr_data[63:0]),
+    .rdata   (blocks_rdata[0])
   );
 
   sram_256x64 u_cb1 (
-    .clk   (clk),
-    .ce    (blocks_ce),
-    .we    (blocks_we),
-    .addr  (blocks_addr),
-    .wdata (wr_data[127:64]),
-    .rdata (blocks_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (blocks_ce),
+    .we      (blocks_we),
+    .addr    (blocks_addr),
+    .wdata   (wr_data[127:64]),
+    .rdata   (blocks_rdata[1])
   );
 
   // BLOCK SEARCH SEQUENCE

@@ -488,21 +488,23 @@ module pyramid
   end
 
   sram_256x128 u_lb0 (
-    .clk   (gclk),
-    .ce    (lb01_ce[0]),
-    .we    (lb01_we[0]),
-    .addr  (lb01_addr[0]),
-    .wdata (lb01_wdata[0]),
-    .rdata (lb0_rdata)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .ce      (lb01_ce[0]),
+    .we      (lb01_we[0]),
+    .addr    (lb01_addr[0]),
+    .wdata   (lb01_wdata[0]),
+    .rdata   (lb0_rdata)
   );
 
   sram_256x128 u_lb1 (
-    .clk   (gclk),
-    .ce    (lb01_ce[1]),
-    .we    (lb01_we[1]),
-    .addr  (lb01_addr[1]),
-    .wdata (lb01_wdata[1]),
-    .rdata (lb1_rdata)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .ce      (lb01_ce[1]),
+    .we      (lb01_we[1]),
+    .addr    (lb01_addr[1]),
+    .wdata   (lb01_wdata[1]),
+    .rdata   (lb1_rdata)
   );
 
   // LB2
@@ -533,12 +535,13 @@ module pyramid
   end
 
   sram_256x128 u_lb2 (
-    .clk   (gclk),
-    .ce    (lb2_ce),
-    .we    (lb2_we),
-    .addr  (lb2_addr),
-    .wdata (lb2_wdata),
-    .rdata (lb2_rdata)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .ce      (lb2_ce),
+    .we      (lb2_we),
+    .addr    (lb2_addr),
+    .wdata   (lb2_wdata),
+    .rdata   (lb2_rdata)
   );
 
   always_ff @(posedge gclk) begin

@@ -1,6 +1,7 @@
 // Single-port 256 x 64 SRAM wrapper.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,20 @@ module sram_256x64 (
   output logic [63:0] rdata    // valid in the cycle after a read
 );
 
-  fakeram_256x64 u_macro (
+  // CLOCK GATE
+  // The macro is clocked only in cycles that access it. It holds no state
+  // that a reset clears, so the enable takes no reset term.
+  logic gclk;
+
+  clock_gate u_clock_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (gclk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
