@@ -22,10 +22,11 @@ MACRO_MODELS := $(foreach macro,$(MACROS),models/$(macro).v)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
-# DFFHQx4 and DFFLQx4 have no scan twin, scan flops and clock gates come only
-# from the scan swap and the RTL, and the weakest sizes are barred to ease
-# routing, as in the platform.
-DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+# DFFHQx4 and DFFLQx4 have no scan twin, scan flops come only from the scan
+# swap, clock gates only in the size that the RTL's wrapper uses, and the
+# weakest sizes are barred to ease routing, as in the platform.
+DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL \
+	ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*
 
 # DESIGN
 RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
@@ -263,11 +264,12 @@ gate-sims: $(BUILD)/6_final.odb
 check-scan-enable: $(BUILD)/6_final.odb
 	python3 scripts/check_scan_enable.py $(BUILD)/6_final.v
 
-# The bad case breaks the rule three ways on purpose.
+# The bad case breaks the rule four ways on purpose.
 check-scan-enable-test:
 	python3 scripts/check_scan_enable.py tests/cases/scan_enable_bad.v \
 		--expect-fail "wrong_enable takes SE from test_mode" --expect-fail "open_enable has no SE connection" \
-		--expect-fail "inverted_enable takes SE from se_inverted, the complement"
+		--expect-fail "inverted_enable takes SE from se_inverted, the complement" \
+		--expect-fail "tied_gate takes SE from tie_low"
 
 # LAYOUT MEASUREMENTS
 MEASURE_REPORTS := $(BUILD)/reports/6_measure_SS.rpt $(BUILD)/reports/6_measure_FF.rpt

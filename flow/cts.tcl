@@ -11,9 +11,10 @@ set_wire_rc -clock -layer M5
 set_max_transition 60 -clock_path [all_clocks]
 
 # SINKS KEPT OFF THE TREE
-# The lane capture flops get their own spine and the SRAM clock pins their
-# own leaf buffers once the trees stand, so both are taken off their clock
-# nets while the tree builder runs. The net that each pin was on is kept.
+# The lane capture flops get their own spine and the SRAM clock gates are
+# moved beside their macros once the trees stand, so both are taken off
+# their clock nets while the tree builder runs. The net that each pin was on
+# is kept.
 proc clock_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk CLK}} {
@@ -40,17 +41,32 @@ foreach iterm $capture_pins {
   $iterm disconnect
 }
 
-set sram_pins {}
+# Each SRAM clock pin is driven by a clock gate of its own, which drives
+# nothing else.
+set sram_gates {}
 foreach inst [macros] {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      lappend sram_pins [list $iterm [[$iterm getNet] getName]]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set gated_net [$iterm getNet]
+    set gate {}
+    foreach load [$gated_net getITerms] {
+      if {$load eq $iterm} continue
+      if {[$load getIoType] eq "OUTPUT" && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+        set gate [$load getInst]
+      } else {
+        flow_error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with [[$load getInst] getName]"
+      }
     }
+    if {$gate eq {}} {
+      flow_error "[$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates [list $iterm $gate [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
   }
 }
-if {[llength $sram_pins] != 13} {
-  flow_error "found [llength $sram_pins] SRAM clock pins, expected 13"
+if {[llength $sram_gates] != 13} {
+  flow_error "found [llength $sram_gates] SRAM clock gates, expected 13"
 }
 
 # TREES
@@ -84,13 +100,13 @@ foreach iterm $capture_pins {
   $iterm connect $spine_net
 }
 
-# SRAM LEAF BUFFERS
-# Each SRAM clock pin hangs on a buffer of its own beside the macro's clock
-# corner, fed from the input of the nearest leaf buffer of its own tree, so
-# that the macro sees the edge its neighbouring flops see. The search stays
-# on buffers, so that it never passes a clock gate into another tree.
-# Leaves that drive only clock gates sit higher in the tree than those at
-# the registers, so they are passed over.
+# SRAM CLOCK GATES
+# Each SRAM's clock gate stands beside the macro's clock corner and is fed
+# from the input of the nearest leaf buffer of its own tree, so that the
+# macro sees the edge its neighbouring flops see. The search stays on
+# buffers, so that it never passes a clock gate into another tree. Leaves
+# that drive only clock gates sit higher in the tree than those at the
+# registers, so they are passed over.
 proc drives_registers {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
@@ -120,12 +136,16 @@ proc tree_leaf_inputs {net} {
   return $found
 }
 
-set leaf_count 0
-foreach entry $sram_pins {
-  lassign $entry iterm net_name
+# The macro's clock pin loads its gate with 25 fF, which the RTL's gate
+# size drives in about 130 ps at SS. The strongest gate of the kit takes a
+# third of that, as the leaf buffer did.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_count 0
+foreach entry $sram_gates {
+  lassign $entry iterm gate net_name
   set source_net [[block] findNet $net_name]
   if {$source_net eq "NULL"} {
-    flow_error "clock net $net_name of [[$iterm getInst] getName] is gone after the tree"
+    flow_error "clock net $net_name of [$gate getName] is gone after the tree"
   }
   set leaves [tree_leaf_inputs $source_net]
   set pin_box [$iterm getBBox]
@@ -146,19 +166,14 @@ foreach entry $sram_pins {
     }
     set feed [$best getNet]
   }
-  set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_leaf"
-  set leaf_net [odb::dbNet_create [block] $name]
-  $leaf_net setSigType CLOCK
-  set leaf_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${name}_buffer]
-  $leaf_buffer setLocation [expr {$pin_x - [dbu 3.0]}] $pin_y
-  $leaf_buffer setPlacementStatus PLACED
-  [$leaf_buffer findITerm A] connect $feed
-  [$leaf_buffer findITerm Y] connect $leaf_net
-  $iterm connect $leaf_net
-  incr leaf_count
-  puts [format "CTS %s fed from %s" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$feed getName]]
+  $gate swapMaster $sram_gate_master
+  $gate setLocation [expr {$pin_x - [dbu 3.0]}] $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $feed
+  incr gate_count
+  puts [format "CTS %s gated by %s, fed from %s" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$gate getName] [$feed getName]]
 }
-puts "CTS SRAM leaf buffers: $leaf_count"
+puts "CTS SRAM clock gates: $gate_count"
 
 detailed_placement
 global_connect

@@ -177,6 +177,76 @@ if {($mode eq "func" && $corner eq "SS") || $corner eq "FF"} {
   }
 }
 
+# CLOCK GATES
+# The enable of every gate is timed against the gate's own clock pin, which
+# sees the edge before the registers behind it do. The registers behind the
+# gates are found by walking each gated clock net through the tree's buffers.
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match *DF* $master]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+set gates {}
+set sram_gates {}
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lappend gates $inst
+  if {[string match *u_write_gate* [$inst getName]] || [string match *u_read_gate* [$inst getName]] ||
+      [regexp {\.u_(rw|cb|lb)[0-9]\.u_clock_gate\.} [$inst getName]]} {
+    lappend sram_gates [$inst getName]
+  }
+}
+if {![llength $gates] || [llength $sram_gates] != 13} {
+  flow_error "[llength $gates] clock gates, [llength $sram_gates] of them at SRAMs, expected 13 at SRAMs"
+}
+if {$mode eq "func" && $corner eq "SS"} {
+  heading "CLOCK GATE ENABLES, SETUP AT SS"
+  set enable_pins [get_pins [lmap gate $gates {string cat [$gate getName] /ENA}]]
+  set sram_enable_pins [get_pins [lmap gate $sram_gates {string cat $gate /ENA}]]
+  record [format "PATHS %s %s gates %d clock gates, %d at SRAMs" $mode $corner [llength $gates] [llength $sram_gates]]
+  set rank 0
+  foreach path [worst_paths "clock gate enables" max 5 -to $enable_pins] {
+    incr rank
+    record [format "PATHS %s %s gate_enable setup %d %s" $mode $corner $rank [path_fields $path]]
+  }
+  record [format "PATHS %s %s sram_gate_enable setup %s" $mode $corner \
+    [path_fields [worst_paths "SRAM clock gate enables" max 1 -to $sram_enable_pins]]]
+}
+if {$corner eq "FF"} {
+  heading "REGISTERS BEHIND CLOCK GATES, HOLD AT FF, $mode"
+  set gated {}
+  foreach gate $gates {
+    lappend gated {*}[gated_registers $gate]
+  }
+  set gated [lsort -unique $gated]
+  if {![llength $gated]} {
+    flow_error "no register found behind the clock gates"
+  }
+  record [format "PATHS %s %s gated_registers %d" $mode $corner [llength $gated]]
+  set gated_pins [get_pins -of_objects [get_cells $gated] -filter "direction == input && is_clock == 0"]
+  set rank 0
+  foreach path [worst_paths "registers behind clock gates" min 5 -to $gated_pins] {
+    incr rank
+    record [format "PATHS %s %s gated_hold hold %d %s" $mode $corner $rank [path_fields $path]]
+  }
+}
+
 # ROTATION INTEGRATOR
 # The 32-bit add and saturate of angle, from increment and from angle itself,
 # must close in one cycle.

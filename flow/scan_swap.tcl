@@ -63,3 +63,25 @@ foreach pattern $unscanned {
   }
 }
 puts "FLOORPLAN scan flops: $swapped, left out: [dict values $kept]"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the SE pin of the clock gates that it infers low. Every gate
+# takes scan_en instead, so that it is transparent in shift.
+set tied 0
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  if {[$test_pin getNet] eq $scan_enable} continue
+  set old_net [$test_pin getNet]
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr tied
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {[string match TIELO* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "FLOORPLAN clock gates moved to scan_en: $tied"

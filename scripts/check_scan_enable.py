@@ -9,6 +9,7 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 # The clock inverters (CKINVDC) are plain inverters too, and the repair uses them.
 INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 
 
 def read_netlist(path):
@@ -57,13 +58,18 @@ def main():
                 tree[pins["Y"]] = tree[source] ^ 1
                 grown = True
 
-    # SCAN FLOPS
+    # SCAN FLOPS AND CLOCK GATES
+    # A clock gate must be open in shift, so its SE follows the same rule.
     failures = []
     flops = 0
+    gates = 0
     for master, name, pins in cells:
-        if not SCAN_FLOP.match(master):
+        if SCAN_FLOP.match(master):
+            flops += 1
+        elif CLOCK_GATE.match(master):
+            gates += 1
+        else:
             continue
-        flops += 1
         enable = pins.get("SE")
         if enable is None:
             failures.append(f"{name.lstrip(chr(92))} has no SE connection")
@@ -90,9 +96,9 @@ def main():
         return 0
 
     if failures:
-        print(f"SCAN ENABLE CHECK FAIL: {len(failures)} of {flops} scan flops")
+        print(f"SCAN ENABLE CHECK FAIL: {len(failures)} of {flops} scan flops and {gates} clock gates")
         return 1
-    print(f"SCAN ENABLE CHECK PASS: {flops} scan flops take SE from {args.port} through {len(tree) - 1} nets of buffers and inverter pairs")
+    print(f"SCAN ENABLE CHECK PASS: {flops} scan flops and {gates} clock gates take SE from {args.port} through {len(tree) - 1} nets of buffers and inverter pairs")
     return 0
 
 

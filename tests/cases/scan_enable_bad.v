@@ -10,6 +10,9 @@ module scan_enable_bad (clk, scan_en, test_mode, d, si, q);
  wire q1;
  wire q2;
  wire se_inverted;
+ wire tie_low;
+ wire gated_clock;
+ wire open_gated_clock;
  INVx2_ASAP7_75t_R enable_inverter (.A(scan_en),
     .Y(se_inverted));
  BUFx2_ASAP7_75t_R enable_buffer (.A(scan_en),
@@ -33,4 +36,13 @@ module scan_enable_bad (clk, scan_en, test_mode, d, si, q);
     .D(d),
     .SE(se_inverted),
     .SI(q2));
+ TIELOx1_ASAP7_75t_R enable_tie (.L(tie_low));
+ ICGx1_ASAP7_75t_R good_gate (.CLK(clk),
+    .ENA(d),
+    .SE(se_buffered),
+    .GCLK(gated_clock));
+ ICGx1_ASAP7_75t_R tied_gate (.CLK(clk),
+    .ENA(d),
+    .SE(tie_low),
+    .GCLK(open_gated_clock));
 endmodule
