@@ -3,6 +3,7 @@ module axi_master
   import bayonne_pkg::*;
 (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              axi_rst,
   input  logic              core_rst_req,
   input  logic              core_rst,
@@ -154,11 +155,23 @@ module axi_master
   end
 
   // WRITE BUFFER
+  // Each entry and each queue slot has a clock gate of its own in place of a
+  // hold multiplexer. Synthesis gates registers, but no array written at a
+  // run-time index.
   logic [DATA_W:0] buffer [WBUF_BEATS];   // {last, data}
 
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      buffer[in_ptr[PTR_W-2:0]] <= {beat_last, beat_data};
+  for (genvar entry = 0; entry < WBUF_BEATS; entry++) begin : g_buffer
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk     (clk),
+      .en      (beat_take && in_ptr[PTR_W-2:0] == (PTR_W-1)'(entry)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer[entry] <= {beat_last, beat_data};
     end
   end
 
@@ -168,11 +181,20 @@ module axi_master
   logic              queue_id [QUEUE];
   logic [3:0]        head_len;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_addr[queue_in[QPTR_W-2:0]] <= push_addr;
-      queue_len[queue_in[QPTR_W-2:0]] <= push_len;
-      queue_id[queue_in[QPTR_W-2:0]] <= owner;
+  for (genvar slot = 0; slot < QUEUE; slot++) begin : g_queue
+    logic slot_clk;
+
+    clock_gate u_clock_gate (
+      .clk     (clk),
+      .en      (push && queue_in[QPTR_W-2:0] == (QPTR_W-1)'(slot)),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      queue_addr[slot] <= push_addr;
+      queue_len[slot] <= push_len;
+      queue_id[slot] <= owner;
     end
   end
 

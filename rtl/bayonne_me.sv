@@ -472,6 +472,7 @@ module bayonne_me
 
   axi_master u_axi_master (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .axi_rst      (axi_rst),
     .core_rst_req (core_rst_req),
     .core_rst     (core_rst),
