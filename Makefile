@@ -59,7 +59,7 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: gate-banks gate-banks-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -360,7 +360,8 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 
 equiv: $(EQUIV_DIR)/passed
 
-ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test early equiv
+ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test \
+	gate-banks-test early equiv
 
 # CI
 # The sign-off checks that need only the sources, and beside them the flow
@@ -381,6 +382,18 @@ SIGNOFF_ARGS ?=
 
 signoff: layout views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
+
+# CLOCK GATE BANKS
+# Gates, gated flops and load fractions by unit, from the final netlist and
+# the workload activity of the last sign-off run.
+gate-banks:
+	python3 scripts/clock_gate_banks.py $(BUILD)/6_final.v $(BUILD)/signoff/activity/activity.tcl
+
+# The bad case breaks the script's input three ways on purpose.
+gate-banks-test:
+	python3 scripts/clock_gate_banks.py tests/cases/clock_gate_banks_bad.v tests/cases/clock_gate_banks_bad.tcl \
+		--expect-fail "line 1 is not understood" --expect-fail "clockgate\$$_1.ENA has no activity" \
+		--expect-fail "clockgate\$$_2 drives no flop"
 
 clean:
 	rm -rf $(BUILD)
