@@ -31,8 +31,8 @@ foreach file $::env(RTL_FILES) {
 
 # CLOCK GATES
 # Register banks that load on an enable get a clock gate in place of their
-# hold multiplexers, from four bits up (doc/plan.rst, "Clock gating"). Only
-# the gate of the RTL's wrapper is used, so that one cell model serves.
+# hold multiplexers, from four bits up. Only the gate of the RTL's wrapper is
+# used, so that one cell model serves.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 # CONSTRAINTS
