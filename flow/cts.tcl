@@ -138,7 +138,7 @@ proc tree_leaf_inputs {net} {
 
 # The macro's clock pin loads its gate with 25 fF, which the RTL's gate
 # size drives in about 130 ps at SS. The strongest gate of the kit takes a
-# third of that, as the leaf buffer did.
+# third of that.
 set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set gate_count 0
 foreach entry $sram_gates {

@@ -10,6 +10,7 @@ FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 MACRO = re.compile(r"^fake(ram|regfile)_\w+$")
 MACRO_CLOCKS = ("clk", "wclk", "rclk")
+UNIT_GATE = re.compile(r"^(u_pyramid|u_trajectory)\.u_clock_gate\.u_icg$|^u_matcher_ctrl\.g_column\[\d+\]\.u_(clock|cur)_gate\.u_icg$")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
@@ -126,11 +127,12 @@ def main():
         return entry[1]
 
     # GATE KINDS
-    # Gates of the RTL's clock_gate wrapper stop whole units, gates beside a
-    # macro stop its clock pin, and synthesis infers the rest for register
-    # banks.
+    # Four gates of the RTL stop whole units (the pyramid, the trajectory unit
+    # and each SAD column with its current block), gates beside a macro stop
+    # its clock pin, and the rest gate register banks: those that synthesis
+    # infers and the RTL's gates of array entries.
     memory_gates = [gate for gate in gates if sinks[gate][1] and not sinks[gate][0]]
-    unit_gates = [gate for gate in gates if gate not in memory_gates and gate.endswith(".u_icg")]
+    unit_gates = [gate for gate in gates if gate not in memory_gates and UNIT_GATE.match(gate)]
     bank_gates = [gate for gate in gates if gate not in memory_gates and gate not in unit_gates]
 
     units = {}

@@ -151,10 +151,9 @@ committed = "views/bayonne_me_*.sdc"
 built = "$views/bayonne_me_*.sdc"
 
 # GOALS OF RELEASE 1.1
-# Clock gating of the SRAMs and register banks, in the outline of release 1.0
-# (doc/plan.rst, "Clock gating"). Power is at the typical corner on the
-# workload. The logic figure leaves out the macros, whose power rests on the
-# kit's abstract SRAM models.
+# Clock gating of the SRAMs and register banks, in the outline of release
+# 1.0. Power is at the typical corner on the workload. The logic figure
+# leaves out the macros, whose power rests on the kit's abstract SRAM models.
 [[goal]]
 figure = "power_mw"
 max = 42.0
