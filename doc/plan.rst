@@ -126,8 +126,11 @@ Resets
   the second rising edge of its clock.
 - Other flops take the synchronized reset synchronously, because no ASAP7 scan
   flop has an asynchronous reset. The reset network is timed as data.
-- Each clock gate's enable is ORed with its domain's reset, so that gated
-  flops see clock edges while the reset is asserted.
+- The enable of each unit gate, and of each gate that synthesis infers for
+  registers with a synchronous reset, is ORed with its domain's reset, so that
+  the flops behind it see clock edges while the reset is asserted. The SRAM
+  gates and the gates of the AXI write buffer and burst queue take no reset
+  term, because their storage has no reset.
 - The clock must run for at least four cycles after release.
 - In test_mode the synchronizers are bypassed and the pins reset their domains
   directly.
@@ -336,8 +339,8 @@ Clock trees
 Clock     Structure                                                 Insertion   Skew
 ========  ========================================================  ==========  ========
 clk_core  trunk on M5 and M6 from the south pin, then the tree      280 (350)   50 (80)
-          builder with a skew bound, SRAM clock pins on dedicated
-          leaf buffers
+          builder with a skew bound, each SRAM clock pin on a
+          clock gate of its own
 fwd_clk   one buffer at the middle of the capture column driving a  150 (275)   10 (15)
           matched spine to the 22 capture flops, a second branch
           to the FIFO
@@ -357,19 +360,392 @@ to M7. Below it the tree builder works to a skew bound of 40 ps. We expect the
 trunk and four or five buffer levels to give about 280 ps, 70 ps under the
 limit. Insertion and skew count the SRAM clock pins.
 
-The SRAM clock pins and the 22 capture flops are taken off their clock nets
-while the trees are built. Each SRAM clock pin then gets a buffer of its own
-beside the macro, fed from the input of the nearest leaf buffer that drives
-registers of the same clock, so the macro sees the edge of its neighbouring
-flops. Leaves that drive only clock gates sit higher in the tree and are not
-used. The fwd_clk spine buffer stands 1.5 um east of the middle of the
-capture column and is fed straight from the pin, and the tree builder makes
-the FIFO branch. The FIFO branch arrives later than the spine, so the paths
-from the capture flops need hold buffers.
+Each SRAM clock pin is driven by a clock gate of its own, which drives nothing
+else. The SRAM gates and the 22 capture flops are taken off their clock nets
+while the trees are built. Each SRAM gate is then moved beside its macro's
+clock corner and fed from the input net of the nearest leaf buffer of its own
+tree that drives registers, so that the macro sees the edge of its
+neighbouring flops. The search passes only through buffers and never crosses a
+clock gate into another tree. Leaves that drive only clock gates sit higher in
+the tree and are not used. The gate is also resized to ICGx8DC_ASAP7_75t_L,
+because the 25 fF clock pin would take about 130 ps from ICGx1 at SS, and the
+larger gate drives it in about a third of that.
+
+The fwd_clk spine buffer stands 1.5 um east of the middle of the capture
+column and is fed straight from the pin, and the tree builder makes the FIFO
+branch. The FIFO branch arrives later than the spine, so the paths from the
+capture flops need hold buffers.
 
 Clock gates (clock_gate around the ICG cell, test enable on scan_en) stop each
 SAD column, the pyramid and the trajectory unit when idle. The trajectory
 unit's gate stays open while a frame is active or samples arrive.
+
+Clock gating
+------------
+
+Release 1.1 takes power and area out of release 1.0 by gating clocks, in the
+same outline and with no change of behaviour at any port or register. The
+four unit gates of release 1.0 stay (the SAD column and its current-block
+registers, the pyramid, the trajectory unit). Three kinds of gate are added:
+
+- one in front of every SRAM clock pin, in the SRAM wrappers
+- one for each of the 16 entries of the AXI write buffer (129 bits) and each
+  of the 4 slots of the burst queue (45 bits), in axi_master
+- one for each bank of registers that loads on an enable, which synthesis
+  infers
+
+Every gate is the kit's ICGx1_ASAP7_75t_R at synthesis, and the floorplan
+step connects the SE pin of every gate to scan_en.
+
+=================================  ====================  =================
+Figure                             Release 1.0 (run 13)  Release 1.1 limit
+=================================  ====================  =================
+power_mw                           67.85                 42.0
+logic, power_mw - macro_power_mw   20.34                 16.27
+synthesized cells                  60,227                54,000
+=================================  ====================  =================
+
+Every target of release 1.0 must still hold, among them insertion and skew
+with the SRAM clock pins counted and the SLVT share.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM wrapper places a clock_gate in front of its macro. The single-port
+wrappers gate on ce. The ring wrapper gates its write clock on wen in the hclk
+domain and its read clock on ren in the clk_core domain, so each gate, its
+enable and its port stay in one domain. The line buffers stay behind the
+pyramid's gate as well. In the layout each SRAM gate stands beside its
+macro's clock corner (see Clock trees).
+
+The enables are high for the following share of the workload in trial a3 of
+release 1.1:
+
+==============  ========  ================
+Macros          Clock     ENA duty
+==============  ========  ================
+RW0, RW1        clk_core  0.0570
+RW2, RW3        clk_core  0.0530
+CB0, CB1        clk_core  0.0523
+LB0, LB1        clk_core  0.0436
+LB2             clk_core  0.0348
+RG0, RG1 read   clk_core  0.0009, 0.0006
+RG0, RG1 write  hclk      0.0007, 0.0004
+==============  ========  ================
+
+AXI write buffer and burst queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gates registers, but not an array written at a run-time index. In
+trial a2 the write buffer (2,064 bits) and the burst queue (180 bits) therefore
+kept their hold multiplexers and took every clock edge. axi_master now places
+a clock_gate in front of each buffer entry and each queue slot, with scan_en
+as the test enable:
+
+=============  =====  ====  =====================================  ========
+Array          Gates  Bits  Enable                                 ENA duty
+=============  =====  ====  =====================================  ========
+buffer         16     129   beat_take and in_ptr equal to the      0.0014
+                            entry
+burst queue    4      45    push and queue_in equal to the slot    0.0004
+=============  =====  ====  =====================================  ========
+
+Duties are from the workload activity of trial a3, 0.0013 weighted by bits.
+Like the SRAM gates, these gates take no reset term (see Resets).
+
+Register banks
+~~~~~~~~~~~~~~
+
+Synthesis infers the bank gates. A register that loads on an enable gets a
+clock gate in place of its hold multiplexer when at least 4 bits share the
+enable and the enable is timed and arrives in time for the gate's latch. The
+inferred enable is the register's whole load condition, so a register with a
+synchronous reset is gated on its enable ORed with the reset, as the unit
+gates are. Synthesis ties the SE pin of each gate that it infers low.
+
+In trial a3 the synthesis log reports 1,129 gates for 6,098 bits, none of
+which keeps a multiplexer. It leaves 94 bits ungated in sets of fewer than 4
+and 1,113 bits with a late or untimed enable, against 3,357 in trial a2. The
+2,244 bits of the AXI arrays make the difference. The synthesized netlist has
+1,126 bank gates on 6,074 flops, because synthesis splits a bank into gates of
+at most six flops: 664 gates of six flops, 247 of five, 211 of four and four
+of two or three, which are the remainders of split banks.
+
+==================  =====  =====  =======  ======  ===========  ========
+Unit                Gates  Gated  Ungated  Load    Release 1.0  Trial a3
+                                                   (mW)         (mW)
+==================  =====  =====  =======  ======  ===========  ========
+matcher_ctrl        129    722    136      0.0370  1.009        0.193
+matcher_fetch       50     281    499      0.0004  0.909        0.591
+matcher_feed        116    495    152      0.0253  0.766        0.233
+best_select         75     446    79       0.0786  0.636        0.171
+sad_column          0      0      2,443    \-      1.509        1.513
+axi_master arrays   20     2,244  0        0.0013  2.495        0.017
+axi_master, rest    22     130    414      1.0000  0.637        0.642
+pyramid             256    1,341  192      0.0522  1.328        0.368
+trajectory          345    1,900  859      0.0101  2.375        0.763
+ahb_regs            42     238    202      0.0005  0.209        0.098
+link_fifo           6      31     386      0.5599  0.421        0.409
+cfg_handshake       23     134    144      0.0000  0.235        0.073
+stream_ctrl         35     201    13       0.1817  0.265        0.077
+result_arb          25     146    23       0.4454  0.203        0.108
+event_sync          2      9      42       0.0003  0.040        0.029
+others              0      0      92       \-      0.116        0.120
+total               1,146  8,318  5,676    0.0500  13.154       5.405
+==================  =====  =====  =======  ======  ===========  ========
+
+Gated flops are those behind a bank gate or an array gate, and the flops
+behind a unit gate alone count as ungated. Load is the ENA duty of each gate,
+weighted by the flops behind it, from the workload activity of trial a3. The
+load conditions are the same in both releases, so the fractions hold for
+release 1.0 too. pyramid includes pyramid_writer, trajectory its trackers
+and table, link_fifo and cfg_handshake their synchronizers, and others is
+link_capture, the reset synchronizers, reset_ctrl and the ring pointer
+synchronizers. ``make gate-banks`` prints the bank gates by unit from the
+final netlist and the last sign-off activity, and lists each gate of the RTL
+with its flops and ENA duty. The power columns sum the sign-off power runs'
+per-instance power over each unit's flops, which the flat netlist names by
+unit.
+
+The banks are loaded as follows:
+
+- matcher_ctrl: each buffer's frame record at a frame start, the strip
+  schedule at each strip, and the block-row counts at each finished block row
+- matcher_fetch: the prediction table entries on table beats from the R
+  channel
+- matcher_feed: the row buffer on each window word, by row and byte lane
+- best_select: the partial sums on each half-resolution candidate, the best
+  keys on a better candidate
+- axi_master: the W register (wdata, wlast, strobes) whenever it is free,
+  which is almost every cycle
+- pyramid: the pixel hold and packing registers on the pixel pairs of their
+  rows, the writer's data and address on each beat
+- trajectory: the row pipeline once a row, the trackers' bracket registers
+  when a bracket moves, the reciprocals once a span
+- ahb_regs: sample staging on sample writes, hrdata on reads
+- link_fifo: head_word on each FIFO read
+- cfg_handshake: the core's copy of the configuration when a snapshot arrives
+
+The synthesis log gives only the totals of ungated bits, not the registers
+that make them up. In the netlist, these arrays written at a run-time index
+still load through hold multiplexers:
+
+- link_fifo: the entries (336 bits), written on fwd_clk at the write pointer
+- matcher_fetch: the context registers (240 bits), written at the slot of
+  each taken prefetch and of each R-channel beat
+- axi_master: the read tags (64 bits), written at free_id on ar_load
+- matcher_ctrl: the buffer order (6 bits), written at order_count on a frame
+  start
+
+Other registers that load on an enable also stay ungated, among them the
+held configuration of cfg_handshake (134 bits), base0 to base2 and focal in
+ahb_regs (100 bits), and araddr, awaddr and burst_addr in axi_master (120
+bits). The log does not say why. The SAD column's registers have no enable
+and stay behind the column's own gates.
+
+Gate break-even
+~~~~~~~~~~~~~~~
+
+The kit's TT Liberty at 0.7 V gives these figures. Energies are the VDD and
+VSS tables summed at a clock slew of 20 ps, as the power analysis sums them,
+and a pin capacitance C costs C x (0.7 V)^2 a cycle at its driver.
+
+=========================================================  ===============
+Liberty figure                                             TT, 0.7 V
+=========================================================  ===============
+SDFHx1 CLK internal energy a cycle, flop holding           1.21 fJ
+SDFHx1 CLK pin                                             0.477 fF, 0.234
+                                                           fJ a cycle
+ICGx1 CLK pin                                              2.19 fF, 1.074
+                                                           fJ a cycle
+ICGx1 CLK internal energy a cycle, disabled                0.337 fJ
+ICGx1 CLK and GCLK internal energy a cycle, enabled        1.377 fJ
+AO32x1 internal energy for a rise and a fall of Y          0.76 fJ
+Area of ICGx1, AO32x1, INVx1                               0.262, 0.117,
+                                                           0.044 um2
+=========================================================  ===============
+
+The flop figure agrees with release 1.0's sign-off power run, which gives
+1.21 fJ a cycle for a held configuration flop (u_ahb_regs.base0). At a load
+fraction f, a gated flop saves 1.444 (1 - f) fJ a cycle and a gate costs
+1.074 + 0.337 (1 - f) + 1.377 f = 1.411 + 1.040 f fJ a cycle. The hold
+multiplexer draws power only when its inputs or output switch. In the
+workload the 8,318 hold cells of the gated bits drew 0.028 mW together in
+release 1.0, about 0.003 fJ a cycle each, so they are left out. A gate pays
+for itself from N = (1.411 + 1.040 f) / (1.444 (1 - f)) bits.
+
+======  =====  =====  =====  =====  =====  =====  =====
+f       0      0.068  0.25   0.5    0.64   0.75   1
+N       0.98   1.10   1.54   2.67   4.0    6.1    never
+======  =====  =====  =====  =====  =====  =====  =====
+
+In area a gate (0.262 um2) replaces the AO32 of each bit (0.117 um2) and, in
+31% of the bits, the inverter that feeds QN back to it (0.044 um2), so it pays
+from 2.0 to 2.25 bits. In cells it pays from one bit.
+
+At the measured mean load of 0.068 a bank gate pays in power from 1.1 bits,
+and the synthesis floor of 4 bits pays at any load under 0.64. The floor
+leaves room for what the Liberty sum leaves out, the gate's wire and any
+buffer that the tree builder places below it. Only the 22 gates on
+axi_master's W register (load 1.000) do not pay, and they cost about 0.05 mW.
+The link_fifo and result_arb gates (loads 0.56 and 0.45) pay with five or six
+bits each. The array gates, at a load of 0.0013, pay from one bit, and each
+has 129 or 45 bits behind it.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The macros' Liberty charges 2.69 pJ on every clock edge, so a gated macro
+draws 2.69 pJ times its ENA duty times its clock rate. For the 11 macros that
+is 1.21 mW in place of 29.56 mW. For the flops we take each flop's clock rate
+in release 1.0 from its activity and remove the share (1 - f) of its gate. The
+clock pins of the gated flops leave the tree at that share, and the gates'
+clock pins join it at the full rate. Each SRAM gate takes the place of a leaf
+buffer that drove the 25 fF pin on every edge.
+
+For the bank and SRAM gates the change of the clock group is the bank gates'
+own 0.39 mW, less 0.08 mW of clock pin load and 0.12 mW of SRAM clock drivers.
+The 2,244 array bits were clocked on every edge in release 1.0 and load at
+f = 0.0013. They save 2,244 x 1.444 x (1 - 0.0013) fJ a cycle, 3.24 mW, and
+their 20 gates cost 0.03 mW. Of the 3.21 mW left, 2.71 mW falls in the
+sequential group and 0.50 mW in the clock group.
+
+=================================  ============  ======  ========  ========  ==============
+Saving (mW)                        Bank and      Array   Expected  Trial a3  Sign-off group
+                                   SRAM gates    gates
+=================================  ============  ======  ========  ========  ==============
+macro clock pins                   28.35         0       28.35     28.35     macro
+gated flops                        5.64          2.71    8.35      7.75      sequential
+clock tree and gates               -0.18         0.50    0.31      0.19      clock
+hold multiplexers and inverters    0.03          0.00    0.03      0.07      combinational
+logic                              5.48          3.21    8.69      8.01
+all                                33.83         3.21    37.04     36.36
+=================================  ============  ======  ========  ========  ==============
+
+The sign-off power runs of release 1.0 (run 13) and of the trials, at the
+typical corner on the workload, give these figures:
+
+=======================  ===========  ========  ========
+Figure (mW)              Release 1.0  Trial a2  Trial a3
+=======================  ===========  ========  ========
+power_mw                 67.85        35.29     31.49
+macro_power_mw           47.51        19.16     19.16
+logic                    20.34        16.12     12.33
+clock_power_mw           5.36         6.46      5.17
+sequential_power_mw      13.15        7.87      5.40
+combinational_power_mw   1.83         1.79      1.75
+internal_power_mw        44.54        12.14     9.14
+switching_power_mw       5.34         5.17      4.38
+leakage_power_mw         1.47         1.47      1.47
+=======================  ===========  ========  ========
+
+The gated flops of trial a3 save 0.60 mW less than expected. The bank flops
+save 5.28 mW of 5.64, as in trial a2, because their D pins now follow the raw
+data instead of the hold multiplexer (4.5 times the toggles), and because
+these flops averaged 1.17 fJ a cycle in release 1.0 against the 1.21 fJ of a
+held flop. The array flops save 2.48 mW of 2.71, because they averaged
+1.11 fJ a cycle in release 1.0.
+
+The clock group saves 0.12 mW less than expected, where trial a2 fell 0.92 mW
+short. The final netlist has 1,417 buffers below the bank gates (0.44 mW),
+which the Liberty sum leaves out. The root tree grew from the 301 buffers of
+release 1.0 to 441 in trial a2 to reach the bank gates. In trial a3 it has
+284 and draws 2.45 mW against 3.46 mW in release 1.0, because the 2,244 array
+flops that it drove on every edge now sit behind 20 gates.
+
+In trial a3b we took out the 1,406 buffers that the tree builder had placed
+below bank gates of six flops or fewer, after the tree was built. clk_core
+skew at SS rose from 44 to 70 ps (hclk from 29 to 43 ps), and the flow's worst
+setup slack at SS fell from +17.4 to +13.4 ps, for 742 fewer final cells. The
+change was not kept, because trial a3 meets the logic target with room.
+
+===========================================  =======  ==========
+Cells and area at synthesis                  Cells    Area (um2)
+===========================================  =======  ==========
+hold cells of the bank bits (3,862 AO32)     -6,074   -737.2
+hold cells of the array bits (2,167 AO32)    -2,244   -263.2
+QN inverters that feed only them             -4,112   -179.9
+SRAM, bank and array gates                   +1,159   +304.2
+expected                                     -11,271  -876.1
+trial a3 (60,227 to 48,711 cells)            -11,516  -877.8
+===========================================  =======  ==========
+
+The hold cells are the single-fanout drivers of the gated flops' D pins in
+release 1.0's synthesized netlist. Cell counts and areas leave out the 11
+macros, as sign-off does. The synthesis log counts them (48,722 cells and
+19,467.6 um2 in trial a3). The final netlist falls from 67,592 cells in
+release 1.0 to 60,042 (64,150 in trial a2). It keeps 2,052 clock buffers
+against 570 in release 1.0.
+
+The layout of trial a3 meets every clock limit, and its gates meet their
+timing (6_measure and 6_paths reports, sign-off slack check):
+
+=====================================  ===========  ===========  =====
+Trial a3                               SS           FF           Limit
+=====================================  ===========  ===========  =====
+clk_core insertion, skew (ps)          319.8, 44.1  188.9, 32.0  350, 80
+hclk insertion, skew (ps)              208.5, 28.7  122.0, 17.6  350, 80
+fwd_clk insertion (ps)                 103.7        60.0         275
+sign-off setup slack (ps)              +25.5                     0
+sign-off hold slack (ps)                            +8.2         0
+worst gate enable setup slack (ps)     +122.3                    0
+worst hold slack of gated flops (ps)                +11.0        0
+=====================================  ===========  ===========  =====
+
+The SRAM gates' worst enable setup slack is +134.7 ps, and the hold figure
+covers the 11,811 flops behind any gate. The sign-off run of trial a3 ran the
+slack and power checks only. On its final netlist the flow's measure check
+(96 items), the scan shift simulation of all eight chains and the four-state
+reset simulation pass. The other sign-off checks were not run on trial a3.
+
+Targets
+~~~~~~~
+
+=================  ======  ========  ========
+Figure             Limit   Expected  Trial a3
+=================  ======  ========  ========
+power_mw           42.0    30.8      31.49
+logic (mW)         16.27   11.65     12.33
+synthesized cells  54,000  48,956    48,711
+=================  ======  ========  ========
+
+- power_mw: the derivation supports the limit with 11.2 mW to spare, and the
+  trial meets it with 10.5 mW. Of the saving, 28.35 mW is the macro models'
+  charge for clock edges, so this figure is an estimate.
+- logic: the derivation gives 4.62 mW of margin, and the trial keeps
+  3.94 mW (24%). The flops' shortfall and the buffers below the bank gates
+  take most of the difference, and the smaller root tree gives part of it
+  back.
+- synthesized cells: the derivation gives 48,956 and the trial 48,711, 5,289
+  under the limit.
+
+The SRAM figures rest on the kit's abstract macro models, which charge a full
+access on every clock edge whatever the enable, and sign-off adds an assumed
+1.5 mW for each SRAM (16.5 mW) in both releases. A real macro that draws
+little while ce is low would gain far less from its gate. Every macro power
+figure is therefore an estimate. The logic figure is the one that the models
+do not decide, so it is the figure that judges the bank and array gates.
+
+Where the gates come from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis infers the bank gates, for these reasons:
+
+- About 1,130 gates on about 6,100 bits across ten units would mean rewriting
+  every enable-loaded always_ff behind hand-placed wrapper instances.
+- Sign-off's equivalence and RTL checks prove clock gates as enables, and the
+  equivalence checker takes the synthesis stages as hints.
+- Outside the SRAM wrappers and axi_master's arrays, the RTL changes only to
+  carry scan_en to them, and the testbench does not change. Every bench run
+  gives the same figures (block_cycles 518, prediction latency 16).
+- The gate-level scan shift and four-state reset simulations use the kit's
+  cell models, and the floorplan step connects every gate's SE to scan_en, so
+  the gates are transparent in shift.
+
+The RTL gates the SRAM clocks, the AXI write buffer entries and the burst
+queue slots behind the clock_gate wrapper, because synthesis gates neither a
+macro's clock pin nor an array written at a run-time index. The wrapper holds
+the same cell that synthesis infers.
 
 Power grid
 ----------
