@@ -157,7 +157,8 @@ module axi_master
   // WRITE BUFFER
   // Each entry and each queue slot has a clock gate of its own in place of a
   // hold multiplexer. Synthesis gates registers, but no array written at a
-  // run-time index.
+  // run-time index. Each entry is a register of its generate block, so that
+  // no array is written on more than one clock.
   logic [DATA_W:0] buffer [WBUF_BEATS];   // {last, data}
 
   for (genvar entry = 0; entry < WBUF_BEATS; entry++) begin : g_buffer
@@ -170,9 +171,13 @@ module axi_master
       .gclk    (entry_clk)
     );
 
+    logic [DATA_W:0] word;
+
     always_ff @(posedge entry_clk) begin
-      buffer[entry] <= {beat_last, beat_data};
+      word <= {beat_last, beat_data};
     end
+
+    assign buffer[entry] = word;
   end
 
   // BURST QUEUE
@@ -191,11 +196,19 @@ module axi_master
       .gclk    (slot_clk)
     );
 
+    logic [ADDR_W-1:0] addr;
+    logic [3:0]        len;
+    logic              id;
+
     always_ff @(posedge slot_clk) begin
-      queue_addr[slot] <= push_addr;
-      queue_len[slot] <= push_len;
-      queue_id[slot] <= owner;
+      addr <= push_addr;
+      len <= push_len;
+      id <= owner;
     end
+
+    assign queue_addr[slot] = addr;
+    assign queue_len[slot] = len;
+    assign queue_id[slot] = id;
   end
 
   assign head_len = queue_len[queue_out[QPTR_W-2:0]];
