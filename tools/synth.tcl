@@ -32,8 +32,11 @@ foreach file $::env(RTL_FILES) {
 # CLOCK GATES
 # Register banks that load on an enable get a clock gate in place of their
 # hold multiplexers, from four bits up. Only the gate of the RTL's wrapper is
-# used, so that one cell model serves.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# used, so that one cell model serves. The AXI W register loads in nearly
+# every cycle, where a gate costs more than its multiplexers, and its enable
+# comes from a port.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 \
+  -except {u_axi_master.wdata u_axi_master.wlast u_axi_master.strobes_on}
 
 # CONSTRAINTS
 set ::test_ports_free 1
