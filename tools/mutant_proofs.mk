@@ -31,11 +31,15 @@ MUTANT_TOP_1 := matcher_feed
 MUTANT_BOXES_1 := $(MUTANT_SRAMS)
 MUTANT_TOP_111 := matcher_ctrl
 MUTANT_BOXES_111 := $(MUTANT_SRAMS) matcher_fetch matcher_feed sad_column best_select
-# Mutant 103 is hidden only by the stream controller, which never offers a
-# pixel outside a frame, and by the pyramid's writer, so the unit is the top
-# with both kept.
-MUTANT_TOP_103 := bayonne_me
-MUTANT_BOXES_103 := $(MUTANT_SRAMS) ahb_regs cfg_handshake event_sync sync_bits ring_ram_128x64 \
+MUTANT_TOP_100 := traj_tracker
+MUTANT_BOXES_100 := $(MUTANT_SRAMS) traj_recip
+MUTANT_TOP_101 := matcher_ctrl
+MUTANT_BOXES_101 := $(MUTANT_BOXES_111)
+# Mutant 104 (103 before release 1.1) is hidden only by the stream
+# controller, which never offers a pixel outside a frame, and by the
+# pyramid's writer, so the unit is the top with both kept.
+MUTANT_TOP_104 := bayonne_me
+MUTANT_BOXES_104 := $(MUTANT_SRAMS) ahb_regs cfg_handshake event_sync sync_bits ring_ram_128x64 \
 	link_capture link_fifo trajectory matcher_ctrl axi_master result_arb
 
 mutant_synth_flags = --top $(MUTANT_TOP_$(1)) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) \
@@ -82,9 +86,9 @@ $(MUTANT_PYTHON) $(MUTANT_ROOT)/scripts/mutant_induction.py --top $(MUTANT_TOP_$
 	--invariants $(2) --work $(MUTANT_BUILD)/$(1)/$(3)
 endef
 
-.PHONY: mutant-proofs mutant-proof-111 mutant-equiv-103 mutant-proofs-test
+.PHONY: mutant-proofs mutant-proof-111 mutant-proof-100 mutant-proof-101 mutant-equiv-104 mutant-proofs-test
 
-mutant-proofs: mutant-proof-111
+mutant-proofs: mutant-proof-111 mutant-proof-100 mutant-proof-101
 
 mutant-proof-111:
 	$(call mutant_inputs,111)
@@ -93,12 +97,21 @@ mutant-proof-111:
 	$(call mutant_job,111,rtl)
 	@$(call mutant_passed,111,rtl) || $(call mutant_induction,111,$(MUTANT_ROOT)/tests/cases/mutant_111.inv,induction)
 
-mutant-equiv-103:
-	$(call mutant_inputs,103)
-	$(call mutant_job,103,netlist)
-	@$(call mutant_passed,103,netlist) || { echo "mutant 103: the netlist differs from its own RTL"; exit 1; }
-	$(call mutant_job,103,rtl)
-	@$(call mutant_passed,103,rtl)
+# Mutants 100 and 101 give the same next state as the RTL in every cycle, so
+# the checker alone must prove them.
+mutant-proof-100 mutant-proof-101: mutant-proof-%:
+	$(call mutant_inputs,$*)
+	$(call mutant_job,$*,netlist)
+	@$(call mutant_passed,$*,netlist) || { echo "mutant $*: the netlist differs from its own RTL"; exit 1; }
+	$(call mutant_job,$*,rtl)
+	@$(call mutant_passed,$*,rtl) || { echo "mutant $*: not proved equal to the RTL"; exit 1; }
+
+mutant-equiv-104:
+	$(call mutant_inputs,104)
+	$(call mutant_job,104,netlist)
+	@$(call mutant_passed,104,netlist) || { echo "mutant 104: the netlist differs from its own RTL"; exit 1; }
+	$(call mutant_job,104,rtl)
+	@$(call mutant_passed,104,rtl)
 
 # Mutant 1 changes the timing of the window reads, so the checker must find it
 # different (exit 1), and the induction for 111 must fail without the line
