@@ -7,8 +7,10 @@ timing, clock and power budgets were recomputed. Every finding below held for
 the plan as read, and the fix now stands in the plan or in the interface
 specification. R1 to R16 come from the first reading and R17 to R22 from a
 second reading of the corrected plan. R23 came from writing tests for the
-mutants after RTL freeze, and R24 from the first detailed route. Each failing
-case became a test or a run, named in the last column.
+mutants after RTL freeze, and R24 from the first detailed route. R25 to R32
+come from a reading of the clock gating plan of release 1.1 against the
+requirements alone. Each failing case became a test or a run, named in the
+last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
 open are covered by layout and sign-off runs that have not been recorded in
@@ -231,3 +233,70 @@ runs/ yet.
        the M5 track grid (an M5 track on each pin's outer edge), in the macro
        placement.
      - run 11 (layout)
+   * - R25
+     - Synthesis judges a gate's enable on ideal clocks, but the gate sees
+       the clock earlier than the flops that launch the enable. An enable
+       with 40 ps to spare at synthesis loses about 26 ps of buffer delay
+       and 15 ps of OCV on the unshared clock once the tree stands.
+     - medium
+     - Synthesis only decides which banks get a gate. The layout repairs and
+       the sign-off times every gate enable with propagated clocks and 5%
+       OCV, and the paths report lists the gate enables apart from the rest.
+     - sign-off slack; ``make paths`` gate enables at SS
+   * - R26
+     - Synthesis ties the SE pin of the gates that it infers low, so the
+       synthesized netlist cannot shift through the 5,968 flops behind them.
+     - low
+     - There is no scan before the floorplan step. The step that swaps in
+       the scan flops connects every gate's SE to scan_en, and the placed
+       netlist after it is the one proved equal to the RTL with scan_en at
+       0.
+     - ``make check-scan-enable`` (gate SE pins, bad case with a tied gate);
+       ``make gate-sims`` scan shift; equivalence in CI
+   * - R27
+     - The array and SRAM gates take no reset term. A queue slot that held a
+       synchronously reset bit would keep its old value through a core reset
+       alone.
+     - low
+     - No bit behind an array or SRAM gate has a reset. The buffer and
+       queue are read only between their pointers, which reset with
+       axi_rst and stop, so no stale entry is read after a reset.
+     - core_reset, fabric_reset; four-state reset run
+   * - R28
+     - The 25 fF SRAM clock pin on the wrapper's ICGx1 gate is where a
+       clock slew or insertion limit fails at SS (first trial: 468 ps).
+     - high
+     - Each SRAM gate is moved beside its macro and resized to
+       ICGx8DC_ASAP7_75t_L after the tree is built.
+     - run 14 (trials a1, a2); ``make measure`` with the SRAM pins counted;
+       sign-off electrical
+   * - R29
+     - power_mw meets 42.0 only through the SRAM models' charge for idle
+       clock edges (28.35 mW). Without that saving trial a3 reads about
+       59.8 mW.
+     - medium
+     - The plan and the README give power_mw both ways, mark it as an
+       estimate, and hold the logic figure as the one that the gates can be
+       shown to meet.
+     - sign-off power; goals
+   * - R30
+     - The derivation's clock group took the bank gates at 0.39 mW and the
+       clock-pin credit at 0.08 mW, where the plan's own cost per gate gives
+       about 1.35 and 1.08 mW.
+     - low
+     - Both terms are corrected in the plan.
+     - ``make gate-banks``; sign-off power by instance
+   * - R31
+     - Counts disagreed: the QN inverters of the area break-even against the
+       cell table, and the buffers behind the bank gates.
+     - low
+     - Recounted from the netlists in the plan.
+     - ``make gate-banks``
+   * - R32
+     - The 22 gates on the AXI W register load in every cycle (load 1.000),
+       so they cost 0.054 mW more than the multiplexers they replace, and
+       their enable comes from wready, a port.
+     - low
+     - The W register is left out of gate inference.
+     - synthesis log (1,107 inferred gates, none on the W register);
+       ``make gate-banks``

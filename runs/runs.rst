@@ -139,6 +139,42 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,130
+   * - 14 a1
+     - release 1.1 trial: SRAM gates of the RTL's size, bank gates inferred
+     - routed, GDS: make measure fails on clk_core insertion and skew
+     - +43.8 (flow)
+     - 
+     - +11.5 (flow, FF)
+     - not read
+     - not read
+     - not read
+   * - 14 a2
+     - a1 with the SRAM gates resized beside their macros
+     - routed, GDS, sign-off slack and power checks
+     - +23.0
+     - 0
+     - +7.1
+     - not read
+     - not read
+     - not read
+   * - 14 a3
+     - a2 with gated AXI buffer entries and queue slots
+     - routed, GDS, sign-off slack and power checks
+     - +25.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 22,041
+   * - 14 a3b
+     - a3 with the buffers behind small bank gates taken out
+     - routed, GDS: make measure, not kept
+     - +13.4 (flow)
+     - 
+     - +9.6 (flow, FF)
+     - not read
+     - not read
+     - 21,862
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
