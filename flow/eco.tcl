@@ -24,7 +24,23 @@ report_stage_timing 5_route
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
+
+# SRAM MARGIN
+# The SRAM views are typical only, so every path into an SRAM keeps 80 ps of
+# setup slack beyond the constraints' uncertainty, 30 ps on clk_core and
+# 75 ps on hclk, which writes the rings. The setup repair works on the few
+# paths that fall short of that, and hold is repaired again after it.
+set sram_margin 80
+set sram_clock_pins [get_pins -filter "is_clock == 1" -of_objects [get_cells -filter "ref_name =~ fake*" *]]
+if {[llength $sram_clock_pins] != 13} {
+  flow_error "[llength $sram_clock_pins] SRAM clock pins found, 13 expected"
+}
+foreach pin $sram_clock_pins {
+  set uncertainty [expr {[get_property $pin lib_pin_name] eq "wclk" ? 75 : 30}]
+  set_clock_uncertainty -setup [expr {$uncertainty + $sram_margin}] $pin
+}
 repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
 detailed_placement
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
