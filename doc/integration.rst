@@ -9,8 +9,12 @@ and scan on the south edge. What each port does is specified in the
 interface specification. These notes give what the chip must provide around
 the block and what it cannot read from the hand-off views.
 
-Figures are those of the release layout (run 13, the layout of run 12 built
-again from a clean checkout), which the committed views were built from.
+Figures are those of the release 1.1 layout (run 16, built again from a
+clean checkout in run 17), which the committed views were built from.
+Release 1.1 gates the clocks of the SRAMs and of the register banks inside
+the block. Its ports, registers and behaviour are those of release 1.0, and
+so are the outline, the routing over the block and the supply straps. Some
+pins moved along their edge, and the figures below changed with it.
 
 Pins
 ----
@@ -24,10 +28,10 @@ the views step reads them from the LEF.
 Interface  Ports                                                   Edge   Layer  Span (um)             Pins
 =========  ======================================================  =====  =====  ====================  ====
 Link       link_lane0[10:0], fwd_clk, link_lane1[10:0]             west   M4     y 21.180 to 44.940    23
-AXI4       axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*, axi_aresetn   north  M5     x 73.692 to 170.556   409
-Results    res_valid, res_ready, res_data[63:0]                    east   M4     y 61.692 to 77.340    66
+AXI4       axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*, axi_aresetn   north  M5     x 73.692 to 171.900   409
+Results    res_valid, res_ready, res_data[63:0]                    east   M4     y 65.244 to 77.340    66
 AHB-Lite   ahb_*, hclk, hrst_n, irq                                south  M5     x 148.380 to 186.300  96
-Core       clk_core, core_rst_n                                    south  M5     x 98.460 to 100.284   2
+Core       clk_core, core_rst_n                                    south  M5     x 93.084 to 98.460    2
 Test       scan_in[7:0], scan_out[7:0], scan_en, test_mode,        south  M5     x 2.172 to 20.988     19
            fwd_rst_n
 =========  ======================================================  =====  =====  ====================  ====
@@ -88,10 +92,15 @@ trees against it.
 ========  ======================  ======================
 Clock     Insertion at SS (ps)    Insertion at FF (ps)
 ========  ======================  ======================
-clk_core  291                     174
-fwd_clk   101                     58
-hclk      160                     96
+clk_core  331                     196
+fwd_clk   105                     61
+hclk      190                     112
 ========  ======================  ======================
+
+Each SRAM clock pin and most register banks sit behind a clock gate, which
+is open only in cycles that load them. The gates add about 40 ps to the
+insertion of clk_core against release 1.0. They are open whenever scan_en is
+high, so the test clock reaches every flop in shift.
 
 Inside the block, fwd_clk reaches each lane's 11 capture flops within 15 ps
 of each other, and the pin-to-D delays of a lane lie within 25 ps. The
@@ -258,12 +267,19 @@ The block is flat, so its drop and that of the chip's grid add, and the chip
 must fit its own grid into what is left of the total limit. The estimate
 assumes 1.5 mW for each of the 11 SRAMs, as the specification states.
 
-============================================  ====================
-Figure                                        Release (run 13)
-============================================  ====================
-Power, typical corner, workload run           67.9 mW
-Static drop, worst rail                       0.81% (5.7 mV, VSS)
-============================================  ====================
+============================================  ====================  ====================
+Figure                                        Release 1.0 (run 13)  Release 1.1 (run 16)
+============================================  ====================  ====================
+Power, typical corner, workload run           67.9 mW               31.3 mW
+Power without the SRAMs                       20.3 mW               12.1 mW
+Static drop, worst rail                       0.81% (5.7 mV, VSS)   0.50% (3.5 mV)
+============================================  ====================  ====================
+
+The SRAM models charge a full access on every clock edge, and release 1.1
+clocks each macro only in the cycles that access it. Most of the saving of
+release 1.1 (28.4 mW) rests on that charge, which real macros with their
+enable low may not draw, so the total and the drop are estimates. The power
+without the SRAMs is the figure that the clock gates decide.
 
 Scan
 ----

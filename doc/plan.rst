@@ -384,8 +384,8 @@ Clock gating
 ------------
 
 Release 1.1 takes power and area out of release 1.0 by gating clocks, in the
-same outline and with no change of behaviour at any port or register. The
-four unit gates of release 1.0 stay (the SAD column and its current-block
+same outline, and must change no behaviour at any port or register. The four
+unit gates of release 1.0 stay (the SAD column and its current-block
 registers, the pyramid, the trajectory unit). Three kinds of gate are added:
 
 - one in front of every SRAM clock pin, in the SRAM wrappers
@@ -394,8 +394,13 @@ registers, the pyramid, the trajectory unit). Three kinds of gate are added:
 - one for each bank of registers that loads on an enable, which synthesis
   infers
 
-Every gate is the kit's ICGx1_ASAP7_75t_R at synthesis, and the floorplan
-step connects the SE pin of every gate to scan_en.
+Every gate is the kit's ICGx1_ASAP7_75t_R at synthesis. Synthesis runs
+without scan and ties low the SE pin of each gate that it infers. The
+floorplan step, which swaps in the scan flops, connects the SE pin of every
+gate to scan_en, and the placed netlist after that step is the one that the
+equivalence checker proves equal to the RTL, with scan_en held at 0.
+``make check-scan-enable`` counts the gate SE pins off the scan_en tree in the
+final netlist, which must be none, and its bad case has a gate tied low.
 
 =================================  ====================  =================
 Figure                             Release 1.0 (run 13)  Release 1.1 limit
@@ -406,7 +411,8 @@ synthesized cells                  60,227                54,000
 =================================  ====================  =================
 
 Every target of release 1.0 must still hold, among them insertion and skew
-with the SRAM clock pins counted and the SLVT share.
+with the SRAM clock pins counted and the SLVT share. The whole sign-off runs
+on the release layout.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -415,8 +421,9 @@ Each SRAM wrapper places a clock_gate in front of its macro. The single-port
 wrappers gate on ce. The ring wrapper gates its write clock on wen in the hclk
 domain and its read clock on ren in the clk_core domain, so each gate, its
 enable and its port stay in one domain. The line buffers stay behind the
-pyramid's gate as well. In the layout each SRAM gate stands beside its
-macro's clock corner (see Clock trees).
+pyramid's gate as well. In the layout the 13 SRAM gates are resized to
+ICGx8DC_ASAP7_75t_L and stand beside their macros' clock corners (see Clock
+trees).
 
 The enables are high for the following share of the workload in trial a3 of
 release 1.1:
@@ -440,7 +447,11 @@ Synthesis gates registers, but not an array written at a run-time index. In
 trial a2 the write buffer (2,064 bits) and the burst queue (180 bits) therefore
 kept their hold multiplexers and took every clock edge. axi_master now places
 a clock_gate in front of each buffer entry and each queue slot, with scan_en
-as the test enable:
+as the test enable. Each entry and each slot is a register of its own generate
+block (g_buffer[i].word, and g_queue[i].addr, len and id), read through a
+continuously assigned array, so that no array is written on more than one
+clock. Sign-off's mutant proofs need this, because they could not map a memory
+written on 16 gated clocks.
 
 =============  =====  ====  =====================================  ========
 Array          Gates  Bits  Enable                                 ENA duty
@@ -451,7 +462,13 @@ burst queue    4      45    push and queue_in equal to the slot    0.0004
 =============  =====  ====  =====================================  ========
 
 Duties are from the workload activity of trial a3, 0.0013 weighted by bits.
-Like the SRAM gates, these gates take no reset term (see Resets).
+
+No bit behind an array gate or an SRAM gate has a reset, which is why these
+gates take no reset term (see Resets). The buffer and the queue are used only
+between their pointers (in_ptr, release_ptr and out_ptr, queue_in and
+queue_out). axi_rst clears them, and stop (a core reset or a drain) moves
+in_ptr back to release_ptr and queue_in back to queue_out, both synchronously.
+A stale entry therefore never reaches an AW or a valid W beat after a reset.
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -461,15 +478,24 @@ clock gate in place of its hold multiplexer when at least 4 bits share the
 enable and the enable is timed and arrives in time for the gate's latch. The
 inferred enable is the register's whole load condition, so a register with a
 synchronous reset is gated on its enable ORed with the reset, as the unit
-gates are. Synthesis ties the SE pin of each gate that it infers low.
+gates are. The synthesis script leaves axi_master's W register (wdata, wlast
+and strobes_on, 130 bits) out of inference (see Gate break-even).
 
-In trial a3 the synthesis log reports 1,129 gates for 6,098 bits, none of
-which keeps a multiplexer. It leaves 94 bits ungated in sets of fewer than 4
-and 1,113 bits with a late or untimed enable, against 3,357 in trial a2. The
+Synthesis judges an enable on ideal clocks, and that judgement only decides
+which banks get a gate. The layout times every gate enable with propagated
+clocks and 5% OCV, repairs it after the clock tree is built and signs off its
+slack at SS. ``make paths`` reports the worst gate enable setup at SS apart
+from the other paths (trial a3's figures are in the layout table below).
+
+For the release, synthesis reports 1,107 gates for 5,968 bits, none of which
+keeps a multiplexer. It leaves 94 bits ungated in sets of fewer than 4 and
+1,113 bits with a late or untimed enable, against 3,357 in trial a2, and the
 2,244 bits of the AXI arrays make the difference. The synthesized netlist has
-1,126 bank gates on 6,074 flops, because synthesis splits a bank into gates of
-at most six flops: 664 gates of six flops, 247 of five, 211 of four and four
-of two or three, which are the remainders of split banks.
+1,104 bank gates on 5,944 flops, because synthesis splits a bank into gates of
+at most six flops: 644 gates of six flops, 245 of five, 211 of four and four
+of two or three, which are the remainders of split banks. Trial a3 still gated
+the W register, with 22 more gates on its 130 flops, and the table below is
+trial a3's.
 
 ==================  =====  =====  =======  ======  ===========  ========
 Unit                Gates  Gated  Ungated  Load    Release 1.0  Trial a3
@@ -516,8 +542,6 @@ The banks are loaded as follows:
 - matcher_feed: the row buffer on each window word, by row and byte lane
 - best_select: the partial sums on each half-resolution candidate, the best
   keys on a better candidate
-- axi_master: the W register (wdata, wlast, strobes) whenever it is free,
-  which is almost every cycle
 - pyramid: the pixel hold and packing registers on the pixel pairs of their
   rows, the writer's data and address on each beat
 - trajectory: the row pipeline once a row, the trackers' bracket registers
@@ -580,17 +604,22 @@ N       0.98   1.10   1.54   2.67   4.0    6.1    never
 ======  =====  =====  =====  =====  =====  =====  =====
 
 In area a gate (0.262 um2) replaces the AO32 of each bit (0.117 um2) and, in
-31% of the bits, the inverter that feeds QN back to it (0.044 um2), so it pays
-from 2.0 to 2.25 bits. In cells it pays from one bit.
+30% of the bank bits, the inverter that feeds QN back to it (0.044 um2), so it
+pays from 2.0 to 2.25 bits. In cells it pays from one bit.
 
 At the measured mean load of 0.068 a bank gate pays in power from 1.1 bits,
 and the synthesis floor of 4 bits pays at any load under 0.64. The floor
 leaves room for what the Liberty sum leaves out, the gate's wire and any
-buffer that the tree builder places below it. Only the 22 gates on
-axi_master's W register (load 1.000) do not pay, and they cost about 0.05 mW.
-The link_fifo and result_arb gates (loads 0.56 and 0.45) pay with five or six
-bits each. The array gates, at a load of 0.0013, pay from one bit, and each
-has 129 or 45 bits behind it.
+buffer that the tree builder places below it. The link_fifo and result_arb
+gates (loads 0.56 and 0.45) pay with five or six bits each. The array gates,
+at a load of 0.0013, pay from one bit, and each has 129 or 45 bits behind it.
+
+The W register loads whenever it is free, which was a load of 1.000 in trial
+a3. A gate there saves nothing and costs 2.451 fJ a cycle, 0.054 mW for the
+22 gates of trial a3, while the hold multiplexers cost next to nothing. Its
+enable, w_free = !wvalid | wready, also comes from the wready port. The
+release therefore leaves the W register ungated, behind its hold
+multiplexers.
 
 Expected saving
 ~~~~~~~~~~~~~~~
@@ -601,17 +630,25 @@ is 1.21 mW in place of 29.56 mW. For the flops we take each flop's clock rate
 in release 1.0 from its activity and remove the share (1 - f) of its gate. The
 clock pins of the gated flops leave the tree at that share, and the gates'
 clock pins join it at the full rate. Each SRAM gate takes the place of a leaf
-buffer that drove the 25 fF pin on every edge.
+buffer that drove the 25 fF pin on every edge. We derive the saving for the
+gates of trial a3, so that it can be set against that trial.
 
-For the bank and SRAM gates the change of the clock group is the bank gates'
-own 0.39 mW, less 0.08 mW of clock pin load and 0.12 mW of SRAM clock drivers.
-The 2,244 array bits were clocked on every edge in release 1.0 and load at
-f = 0.0013. They save 2,244 x 1.444 x (1 - 0.0013) fJ a cycle, 3.24 mW, and
-their 20 gates cost 0.03 mW. Of the 3.21 mW left, 2.71 mW falls in the
-sequential group and 0.50 mW in the clock group.
+For the bank and SRAM gates the clock group changes by three terms. The 1,126
+bank gates cost 1.39 mW at their own clock rates, 1.01 mW to drive their CLK
+pins and 0.39 mW inside them. Of this, 0.74 mW is the 483 gates clocked at
+1 GHz, 0.63 mW the 601 gates behind the pyramid's and trajectory unit's gates
+and 0.02 mW the 42 gates on hclk. The clock pins of the gated bank flops leave
+the tree, a credit of 5.64 x 0.234 / 1.21 = 1.09 mW. The 13 SRAM gates, in
+place of release 1.0's leaf buffers (0.17 mW), save 0.12 mW. The net is a cost
+of 0.18 mW. The 2,244 array bits were clocked on every edge in release 1.0 and
+load at f = 0.0013. They save 2,244 x 1.444 x (1 - 0.0013) fJ a cycle,
+3.24 mW, and their 20 gates cost 0.03 mW. Of the 3.21 mW left, 2.71 mW falls
+in the sequential group and 0.50 mW in the clock group. Without the W
+register's 22 gates, the release's 1,104 bank gates cost 1.34 mW, which is
+0.05 mW less.
 
 =================================  ============  ======  ========  ========  ==============
-Saving (mW)                        Bank and      Array   Expected  Trial a3  Sign-off group
+Saving (mW)                        Bank and      Array   Derived   Trial a3  Sign-off group
                                    SRAM gates    gates
 =================================  ============  ======  ========  ========  ==============
 macro clock pins                   28.35         0       28.35     28.35     macro
@@ -639,43 +676,70 @@ switching_power_mw       5.34         5.17      4.38
 leakage_power_mw         1.47         1.47      1.47
 =======================  ===========  ========  ========
 
-The gated flops of trial a3 save 0.60 mW less than expected. The bank flops
+The gated flops of trial a3 save 0.60 mW less than derived. The bank flops
 save 5.28 mW of 5.64, as in trial a2, because their D pins now follow the raw
 data instead of the hold multiplexer (4.5 times the toggles), and because
 these flops averaged 1.17 fJ a cycle in release 1.0 against the 1.21 fJ of a
 held flop. The array flops save 2.48 mW of 2.71, because they averaged
 1.11 fJ a cycle in release 1.0.
 
-The clock group saves 0.12 mW less than expected, where trial a2 fell 0.92 mW
-short. The final netlist has 1,417 buffers below the bank gates (0.44 mW),
-which the Liberty sum leaves out. The root tree grew from the 301 buffers of
-release 1.0 to 441 in trial a2 to reach the bank gates. In trial a3 it has
-284 and draws 2.45 mW against 3.46 mW in release 1.0, because the 2,244 array
-flops that it drove on every edge now sit behind 20 gates.
+The clock group saves 0.12 mW less than derived. Summed over the clock cells
+of the final netlists in the sign-off power runs, it splits as follows:
 
-In trial a3b we took out the 1,406 buffers that the tree builder had placed
-below bank gates of six flops or fewer, after the tree was built. clk_core
-skew at SS rose from 44 to 70 ps (hclk from 29 to 43 ps), and the flow's worst
-setup slack at SS fell from +17.4 to +13.4 ps, for 742 fewer final cells. The
-change was not kept, because trial a3 meets the logic target with room.
+=========================================  =======  ========
+Clock group saving (mW)                    Derived  Trial a3
+=========================================  =======  ========
+tree above the gates, and the unit gates   +0.72    +1.12
+bank, array and SRAM gates                 -0.41    -0.48
+buffers below the bank and array gates     0        -0.45
+total                                      +0.31    +0.19
+=========================================  =======  ========
+
+The derived tree term is the clock pin credits of the bank and array flops
+(1.09 and 0.52 mW) and the SRAM leaf buffers (0.17 mW), less the CLK pins of
+the gates (1.06 mW). The tree saves 0.40 mW more, because the Liberty sum
+leaves out wire. Its switching on wire fell by 0.30 mW once the gated flops
+moved below the gates, and the flops' pins switching at their load (0.09 mW)
+moved with them. The tree above the gates has 523 buffers against 570 in
+release 1.0. The gates draw 0.07 mW above their internal energy for the pins
+and wire that they drive. The 1,529 buffers below the gates (1,417 below bank
+gates, 112 below array gates) draw 0.45 mW, which the derivation leaves out.
+
+Of the 1,417 buffers below bank gates, 1,406 stand alone or in pairs directly
+below 897 gates, and 11 form two-level subtrees below two gates of the
+trajectory unit. 227 bank gates have none. In trial a3b we took the 1,406 out
+after the tree was built. The flow then measured clk_core skew of 70.0 ps at
+SS and 44.7 ps at FF (hclk 43 ps at SS), a worst setup slack of +13.4 ps at
+SS against +17.4 ps, a worst hold slack of +9.6 ps at FF and 59,300 final
+cells. That is 742 cells fewer, not 1,406, and the hold cells that the flow
+added were not counted. Sign-off did not run on trial a3b, and the change was
+not kept.
 
 ===========================================  =======  ==========
 Cells and area at synthesis                  Cells    Area (um2)
 ===========================================  =======  ==========
-hold cells of the bank bits (3,862 AO32)     -6,074   -737.2
+hold cells of the bank bits (3,742 AO32)     -5,944   -721.8
 hold cells of the array bits (2,167 AO32)    -2,244   -263.2
-QN inverters that feed only them             -4,112   -179.9
-SRAM, bank and array gates                   +1,159   +304.2
-expected                                     -11,271  -876.1
-trial a3 (60,227 to 48,711 cells)            -11,516  -877.8
+QN inverters that feed only them             -3,993   -174.7
+SRAM, bank and array gates                   +1,137   +298.4
+expected                                     -11,044  -861.3
+release (60,227 to 49,522 cells)             -10,705  -827.5
+trial a3, W register gated (to 48,711)       -11,516  -877.9
 ===========================================  =======  ==========
 
 The hold cells are the single-fanout drivers of the gated flops' D pins in
-release 1.0's synthesized netlist. Cell counts and areas leave out the 11
-macros, as sign-off does. The synthesis log counts them (48,722 cells and
-19,467.6 um2 in trial a3). The final netlist falls from 67,592 cells in
-release 1.0 to 60,042 (64,150 in trial a2). It keeps 2,052 clock buffers
-against 570 in release 1.0.
+release 1.0's synthesized netlist. A QN inverter is counted where its output
+feeds only such hold cells, which is the case for 30% of the bank bits (1,773
+of 5,944) and nearly all array bits (2,220 of 2,244). Cell counts and areas
+leave out the 11 macros, as sign-off does. The synthesis log counts them
+(49,533 cells and 19,518.0 um2 for the release). The release keeps 339 cells
+more than expected and 811 more than trial a3. The logic in front of
+axi_master's registers, where the W register's hold multiplexers are back,
+grew by 315 cells, and the logic in front of the trajectory unit's and
+matcher_ctrl's registers, which the change does not touch, by 328 and 233.
+We have not traced these further. Trial a3's final netlist falls from 67,592
+cells in release 1.0 to 60,042 (64,150 in trial a2) and keeps 2,052 clock
+buffers against 570.
 
 The layout of trial a3 meets every clock limit, and its gates meet their
 timing (6_measure and 6_paths reports, sign-off slack check):
@@ -689,58 +753,60 @@ fwd_clk insertion (ps)                 103.7        60.0         275
 sign-off setup slack (ps)              +25.5                     0
 sign-off hold slack (ps)                            +8.2         0
 worst gate enable setup slack (ps)     +122.3                    0
+worst SRAM gate enable setup (ps)      +134.7                    0
 worst hold slack of gated flops (ps)                +11.0        0
 =====================================  ===========  ===========  =====
 
-The SRAM gates' worst enable setup slack is +134.7 ps, and the hold figure
-covers the 11,811 flops behind any gate. The sign-off run of trial a3 ran the
-slack and power checks only. On its final netlist the flow's measure check
-(96 items), the scan shift simulation of all eight chains and the four-state
-reset simulation pass. The other sign-off checks were not run on trial a3.
+The hold figure covers the 11,811 flops behind any gate. The sign-off run of
+trial a3 ran the slack and power checks only. On its final netlist the flow's
+measure check (96 items), the scan shift simulation of all eight chains and
+the four-state reset simulation pass. Equivalence of the final netlist, the
+bench on netlists, crossings, slew, capacitance and fanout, and the other
+sign-off checks were not run on trial a3.
 
 Targets
 ~~~~~~~
 
-=================  ======  ========  ========
-Figure             Limit   Expected  Trial a3
-=================  ======  ========  ========
-power_mw           42.0    30.8      31.49
-logic (mW)         16.27   11.65     12.33
-synthesized cells  54,000  48,956    48,711
-=================  ======  ========  ========
+=================================  ======  ========  ========  =======
+Figure                             Limit   Expected  Trial a3  Release
+=================================  ======  ========  ========  =======
+power_mw, kit's SRAM models        42.0    30.76     31.49     not run
+power_mw, macro saving left out    42.0    59.11     59.84     not run
+logic (mW)                         16.27   11.60     12.33     not run
+synthesized cells                  54,000  49,183    48,711    49,522
+=================================  ======  ========  ========  =======
 
-- power_mw: the derivation supports the limit with 11.2 mW to spare, and the
-  trial meets it with 10.5 mW. Of the saving, 28.35 mW is the macro models'
-  charge for clock edges, so this figure is an estimate.
-- logic: the derivation gives 4.62 mW of margin, and the trial keeps
-  3.94 mW (24%). The flops' shortfall and the buffers below the bank gates
-  take most of the difference, and the smaller root tree gives part of it
-  back.
-- synthesized cells: the derivation gives 48,956 and the trial 48,711, 5,289
-  under the limit.
+Expected is the derivation above with the W register left ungated, and the
+release column is its synthesis.
 
-The SRAM figures rest on the kit's abstract macro models, which charge a full
-access on every clock edge whatever the enable, and sign-off adds an assumed
-1.5 mW for each SRAM (16.5 mW) in both releases. A real macro that draws
-little while ce is low would gain far less from its gate. Every macro power
-figure is therefore an estimate. The logic figure is the one that the models
-do not decide, so it is the figure that judges the bank and array gates.
+- power_mw: with the kit's SRAM models the trial meets the limit with
+  10.5 mW to spare. The models charge a full access on every clock edge
+  whatever the enable, and sign-off adds an assumed 1.5 mW for each SRAM
+  (16.5 mW) in both releases. Without the macros' saving, power_mw is
+  67.85 - 8.01 = 59.84 mW for the trial, 17.8 mW over the limit. The 42.0 mW
+  limit is therefore met only on the models' charge for idle clock edges,
+  which real macros may not draw, and power_mw is an estimate.
+- logic: this is the figure that the gates can be shown to meet. The
+  derivation gives 4.67 mW of margin, and the trial keeps 3.94 mW (24%). The
+  flops' shortfall and the buffers below the bank gates take most of the
+  difference, and the tree's wire gives part of it back.
+- synthesized cells: the release's synthesis gives 49,522, 4,478 under the
+  limit.
 
 Where the gates come from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis infers the bank gates, for these reasons:
 
-- About 1,130 gates on about 6,100 bits across ten units would mean rewriting
-  every enable-loaded always_ff behind hand-placed wrapper instances.
-- Sign-off's equivalence and RTL checks prove clock gates as enables, and the
-  equivalence checker takes the synthesis stages as hints.
+- About 1,100 gates on about 6,000 bits would mean rewriting every
+  enable-loaded always_ff behind hand-placed wrapper instances.
+- The equivalence checker proves inferred gates as enables and takes the
+  synthesis stages as hints. It proved trial a2's placed netlist equal to the
+  RTL with scan_en held at 0.
 - Outside the SRAM wrappers and axi_master's arrays, the RTL changes only to
   carry scan_en to them, and the testbench does not change. Every bench run
-  gives the same figures (block_cycles 518, prediction latency 16).
-- The gate-level scan shift and four-state reset simulations use the kit's
-  cell models, and the floorplan step connects every gate's SE to scan_en, so
-  the gates are transparent in shift.
+  of trial a3 gives the same figures (block_cycles 518, prediction latency
+  16).
 
 The RTL gates the SRAM clocks, the AXI write buffer entries and the burst
 queue slots behind the clock_gate wrapper, because synthesis gates neither a

@@ -8,7 +8,7 @@ master gates its write buffer entries and burst queue slots the same way.
 Synthesis infers the other bank gates. We judged each trial on the flow's own
 placed, tree and routed timing, ``make measure``, ``make paths`` and a
 sign-off run of the slack and power checks (``--only``). The whole sign-off
-ran only on the trial that we kept (runs 16 and 17).
+ran only on the trial that we kept, a5 (runs 16 and 17).
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +48,20 @@ ran only on the trial that we kept (runs 16 and 17).
      - 330 / 190, 70 / 45
      - +13.4 (flow)
      - not run
+   * - a4
+     - a3, with the AXI entries as registers and the W register ungated
+     - 49,522
+     - 61,467
+     - 331 / 196, 53 / 33
+     - +30.5, +11.7 (flow)
+     - not run
+   * - a5
+     - a4, with the SRAM margin kept in the routed repair (kept)
+     - 49,522
+     - 61,518
+     - 331 / 196, 53 / 33
+     - +30.5, +11.7 (flow)
+     - run 16
 
 Synthesized cells leave out the 11 macros, as the sign-off counts them. The
 power figures are the sign-off's at the typical corner on the workload run;
@@ -117,6 +131,31 @@ than the tree had balanced them::
 
 Skew rose from 44 to 70 ps at SS and setup fell by 4 ps. Since a3 meets the
 logic goal by 3.9 mW, we kept the tree as built.
+
+a4 and a5: the AXI entries and the W register
+---------------------------------------------
+
+Two changes came from the mutants and the plan review (runs 15 and R32).
+The AXI buffer entries and queue slots became registers of their own
+generate blocks, so that no array is written on more than one clock, and
+the W register was left out of gate inference, since it loads in nearly
+every cycle. Synthesis then gave 1,107 gates for 5,968 bits and 49,522
+cells. The new layout met every measurement, but ``make paths`` found one
+SRAM pin group short of the plan's 80 ps::
+
+    PATHS func SS sram u_pyramid.u_lb1.u_macro      address           setup estimate short slack 31.4 met ...
+    PATHS func SS sram_short 1 of 33 groups under 80 ps
+
+The path starts at a pyramid flop behind two gates, whose clock comes 36 ps
+after the macro's, runs through a seven-stage carry chain and ends with three
+hold buffers (121 ps at SS). Two layout changes on scratch copies failed
+``make measure``: 80 ps more setup uncertainty on the SRAM clock pins in
+every stage (clk_core insertion 358 ps and skew 84 ps at SS, with no group
+short), and feeding each SRAM gate from its leaf buffer's output (370 ps and
+93 ps, two groups short). The routed repair of a5 adds the margin to the SRAM
+clock pins' setup uncertainty and repairs hold again after it. It swapped
+four cells to a faster threshold and added 174 hold buffers, and left no
+group short and every measurement as in a4.
 
 Not run on the trials
 ---------------------

@@ -175,6 +175,24 @@ rest on typical-only views, so their slack is an estimate.
      - not read
      - not read
      - 21,862
+   * - 14 a4
+     - a3 with the AXI entries as registers and the W register ungated
+     - routed, GDS: make paths finds one SRAM pin group short of 80 ps
+     - +30.5 (flow)
+     - 
+     - +11.7 (flow, FF)
+     - 0
+     - 0
+     - 22,138
+   * - 14 a5
+     - a4 with the SRAM margin kept in the routed repair
+     - routed, GDS, every own measurement passes
+     - +30.5 (flow)
+     - 
+     - +11.7 (flow, FF)
+     - 0
+     - 0
+     - 22,142
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
