@@ -11,7 +11,8 @@ prediction. Row predictions and block vectors go to the warp engine on a
 64-bit valid/ready port.
 
 We harden it flat as one level, ``bayonne_me``, in ASAP7 at 1.0 GHz, with 11
-SRAMs and about 64,000 cells as placed, against the 48,000 first asked for
+SRAMs and about 53,000 cells as placed since release 1.1 gated its clocks
+(64,000 in release 1.0), against the 48,000 first asked for
 (see Units and data flow). At this size one flat run times and
 signs off the whole block, and its two hard spots, the link capture and the
 SAD columns, are local problems that a partition would not make easier. What
@@ -357,8 +358,9 @@ buffer at the middle of the sinks. It has minimum width and double spacing,
 because the kit allows only listed widths (0.024, 0.12 and 0.216 um on M5,
 0.032, 0.16 and 0.288 um on M6), and like every clock net it is routed on M4
 to M7. Below it the tree builder works to a skew bound of 40 ps. We expect the
-trunk and four or five buffer levels to give about 280 ps, 70 ps under the
-limit. Insertion and skew count the SRAM clock pins.
+trunk and four or five buffer levels to give about 280 ps, and the clock
+gates of release 1.1 add about 40 ps behind them (331 ps measured, 19 ps
+under the limit). Insertion and skew count the SRAM clock pins.
 
 Each SRAM clock pin is driven by a clock gate of its own, which drives nothing
 else. The SRAM gates and the 22 capture flops are taken off their clock nets
@@ -770,14 +772,15 @@ Targets
 =================================  ======  ========  ========  =======
 Figure                             Limit   Expected  Trial a3  Release
 =================================  ======  ========  ========  =======
-power_mw, kit's SRAM models        42.0    30.76     31.49     not run
-power_mw, macro saving left out    42.0    59.11     59.84     not run
-logic (mW)                         16.27   11.60     12.33     not run
+power_mw, kit's SRAM models        42.0    30.76     31.49     31.26
+power_mw, macro saving left out    42.0    59.11     59.84     59.60
+logic (mW)                         16.27   11.60     12.33     12.09
 synthesized cells                  54,000  49,183    48,711    49,522
 =================================  ======  ========  ========  =======
 
-Expected is the derivation above with the W register left ungated, and the
-release column is its synthesis.
+Expected is the derivation above with the W register left ungated. The
+release column is the sign-off of the release layout (run 16), and its
+second row is 67.85 mW less the release's logic saving of 8.25 mW.
 
 - power_mw: with the kit's SRAM models the trial meets the limit with
   10.5 mW to spare. The models charge a full access on every clock edge
@@ -792,6 +795,12 @@ release column is its synthesis.
   difference, and the tree's wire gives part of it back.
 - synthesized cells: the release's synthesis gives 49,522, 4,478 under the
   limit.
+
+The release layout meets the same limits as trial a3: clk_core insertion 331
+and 196 ps and skew 53 and 33 ps at SS and FF, hclk 190 and 112 ps and 19 and
+12 ps, a worst gate enable setup of +81.8 ps at SS (an SRAM gate) and a worst
+hold of +11.7 ps at FF behind the gates, with every SRAM pin group 80 ps
+clear. Its logic power is 12.09 mW.
 
 Where the gates come from
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -201,6 +201,15 @@ once on a bad input before it is trusted.
    * - four-state reset simulation in the simulator, from unknown flops
      - no control output (VALID, READY, irq, HREADYOUT, HRESP) unknown after
        each reset (R5)
+   * - scan enable of every scan flop and clock gate in the routed netlist
+     - SE on the scan_en tree of buffers and inverter pairs, never its
+       complement (``make check-scan-enable``)
+   * - clock gate enables at SS, registers behind gates at FF
+     - no negative slack, reported apart from the other paths (``make
+       paths``)
+   * - clock gates by unit (``make gate-banks``)
+     - reported: gates, gated and ungated flops, and the load fraction of
+       the workload, from the last sign-off run's activity
 
 ``make measure`` reads the final database with its extracted parasitics, one
 corner to a session, and ``make measure-test`` shows the check failing on the

@@ -7,7 +7,9 @@ and hold is at SS before the tree. From run 08 on they come from the whole
 sign-off on the routed layout (extracted parasitics, every mode and corner),
 hold is the worst of all modes and corners, overflow is the global route's
 and DRC counts the detailed router's faults left and the sign-off deck's.
-Area is the design area after placement repair, macros included. SRAM paths
+Area is the design area after placement repair, macros included. From run
+14 on it is the final cell area and the macros, by ``make measure`` for the
+trials and by the sign-off for runs 16 and 17. SRAM paths
 rest on typical-only views, so their slack is an estimate.
 
 .. list-table::
@@ -193,6 +195,24 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,142
+   * - 16
+     - release 1.1, the layout of trial a5, record run
+     - whole sign-off: SIGNOFF PASS, figures recorded
+     - +38.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 21,932
+   * - 17
+     - release 1.1, the layout of run 16 from a clean checkout
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - +38.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 21,932
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
