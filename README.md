@@ -12,89 +12,109 @@ and shift, and 11 SRAMs.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed layout of release 1.0 (runs 12 and 13), drawn by
-`scripts/layout_picture.tcl`.
+The picture is the routed layout of release 1.1 (runs 16 and 17), drawn by
+`scripts/layout_picture.tcl` and scaled to 640 pixels.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is **signed off**: the whole sign-off with the release bars
+Release 1.1 is **signed off**: the whole sign-off with the release bars
 (`make signoff SIGNOFF_ARGS=--release`, every check, both modes, with the
 locked limits and nothing left open) ended in SIGNOFF PASS, 30 checks, on a
-layout built from a clean checkout (run 13). The RTL is frozen; its one change
-since the freeze is the R23 fix.
+layout built from a clean checkout of commit 3025b4d (run 17). Release 1.1
+gates the clocks of the 11 SRAMs and of the register banks, in the outline
+of release 1.0 and with the same behaviour at every port and register. The
+frozen RTL changed for this alone (`runs/14-clock-gating.rst`).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.1 (run 16, 17) | Release 1.0 (run 13) |
 |---|---|---|---|
-| Sustained cycles per block (bench_block_cycles) | at most 1,000 | 518 (SAD_COLUMNS = 1) | 13, bench workload run |
-| Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 13, every bench run |
-| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | setup +37.9 ps, hold +8.4 ps | 13, sign-off `slack` |
-| Link window (link_ lanes against fwd_clk, 900/300 ps) | met | setup +293.2 ps, hold +261.8 ps (SS) | 12, `make paths` |
-| AXI4 ports (450 ps budgets) | met | setup +130.0 ps (inputs, SS), hold +26.3 ps (inputs, FF) | 12, `make paths` |
-| Results port (400 ps budgets) | met | setup +151.2 ps (inputs, SS), hold +29.9 ps (inputs, FF) | 12, `make paths` |
-| AHB-Lite (1,250 ps budgets) | met | setup +788.4 ps (outputs, SS), hold +13.7 ps (inputs, FF) | 12, `make paths` |
-| Scan ports in shift (4,000 ps budgets) | met | setup +5,280 ps (SS), hold +28.1 ps (FF) | 12, `make paths` |
-| Rotation integrator, 32-bit add and saturate | met at 1 GHz | +111.3 ps at SS | 12, `make paths` |
-| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 291 / 174, hclk 160 / 96, fwd_clk 101 / 58 ps | 13, `make measure` |
-| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 30 / 22, hclk 21 / 10 ps | 13, `make measure` |
-| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.64 / 0.67 ps at worst | 13, `make lanes` |
-| Pin-to-D spread in each lane, SS / FF | 25 ps | 3.99 / 0.69 ps at worst | 13, `make lanes` |
-| SLVT share | at most 35% of cells | 5.7% | 13, `make measure` |
-| Static IR drop | 3% per rail | 0.81% (5.7 mV, VSS), 0.75% on VDD | 13, sign-off `ir` |
-| Power, typical corner, workload | recorded | 67.9 mW (11 SRAMs at 1.5 mW each assumed) | 13, sign-off `power` |
-| Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, 1,280 reserved M7 tracks free in the LEF, 0 router faults | 13, sign-off `routing`, `make views` |
-| DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | 13, sign-off `drc`, `lvs` |
-| Outline (die_area_um2) | at most 40,400 um2 | die 245.592 x 164.430 um (40,383 um2), core 243.432 x 162.270 um | 13, sign-off `goals` |
-| Cells | planned 48,000, within the sign-off size check | 60,227 synthesized, 64,247 placed, 67,592 final | 13 |
-| Scan shift through every chain, four-state reset | all chains, no unknown control output | 8 chains pass, 0 unknown outputs | 13, `make gate-sims` |
+| Power, typical corner, workload (power_mw) | at most 42.0 mW | 31.3 mW, an estimate on the SRAM models | 67.9 mW |
+| Logic power, power_mw less macro_power_mw | at most 16.27 mW | 12.09 mW | 20.34 mW |
+| Synthesized cells (synth_cells) | at most 54,000 | 49,522 | 60,227 |
+| Sustained cycles per block (bench_block_cycles) | at most 1,000 | 518 (SAD_COLUMNS = 1) | 518 |
+| Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 16 |
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | setup +38.4 ps, hold +11.2 ps | +37.9 ps, +8.4 ps |
+| Link window (link_ lanes against fwd_clk, 900/300 ps) | met | setup +304.8 ps, hold +249.4 ps (SS) | +293.2, +261.8 ps |
+| AXI4 ports (450 ps budgets) | met | setup +122.1 ps (inputs, SS), hold +19.2 ps (inputs, FF) | +130.0, +26.3 ps |
+| Results port (400 ps budgets) | met | setup +149.2 ps (inputs, SS), hold +42.2 ps (inputs, FF) | +151.2, +29.9 ps |
+| AHB-Lite (1,250 ps budgets) | met | setup +785.3 ps (outputs, SS), hold +12.3 ps (inputs, FF) | +788.4, +13.7 ps |
+| Scan ports in shift (4,000 ps budgets) | met | setup +5,274 ps (SS), hold +15.9 ps (FF) | +5,280, +28.1 ps |
+| Rotation integrator, 32-bit add and saturate | met at 1 GHz | +131.2 ps at SS | +111.3 ps |
+| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 331 / 196, hclk 190 / 112, fwd_clk 105 / 61 ps | 291 / 174, 160 / 96, 101 / 58 ps |
+| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 53 / 33, hclk 19 / 12 ps | 30 / 22, 21 / 10 ps |
+| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.65 / 0.67 ps at worst | 0.64 / 0.67 ps |
+| Pin-to-D spread in each lane, SS / FF | 25 ps | 2.04 / 0.27 ps at worst | 3.99 / 0.69 ps |
+| Clock gate enables, setup at SS; registers behind gates, hold at FF | met | +81.8 ps (an SRAM gate), +11.7 ps | no such gates |
+| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +94.2 ps (estimate) | worst +154.8 ps |
+| SLVT share | at most 35% of cells | 4.3% | 5.7% |
+| Static IR drop | 3% per rail | 0.50% (3.5 mV) | 0.81% (5.7 mV) |
+| Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, 1,280 reserved M7 tracks free, 0 router faults | the same |
+| DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same |
+| Outline (die_area_um2) | at most 40,400 um2 | die 245.592 x 164.430 um (40,383 um2) | the same |
+| Cells | planned 48,000, within the sign-off size check | 49,522 synthesized, 52,818 placed, 61,518 final | 60,227, 64,247, 67,592 |
+| Scan shift through every chain, four-state reset | all chains, no unknown control output | 8 chains pass, 0 unknown outputs | the same |
 
-Figures are from commit 0ad85b9 and run 13 (`runs/13-release.rst`, verdict
-lines in `runs/signoff-13.txt`); the layout is that of run 12
-(`runs/12-clean-checkout.rst`), built from a clean checkout and compared
-with `runs/signoff.csv`. Port, integrator and SRAM figures come from the
-flow's own extraction in `make paths`, which reads up to 9 ps less setup
-slack than the sign-off's.
+Release 1.1 figures are from commit 3025b4d: the sign-off figures from
+runs 16 (the record run, `runs/signoff-16.txt`) and 17 (the release run,
+`runs/signoff-17.txt`), both recorded in `runs/16-release-1.1.rst`, the
+port, integrator, gate and SRAM figures from
+the flow's own extraction in `make paths`, which reads up to 9 ps less setup
+slack than the sign-off's, and the clock figures from `make measure`.
+Release 1.0's figures are those of commit 0ad85b9 and run 13
+(`runs/13-release.rst`).
+
+The block has 1,141 clock gates: 1,104 that synthesis infers for register
+banks, 20 on the AXI write buffer entries and burst queue slots, the 13 SRAM
+gates and the 4 unit gates of release 1.0. 11,681 of its 13,994 flops stand
+behind a gate, against 6,734 in release 1.0.
+
+To rebuild release 1.0, check out commit 0ad85b9 in a clean folder next to
+the locked limits and run `make signoff SIGNOFF_ARGS=--release` there.
 
 ### Closed
 
-- Every sign-off check on the release layout, with the locked limits and the
-  release bars: lock, design, bench, coverage, mutants, gate-level
+- Every sign-off check on the release 1.1 layout, with the locked limits and
+  the release bars: lock, design, bench, coverage, mutants, gate-level
   simulation, equivalence, RTL match, structure, crossings, placement,
   macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics,
   slack, clocks, electrical, sdc, constrained, exceptions, rebuilt views,
-  goals and record.
-- R23 (a table read that overtook its write): the matcher now waits for the
-  write response of every table entry it reads, the interface specification
-  states the rule, and the backpressure run holds table responses across a
-  frame start. It failed on the frozen RTL and passes now.
-- R24: the register files' x place is computed from the pin shapes, the
-  M4 to M5 via and the M5 track grid (`flow/macros.tcl`, run 11), and the
-  detailed route closes with 0 faults there.
-- R16: every SRAM pin group of the 11 macros keeps more than the plan's
-  80 ps of extra setup slack (worst +154.8 ps, an address group), as
-  estimates on typical-only views (run 12).
-- Review findings R1 to R24 (`doc/design_review.rst`).
+  goals (the three of release 1.1 among them) and record.
+- The clock gating plan (`doc/plan.rst`, "Clock gating") and its review,
+  findings R25 to R32 (`doc/design_review.rst`), with a test or run for each.
+- R16 on the gated layout: every SRAM pin group keeps more than 80 ps of
+  extra setup slack, because the routed repair now holds that margin
+  (run 14, trials a4 and a5).
+- Review findings R1 to R24 of release 1.0 (`doc/design_review.rst`).
 - The project's own checks, each seen to fail on its case in `tests/cases`:
-  `make measure`, `make lanes`, `make gate-sims`, `make check-scan-enable`,
-  `make check-floorplan`, the GDS merge and the views checks.
-- Hand-off views (below), committed in `views/` and compared with each build.
+  `make measure`, `make lanes`, `make gate-sims`, `make check-scan-enable`
+  (scan flops and clock gates), `make gate-banks`, `make check-floorplan`,
+  the GDS merge and the views checks.
+- Hand-off views (below), rebuilt on the release 1.1 layout, committed in
+  `views/` and compared with each build.
 - CI (`make ci`, through `.ci/run` with an empty HOME) passed from a clean
-  checkout of commit 8f969ca in 830 s: the mutants took 826 s at 10 jobs,
-  and the flow through placement with its checks ran beside them.
+  checkout of commit 5eb5893 in 9 min 11 s, beside the release run.
 
 ### Open
 
-- Cell count: 64,247 placed and 67,592 final, against 48,000 planned. The
-  plan is corrected to the size as built (`doc/plan.rst`), and the sign-off's
-  size limit passes. The trajectory unit, matcher control and the AXI4 master
-  are over their estimates.
-- Mutants 103 (pyramid pipeline_empty) and 1 (matcher_feed filling) survive.
-  The equivalence checker gave no answer on 103, and 1 changes only timing
-  (522 against 518 cycles a block), which no bound of the specification
-  catches. Mutant 111 is proved equivalent by the project's own induction
-  (run 10), because the equivalence checker gave no answer on it either. The
-  sign-off's mutant bars pass with 29 of 30 and 18 of 20 caught.
+- Power: power_mw meets 42.0 only through the SRAM models, which charge a
+  full access on every clock edge whatever the enable. 28.4 mW of the
+  saving is that charge. Left out, release 1.1 would read about 59 mW, so
+  power_mw and IR drop are estimates. The logic power, 12.09 mW, is the
+  figure that the gates decide.
+- Cell count: 52,818 placed and 61,518 final, against 48,000 planned. The
+  sign-off's size limit passes.
+- Clock tree: 1,417 buffers stand behind the inferred gates, which drive six
+  flops at most (0.45 mW). Taking them out raised clk_core skew from 44 to
+  70 ps (trial a3b), so they stay.
+- Ungated banks: synthesis leaves 1,113 bits with a late or untimed enable,
+  among them the link FIFO entries and the matcher's fetch context, which
+  are arrays written at a run-time index.
+- Mutants 104 (pyramid pipeline_empty, 103 in release 1.0) and 1
+  (matcher_feed filling) survive (run 15). The equivalence checker gave no
+  answer on 104, and 1 changes only timing (522 against 518 cycles a
+  block), which no bound of the specification catches. The sign-off's
+  mutant bars pass with 29 of 30 and 19 of 20 caught.
 - SRAM timing and power rest on typical-only views and the assumed 1.5 mW a
-  macro, so SRAM slacks, power and IR drop are estimates.
+  macro, so SRAM slacks are estimates.
 - SAD_COLUMNS = 3 was never routed.
 
 ### Hand-off
@@ -123,6 +143,7 @@ for the GDS merge, OpenROAD for pictures, and Verilator for the bench.
     make views                     # hand-off views: LEF, Liberty per mode and corner, netlist, SPEF, SDC
     make views-update              # copy the built LEF, Liberty and SDCs into views/
     make signoff                   # the whole sign-off (SIGNOFF_ARGS=--record or --release)
+    make gate-banks                # clock gates by unit, from the last sign-off run's activity
     scripts/run_bench.sh workload  # one bench run
 
 `build/` holds every result and is made anew from the committed files. The
