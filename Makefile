@@ -52,6 +52,7 @@ stamp = python3 scripts/stamp.py
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tracks.tcl \
 	flow/pdn.tcl flow/capture.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+SPARES_SCRIPTS := flow/setup.tcl flow/spares.tcl
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
@@ -59,7 +60,7 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: gate-banks gate-banks-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: spares gate-banks gate-banks-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -105,8 +106,18 @@ $(BUILD)/reports/3_timing.rpt: $(STAMPS)/timing
 
 timing: $(BUILD)/reports/3_timing.rpt
 
+# SPARE CELLS
+$(STAMPS)/spares: $(BUILD)/3_place.odb FORCE
+	@$(stamp) $@ $< $(SPARES_SCRIPTS) $(FUNC_SDC) tools/flow.mk
+
+$(BUILD)/3_spares.odb: $(STAMPS)/spares
+	$(RUN_LAYOUT) flow/spares.tcl > $(LOGS)/3_spares.log 2>&1 || (tail -30 $(LOGS)/3_spares.log; exit 1)
+	@grep "^PLACE spares" $(LOGS)/3_spares.log
+
+spares: $(BUILD)/3_spares.odb
+
 # CLOCK TREES
-$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+$(STAMPS)/cts: $(BUILD)/3_spares.odb FORCE
 	@$(stamp) $@ $< $(CTS_SCRIPTS) $(FUNC_SDC) tools/flow.mk $(LAYOUT_HOOKS) --text "$(FLOW_FAST_LIBS)"
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts

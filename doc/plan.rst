@@ -848,6 +848,109 @@ Reset synchronizers and the AHB reset-response flops are not scanned. Data
 synchronizers are scanned but never end a chain, since their first stage
 captures an asynchronous signal.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a late change
+can be made in metal alone. The RTL is unchanged by them. The spares follow
+the placed logic rather than the floorplan's units, because units share the
+core and a change lands where its registers already stand.
+
+Groups and places
+~~~~~~~~~~~~~~~~~
+
+The spare stage runs after placement and before the clock tree. It cuts the
+core into tiles of 27 um (100 rows of 500 sites) and counts the placed flops
+of every unit in each tile. A tile with 20 flops or more gets one group for
+every 300 flops, rounded, and at least one. A tile with several groups
+splits its flops by x, and each group aims at the centroid of its share. On
+the release 1.1 placement this gives 57 groups in 46 tiles that hold flops.
+Tiles with fewer than 20 flops get none, and their flops are served by the
+neighbours' groups.
+
+Every flop must have a group within 36 um, which is the diagonal of a tile
+less a margin, and the stage stops with an error otherwise. The farthest flop
+of each unit stands as follows from its nearest group.
+
+=============================  ===========
+Unit                           Farthest
+                               flop (um)
+=============================  ===========
+u_link_capture                 33.8
+u_axi_master                   28.8
+u_matcher_ctrl                 28.7
+u_ahb_regs                     18.4
+u_trajectory                   18.1
+u_pyramid                      16.2
+every other unit               15.1 or less
+=============================  ===========
+
+The link capture flops are the farthest, because their column at the west
+edge has no group of its own. A change there would take cells 30 um away
+from the pins, which the lane budgets could not afford in any case.
+
+The spares go only into free sites, the nearest to the group's centre in
+the order of the table below. No base cell moves, so the clock tree is built
+on exactly the placement that release 1.1 had. A first trial legalized the
+spares with the detailed placer instead. Its cells moved by 1.1 um at most,
+but the clk_core tree came out one level deeper and its insertion rose from
+331 ps to 358 ps at SS, over the 350 ps limit.
+
+Contents
+~~~~~~~~
+
+Every group holds the same 21 cells, all of the regular threshold voltage.
+
+=================  ======  ================================================
+Cell               Count   Use
+=================  ======  ================================================
+SDFHx1             2       registers
+XOR2x1, XNOR2x1    1 each  adders and comparators
+AOI21x1, OAI21x1   1 each  a multiplexer or a merged AND-OR in one stage
+NAND2x1            4       general logic
+NOR2x1             4       general logic
+INVx1              4       polarity
+BUFx2              1       hold delay on a short path
+BUFx4              1       drive for a long new net
+TIELOx1            1       the group's tie
+=================  ======  ================================================
+
+A group covers 8.9 um of row, 2.41 um2. The 57 groups are 1,197 cells and
+137.1 um2, 1.46% of the 9,387 um2 of placed cells, and add 0.35 points to
+the utilization counted with the macros (53.6% to 54.0% of the core).
+
+Ties, flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+- Every input of a group is held low by the group's own TIELOx1. No tie net
+  is shared with another group or with base logic, so an ECO that frees a
+  pin touches no base net. No output is connected.
+- The gates, the ties and the tie nets are dont_touch, so that no repair
+  buffers or resizes them. The flops stay free, because the tree builder
+  cannot reach a dont_touch sink.
+- Each spare flop is a sink of the clk_core tree. The tree builder runs
+  without the spare flops, and afterwards each joins the nearest leaf net
+  that a tree buffer drives and that reaches the clk_core pin through buffers
+  alone, at most four flops a leaf. Most registers sit behind clock gates, so
+  about a hundred such leaves stand, and their arrivals spread wider than the
+  registers'. Only leaves whose clock arrives within the middle 96% of all
+  clk_core register arrivals are taken, so that no spare flop becomes the
+  earliest or the latest sink. On clk_core the flops are timed like any
+  register and leave no unclocked pin.
+- The SE pin of each spare flop is on the scan_en net of the nearest scan
+  flop, and SI and D are tied low. In shift the flop loads its tied SI like
+  every scan flop, which keeps the shift mode's hold exception at scan flop
+  D pins true for it. The spare flops are in no chain, so the 114 of the
+  base add nothing to the chains and their test coverage. An ECO that uses
+  one keeps it out of the chains, and the ECO's record lists it.
+
+Costs
+~~~~~
+
+The spares cost leakage, and their flops the clock power of 114 sinks at
+1.0 GHz. The clk_core leaves that take them slow by at most four loads. The
+release 1.2 base (run 18) measures these against release 1.1 (run 17).
+
 Matcher throughput
 ------------------
 
