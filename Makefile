@@ -1,6 +1,12 @@
 TOP := bayonne_me
 .DEFAULT_GOAL := all
 BUILD := build/$(TOP)
+
+# The base layout, or with LAYOUT=eco1 and its own BUILD, the ECO on the
+# base's final database.
+LAYOUT ?= base
+BASE_BUILD := build/$(TOP)
+DESIGN_JSON ?= design.json
 THREADS := 6
 
 # PLATFORM
@@ -29,7 +35,7 @@ DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* ICGx1_ASAP7_75t_L ICGx1
 	ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*
 
 # DESIGN
-RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
+RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -155,11 +161,29 @@ $(BUILD)/5_3_shift_eco.odb: $(STAMPS)/eco_shift
 eco: $(BUILD)/5_3_shift_eco.odb
 
 # EXTRACTION AND RESULTS
-$(STAMPS)/finish: $(BUILD)/5_3_shift_eco.odb FORCE
+ifeq ($(LAYOUT),base)
+FINAL_FROM := $(BUILD)/5_3_shift_eco.odb
+else
+FINAL_FROM := $(BUILD)/5_eco1.odb
+
+# REVISION 2 ECO
+# The ECO starts from the base's final database, which the base's own make
+# call builds first.
+$(STAMPS)/eco1: $(BASE_BUILD)/6_final.odb FORCE
+	@mkdir -p $(STAMPS)
+	@$(stamp) $@ $< flow/setup.tcl flow/eco_link_errors.tcl $(FUNC_SDC) tools/flow.mk
+
+$(BUILD)/5_eco1.odb: $(STAMPS)/eco1
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	ECO_BASE=$(BASE_BUILD) $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(LOGS)/5_eco1.log 2>&1 || (tail -30 $(LOGS)/5_eco1.log; exit 1)
+	@grep "^ECO\|^TIMING" $(LOGS)/5_eco1.log
+endif
+
+$(STAMPS)/finish: $(FINAL_FROM) FORCE
 	@$(stamp) $@ $< $(FINISH_SCRIPTS) $(FUNC_SDC) tools/flow.mk
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
-	$(RUN_LAYOUT) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -30 $(LOGS)/6_finish.log; exit 1)
+	FINISH_DATABASE=$(FINAL_FROM) $(RUN_LAYOUT) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -30 $(LOGS)/6_finish.log; exit 1)
 	@grep "^TIMING" $(LOGS)/6_finish.log
 
 finish: $(BUILD)/6_final.odb
@@ -267,7 +291,7 @@ views-test: $(BUILD)/3_place.odb
 # Scan shift through every chain and the four-state reset run, on the final
 # netlist, each with its bad case.
 gate-sims: $(BUILD)/6_final.odb
-	$(MAKE) -s scan-sim scan-sim-test reset-sim reset-sim-test NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/reports/3_scan_chains.rpt
+	$(MAKE) -s scan-sim scan-sim-test reset-sim reset-sim-test NETLIST=$(BUILD)/6_final.v CHAINS=$(BASE_BUILD)/reports/3_scan_chains.rpt
 
 # SCAN ENABLE
 # The shift mode drops the hold check at scan flops' D pins, which holds only
@@ -308,9 +332,13 @@ measure-test:
 		--expect-fail "cannot read the report"
 
 # PER-LANE SKEW REPORT
-# The hand-off copy is a generated file, rewritten from the measurement
-# reports on every call.
+# The hand-off copy is a generated file, rewritten from the ECO's measurement
+# reports on every call. The base's stays in its build.
+ifeq ($(LAYOUT),base)
+LANE_REPORT := $(BUILD)/reports/$(TOP)_lanes.rpt
+else
 LANE_REPORT := views/$(TOP)_lanes.rpt
+endif
 
 .PHONY: lanes lanes-test
 lanes: $(MEASURE_REPORTS)
@@ -391,8 +419,12 @@ ci-signoff:
 # takes --record or --release.
 SIGNOFF_ARGS ?=
 
-signoff: layout views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
+# Both levels run even if the first fails, and either failure fails the call.
+signoff: layout views eco-layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # CLOCK GATE BANKS
 # Gates, gated flops and load fractions by unit, from the final netlist and
@@ -408,3 +440,39 @@ gate-banks-test:
 
 clean:
 	rm -rf $(BUILD)
+
+# ECO 1: LINK_ERRORS AND ID VERSION 2
+# The change is made on a patched copy of the frozen sources. Its synthesis
+# is the reference for the ECO's equivalence, and its bench runs the new test
+# beside the old ones.
+ECO_NAME := eco1
+ECO_BUILD := build/$(TOP)_$(ECO_NAME)
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TESTS := $(wildcard eco/tb/*)
+ECO_BENCH_FILES ?=
+ECO_BENCH_RUNS ?=
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
+ECO_MAKE = $(MAKE) LAYOUT=$(ECO_NAME) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/design.json: design.json $(ECO_PATCHES) $(ECO_TESTS) scripts/eco_design.py $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(if $(ECO_TESTS),cp $(ECO_TESTS) $(ECO_SOURCES)/tb/)
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES) --bench-inc tb $(foreach file,$(ECO_BENCH_FILES),--bench-file $(file)) \
+		$(foreach run,$(ECO_BENCH_RUNS),--plusargs +test=$(run)) --output $@
+
+.PHONY: eco-sources eco-synth eco-layout eco-views-update
+eco-sources: $(ECO_BUILD)/design.json
+
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+
+# The ECO's layout with its measurements, gate-level runs and views.
+eco-layout: finish eco-sources
+	$(ECO_MAKE) synth layout views
+
+# The hand-off is revision 2: views/ takes the ECO's views.
+eco-views-update: eco-layout
+	$(ECO_MAKE) views-update

@@ -281,6 +281,9 @@ than a word, HPROT and HBURST are ignored; every transfer moves the whole
 register. Reads take one wait state; writes and IDLE take none. Unmapped
 addresses read 0 and ignore writes with an OKAY response.
 
+The table gives revision 2 of the block. Revision 1 reads version 1 in ID,
+and 0x054 is unmapped there, so it reads 0.
+
 .. list-table::
    :header-rows: 1
 
@@ -292,8 +295,8 @@ addresses read 0 and ignore writes with an OKAY response.
    * - 0x000
      - ID
      - RO
-     - 0xBA7E01nn
-     - [31:16] 0xBA7E, [15:8] version 1, [7:0] SAD columns
+     - 0xBA7E02nn
+     - [31:16] 0xBA7E, [15:8] version 2, [7:0] SAD columns
    * - 0x004
      - CTRL
      - RW
@@ -359,6 +362,11 @@ addresses read 0 and ignore writes with an OKAY response.
      - RO
      - 0
      - [7:0] gyro samples committed, [23:16] OIS samples committed (modulo 256)
+   * - 0x054
+     - LINK_ERRORS
+     - RO
+     - 0
+     - [7:0] link errors counted since reset of the hclk domain, held at 255
 
 STATUS bits [6:0] are set by events and cleared by writing 1. An event in the
 same cycle as the clearing write wins. irq is high while any STATUS bit is set
@@ -369,6 +377,45 @@ FRAME_SIZE, FOCAL, QOS or BASEn is seen by the core within 20 core cycles plus
 4 hclk cycles, and a frame uses the copy that stood at its FRAME_START.
 Software changes FRAME_SIZE and BASEn only while ENABLE is clear or between
 frames.
+
+Link error count
+~~~~~~~~~~~~~~~~
+
+Status events cross to the hclk domain in batches. The core sends each batch
+with every event raised since the one before, and sends the next only after
+the acknowledge has come back, 8 to 10 clk_core cycles later by clock phase.
+LINK_ERRORS goes up by one for each batch that sets STATUS LINK_ERROR, on the
+same hclk edge, whether or not the bit is already set. It holds at 255,
+ignores writes and is cleared only by a reset of the hclk domain.
+
+A link error is raised when the core reads the word in error from the FIFO.
+A word in error that the core reads in the cycle in which it sees a FIFO
+overflow or a reset of the fwd_clk domain sets neither STATUS LINK_ERROR nor
+the count. Two link errors raised 10 or more clk_core cycles apart always
+count twice. Closer ones can count once, because the second joins the first
+in one batch when another batch was in flight as the first was raised.
+
+While the core reads each word as it arrives, every word takes the same time
+from the pins to the stream controller, to within one clk_core cycle. At the
+nominal clock periods, two error words captured at the pins 10 ns or more
+apart therefore always count twice. At 800 MHz that is 8 link words from one
+error word to the next, IDLE words included, and at 7 words (8.75 ns) they can
+count once. The bound is exact, so a testbench whose clocks run even slightly
+off their nominal periods should space the errors by 9 words (11.25 ns). A
+counted error shows in LINK_ERRORS no later than 28.5 ns after its word is
+captured at the pins.
+
+The core holds words in the FIFO while a pixel pair waits for the pyramid,
+and after a frame header until the last frame's writes are acknowledged.
+Held words leave the FIFO one per clk_core cycle, so errors among them can
+count once however far apart they were sent.
+
+Two errors can come one word apart only where the first is a FRAME_START
+that the core takes, during a frame or right after another FRAME_START. The
+next word other than IDLE is then checked as part of the new header, and
+anything but ROW_TIME is a second error. After any other error the words up
+to the next FRAME_START are dropped, so the next error comes at least two
+words later.
 
 Samples
 ~~~~~~~
@@ -646,6 +693,44 @@ reset, or in the first hclk cycle after release, is answered with a two-cycle
 ERROR response; a write has no effect. A sample is committed only when both
 its words arrived after release.
 
+LINK_ERRORS under a reset of one domain is given below. An error word is
+timed by the fwd_clk edge that captures it at the pins, and between the two
+bounds of a row the outcome depends on the clock phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - LINK_ERRORS
+     - Error words counted
+     - Error words not counted
+   * - hrst_n
+     - cleared
+     - 5.5 ns or less before the hclk domain leaves reset, and later
+     - 6.5 ns or more before the hclk domain leaves reset
+   * - core_rst_n, axi_aresetn
+     - kept
+     - 17.5 ns or more before the pin falls
+     - from 7.5 ns before the pin falls until the core leaves reset
+   * - fwd_rst_n
+     - kept
+     - more than 5 ns before the pin falls
+     - less than 3.75 ns before the pin falls, until the domain leaves reset
+
+While the core side of the status handshake sees hrst_n, it clears its pending
+events and the batch in flight, and a batch that reaches the hclk domain
+during the reset is dropped. A reset of the core (core_rst_n or axi_aresetn)
+drops the events still pending in the core, but a batch that has already left
+is counted. A reset of the fwd_clk domain drops the words still in the FIFO
+and ends the frame in progress as aborted, with neither LINK_ERROR nor
+LINK_OVERFLOW. Neither a core nor a link reset raises a link error itself,
+because the stream controller drops words after it until the next FRAME_START.
+
+A read of LINK_ERRORS whose address phase is in the first hclk cycle after the
+hclk domain leaves reset gets the ERROR response above, and one in the next
+cycle returns 0. The other resets leave the AHB port alone, so a read in the
+first cycle after one of them ends is answered with OKAY and the count.
+
 Where requests meet
 -------------------
 
@@ -663,3 +748,6 @@ Where requests meet
   ahead of a block record that is waiting in the same cycle, and the hold-off
   above keeps the port free for it.
 - A STATUS clearing write in the cycle of a new event: the event wins.
+- A count of LINK_ERRORS during a read of it: the read returns the count that
+  stood during its wait state, and a count on the edge that ends the wait
+  state shows in the next read.

@@ -951,6 +951,72 @@ The spares cost leakage, and their flops the clock power of 114 sinks at
 1.0 GHz. The clk_core leaves that take them slow by at most four loads. The
 release 1.2 base (run 18) measures these against release 1.1 (run 17).
 
+Revision 2 ECO
+--------------
+
+Revision 2 adds the read-only register LINK_ERRORS at 0x054 and reads ID
+version 2 (see the interface specification). It is made as a metal-only ECO
+on the routed base. The RTL change is the patch eco/rtl.patch, and make
+applies it to a copy of the sources under the build folder, synthesizes the
+copy and uses that netlist as the reference of the ECO's equivalence. The
+bench patch and the new test go the same way.
+
+Patch
+~~~~~
+
+The ECO script holds the change as a gate netlist of spare kinds. It reads
+the base's nets through the registers that drive or load them, so it needs
+no name of a combinational net.
+
+==================  =========================================================
+Anchor              Net
+==================  =========================================================
+h_rst               D of u_ahb_regs.rst_last, which loads h_rst itself
+event_n             QN of u_event_sync.h_events[2], the LINK_ERROR pulse
+word_n[9:0]         QN of u_ahb_regs.word, the data-phase word address
+read_old[9:0]       the net on D of u_ahb_regs.hrdata[9:0] in the base
+==================  =========================================================
+
+- The count is 8 spare flops, whose QN pins give its complement. The
+  increment is a carry chain of NOR2 and INV stages. The carry in is the
+  pulse ANDed with "not 255", from four NOR2, two NAND2 and one OAI21. Each
+  bit's sum is an XOR2 or XNOR2, and a NOR2 with h_rst clears it.
+- A decoder of word, in NAND2 and NOR2, gives the selects of 0x054 and of
+  ID.
+- Bits [7:0] of the read value take the count ORed in when 0x054 is
+  selected (INV and OAI21, or two NOR2 and an INV). Bit 8 is cleared and bit
+  9 is set when ID is selected. The hrdata registers take the new value at
+  their D pins.
+
+That is 8 flops and 73 gates: 31 NOR2, 18 INV, 9 NAND2, 7 OAI21, 4 XOR2 and
+4 XNOR2. NOR2 binds, at four a group, so the patch needs at least 8 groups.
+
+Mapping and routing
+~~~~~~~~~~~~~~~~~~~
+
+- Each gate takes the nearest free spare of its kind to the mean place of
+  what its signals already reach, in the order of the patch. Two more passes
+  move each gate to the spare nearest its neighbours once all are mapped.
+- The count's flops leave their clk_core leaves for the leaf net of the
+  nearest register that the hclk pin reaches through buffers alone. The
+  other used spares keep their places and masters.
+- Every net whose pins change is listed. Its wires are removed, and the
+  router draws the listed nets again between an incremental global route and
+  a detailed route. Fillers and every base cell stay where they are.
+- The script reports setup at SS and hold at FF at every register that the
+  patch feeds and stops on a miss. A hold or drive fault is mended by a free
+  spare buffer in the same script, never by a base-layer change.
+
+Checks
+~~~~~~
+
+The ECO has its own sign-off configuration with the same limits and every
+goal of release 1.1. Its [frozen] table starts from the base's final DEF and
+keeps the base layers, pins and outline, and its goals allow no base cell
+added, removed, moved or resized. The bench is the patched one, the mutants
+run on the patched RTL, and the scan shift and four-state runs use the ECO's
+netlist. The hand-off views are the ECO's, revision 2.
+
 Matcher throughput
 ------------------
 

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_corner_libraries
-read_db $build/5_3_shift_eco.odb
+read_db $::env(FINISH_DATABASE)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
