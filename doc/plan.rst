@@ -928,15 +928,11 @@ Ties, flops and scan
 - The gates, the ties and the tie nets are dont_touch, so that no repair
   buffers or resizes them. The flops stay free, because the tree builder
   cannot reach a dont_touch sink.
-- Each spare flop is a sink of the clk_core tree. The tree builder runs
-  without the spare flops, and afterwards each joins the nearest leaf net
-  that a tree buffer drives and that reaches the clk_core pin through buffers
-  alone, at most four flops a leaf. Most registers sit behind clock gates, so
-  about a hundred such leaves stand, and their arrivals spread wider than the
-  registers'. Only leaves whose clock arrives within the middle 96% of all
-  clk_core register arrivals are taken, so that no spare flop becomes the
-  earliest or the latest sink. On clk_core the flops are timed like any
-  register and leave no unclocked pin.
+- Each spare flop is an ordinary sink of the clk_core tree. It stands on a
+  free site among the registers of its group's tile, so the tree builder
+  clusters it with them on the same leaf, and its clock arrives and slews
+  like theirs. On clk_core the flops are timed like any register and leave
+  no unclocked pin.
 - The SE pin of each spare flop is on the scan_en net of the nearest scan
   flop, and SI and D are tied low. In shift the flop loads its tied SI like
   every scan flop, which keeps the shift mode's hold exception at scan flop

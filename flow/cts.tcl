@@ -41,20 +41,6 @@ foreach iterm $capture_pins {
   $iterm disconnect
 }
 
-# The spare flops join the tree's leaves once it stands, so that they
-# change neither its levels nor its balance.
-set spare_pins {}
-set core_net [[[block] findBTerm clk_core] getNet]
-foreach inst [[block] getInsts] {
-  if {![string match spare_*_flop_* [$inst getName]]} continue
-  set iterm [$inst findITerm CLK]
-  if {[$iterm getNet] ne $core_net} {
-    flow_error "spare flop [$inst getName] is not on the clk_core pin's net"
-  }
-  lappend spare_pins $iterm
-  $iterm disconnect
-}
-
 # Each SRAM clock pin is driven by a clock gate of its own, which drives
 # nothing else.
 set sram_gates {}
@@ -204,100 +190,6 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SPARE FLOPS
-# Each spare flop joins the nearest leaf net of the clk_core tree, which is
-# a net that a tree buffer drives, that loads registers and no buffer, and
-# that the clk_core pin reaches through buffers alone. Most registers are
-# behind clock gates, so about a hundred such leaves stand, and their
-# arrivals spread wider than the registers' do. Only leaves whose clock
-# arrives within the middle 96% of all clk_core registers' arrivals are
-# taken, so that no spare flop becomes the earliest or the latest sink. A leaf takes four spare flops at most.
-proc buffered_root {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-set core_leaves {}
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-  set driver ""
-  set sum_x 0
-  set sum_y 0
-  set registers 0
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver $master
-    } elseif {[string match BUF* [$master getName]]} {
-      set leaf 0
-    } elseif {[$master isSequential]} {
-      if {!$registers} {
-        set first_register $iterm
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr registers
-    }
-  }
-  if {!$leaf || !$registers || $driver eq "" || ![string match BUF* [$driver getName]]} continue
-  if {[buffered_root $net] ne "clk_core"} continue
-  set pin_name [string map {[ \\[ ] \\]} [[$first_register getInst] getName]]/[[$first_register getMTerm] getName]
-  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-  lappend core_leaves [list $net [expr {$sum_x / $registers}] [expr {$sum_y / $registers}] $arrival]
-}
-set arrivals {}
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne ""} {
-    lappend arrivals $arrival
-  }
-}
-set arrivals [lsort -real $arrivals]
-set early_bound [lindex $arrivals [expr {[llength $arrivals] / 50}]]
-set late_bound [lindex $arrivals [expr {49 * [llength $arrivals] / 50}]]
-set core_leaves [lmap leaf $core_leaves {
-  if {[lindex $leaf 3] < $early_bound || [lindex $leaf 3] > $late_bound} continue
-  set leaf
-}]
-set taken {}
-set leaf_limit 4
-foreach iterm $spare_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  foreach leaf $core_leaves {
-    lassign $leaf net leaf_x leaf_y arrival
-    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $leaf_limit} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    flow_error "no clk_core leaf is left for [[$iterm getInst] getName]"
-  }
-  dict incr taken [$best getName]
-  $iterm connect $best
-}
-puts [format "CTS spare flops on clk_core leaves: %d on %d of %d leaves, arrivals %.1f to %.1f ps" \
-  [llength $spare_pins] [dict size $taken] [llength $core_leaves] $early_bound $late_bound]
-estimate_parasitics -placement
 report_clock_latency_summary 4_cts_latency
 repair_design
 repair_timing -setup -setup_margin 0
