@@ -112,7 +112,8 @@ def lef_sizes(paths):
 
 
 class Checker:
-    def __init__(self, design, record, sizes):
+    def __init__(self, design, record, sizes, unchained=None):
+        self.unchained = re.compile(unchained) if unchained else None
         self.design = design
         self.record = record
         self.sizes = sizes
@@ -268,6 +269,12 @@ class Checker:
     def check_chains(self):
         components = self.design.components
         scan = {name for name, value in components.items() if SCAN_MASTER.match(value[0])}
+        spares = {name for name in scan if self.unchained and self.unchained.fullmatch(name)}
+        for name in sorted(spares):
+            tied = [net for net, pins in self.design.nets.items() if (name, "SI") in pins and
+                    any(components.get(inst, ("",))[0].startswith("TIELO") for inst, _ in pins)]
+            self.expect(tied, f"spare flop {name} has its SI on no tie cell")
+        scan -= spares
         driven = {}
         loads = {}
         for net, pins in self.design.nets.items():
@@ -431,6 +438,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("record")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for cell sizes")
+    parser.add_argument("--unchained", metavar="REGEX",
+                        help="scan flops of this name may stay off the chains, with SI tied low")
     parser.add_argument("--expect-fail", action="append", default=None, metavar="TEXT",
                         help="pass only if the check fails with a message holding TEXT")
     args = parser.parse_args()
@@ -443,7 +452,7 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FLOORPLAN CHECK FAIL: cannot read the inputs: {error}")
         return 1
-    checker = Checker(design, record, sizes)
+    checker = Checker(design, record, sizes, args.unchained)
     passed = checker.run()
     for failure in checker.failures:
         print(f"  fail: {failure}")
