@@ -378,8 +378,11 @@ paths: $(PATHS_REPORTS)
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(THREADS)
 
-check-floorplan: $(BUILD)/3_place.odb
-	python3 scripts/check_floorplan.py $(BUILD)/3_place.def $(BUILD)/reports/floorplan.json \
+# Spare flops stay off the scan chains, with SI tied low.
+SPARE_FLOPS := spare_[0-9]+_flop_[0-9]+
+
+check-floorplan: $(BUILD)/3_spares.odb
+	python3 scripts/check_floorplan.py $(BUILD)/3_spares.def $(BUILD)/reports/floorplan.json --unchained '$(SPARE_FLOPS)' \
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # The bad case breaks the rules on purpose: the check must catch each of these.
@@ -388,7 +391,8 @@ check-floorplan-test:
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 		--expect-fail "starting utilization 45.6% is outside" --expect-fail "the die is 240.000 x 160.000 um" --expect-fail "not flipped" --expect-fail "on the west edge, not east" \
 		--expect-fail "stands 5.96 um" --expect-fail "reserved M7 tracks lack" --expect-fail "routes on" \
-		--expect-fail "drives nothing"
+		--expect-fail "drives nothing" --unchained '$(SPARE_FLOPS)' --expect-fail "1 scan flops are on no chain" \
+		--expect-fail "spare flop spare_0_flop_0 has its SI on no tie cell"
 
 $(STAMPS)/equiv: $(BUILD)/3_place.odb FORCE
 	@$(stamp) $@ $(BUILD)/3_place_equiv.v $(RTL_FILES) $(MACRO_MODELS) tools/flow.mk tools/equiv.yaml
@@ -410,17 +414,21 @@ ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds
 CI_JOBS := 10
 
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-signoff ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-signoff ci-flow ci-eco
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff-ci
+
+# The revision 2 sources, patched in a copy, with their bench.
+ci-eco: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(ECO_BUILD)/signoff-ci
 
 # The whole sign-off on the final layout, in its own folder. SIGNOFF_ARGS
 # takes --record or --release.
 SIGNOFF_ARGS ?=
 
 # Both levels run even if the first fails, and either failure fails the call.
-signoff: layout views eco-layout
+signoff: layout views eco-layout eco-mend-test
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
@@ -463,7 +471,7 @@ $(ECO_BUILD)/design.json: design.json $(ECO_PATCHES) $(ECO_TESTS) scripts/eco_de
 	python3 scripts/eco_design.py design.json $(ECO_SOURCES) --bench-inc tb $(foreach file,$(ECO_BENCH_FILES),--bench-file $(file)) \
 		$(foreach run,$(ECO_BENCH_RUNS),--plusargs +test=$(run)) --output $@
 
-.PHONY: eco-sources eco-synth eco-layout eco-views-update
+.PHONY: ci-eco eco-sources eco-synth eco-layout eco-views-update eco-mend-test picture
 eco-sources: $(ECO_BUILD)/design.json
 
 eco-synth: eco-sources
@@ -476,3 +484,26 @@ eco-layout: finish eco-sources
 # The hand-off is revision 2: views/ takes the ECO's views.
 eco-views-update: eco-layout
 	$(ECO_MAKE) views-update
+
+# LAYOUT PICTURE
+# The ECO's routed layout with its spare groups boxed: white where the ECO
+# used a cell, yellow where it used none. The picture is committed.
+picture: eco-layout
+	LEFS="$(FLOW_LEFS)" DEF=$(ECO_BUILD)/6_final.def PNG=$(ECO_BUILD)/reports/routed_full.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit scripts/layout_picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || (tail -30 $(ECO_BUILD)/logs/picture.log; exit 1)
+	marks="$$(python3 scripts/spare_marks.py $(ECO_BUILD)/6_final.def --used $(ECO_BUILD)/reports/5_eco1.rpt)" && \
+		eval convert $(ECO_BUILD)/reports/routed_full.png $$marks -resize 640x -colors 128 doc/img/routed.png
+
+# The hold mending and the drive check of the ECO, on scratch copies: a
+# margin that the routed patch misses must be met with spare buffers, one
+# that no spare buffer can meet must stop the script, and so must a slew
+# bound under the patch's worst slew.
+ECO_TEST := $(BUILD)/eco-test
+eco-mend-test: finish
+	@mkdir -p $(ECO_TEST)/mended/reports $(ECO_TEST)/short/reports $(ECO_TEST)/slew/reports
+	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/slew ECO_SLEW_BOUND=100 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/slew.log 2>&1; test $$? -eq 1
+	grep "FLOW ERROR: .* on rerouted net .* has a slew of .* ps, over 100 ps" $(ECO_TEST)/slew.log
+	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/mended ECO_HOLD_MARGIN=70 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/mended.log 2>&1 || (tail -30 $(ECO_TEST)/mended.log; exit 1)
+	grep "ECO link errors: hold buffer spare_.*_buf2_" $(ECO_TEST)/mended.log
+	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/short ECO_HOLD_MARGIN=1000 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/short.log 2>&1; test $$? -eq 1
+	grep "FLOW ERROR: .* patched registers still miss the hold margin of 1000 ps after three rounds\|FLOW ERROR: the spares of kind buf2 are used up" $(ECO_TEST)/short.log

@@ -59,7 +59,9 @@ for {set bit 0} {$bit < 10} {incr bit} {
 # PATCH NETLIST
 # One gate a line: spare kind, gate name, then pin and signal pairs. A signal
 # is an anchor or a new net of the patch. The counter flops hold the count,
-# so their QN pins give its complement count_n.
+# so their QN pins give its complement count_n. The clear and the ID select
+# have spare buffers of their own, so the base's h_rst net gains one load,
+# and the count select is split in two halves to keep its slew down.
 set patch {
   inv   event       {A event_n Y event}
   nor2  pair01      {A count_n0 B count_n1 Y pair01}
@@ -90,14 +92,15 @@ set patch {
   xnor2 sum_n5      {A count_n5 B carry_n5 Y sum_n5}
   xor2  sum_n6      {A count_n6 B carry6 Y sum_n6}
   xor2  sum_n7      {A count_n7 B carry7 Y sum_n7}
-  nor2  next0       {A h_rst B sum_n0 Y next0}
-  nor2  next1       {A h_rst B sum_n1 Y next1}
-  nor2  next2       {A h_rst B sum_n2 Y next2}
-  nor2  next3       {A h_rst B sum_n3 Y next3}
-  nor2  next4       {A h_rst B sum_n4 Y next4}
-  nor2  next5       {A h_rst B sum_n5 Y next5}
-  nor2  next6       {A h_rst B sum_n6 Y next6}
-  nor2  next7       {A h_rst B sum_n7 Y next7}
+  buf4  h_rst_local {A h_rst Y h_rst_local}
+  nor2  next0       {A h_rst_local B sum_n0 Y next0}
+  nor2  next1       {A h_rst_local B sum_n1 Y next1}
+  nor2  next2       {A h_rst_local B sum_n2 Y next2}
+  nor2  next3       {A h_rst_local B sum_n3 Y next3}
+  nor2  next4       {A h_rst_local B sum_n4 Y next4}
+  nor2  next5       {A h_rst_local B sum_n5 Y next5}
+  nor2  next6       {A h_rst_local B sum_n6 Y next6}
+  nor2  next7       {A h_rst_local B sum_n7 Y next7}
   flop  count0      {D next0 QN count_n0}
   flop  count1      {D next1 QN count_n1}
   flop  count2      {D next2 QN count_n2}
@@ -115,32 +118,34 @@ set patch {
   nor2  lower_hit   {A word_n4 B zeros13_n Y lower_hit}
   nand2 lower_n     {A ones02 B lower_hit Y lower_n}
   nor2  select      {A lower_n B upper_n Y select}
-  inv   select_n    {A select Y select_n}
+  inv   select_n_low  {A select Y select_n_low}
+  inv   select_n_high {A select Y select_n_high}
   nand2 zeros02_n   {A word_n0 B word_n2 Y zeros02_n}
   nor2  zeros0123   {A zeros02_n B zeros13_n Y zeros0123}
   nand2 id_lower_n  {A zeros0123 B word_n4 Y id_lower_n}
   nor2  id_select   {A id_lower_n B upper_n Y id_select}
+  buf4  id_drive    {A id_select Y id_drive}
   inv   read_old_n0 {A read_old0 Y read_old_n0}
-  oai21 read_new0   {A1 select_n A2 count_n0 B read_old_n0 Y read_new0}
+  oai21 read_new0   {A1 select_n_low A2 count_n0 B read_old_n0 Y read_new0}
   inv   read_old_n1 {A read_old1 Y read_old_n1}
-  oai21 read_new1   {A1 select_n A2 count_n1 B read_old_n1 Y read_new1}
+  oai21 read_new1   {A1 select_n_low A2 count_n1 B read_old_n1 Y read_new1}
   inv   read_old_n2 {A read_old2 Y read_old_n2}
-  oai21 read_new2   {A1 select_n A2 count_n2 B read_old_n2 Y read_new2}
+  oai21 read_new2   {A1 select_n_low A2 count_n2 B read_old_n2 Y read_new2}
   inv   read_old_n3 {A read_old3 Y read_old_n3}
-  oai21 read_new3   {A1 select_n A2 count_n3 B read_old_n3 Y read_new3}
+  oai21 read_new3   {A1 select_n_low A2 count_n3 B read_old_n3 Y read_new3}
   inv   read_old_n4 {A read_old4 Y read_old_n4}
-  oai21 read_new4   {A1 select_n A2 count_n4 B read_old_n4 Y read_new4}
+  oai21 read_new4   {A1 select_n_high A2 count_n4 B read_old_n4 Y read_new4}
   inv   read_old_n5 {A read_old5 Y read_old_n5}
-  oai21 read_new5   {A1 select_n A2 count_n5 B read_old_n5 Y read_new5}
-  nor2  hit6        {A select_n B count_n6 Y hit6}
+  oai21 read_new5   {A1 select_n_high A2 count_n5 B read_old_n5 Y read_new5}
+  nor2  hit6        {A select_n_high B count_n6 Y hit6}
   nor2  read_new_n6 {A read_old6 B hit6 Y read_new_n6}
   inv   read_new6   {A read_new_n6 Y read_new6}
-  nor2  hit7        {A select_n B count_n7 Y hit7}
+  nor2  hit7        {A select_n_high B count_n7 Y hit7}
   nor2  read_new_n7 {A read_old7 B hit7 Y read_new_n7}
   inv   read_new7   {A read_new_n7 Y read_new7}
   inv   read_old_n8 {A read_old8 Y read_old_n8}
-  nor2  read_new8   {A read_old_n8 B id_select Y read_new8}
-  nor2  read_new_n9 {A read_old9 B id_select Y read_new_n9}
+  nor2  read_new8   {A read_old_n8 B id_drive Y read_new8}
+  nor2  read_new_n9 {A read_old9 B id_drive Y read_new_n9}
   inv   read_new9   {A read_new_n9 Y read_new9}
 }
 
@@ -334,11 +339,16 @@ if {![llength $hclk_leaves]} {
   flow_error "no hclk leaf lies within the registers' arrivals"
 }
 
+# A leaf takes at most two count flops, so that no leaf's load grows by more
+# than two clock pins.
+set leaf_limit 2
+set leaf_use [dict create]
 proc nearest_hclk_net {inst} {
   lassign [center $inst] x y
   set best ""
   foreach leaf $::hclk_leaves {
     lassign $leaf net first
+    if {[dict exists $::leaf_use [$net getName]] && [dict get $::leaf_use [$net getName]] >= $::leaf_limit} continue
     lassign [center [$first getInst]] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -346,10 +356,19 @@ proc nearest_hclk_net {inst} {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    flow_error "every hclk leaf within the arrival band holds $::leaf_limit count flops"
+  }
+  dict incr ::leaf_use [$best getName]
   return $best
 }
 
+proc clock_load {net} {
+  return [llength [$net getITerms]]
+}
+
 set used_groups {}
+set clock_loads [dict create]
 foreach {kind name pins} $patch {
   set inst [dict get $mapped $name]
   $inst setDoNotTouch 0
@@ -367,9 +386,15 @@ foreach {kind name pins} $patch {
   }
   if {$kind eq "flop"} {
     set clock_pin [$inst findITerm CLK]
-    touch [$clock_pin getNet]
-    $clock_pin disconnect
+    set core_net [$clock_pin getNet]
+    touch $core_net
     set hclk_net [nearest_hclk_net $inst]
+    foreach net [list $core_net $hclk_net] {
+      if {![dict exists $clock_loads [$net getName]]} {
+        dict set clock_loads [$net getName] [clock_load $net]
+      }
+    }
+    $clock_pin disconnect
     $clock_pin connect $hclk_net
     touch $hclk_net
   }
@@ -382,19 +407,192 @@ for {set bit 0} {$bit < 10} {incr bit} {
   $data_pin connect [signal_net read_new$bit]
 }
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# ROUTING
+# The wires of every listed net are removed, and the router draws those nets
+# again. A net that the detailed router leaves with a violation loses its
+# wires and is routed once more.
+set rerouted [dict create]
+proc route_touched {} {
+  dict for {name net} $::touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set ::rerouted $name 1
+  }
+  set ::touched [dict create]
+  global_connect
+  global_route -end_incremental -congestion_report_file $::reports/5_eco1_congestion.rpt
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
+    set drc_report $::reports/5_eco1_drc.rpt
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    set faulty {}
+    set handle [open $drc_report]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name] && [set net [[block] findNet $name]] ne "NULL"} {
+            dict set faulty $name $net
+          }
+        }
+      }
+    }
+    close $handle
+    if {[file size $drc_report] == 0} {
+      return
+    }
+    if {![dict size $faulty]} {
+      flow_error "the detailed route left violations on no net that can be routed again, see $drc_report"
+    }
+    puts "ECO link errors: [dict size $faulty] nets with routing violations are routed again"
+    global_route -start_incremental
+    dict for {name net} $faulty {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set ::rerouted $name 1
+    }
+    global_route -end_incremental -congestion_report_file $::reports/5_eco1_congestion.rpt
+  }
+  flow_error "routing violations remain after the detailed route, see $::reports/5_eco1_drc.rpt"
+}
+route_touched
+
+# PATCH TIMING
+# Setup at SS and hold at FF at every register that the patch feeds. An
+# endpoint whose hold slack falls short of the margin gets the nearest free
+# spare buffer in front of its pin, and the changed nets are routed again.
+set hold_margin 5.0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set endpoints {}
+foreach {kind name pins} $patch {
+  if {$kind eq "flop"} {
+    lappend endpoints [dict get $mapped $name]
   }
 }
-global_connect
-global_route -end_incremental -congestion_report_file $reports/5_eco1_congestion.rpt
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend endpoints $read_flop($bit)
+}
 
-# ROUTING
-detailed_route -output_drc $reports/5_eco1_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+proc read_parasitics {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build/5_eco1.spef
+  read_spef -corner SS $::build/5_eco1.spef
+  read_spef -corner FF $::build/5_eco1.spef
+}
+
+# The report lists the worst endpoint of each path group, so the least of
+# its slacks is taken.
+proc worst_slack {delay corner {pins {}}} {
+  set command [list report_checks -path_delay $delay -corner $corner -format end -digits 1]
+  if {[llength $pins]} {
+    lappend command -to $pins
+  }
+  with_output_to_variable paths $command
+  set slacks [regexp -all -inline {\s-?[0-9.]+ \((?:VIOLATED|MET)\)} $paths]
+  if {![llength $slacks]} {
+    flow_error "no $delay path found at $corner"
+  }
+  return [tcl::mathfunc::min {*}[lmap slack $slacks {lindex $slack 0}]]
+}
+
+proc data_pin {inst} {
+  return [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/D]
+}
+
+set hold_buffers 0
+for {set round 0} {1} {incr round} {
+  read_parasitics
+  set short {}
+  foreach inst $endpoints {
+    if {[worst_slack min FF [data_pin $inst]] < $hold_margin} {
+      lappend short $inst
+    }
+  }
+  if {![llength $short]} break
+  if {$round == 3} {
+    flow_error "[llength $short] patched registers still miss the hold margin of $hold_margin ps after three rounds"
+  }
+  global_route -start_incremental
+  foreach inst $short {
+    set buffer [take_spare buf2 [center $inst]]
+    $buffer setDoNotTouch 0
+    regexp {^(spare_[0-9]+)_} [$buffer getName] -> group
+    set tie_net [[block] findNet ${group}_tie_lo]
+    $tie_net setDoNotTouch 0
+    touch $tie_net
+    set data [$inst findITerm D]
+    set net [$data getNet]
+    set delayed [odb::dbNet_create [block] eco1_hold_[incr hold_buffers]]
+    $data disconnect
+    $data connect $delayed
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    touch $net
+    touch $delayed
+    dict set used_groups $group 1
+    puts "ECO link errors: hold buffer [$buffer getName] in front of [$inst getName]/D"
+  }
+  route_touched
+}
 check_placement -verbose
 check_supplies 5_eco1
+report_stage_timing 5_eco1
+
+set endpoint_pins [lmap inst $endpoints {data_pin $inst}]
+foreach {delay corner} {max SS min FF} {
+  set slack [worst_slack $delay $corner $endpoint_pins]
+  puts [format "ECO link errors: worst %s slack at %s into the patched registers %.1f ps" \
+    [expr {$delay eq "max" ? "setup" : "hold"}] $corner $slack]
+  if {$slack < 0} {
+    flow_error "the patched registers miss $delay timing at $corner by [expr {-$slack}] ps"
+  }
+}
+report_checks -path_delay max -corner SS -to $endpoint_pins -group_path_count 3 -format full_clock_expanded -digits 1 > $reports/5_eco1_paths.rpt
+report_checks -path_delay min -corner FF -to $endpoint_pins -group_path_count 3 -format full_clock_expanded -digits 1 >> $reports/5_eco1_paths.rpt
+
+# WHOLE BLOCK
+# The count flops moved clock pins between leaves of both trees, which
+# shifts the arrivals of the other registers there. Setup and hold are
+# checked on every path of the block, not only the patched ones.
+foreach {delay corner} {max SS min FF} {
+  set slack [worst_slack $delay $corner]
+  puts [format "ECO link errors: worst %s slack at %s in the block %.1f ps" \
+    [expr {$delay eq "max" ? "setup" : "hold"}] $corner $slack]
+  if {$slack < 0} {
+    flow_error "the block misses $delay timing at $corner by [expr {-$slack}] ps after the ECO"
+  }
+}
+
+# DRIVE
+# Every pin of a rerouted net keeps its slew under 250 ps at the slow
+# corner, well inside the library's limit, since only spare buffers could
+# mend it later. Clock nets are left to the tree's own check.
+set slew_bound 250.0
+if {[info exists ::env(ECO_SLEW_BOUND)]} {
+  set slew_bound $::env(ECO_SLEW_BOUND)
+}
+set worst_slew 0.0
+dict for {name net} $rerouted {
+  set net [[block] findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match clknet_* $name]} continue
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      flow_error "no slew at [get_full_name $pin]"
+    }
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew > $slew_bound} {
+      flow_error "[get_full_name $pin] on rerouted net $name has a slew of $slew ps, over $slew_bound ps"
+    }
+  }
+}
+puts [format "ECO link errors: worst slew on a rerouted signal net %.1f ps" $worst_slew]
 
 # RESULT
 set report [open $reports/5_eco1.rpt w]
@@ -403,47 +601,19 @@ foreach {kind name pins} $patch {
   lassign [center $inst] x y
   puts $report [format "%-12s %-6s %-24s %7.2f %7.2f" $name $kind [$inst getName] [microns $x] [microns $y]]
 }
+dict for {name before} $clock_loads {
+  puts $report [format "clock net %-28s %3d pins before, %3d after" $name $before [clock_load [[block] findNet $name]]]
+}
 set unscanned 0
 foreach {kind name pins} $patch {
   if {$kind eq "flop"} {
     incr unscanned
+    puts $report "unscanned [[dict get $mapped $name] getName]"
   }
 }
-set summary [format "ECO link errors: %d spares used from %d groups, %d nets rerouted, %d flops outside the scan chains" \
-  [expr {[llength $patch] / 3}] [dict size $used_groups] [dict size $touched] $unscanned]
+set summary [format "ECO link errors: %d spares used from %d groups, %d hold buffers, %d nets rerouted, %d flops outside the scan chains" \
+  [expr {[llength $patch] / 3 + $hold_buffers}] [dict size $used_groups] $hold_buffers [dict size $rerouted] $unscanned]
 puts $report $summary
 close $report
 puts $summary
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/5_eco1.spef
-read_spef -corner SS $build/5_eco1.spef
-read_spef -corner FF $build/5_eco1.spef
-report_stage_timing 5_eco1
-
-# PATCH TIMING
-# Setup at SS and hold at FF at every register that the patch feeds.
-set endpoints {}
-foreach {kind name pins} $patch {
-  if {$kind eq "flop"} {
-    lappend endpoints [dict get $mapped $name]/D
-  }
-}
-for {set bit 0} {$bit < 10} {incr bit} {
-  lappend endpoints [$read_flop($bit) getName]/D
-}
-set endpoints [get_pins $endpoints]
-foreach {delay corner} {max SS min FF} {
-  with_output_to_variable paths [list report_checks -path_delay $delay -corner $corner -to $endpoints -format end -digits 1]
-  if {![regexp {\s(-?[0-9.]+) \((?:VIOLATED|MET)\)} $paths -> slack]} {
-    flow_error "no $delay path reaches the patched registers"
-  }
-  puts [format "ECO link errors: worst %s slack at %s into the patched registers %.1f ps" \
-    [expr {$delay eq "max" ? "setup" : "hold"}] $corner $slack]
-  if {$slack < 0} {
-    flow_error "the patched registers miss $delay timing at $corner by [expr {-$slack}] ps"
-  }
-}
-report_checks -path_delay max -corner SS -to $endpoints -group_path_count 3 -format full_clock_expanded -digits 1 > $reports/5_eco1_paths.rpt
-report_checks -path_delay min -corner FF -to $endpoints -group_path_count 3 -format full_clock_expanded -digits 1 >> $reports/5_eco1_paths.rpt
 write_db $build/5_eco1.odb

@@ -3,4 +3,9 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.25 $::env(PNG)
+
+# The picture covers the die exactly, at 4 pixels a micron, so that marks
+# can be drawn on it from DEF coordinates.
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -resolution 0.25 -area [list 0 0 [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]] $::env(PNG)
