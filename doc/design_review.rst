@@ -9,7 +9,9 @@ specification. R1 to R16 come from the first reading and R17 to R22 from a
 second reading of the corrected plan. R23 came from writing tests for the
 mutants after RTL freeze, and R24 from the first detailed route. R25 to R32
 come from a reading of the clock gating plan of release 1.1 against the
-requirements alone. Each failing case became a test or a run, named in the
+requirements alone, and R33 to R40 from a reading of the spare cell plan and
+the revision 2 ECO plan of release 1.2 against the requirements alone, with
+each case run on the layouts of the first spare trials. Each failing case became a test or a run, named in the
 last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
@@ -300,3 +302,70 @@ runs/ yet.
      - The W register is left out of gate inference.
      - synthesis log (1,107 inferred gates, none on the W register);
        ``make gate-banks``
+   * - R33
+     - Spare flops hooked after the tree to leaves far from them hung on
+       long clock wires, and the ECO that moved them to hclk shifted the
+       base's hold by 7.7 ps on their old leaves.
+     - medium
+     - The spare flops are ordinary sinks of the clk_core tree, on free
+       sites among their tile's registers.
+     - plan trials s1 to s7; sign-off clock_tree and slack on runs 18
+       and 19
+   * - R34
+     - With the hookup of trial s6 the clock pins of spare flops slewed
+       126 ps at TT, over the clock slew limit.
+     - high
+     - As R33.
+     - sign-off clock_tree (run 18)
+   * - R35
+     - The floorplan check failed on the spare stage's DEF: 114 scan flops
+       were on no chain.
+     - medium
+     - The check reads 3_spares.def and lets flops named as spares stay off
+       the chains if their SI is on a tie cell. The 8 count flops of
+       revision 2 are outside the chains, and their stuck-at faults are not
+       reached by scan.
+     - ``make check-floorplan``, ``make check-floorplan-test`` (spare with
+       a floating SI, base flop off its chain); ECO report's unscanned list
+   * - R36
+     - The ECO found its endpoints by database handle, which a later round
+       could leave stale, so hold was checked on the wrong pins.
+     - medium
+     - Endpoints are found by instance name for every report.
+     - ``make eco-mend-test`` (mended and failing hold cases)
+   * - R37
+     - The ECO's hclk leaf choice had no bound: one leaf took five count
+       flops and 58 um of new clock wire.
+     - medium
+     - At most two count flops a leaf, within the middle 96% of the hclk
+       register arrivals. The ECO report lists each clock net's load before
+       and after, and the script checks setup and hold on every path of the
+       block, not only the patched ones.
+     - ECO report (run 19); sign-off clock_tree and slack on the ECO
+   * - R38
+     - The select net of 0x054 slewed 290 ps at SS on an INVx1 with nine
+       loads over 90 um, the ID select ran 80 um, and the base's h_rst net
+       went from 105 to 165 ps with the eight clear gates on it, which also
+       reaches a reset synchronizer.
+     - high
+     - The select is split over two inverters, the ID select and the clear
+       each drive through a spare BUFx4, and every pin of a rerouted signal
+       net must stay under 250 ps at SS.
+     - ``make eco-mend-test`` (slew bound of 100 ps must fail); sign-off
+       electrical on the ECO
+   * - R39
+     - The plan's spare figures were wrong: the group rule counts clock
+       gates with the flops (57 groups, 53 without), 37 tiles hold groups,
+       not 46, and utilization rises from 53.28% to 53.63%.
+     - low
+     - Corrected in the plan.
+     - spare stage log (run 18)
+   * - R40
+     - Only four groups stand within 30 um of the hrdata registers. The
+       ECO uses 12 groups and about 1,900 um of new wire, so a second change
+       in the AHB register file would find few spares near it.
+     - low
+     - Not fixed. The plan places spares by the logic's density, never for
+       one change, and a second change there would take spares further
+       away, with spare buffers for drive.
+     - ECO report (run 19)

@@ -860,12 +860,14 @@ Groups and places
 ~~~~~~~~~~~~~~~~~
 
 The spare stage runs after placement and before the clock tree. It cuts the
-core into tiles of 27 um (100 rows of 500 sites) and counts the placed flops
-of every unit in each tile. A tile with 20 flops or more gets one group for
-every 300 flops, rounded, and at least one. A tile with several groups
-splits its flops by x, and each group aims at the centroid of its share. On
-the release 1.1 placement this gives 57 groups in 46 tiles that hold flops.
-Tiles with fewer than 20 flops get none, and their flops are served by the
+core into tiles of 27 um (100 rows of 500 sites) and counts the placed
+sequential cells of every unit in each tile, which are the 13,994 flops and
+the 1,141 clock gates. A tile with 20 of them or more gets one group for
+every 300, rounded, and at least one. A tile with several groups splits its
+cells by x, and each group aims at the centroid of its share. On the release
+1.1 placement this gives 57 groups in 37 of the 42 tiles that hold
+sequential cells (53 groups if the clock gates were left out). The five
+tiles with fewer than 20 get none, and their flops are served by the
 neighbours' groups.
 
 Every flop must have a group within 36 um, which is the diagonal of a tile
@@ -916,8 +918,9 @@ TIELOx1            1       the group's tie
 =================  ======  ================================================
 
 A group covers 8.9 um of row, 2.41 um2. The 57 groups are 1,197 cells and
-137.1 um2, 1.46% of the 9,387 um2 of placed cells, and add 0.35 points to
-the utilization counted with the macros (53.6% to 54.0% of the core).
+137.1 um2, 1.48% of the 9,250 um2 of cells placed without them. Counted
+with the macros and without the tap cells, utilization rises by 0.35 points,
+from 53.28% to 53.63% of the core.
 
 Ties, flops and scan
 ~~~~~~~~~~~~~~~~~~~~
@@ -944,8 +947,41 @@ Costs
 ~~~~~
 
 The spares cost leakage, and their flops the clock power of 114 sinks at
-1.0 GHz. The clk_core leaves that take them slow by at most four loads. The
-release 1.2 base (run 18) measures these against release 1.1 (run 17).
+1.0 GHz, about 0.8% of the 14,000 flops. The tree builder clusters them like
+any register, so the tree grows by their share of sinks. The release 1.2
+base (run 18) measures these against release 1.1 (run 17).
+
+Trials
+~~~~~~
+
+The place of the spares and the way their flops join the tree were judged
+after the tree, before routing, at SS. The limits are 350 ps of insertion
+and 80 ps of skew on clk_core.
+
+======  ============================================  =========  ======  =========
+Trial   Spares and their flops                        Insertion  Skew    Result
+                                                      (ps)       (ps)
+======  ============================================  =========  ======  =========
+s1      legalized by the detailed placer, flops as    357.6      69.0    insertion
+        tree sinks                                                       over
+s2      legalized, flops hooked after the tree to     373.4      301.7   both over
+        the nearest register's clock net
+s3      free sites, flops hooked after the tree to    no leaf    --      no result
+        leaves that load no clock gate
+s4      free sites, leaves in the arrivals' middle    --         146.3   skew over
+        half
+s5      free sites, leaves between the 25th and       too few    --      no result
+        90th percentile of register arrivals          leaves
+s6      free sites, leaves in the middle 96%, at      336.8      54.8    126 ps of
+        most four flops a leaf                                           clock slew
+                                                                         at TT
+s7      free sites, flops as ordinary tree sinks      336.3      53.3    kept
+======  ============================================  =========  ======  =========
+
+The hookups of s2 to s6 put a spare flop on a leaf far from it, so its clock
+pin hung at the end of a long wire. s7 keeps them in their tiles, and the
+tree gives them leaves of their own kind. At FF, s7 has 196.4 ps of
+insertion and 32.6 ps of skew.
 
 Revision 2 ECO
 --------------
@@ -976,16 +1012,20 @@ read_old[9:0]       the net on D of u_ahb_regs.hrdata[9:0] in the base
 - The count is 8 spare flops, whose QN pins give its complement. The
   increment is a carry chain of NOR2 and INV stages. The carry in is the
   pulse ANDed with "not 255", from four NOR2, two NAND2 and one OAI21. Each
-  bit's sum is an XOR2 or XNOR2, and a NOR2 with h_rst clears it.
+  bit's sum is an XOR2 or XNOR2, and a NOR2 with h_rst clears it. h_rst
+  reaches the eight NOR2 through a spare BUFx4, so the base's h_rst net
+  gains one load.
 - A decoder of word, in NAND2 and NOR2, gives the selects of 0x054 and of
-  ID.
+  ID. The 0x054 select is inverted twice, for bits [3:0] and bits [7:4], and
+  the ID select drives through a spare BUFx4.
 - Bits [7:0] of the read value take the count ORed in when 0x054 is
   selected (INV and OAI21, or two NOR2 and an INV). Bit 8 is cleared and bit
   9 is set when ID is selected. The hrdata registers take the new value at
   their D pins.
 
-That is 8 flops and 73 gates: 31 NOR2, 18 INV, 9 NAND2, 7 OAI21, 4 XOR2 and
-4 XNOR2. NOR2 binds, at four a group, so the patch needs at least 8 groups.
+That is 8 flops and 76 gates: 31 NOR2, 19 INV, 9 NAND2, 7 OAI21, 4 XOR2, 4
+XNOR2 and 2 BUFx4. NOR2 binds, at four a group, so the patch needs at least 8
+groups.
 
 Mapping and routing
 ~~~~~~~~~~~~~~~~~~~
@@ -993,15 +1033,28 @@ Mapping and routing
 - Each gate takes the nearest free spare of its kind to the mean place of
   what its signals already reach, in the order of the patch. Two more passes
   move each gate to the spare nearest its neighbours once all are mapped.
-- The count's flops leave their clk_core leaves for the leaf net of the
-  nearest register that the hclk pin reaches through buffers alone. The
-  other used spares keep their places and masters.
+- The count's flops leave their clk_core leaves for the nearest hclk leaf
+  net, one that a tree buffer drives, that loads registers and no buffer,
+  and that the hclk pin reaches through buffers alone. Only leaves whose
+  arrival lies within the middle 96% of the hclk registers' arrivals are
+  taken, at most two count flops a leaf, so that no count flop becomes the
+  earliest or latest hclk sink. A first trial took the leaf of the nearest
+  hclk register without that band and gave 87.5 ps of hclk skew. The other
+  used spares keep their places and masters.
 - Every net whose pins change is listed. Its wires are removed, and the
   router draws the listed nets again between an incremental global route and
   a detailed route. Fillers and every base cell stay where they are.
-- The script reports setup at SS and hold at FF at every register that the
-  patch feeds and stops on a miss. A hold or drive fault is mended by a free
-  spare buffer in the same script, never by a base-layer change.
+- A net that the detailed router leaves with a violation loses its wires
+  and is routed once more, and the script stops if any remain.
+- The script checks setup at SS and hold at FF at every register that the
+  patch feeds, and then on every path of the block, because the count flops
+  change the loads of clock leaves on both trees. A patched register with
+  less than 5 ps of hold gets a free spare BUFx2 in front of its D pin, in
+  up to three rounds. Every pin of a rerouted signal net must keep its slew
+  under 250 ps at SS. A miss stops the script, and is never mended by a
+  base-layer change.
+- The script's report lists each gate's spare and place, the clock nets
+  whose loads changed, and the spare flops that no scan chain holds.
 
 Checks
 ~~~~~~
