@@ -494,16 +494,19 @@ picture: eco-layout
 	marks="$$(python3 scripts/spare_marks.py $(ECO_BUILD)/6_final.def --used $(ECO_BUILD)/reports/5_eco1.rpt)" && \
 		eval convert $(ECO_BUILD)/reports/routed_full.png $$marks -resize 640x -colors 128 doc/img/routed.png
 
-# The hold mending and the drive check of the ECO, on scratch copies: a
+# The hold mending and the drive checks of the ECO, on scratch copies: a
 # margin that the routed patch misses must be met with spare buffers, one
 # that no spare buffer can meet must stop the script, and so must a slew
-# bound under the patch's worst slew.
+# bound under the patch's worst slew or a clock slew bound that no spare
+# clock buffer can meet.
 ECO_TEST := $(BUILD)/eco-test
 eco-mend-test: finish
-	@mkdir -p $(ECO_TEST)/mended/reports $(ECO_TEST)/short/reports $(ECO_TEST)/slew/reports
+	@mkdir -p $(ECO_TEST)/mended/reports $(ECO_TEST)/short/reports $(ECO_TEST)/slew/reports $(ECO_TEST)/clock/reports
+	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/clock ECO_CLOCK_SLEW_BOUND=10 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/clock.log 2>&1; test $$? -eq 1
+	grep "FLOW ERROR: 8 count flops still slew over 10 ps at their clock pins after two rounds\|FLOW ERROR: the spares of kind buf4 are used up" $(ECO_TEST)/clock.log
 	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/slew ECO_SLEW_BOUND=100 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/slew.log 2>&1; test $$? -eq 1
 	grep "FLOW ERROR: .* on rerouted net .* has a slew of .* ps, over 100 ps" $(ECO_TEST)/slew.log
-	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/mended ECO_HOLD_MARGIN=70 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/mended.log 2>&1 || (tail -30 $(ECO_TEST)/mended.log; exit 1)
+	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/mended ECO_HOLD_MARGIN=85 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/mended.log 2>&1 || (tail -30 $(ECO_TEST)/mended.log; exit 1)
 	grep "ECO link errors: hold buffer spare_.*_buf2_" $(ECO_TEST)/mended.log
 	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/short ECO_HOLD_MARGIN=1000 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/short.log 2>&1; test $$? -eq 1
 	grep "FLOW ERROR: .* patched registers still miss the hold margin of 1000 ps after three rounds\|FLOW ERROR: the spares of kind buf2 are used up" $(ECO_TEST)/short.log

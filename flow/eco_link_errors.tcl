@@ -300,12 +300,19 @@ proc clock_root {net} {
   return ""
 }
 
+# The count flops' clock pins may slew no more than the worst hclk register
+# of the base, which the sign-off's clock slew limit already passed.
 set arrivals {}
+set hclk_slew 0.0
 foreach pin [all_registers -clock hclk -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival ne ""} {
     lappend arrivals $arrival
   }
+  set hclk_slew [expr {max($hclk_slew, [get_property $pin slew_max])}]
+}
+if {[info exists ::env(ECO_CLOCK_SLEW_BOUND)]} {
+  set hclk_slew $::env(ECO_CLOCK_SLEW_BOUND)
 }
 set arrivals [lsort -real $arrivals]
 set early_bound [lindex $arrivals [expr {[llength $arrivals] / 50}]]
@@ -333,7 +340,7 @@ foreach net [[block] getNets] {
   set pin_name [string map {[ \\[ ] \\]} [[$first getInst] getName]]/[[$first getMTerm] getName]
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
   if {$arrival < $early_bound || $arrival > $late_bound} continue
-  lappend hclk_leaves [list $net $first]
+  lappend hclk_leaves [list $net $registers]
 }
 if {![llength $hclk_leaves]} {
   flow_error "no hclk leaf lies within the registers' arrivals"
@@ -347,13 +354,15 @@ proc nearest_hclk_net {inst} {
   lassign [center $inst] x y
   set best ""
   foreach leaf $::hclk_leaves {
-    lassign $leaf net first
+    lassign $leaf net registers
     if {[dict exists $::leaf_use [$net getName]] && [dict get $::leaf_use [$net getName]] >= $::leaf_limit} continue
-    lassign [center [$first getInst]] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    foreach register $registers {
+      lassign [center [$register getInst]] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
@@ -503,6 +512,57 @@ proc data_pin {inst} {
   return [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/D]
 }
 
+# CLOCK SLEW
+# A count flop whose clock pin slews more than the worst hclk register of
+# the base gets a leaf of its own: the nearest free spare BUFx4, fed from
+# the net that drives its leaf's buffer, so that the spare stands in for a
+# leaf buffer and the flop's clock arrives with the other leaves'.
+set clock_buffers 0
+for {set round 0} {1} {incr round} {
+  read_parasitics
+  set slow {}
+  foreach {kind name pins} $patch {
+    if {$kind ne "flop"} continue
+    set inst [dict get $mapped $name]
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    puts [format "ECO link errors: %s clock slew %.1f ps, base hclk registers at most %.1f ps" [$inst getName] $slew $hclk_slew]
+    if {$slew > $hclk_slew} {
+      lappend slow $inst
+    }
+  }
+  if {![llength $slow]} break
+  if {$round == 2} {
+    flow_error "[llength $slow] count flops still slew over $hclk_slew ps at their clock pins after two rounds"
+  }
+  global_route -start_incremental
+  foreach inst $slow {
+    set buffer [take_spare buf4 [center $inst]]
+    $buffer setDoNotTouch 0
+    regexp {^(spare_[0-9]+)_} [$buffer getName] -> group
+    set tie_net [[block] findNet ${group}_tie_lo]
+    $tie_net setDoNotTouch 0
+    touch $tie_net
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set local [odb::dbNet_create [block] eco1_clock_[incr clock_buffers]]
+    $local setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $local
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $local
+    touch $leaf
+    touch $local
+    dict set used_groups $group 1
+    puts "ECO link errors: clock buffer [$buffer getName] in front of [$inst getName]/CLK"
+  }
+  route_touched
+}
 set hold_buffers 0
 for {set round 0} {1} {incr round} {
   read_parasitics
@@ -611,8 +671,8 @@ foreach {kind name pins} $patch {
     puts $report "unscanned [[dict get $mapped $name] getName]"
   }
 }
-set summary [format "ECO link errors: %d spares used from %d groups, %d hold buffers, %d nets rerouted, %d flops outside the scan chains" \
-  [expr {[llength $patch] / 3 + $hold_buffers}] [dict size $used_groups] $hold_buffers [dict size $rerouted] $unscanned]
+set summary [format "ECO link errors: %d spares used from %d groups, %d hold buffers, %d clock buffers, %d nets rerouted, %d flops outside the scan chains" \
+  [expr {[llength $patch] / 3 + $hold_buffers + $clock_buffers}] [dict size $used_groups] $hold_buffers $clock_buffers [dict size $rerouted] $unscanned]
 puts $report $summary
 close $report
 puts $summary
