@@ -175,7 +175,8 @@ and drops lane words until the next FRAME_START:
   ROW_START payload with bits [15:13] set;
 - ROW_START with an index other than the next row, a pixel pair outside a
   row or beyond WIDTH/2 pairs, ROW_START before the row before it is
-  complete, or ROW_TIME that does not follow FRAME_START directly;
+  complete, or ROW_TIME other than as the first word after FRAME_START
+  that is not IDLE;
 - FRAME_END before HEIGHT complete rows (a truncated frame);
 - FRAME_START during a frame (the frame in progress is aborted, and the new
   FRAME_START is taken).
@@ -727,8 +728,9 @@ LINK_OVERFLOW. Neither a core nor a link reset raises a link error itself,
 because the stream controller drops words after it until the next FRAME_START.
 
 A read of LINK_ERRORS whose address phase is in the first hclk cycle after the
-hclk domain leaves reset gets the ERROR response above, and one in the next
-cycle returns 0. The other resets leave the AHB port alone, so a read in the
+hclk domain leaves reset (its address sampled on the third rising hclk edge
+after hrst_n rises) gets the ERROR response above, and one in the next cycle
+returns 0. The other resets leave the AHB port alone, so a read in the
 first cycle after one of them ends is answered with OKAY and the count.
 
 Where requests meet
