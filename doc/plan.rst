@@ -1041,6 +1041,11 @@ Mapping and routing
   earliest or latest hclk sink. A first trial took the leaf of the nearest
   hclk register without that band and gave 87.5 ps of hclk skew. The other
   used spares keep their places and masters.
+- A count flop whose clock pin slews more than the worst hclk register of
+  the base (52.7 ps at SS) gets a leaf of its own. The nearest free spare
+  BUFx4 is fed from the net that drives its leaf's buffer and drives the
+  flop alone, so it stands in for a leaf buffer and the flop's clock
+  arrives with the other leaves'.
 - Every net whose pins change is listed. Its wires are removed, and the
   router draws the listed nets again between an incremental global route and
   a detailed route. Fillers and every base cell stay where they are.
@@ -1055,6 +1060,25 @@ Mapping and routing
   base-layer change.
 - The script's report lists each gate's spare and place, the clock nets
   whose loads changed, and the spare flops that no scan chain holds.
+
+The count flops' clock was judged after the ECO's route, at SS, against
+80 ps of hclk skew and the sign-off's 60 ps clock slew at TT.
+
+======  ==============================================  =========  ============
+Trial   Count flop clocks                               hclk skew  Result
+                                                        (ps)
+======  ==============================================  =========  ============
+e1      leaf of the nearest hclk register               87.5       skew over
+e2      banded leaves, at most two flops a leaf         23.1       61.9 ps of
+                                                                   clock slew
+                                                                   at TT
+e3      as e2, a spare BUFx4 on the leaf for each of    85.9       skew over
+        the four slow flops
+e4      as e2, at most four flops a leaf, one spare     68.0       least margin
+        BUFx4 on the leaf
+e5      as e2, a spare BUFx4 on the leaf's parent net   31.0       kept
+        for each of the four slow flops
+======  ==============================================  =========  ============
 
 Checks
 ~~~~~~

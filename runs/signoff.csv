@@ -2,17 +2,17 @@ name,figure,value
 bayonne_me,bench_block_cycles,518
 bayonne_me,bench_prediction_latency,16
 bayonne_me,bench_sad_columns,1
-bayonne_me,cell_area_um2,10134.1
+bayonne_me,cell_area_um2,10189.3
 bayonne_me,core_area_um2,39501.7
 bayonne_me,die_area_um2,40382.7
 bayonne_me,excepted_endpoints,14827
 bayonne_me,exceptions,17
-bayonne_me,hold_slack_ns,0.011167
-bayonne_me,logic_power_mw,12.0938
+bayonne_me,hold_slack_ns,0.009162
+bayonne_me,logic_power_mw,12.6448
 bayonne_me,max_delays_ns,4.75
 bayonne_me,period_ns,1
-bayonne_me,power_mw,31.2562
-bayonne_me,setup_slack_ns,0.038372
+bayonne_me,power_mw,31.8072
+bayonne_me,setup_slack_ns,0.040518
 bayonne_me,synth_cells,49522
 bayonne_me,timed_endpoints,61498
-bayonne_me,wire_length_um,444136
+bayonne_me,wire_length_um,443212
