@@ -9,12 +9,14 @@ and scan on the south edge. What each port does is specified in the
 interface specification. These notes give what the chip must provide around
 the block and what it cannot read from the hand-off views.
 
-Figures are those of the release 1.1 layout (run 16, built again from a
-clean checkout in run 17), which the committed views were built from.
-Release 1.1 gates the clocks of the SRAMs and of the register banks inside
-the block. Its ports, registers and behaviour are those of release 1.0, and
-so are the outline, the routing over the block and the supply straps. Some
-pins moved along their edge, and the figures below changed with it.
+The committed views are revision 2 of the block, release 1.2: the layout
+of the revision 2 ECO (run 19), made in metal alone on the routed base of
+release 1.2 (run 18), which carries spare cells. Revision 2 adds the
+read-only register LINK_ERRORS at 0x054 and reads version 2 in ID, as the
+interface specification states. Its ports, pins, outline, routing over the
+block and supply straps are those of release 1.1, whose views stand at that
+release's commit. Figures below are revision 2's unless a column says
+otherwise.
 
 Pins
 ----
@@ -92,9 +94,9 @@ trees against it.
 ========  ======================  ======================
 Clock     Insertion at SS (ps)    Insertion at FF (ps)
 ========  ======================  ======================
-clk_core  331                     196
-fwd_clk   105                     61
-hclk      190                     112
+clk_core  336                     196
+fwd_clk   102                     60
+hclk      198                     120
 ========  ======================  ======================
 
 Each SRAM clock pin and most register banks sit behind a clock gate, which
@@ -308,19 +310,24 @@ Chain  Clock     Flops
 =====  ========  =====
 
 The order of the flops in each chain is in the build's scan chain report
-(build/bayonne_me/reports/3_scan_chains.rpt).
+(build/bayonne_me/reports/3_scan_chains.rpt). Revision 2's ECO keeps the
+chains of the base. Its 8 LINK_ERRORS count flops are spare scan flops
+outside the chains, with SI tied low and SE on scan_en, so a tester cannot
+load or observe them. They are listed in the ECO's report
+(build/bayonne_me_eco1/reports/5_eco1.rpt).
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final layout into
-build/bayonne_me/views. The LEF, the six timing models and the two SDCs are
-committed in views/ (``make views-update`` copies them there), and the
-sign-off's rebuilt check fails when they differ from the ones just built.
-The GDS, netlist and SPEF stay build products. Two runs of ``make views`` on
-the layout of run 09 gave the same bytes in every committed file, and the
-release build's views equal the committed ones (the rebuilt check of runs 12
-and 13).
+``make eco-layout`` builds revision 2's views from the ECO's final layout
+into build/bayonne_me_eco1/views, and ``make views`` builds the base's into
+build/bayonne_me/views. The LEF, the six timing models and the two SDCs of
+revision 2 are committed in views/ (``make eco-views-update`` copies them
+there), and the ECO sign-off's rebuilt check fails when they differ from the
+ones just built. The GDS, netlist and SPEF stay build products. Two runs of
+``make views`` on the layout of run 09 gave the same bytes in every
+committed file, and the release builds' views equal the committed ones (the
+rebuilt check of runs 12, 13, 17 and 20).
 
 ==========================  ==========================================  ===============================================
 View                        Made by                                     Checked by
@@ -381,13 +388,13 @@ the project's constraints.
 =====================================  ====================  ====================
 Check                                  func                  shift
 =====================================  ====================  ====================
-Worst setup at SS, constraints and     29.030 ps both        4,757.691 ps both
+Worst setup at SS, constraints and     32.224 ps both        4,751.951 ps both
 hand-off SDC
-Worst hold at SS, constraints and      23.036 ps both        23.036 ps both
+Worst hold at SS, constraints and      24.902 ps both        28.496 ps both
 hand-off SDC
 Ports whose slacks agree               all 617               all 617
-FF clock-to-output, largest share of   56% (axi_awqos[0],    56% (axi_awqos[0],
-SS                                     201.1 against 358.1)  201.1 against 358.1)
+FF clock-to-output, largest share of   56% (axi_arlen[5],    56% (axi_arlen[5],
+SS                                     210.1 against 373.1)  210.1 against 373.1)
 =====================================  ====================  ====================
 
 The SRAMs have no layout in the kit and stand in the GDS as outlines only.

@@ -16,3 +16,20 @@ bayonne_me,setup_slack_ns,0.040518
 bayonne_me,synth_cells,49522
 bayonne_me,timed_endpoints,61498
 bayonne_me,wire_length_um,443212
+bayonne_me_eco1,bench_block_cycles,518
+bayonne_me_eco1,bench_prediction_latency,16
+bayonne_me_eco1,bench_sad_columns,1
+bayonne_me_eco1,cell_area_um2,10189.3
+bayonne_me_eco1,core_area_um2,39501.7
+bayonne_me_eco1,die_area_um2,40382.7
+bayonne_me_eco1,excepted_endpoints,14851
+bayonne_me_eco1,exceptions,17
+bayonne_me_eco1,hold_slack_ns,0.010602
+bayonne_me_eco1,logic_power_mw,12.6474
+bayonne_me_eco1,max_delays_ns,4.75
+bayonne_me_eco1,period_ns,1
+bayonne_me_eco1,power_mw,31.8097
+bayonne_me_eco1,setup_slack_ns,0.040626
+bayonne_me_eco1,synth_cells,49791
+bayonne_me_eco1,timed_endpoints,61514
+bayonne_me_eco1,wire_length_um,445485
