@@ -213,6 +213,24 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 21,932
+   * - 18
+     - release 1.2 base, spare cells on free sites before the tree
+     - whole sign-off: SIGNOFF PASS, figures recorded
+     - +40.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 21,987
+   * - 19
+     - release 1.2 revision 2, metal-only ECO on run 18's layout
+     - whole sign-off with frozen base layers: SIGNOFF PASS, figures recorded
+     - +40.6
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 21,987
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
