@@ -362,7 +362,7 @@ runs/ yet.
      - spare stage log (run 18)
    * - R40
      - Only four groups stand within 30 um of the hrdata registers. The
-       ECO uses 12 groups and about 1,900 um of new wire, so a second change
+       ECO uses 12 groups and about 2,000 um of new wire, so a second change
        in the AHB register file would find few spares near it.
      - low
      - Not fixed. The plan places spares by the logic's density, never for

@@ -231,6 +231,15 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 21,987
+   * - 20
+     - release 1.2, base and revision 2 from a clean checkout
+     - whole sign-off of both with the release bars: SIGNOFF PASS at both
+     - +40.5, +40.6
+     - 0
+     - +9.2, +10.6
+     - 0
+     - 0
+     - 21,987
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
