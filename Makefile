@@ -2,11 +2,7 @@ TOP := bayonne_me
 .DEFAULT_GOAL := all
 BUILD := build/$(TOP)
 
-# The base layout, or with LAYOUT=eco1 and its own BUILD, the ECO on the
-# base's final database.
-LAYOUT ?= base
-BASE_BUILD := build/$(TOP)
-DESIGN_JSON ?= design.json
+DESIGN_JSON := design.json
 THREADS := 6
 
 # PLATFORM
@@ -161,23 +157,7 @@ $(BUILD)/5_3_shift_eco.odb: $(STAMPS)/eco_shift
 eco: $(BUILD)/5_3_shift_eco.odb
 
 # EXTRACTION AND RESULTS
-ifeq ($(LAYOUT),base)
 FINAL_FROM := $(BUILD)/5_3_shift_eco.odb
-else
-FINAL_FROM := $(BUILD)/5_eco1.odb
-
-# REVISION 2 ECO
-# The ECO starts from the base's final database, which the base's own make
-# call builds first.
-$(STAMPS)/eco1: $(BASE_BUILD)/6_final.odb FORCE
-	@mkdir -p $(STAMPS)
-	@$(stamp) $@ $< flow/setup.tcl flow/eco_link_errors.tcl $(FUNC_SDC) tools/flow.mk
-
-$(BUILD)/5_eco1.odb: $(STAMPS)/eco1
-	@mkdir -p $(LOGS) $(BUILD)/reports
-	ECO_BASE=$(BASE_BUILD) $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(LOGS)/5_eco1.log 2>&1 || (tail -30 $(LOGS)/5_eco1.log; exit 1)
-	@grep "^ECO\|^TIMING" $(LOGS)/5_eco1.log
-endif
 
 $(STAMPS)/finish: $(FINAL_FROM) FORCE
 	@$(stamp) $@ $< $(FINISH_SCRIPTS) $(FUNC_SDC) tools/flow.mk
@@ -291,7 +271,7 @@ views-test: $(BUILD)/3_place.odb
 # Scan shift through every chain and the four-state reset run, on the final
 # netlist, each with its bad case.
 gate-sims: $(BUILD)/6_final.odb
-	$(MAKE) -s scan-sim scan-sim-test reset-sim reset-sim-test NETLIST=$(BUILD)/6_final.v CHAINS=$(BASE_BUILD)/reports/3_scan_chains.rpt
+	$(MAKE) -s scan-sim scan-sim-test reset-sim reset-sim-test NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/reports/3_scan_chains.rpt
 
 # SCAN ENABLE
 # The shift mode drops the hold check at scan flops' D pins, which holds only
@@ -332,13 +312,9 @@ measure-test:
 		--expect-fail "cannot read the report"
 
 # PER-LANE SKEW REPORT
-# The hand-off copy is a generated file, rewritten from the ECO's measurement
-# reports on every call. The base's stays in its build.
-ifeq ($(LAYOUT),base)
-LANE_REPORT := $(BUILD)/reports/$(TOP)_lanes.rpt
-else
+# The hand-off copy is a generated file, rewritten from the measurement
+# reports on every call.
 LANE_REPORT := views/$(TOP)_lanes.rpt
-endif
 
 .PHONY: lanes lanes-test
 lanes: $(MEASURE_REPORTS)
@@ -414,25 +390,17 @@ ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds
 CI_JOBS := 10
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-signoff ci-flow ci-eco
+	$(MAKE) -j 2 --output-sync=target ci-signoff ci-flow
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff-ci
-
-# The revision 2 sources, patched in a copy, with their bench.
-ci-eco: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(ECO_BUILD)/signoff-ci
 
 # The whole sign-off on the final layout, in its own folder. SIGNOFF_ARGS
 # takes --record or --release.
 SIGNOFF_ARGS ?=
 
-# Both levels run even if the first fails, and either failure fails the call.
-signoff: layout views eco-layout eco-mend-test
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+signoff: layout views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 
 # CLOCK GATE BANKS
 # Gates, gated flops and load fractions by unit, from the final netlist and
@@ -449,64 +417,12 @@ gate-banks-test:
 clean:
 	rm -rf $(BUILD)
 
-# ECO 1: LINK_ERRORS AND ID VERSION 2
-# The change is made on a patched copy of the frozen sources. Its synthesis
-# is the reference for the ECO's equivalence, and its bench runs the new test
-# beside the old ones.
-ECO_NAME := eco1
-ECO_BUILD := build/$(TOP)_$(ECO_NAME)
-ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TESTS := $(wildcard eco/tb/*)
-ECO_BENCH_FILES ?=
-ECO_BENCH_RUNS ?=
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
-ECO_MAKE = $(MAKE) LAYOUT=$(ECO_NAME) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json
-
-$(ECO_BUILD)/design.json: design.json $(ECO_PATCHES) $(ECO_TESTS) scripts/eco_design.py $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv)
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	$(if $(ECO_TESTS),cp $(ECO_TESTS) $(ECO_SOURCES)/tb/)
-	python3 scripts/eco_design.py design.json $(ECO_SOURCES) --bench-inc tb $(foreach file,$(ECO_BENCH_FILES),--bench-file $(file)) \
-		$(foreach run,$(ECO_BENCH_RUNS),--plusargs +test=$(run)) --output $@
-
-.PHONY: ci-eco eco-sources eco-synth eco-layout eco-views-update eco-mend-test picture
-eco-sources: $(ECO_BUILD)/design.json
-
-eco-synth: eco-sources
-	$(ECO_MAKE) synth
-
-# The ECO's layout with its measurements, gate-level runs and views.
-eco-layout: finish eco-sources
-	$(ECO_MAKE) synth layout views
-
-# The hand-off is revision 2: views/ takes the ECO's views.
-eco-views-update: eco-layout
-	$(ECO_MAKE) views-update
-
 # LAYOUT PICTURE
-# The ECO's routed layout with its spare groups boxed: white where the ECO
-# used a cell, yellow where it used none. The picture is committed.
-picture: eco-layout
-	LEFS="$(FLOW_LEFS)" DEF=$(ECO_BUILD)/6_final.def PNG=$(ECO_BUILD)/reports/routed_full.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit scripts/layout_picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || (tail -30 $(ECO_BUILD)/logs/picture.log; exit 1)
-	marks="$$(python3 scripts/spare_marks.py $(ECO_BUILD)/6_final.def --used $(ECO_BUILD)/reports/5_eco1.rpt)" && \
-		eval convert $(ECO_BUILD)/reports/routed_full.png $$marks -resize 640x -colors 128 doc/img/routed.png
-
-# The hold mending and the drive checks of the ECO, on scratch copies: a
-# margin that the routed patch misses must be met with spare buffers, one
-# that no spare buffer can meet must stop the script, and so must a slew
-# bound under the patch's worst slew or a clock slew bound that no spare
-# clock buffer can meet.
-ECO_TEST := $(BUILD)/eco-test
-eco-mend-test: finish
-	@mkdir -p $(ECO_TEST)/mended/reports $(ECO_TEST)/short/reports $(ECO_TEST)/slew/reports $(ECO_TEST)/clock/reports
-	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/clock ECO_CLOCK_SLEW_BOUND=10 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/clock.log 2>&1; test $$? -eq 1
-	grep "FLOW ERROR: 8 count flops still slew over 10 ps at their clock pins after two rounds\|FLOW ERROR: the spares of kind buf4 are used up" $(ECO_TEST)/clock.log
-	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/slew ECO_SLEW_BOUND=100 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/slew.log 2>&1; test $$? -eq 1
-	grep "FLOW ERROR: .* on rerouted net .* has a slew of .* ps, over 100 ps" $(ECO_TEST)/slew.log
-	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/mended ECO_HOLD_MARGIN=85 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/mended.log 2>&1 || (tail -30 $(ECO_TEST)/mended.log; exit 1)
-	grep "ECO link errors: hold buffer spare_.*_buf2_" $(ECO_TEST)/mended.log
-	ECO_BASE=$(BUILD) BUILD=$(ECO_TEST)/short ECO_HOLD_MARGIN=1000 $(RUN_LAYOUT) flow/eco_link_errors.tcl > $(ECO_TEST)/short.log 2>&1; test $$? -eq 1
-	grep "FLOW ERROR: .* patched registers still miss the hold margin of 1000 ps after three rounds\|FLOW ERROR: the spares of kind buf2 are used up" $(ECO_TEST)/short.log
+# The routed layout with its spare groups boxed in yellow. The picture is
+# committed.
+.PHONY: picture
+picture: $(BUILD)/6_final.odb
+	LEFS="$(FLOW_LEFS)" DEF=$(BUILD)/6_final.def PNG=$(BUILD)/reports/routed_full.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -30 $(LOGS)/picture.log; exit 1)
+	marks="$$(python3 scripts/spare_marks.py $(BUILD)/6_final.def)" && \
+		eval convert $(BUILD)/reports/routed_full.png $$marks -resize 640x -colors 128 doc/img/routed.png

@@ -310,20 +310,18 @@ Chain  Clock     Flops
 =====  ========  =====
 
 The order of the flops in each chain is in the build's scan chain report
-(build/bayonne_me/reports/3_scan_chains.rpt). Revision 2's ECO keeps the
-chains of the base. Its 8 LINK_ERRORS count flops are spare scan flops
-outside the chains, with SI tied low and SE on scan_en, so a tester cannot
-load or observe them. They are listed in the ECO's report
-(build/bayonne_me_eco1/reports/5_eco1.rpt).
+(build/bayonne_me/reports/3_scan_chains.rpt). In the ECO of release 1.2
+the 8 LINK_ERRORS count flops were spare scan flops outside the chains. From
+release 2.0 on, revision 2 is in the RTL and those flops are ordinary scan
+flops in the chains.
 
 Hand-off views
 --------------
 
-``make eco-layout`` builds revision 2's views from the ECO's final layout
-into build/bayonne_me_eco1/views, and ``make views`` builds the base's into
-build/bayonne_me/views. The LEF, the six timing models and the two SDCs of
-revision 2 are committed in views/ (``make eco-views-update`` copies them
-there), and the ECO sign-off's rebuilt check fails when they differ from the
+``make views`` builds the views from the final layout into
+build/bayonne_me/views. The LEF, the six timing models and the two SDCs are
+committed in views/ (``make views-update`` copies them there), and the
+sign-off's rebuilt check fails when they differ from the
 ones just built. The GDS, netlist and SPEF stay build products. Two runs of
 ``make views`` on the layout of run 09 gave the same bytes in every
 committed file, and the release builds' views equal the committed ones (the

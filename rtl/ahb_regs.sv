@@ -265,6 +265,18 @@ module ahb_regs
     end
   end
 
+  // LINK ERROR COUNT
+  // Each batch of events that carries LINK_ERROR counts once, up to 255.
+  logic [7:0] link_errors;
+
+  always_ff @(posedge hclk) begin
+    if (h_rst) begin
+      link_errors <= '0;
+    end else if (events[EV_LINK_ERROR] && link_errors != 8'hFF) begin
+      link_errors <= link_errors + 8'd1;
+    end
+  end
+
   // READ DATA
   logic [31:0] read_value;
 
@@ -283,6 +295,7 @@ module ahb_regs
       REG_BASE1[11:2]: read_value[27:0] = base1;
       REG_BASE2[11:2]: read_value[27:0] = base2;
       REG_RING_STATUS[11:2]: read_value = {8'd0, ois_count, 8'd0, gyro_count};
+      REG_LINK_ERRORS[11:2]: read_value[7:0] = link_errors;
       default: read_value = '0;
     endcase
   end

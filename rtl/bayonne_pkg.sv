@@ -55,8 +55,9 @@ package bayonne_pkg;
   localparam logic [11:0] REG_OIS_W0 = 12'h048;
   localparam logic [11:0] REG_OIS_W1 = 12'h04C;
   localparam logic [11:0] REG_RING_STATUS = 12'h050;
+  localparam logic [11:0] REG_LINK_ERRORS = 12'h054;
   localparam logic [15:0] ID_CODE = 16'hBA7E;
-  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [7:0] ID_VERSION = 8'h02;
 
   // STATUS EVENTS
   localparam int EV_FRAME_DONE = 0;

@@ -1,13 +1,25 @@
 include = ["signoff/bayonne_me.limits.toml", "signoff/bayonne_me.common.toml"]
 design = "design.json"
 
-# The base of release 1.2: release 1.1 with spare cells, from which the
-# revision 2 ECO starts. The hand-off views are the ECO's, so they are
-# compared in signoff/bayonne_me_eco1.toml.
 [vars]
 layout = "build/bayonne_me/6_final"
+views = "build/bayonne_me/views"
 
 [files]
 synth = "build/bayonne_me/synth/synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# HAND-OFF VIEWS
+# make views writes them into the build, and make views-update commits them.
+[[rebuilt]]
+committed = "views/bayonne_me.lef"
+built = "$views/bayonne_me.lef"
+
+[[rebuilt]]
+committed = "views/bayonne_me_*.lib"
+built = "$views/bayonne_me_*.lib"
+
+[[rebuilt]]
+committed = "views/bayonne_me_*.sdc"
+built = "$views/bayonne_me_*.sdc"

@@ -17,29 +17,20 @@ The picture is the routed layout of release 1.2, revision 2 (runs 19 and
 spare cell groups: white where the revision 2 ECO used a cell, yellow where
 it used none.
 
-## Status: release 1.2 (revision 2)
+## Status: release 1.2 signed off, release 2.0 in work
 
-Release 1.2 is **signed off**. It has two parts, built one on the other from
-the same checkout:
+Main is moving to release 2.0, a 1.1 GHz grade of the block in the same
+outline and pins, with revision 2 (LINK_ERRORS at 0x054, ID version 2) now
+in the RTL and its test in the testbench. Nothing of 2.0 is signed off yet,
+and the table below still gives release 1.2's figures.
 
-- The **base**: the RTL and flow of release 1.1 with 57 groups of spare
-  cells placed on free sites before the clock tree (`doc/plan.rst`, "Spare
-  cells"). Its own sign-off configuration is `signoff/bayonne_me.toml`.
-- **Revision 2**, the hand-off: a metal-only ECO on the base's routed
-  database that adds the read-only register LINK_ERRORS at 0x054 and reads
-  ID version 2 (`doc/interface.rst`). The RTL change is `eco/rtl.patch`,
-  applied to a copy, and the ECO stage (`flow/eco_link_errors.tcl`) rewires
-  88 spare cells and routes only the touched nets. Its configuration,
-  `signoff/bayonne_me_eco1.toml`, freezes the base layers, pins and outline
-  and allows no base cell added, removed, moved or resized.
-
-Both are signed off with the release bars. A clean checkout of commit
-f3c91ef, next to the locked limits, ran `make signoff
-SIGNOFF_ARGS=--release`, which built the base from synthesis and the ECO on
-it, and ended in SIGNOFF PASS for the base (29 checks) and for revision 2
-(31 checks, frozen and the rebuilt views among them), with every figure
-equal to the recorded runs 18 and 19 (run 20, `runs/20-release-1.2.rst`).
-No target is missed, so no item is listed as pending.
+Release 1.2 is **signed off**. It had two parts: the base, the RTL and flow
+of release 1.1 with 57 groups of spare cells, and revision 2, a metal-only
+ECO on the base's routed database made from a patch to a copy of the RTL. A
+clean checkout of commit f3c91ef, next to the locked limits, ran `make
+signoff SIGNOFF_ARGS=--release` and ended in SIGNOFF PASS for the base (29
+checks) and for revision 2 (31 checks), with every figure equal to the
+recorded runs 18 and 19 (run 20, `runs/20-release-1.2.rst`).
 
 | Target | Limit | Release 1.2 revision 2 (ECO) | Release 1.2 base | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|---|
@@ -81,10 +72,11 @@ release 1.0's those of commit 0ad85b9 and run 13 (`runs/13-release.rst`).
 
 To rebuild a release, check out its commit in a clean folder next to the
 locked limits and run `make signoff SIGNOFF_ARGS=--release` there: release
-1.2 at f3c91ef (builds the base, then the ECO on it, and signs off both),
+1.2 and its revision 2 ECO at f3c91ef (builds the base, then the ECO on it,
+and signs off both),
 release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
 
-### Closed
+### Closed in release 1.2
 
 - Every sign-off check on the base and on revision 2, with the locked
   limits: lock, design, bench, coverage, mutants, gate-level simulation,
@@ -98,20 +90,20 @@ release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
 - The spare plan (`doc/plan.rst`, "Spare cells" and "Revision 2 ECO") and
   its review, findings R33 to R40 (`doc/design_review.rst`), each with its
   test or run.
-- The revision 2 bench (`eco/bench.patch`, `eco/tb/link_error_count.svh`):
+- The revision 2 bench (now in `tb/`, with `tb/link_error_count.svh`):
   every link error kind, the hold at 255, hrst_n alone in mid-traffic, a
   read in the first cycle after each reset, ID version 2. It fails on the
   revision 1 RTL. Mutants on the patched RTL pass both bars.
 - The project's own checks, each seen to fail on its case in `tests/cases`
   or on a scratch run: `make measure`, `make lanes`, `make gate-sims`,
   `make check-scan-enable`, `make gate-banks`, `make check-floorplan`
-  (spare flops off the chains, SI tied), `make eco-mend-test` (the ECO's
-  hold, slew and clock slew mending), the GDS merge and the views checks.
+  (spare flops off the chains, SI tied), the revision 2 ECO's
+  hold, slew and clock slew mending (at f3c91ef), the GDS merge and the views checks.
 - Hand-off views of revision 2 (below), committed in `views/` and compared
   with each build.
 - CI (`make ci`, through `.ci/run` with an empty HOME) passed from a clean checkout of commit f3c91ef in 6 min 57 s, with revision 2's lock, design and bench beside the base's checks.
 
-### Open
+### Open in release 1.2
 
 - The 8 LINK_ERRORS count flops are spare scan flops outside the chains, so
   a tester can neither load nor observe them, and their faults are not
@@ -137,16 +129,16 @@ release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
 
 ### Hand-off
 
-The hand-off is revision 2 (`doc/integration.rst`).
+The committed hand-off is still release 1.2's revision 2 (`doc/integration.rst`).
 
 | View | Make target | Where |
 |---|---|---|
-| GDS | `make eco-layout` | build/bayonne_me_eco1/views/bayonne_me.gds |
-| LEF, reserved M7 tracks clear | `make eco-layout`, `make eco-views-update` | views/bayonne_me.lef |
-| Liberty, func and shift at SS, TT and FF | `make eco-layout`, `make eco-views-update` | views/bayonne_me_{func,shift}_{SS,TT,FF}.lib |
-| SDC for each mode, stand-alone | `make eco-layout`, `make eco-views-update` | views/bayonne_me_func.sdc, views/bayonne_me_shift.sdc |
-| Netlist and SPEF (SS, FF) | `make eco-layout` | build/bayonne_me_eco1/views/ |
-| Per-lane skew report | `make eco-layout` | views/bayonne_me_lanes.rpt |
+| GDS | `make views` | build/bayonne_me/views/bayonne_me.gds |
+| LEF, reserved M7 tracks clear | `make views-update` | views/bayonne_me.lef |
+| Liberty, func and shift at SS, TT and FF | `make views-update` | views/bayonne_me_{func,shift}_{SS,TT,FF}.lib |
+| SDC for each mode, stand-alone | `make views-update` | views/bayonne_me_func.sdc, views/bayonne_me_shift.sdc |
+| Netlist and SPEF (SS, FF) | `make views` | build/bayonne_me/views/ |
+| Per-lane skew report | `make lanes` | views/bayonne_me_lanes.rpt |
 | Integration notes | | doc/integration.rst |
 
 TT takes the SS parasitics, because the kit has one set of extraction rules.
@@ -159,20 +151,17 @@ simulator and the equivalence checker named in `tools/README.rst`, KLayout
 for the GDS merge, OpenROAD and ImageMagick for pictures, `patch`, and
 Verilator for the bench.
 
-    make ci                        # the test command: source checks of the base and of revision 2, beside the flow through placement
-    make                           # the base layout to GDS, measurements, reports and gate-level runs
-    make eco-layout                # revision 2: the patched copy, its synthesis, the ECO on the base, its views
-    make eco-views-update          # copy revision 2's LEF, Liberty and SDCs into views/
-    make eco-mend-test             # the ECO's mending and its failures on scratch copies
-    make picture                   # doc/img/routed.png from the ECO's layout
-    make signoff                   # the whole sign-off of the base and of revision 2 (SIGNOFF_ARGS=--record or --release)
+    make ci                        # the test command: source checks beside the flow through placement
+    make                           # the layout to GDS, measurements, reports and gate-level runs
+    make views views-update        # the hand-off views, copied into views/
+    make picture                   # doc/img/routed.png from the routed layout
+    make signoff                   # the whole sign-off (SIGNOFF_ARGS=--record or --release)
     make gate-banks                # clock gates by unit, from the last sign-off run's activity
-    scripts/run_bench.sh workload  # one bench run of the base
+    scripts/run_bench.sh workload  # one bench run
 
 `build/` holds every result and is made anew from the committed files. The
-base flow takes about 3 minutes from synthesis to GDS on 10 threads, the
-ECO with its views about 2, and each configuration's whole sign-off about
-25 minutes on 10 cores.
+flow takes about 3 minutes from synthesis to GDS on 10 threads, and the
+whole sign-off about 25 minutes on 10 cores.
 
 ## Layout of the repository
 
@@ -180,16 +169,14 @@ ECO with its views about 2, and each configuration's whole sign-off about
 - `tb/`: the self-checking testbench, the reference model (`tb/model/`), and
   the gate-level scan and reset benches.
 - `constraints/`: `func.sdc` and `shift.sdc`.
-- `flow/`: the Tcl stages, the spare stage and the revision 2 ECO; `tools/`:
+- `flow/`: the Tcl stages, the spare stage and the timing ECOs; `tools/`:
   everything that names a tool.
-- `eco/`: revision 2's RTL and bench patches and its new test, applied to a
-  copy of the sources under build/.
 - `scripts/`: the project's own checks, the GDS merge and small utilities.
-- `signoff/`: the sign-off configurations of the base and of revision 2,
-  their common part, and the locked limits.
+- `signoff/`: the sign-off configuration, its common part, and the locked
+  limits.
 - `doc/`: the interface specification, plan, design review, integration notes
   and verification plan.
 - `runs/`: the table of runs, a record of each run that decided something,
   and the recorded sign-off figures.
-- `views/`: the committed hand-off views of revision 2, generated by
-  `make eco-views-update` and `make eco-layout`.
+- `views/`: the committed hand-off views, generated by `make views-update`
+  and `make lanes`. Until release 2.0 they are release 1.2's revision 2.
