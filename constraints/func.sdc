@@ -18,7 +18,10 @@ if {!$::test_ports_free} {
 }
 
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The 1.1 GHz grade of the block. Port budgets and the setup uncertainty stay
+# as absolute figures.
+set core_period 909
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name fwd_clk -period 1250 [get_ports fwd_clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
@@ -111,7 +114,7 @@ if {$::test_ports_free} {
 
 # RESETS
 # core_rst_n and axi_aresetn are asynchronous and enter through reset_sync, bounded by the clk_core period
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n axi_aresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n axi_aresetn}]
 # no hold or removal check on these asynchronous pins
 set_false_path -hold -from [get_ports {core_rst_n axi_aresetn}]
 # fwd_rst_n is asynchronous and enters through reset_sync, bounded by the fwd_clk period
@@ -126,16 +129,16 @@ set_false_path -hold -from [get_ports hrst_n]
 # CROSSINGS
 # The three clocks are asynchronous, and every crossing ends in a synchronizer,
 # a Gray pointer or data held behind a handshake. Each is bounded by the
-# destination period, and has no hold check.
-# into clk_core, bounded by its period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {fwd_clk hclk}] -to [get_clocks clk_core]
+# shorter of its two periods, so that the bits of a Gray pointer settle
+# within one step of the launching clock, and has no hold check. Every
+# crossing has clk_core on one side: fwd_clk and hclk share no path.
+# fwd_clk and hclk into clk_core, bounded by the clk_core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {fwd_clk hclk}] -to [get_clocks clk_core]
 # asynchronous into clk_core, no hold check
 set_false_path -hold -from [get_clocks {fwd_clk hclk}] -to [get_clocks clk_core]
-# into fwd_clk, bounded by its period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks {clk_core hclk}] -to [get_clocks fwd_clk]
+# clk_core into fwd_clk and hclk, bounded by the clk_core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {fwd_clk hclk}]
 # asynchronous into fwd_clk, no hold check
 set_false_path -hold -from [get_clocks {clk_core hclk}] -to [get_clocks fwd_clk]
-# into hclk, bounded by its period
-set_max_delay 2500 -ignore_clock_latency -from [get_clocks {clk_core fwd_clk}] -to [get_clocks hclk]
 # asynchronous into hclk, no hold check
 set_false_path -hold -from [get_clocks {clk_core fwd_clk}] -to [get_clocks hclk]

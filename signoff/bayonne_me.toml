@@ -23,3 +23,9 @@ built = "$views/bayonne_me_*.lib"
 [[rebuilt]]
 committed = "views/bayonne_me_*.sdc"
 built = "$views/bayonne_me_*.sdc"
+
+# GRADE
+# Release 2.0 is the 1.1 GHz grade of the block: clk_core at 909 ps.
+[[goal]]
+figure = "period_ns"
+max = 0.909
