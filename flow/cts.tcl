@@ -141,6 +141,11 @@ proc tree_leaf_inputs {net} {
 # third of that.
 set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set gate_count 0
+
+# One SRAM gate to a feed net. Four gates and their long wires on one net
+# slowed its driver so far that the gates and the flops under its other
+# leaves came 25 ps after the rest of the tree.
+set feeds_taken {}
 foreach entry $sram_gates {
   lassign $entry iterm gate net_name
   set source_net [[block] findNet $net_name]
@@ -157,6 +162,7 @@ foreach entry $sram_gates {
     set best {}
     set best_distance inf
     foreach leaf $leaves {
+      if {[dict exists $feeds_taken [[$leaf getNet] getName]]} continue
       lassign [[$leaf getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
@@ -164,7 +170,11 @@ foreach entry $sram_gates {
         set best $leaf
       }
     }
+    if {$best eq {}} {
+      flow_error "no free leaf feed is left for [$gate getName]"
+    }
     set feed [$best getNet]
+    dict set feeds_taken [$feed getName] 1
   }
   $gate swapMaster $sram_gate_master
   $gate setLocation [expr {$pin_x - [dbu 3.0]}] $pin_y
