@@ -51,7 +51,7 @@ export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 stamp = python3 scripts/stamp.py
 
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tracks.tcl \
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_places.tcl flow/tracks.tcl \
 	flow/pdn.tcl flow/capture.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 SPARES_SCRIPTS := flow/setup.tcl flow/spares.tcl
@@ -186,6 +186,22 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 
 gds: $(BUILD)/6_final.gds
 
+# PIN PLACES
+# The pins stay where release 1.2 put them. The table is written from that
+# release's LEF, which stands at its commit.
+RELEASE_1_2 := f3c91ef
+.PHONY: pin-places pins-test
+pin-places:
+	git show $(RELEASE_1_2):views/$(TOP).lef > $(BUILD)/release_1_2.lef
+	python3 scripts/pin_places.py $(BUILD)/release_1_2.lef > flow/pin_places.tcl
+
+# The bad case moves one pin, adds one and leaves out the rest.
+pins-test:
+	python3 scripts/pin_places.py tests/cases/pins_moved.lef --check flow/pin_places.tcl \
+		--expect-fail "ahb_hsel moved from (153.936, 0.000) to (153.840, 0.000)" \
+		--expect-fail "irq_spare is in the LEF but not in the table" \
+		--expect-fail "irq is in the table but not in the LEF"
+
 # HAND-OFF VIEWS
 # For each mode, the hand-off SDC is written from the mode's constraints on
 # the final layout and then read alone in a second session, which must time
@@ -220,6 +236,7 @@ $(VIEWS)/passed: $(STAMPS)/views $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.v $(VIEWS)/$(TOP).v
 	cp $(BUILD)/6_final_SS.spef $(VIEWS)/$(TOP)_SS.spef
 	cp $(BUILD)/6_final_FF.spef $(VIEWS)/$(TOP)_FF.spef
+	python3 scripts/pin_places.py $(VIEWS)/$(TOP).lef --check flow/pin_places.tcl
 	@touch $@
 
 views: $(VIEWS)/passed
@@ -379,7 +396,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 
 equiv: $(EQUIV_DIR)/passed
 
-ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test \
+ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test pins-test \
 	gate-banks-test early equiv
 
 # CI
