@@ -11,7 +11,9 @@ mutants after RTL freeze, and R24 from the first detailed route. R25 to R32
 come from a reading of the clock gating plan of release 1.1 against the
 requirements alone, and R33 to R40 from a reading of the spare cell plan and
 the revision 2 ECO plan of release 1.2 against the requirements alone, with
-each case run on the layouts of the first spare trials. Each failing case became a test or a run, named in the
+each case run on the layouts of the first spare trials. R41 to R47 come
+from a reading of the speed grade plan of release 2.0 against the
+requirements alone. Each failing case became a test or a run, named in the
 last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
@@ -369,3 +371,61 @@ runs/ yet.
        one change, and a second change there would take spares further
        away, with spare buffers for drive.
      - ECO report (run 19)
+   * - R41
+     - The integrator's reserve fix took saturation from the carry out,
+       which is right only for unsigned sums: 0x7FFF_FFF0 + 0x20 would wrap
+       negative, and 5 + (-3) would saturate.
+     - medium
+     - The plan's fix saturates on signed overflow (carry into bit 31 unequal
+       to the carry out) toward the operands' sign. The fix was not needed,
+       since the integrator met at 909 ps unchanged.
+     - integrator path in ``make paths`` (run 23); bench runs on the
+       unchanged integrator
+   * - R42
+     - Crossings out of clk_core kept the destination's bound (1,250 or
+       2,500 ps) while their pointers step every 909 ps. Bit 0 of a pointer
+       over a 950 ps path and bit 2 over 20 ps let an fwd_clk edge at
+       940 ps read 0111, pointer 5 for a true 4.
+     - medium
+     - Every crossing is bounded by the shorter of its two periods, so the
+       crossings out of clk_core take 909 ps.
+     - sign-off sdc, constrained and slack (run 23)
+   * - R43
+     - The plan's output port figures (+162.7 and +127.6 ps) beat the
+       scaled +30.3 and +69.2 ps by more than the 91 ps that the window
+       lost, with no reason given.
+     - medium
+     - The plan states that budgets count from the mean clock arrival and
+       that synthesis at 909 ps sized the output paths to 266 ps of the
+       429 ps share, where 1.0 GHz left them at 398.7 ps.
+     - port figures in ``make paths``; sign-off slack (run 23)
+   * - R44
+     - No IR drop figure for 1.1 GHz, and the SRAM models charge about
+       1.9 mW a macro against the 1.5 mW that the IR target assumes.
+     - medium
+     - The plan estimates 0.65% from release 1.2's 0.59% and keeps the
+       specification's 1.5 mW for the grid analysis.
+     - sign-off ir (run 23)
+   * - R45
+     - "Far beyond the cells' resolution time" had no basis. With a time
+       constant of 25 ps and a window of 20 ps, 800 ps of settling gives
+       about 100 days between failures for one bit.
+     - low
+     - The claim is withdrawn. The kit gives no metastability figures, so
+       MTBF is not computed for either grade and is listed as unchecked.
+     - none (unchecked)
+   * - R46
+     - The cost table had no bench figures at 909 ps, and its release 1.2
+       column mixed the base and revision 2.
+     - low
+     - The table gives the bench at 909 ps on the RTL with revision 2 (518
+       cycles, latency 16), and the release 1.2 column is revision 2's.
+     - bench workload run at 909 ps (run 23)
+   * - R47
+     - Spare flops sit on clk_core and were among its latest sinks in run
+       21, while the specification asks that every cell serve the function.
+     - low
+     - Not changed. The spare groups serve the metal-only ECOs that the plan
+       keeps possible on every base, and their flops count in the tree's
+       insertion and skew.
+     - ``make measure`` (run 23)

@@ -987,8 +987,9 @@ Revision 2 ECO
 --------------
 
 Revision 2 adds the read-only register LINK_ERRORS at 0x054 and reads ID
-version 2 (see the interface specification). It is made as a metal-only ECO
-on the routed base. The RTL change is the patch eco/rtl.patch, and make
+version 2 (see the interface specification). In release 1.2 it was made as
+a metal-only ECO on the routed base, as described here. From release 2.0
+on it is part of the RTL. The RTL change is the patch eco/rtl.patch, and make
 applies it to a copy of the sources under the build folder, synthesizes the
 copy and uses that netlist as the reference of the ECO's equivalence. The
 bench patch and the new test go the same way.
@@ -1089,6 +1090,148 @@ keeps the base layers, pins and outline, and its goals allow no base cell
 added, removed, moved or resized. The bench is the patched one, the mutants
 run on the patched RTL, and the scan shift and four-state runs use the ECO's
 netlist. The hand-off views are the ECO's, revision 2.
+
+Speed grade
+-----------
+
+Release 2.0 is a 1.1 GHz grade of the block. clk_core runs at 909 ps in
+release 1.2's outline and at its pin places, so that the block drops into the
+chip where release 1.2 stands. Revision 2 is in the RTL from this release on,
+and the function is that of revision 2. fwd_clk, hclk and the shift mode are
+unchanged. The port budgets stay absolute (AXI4 450 ps, results 400 ps), so
+the block's share of each clk_core port path shrinks by 91 ps. The setup
+uncertainty stays at 30 ps, 3.3% of 909 ps.
+
+Classes at 909 ps
+~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed paths, taken 91 ps shorter, give these shortfalls. They
+assume that nothing in synthesis or layout moves with the clock.
+
+=============================  ==========  ==========  =========================================
+Class                          1.0 GHz     909 ps      Fix at the cause, if it stays short
+=============================  ==========  ==========  =========================================
+SAD column adder trees         +40.5 ps    -50.5 ps    move one adder level from stage_b into
+                                                       stage_a, so both halves of the column
+                                                       take about the same depth
+Clock gate enables             +86.0 ps    -5.0 ps     clone the enable register for gates
+                                                       that are far apart, or place the gate
+                                                       beside its enable logic
+Rotation integrator            +84.4 ps    -6.6 ps     carry-select add in SLVT, saturating
+                                                       on signed overflow (carry into bit 31
+                                                       unequal to the carry out of it) toward
+                                                       the operands' sign
+SRAM pin groups (80 ps kept)   +80.5 ps    -10.5 ps    drive the line buffer address from a
+                                                       register that holds the next address
+AXI4 outputs                   +121.3 ps   +30.3 ps    none
+Results outputs                +160.2 ps   +69.2 ps    none
+=============================  ==========  ==========  =========================================
+
+None of these fixes adds a cycle to the prediction or to the block's
+schedule. The SAD column's two stages stay two, the integrator stays one
+cycle as the specification demands, and the address register is loaded a
+cycle earlier from the same state. The bench figures at 1.0 GHz are 518
+cycles a block and a latency of 16 cycles, against 1,000 and 18. Each fix
+costs under 200 cells (the address register 8 flops, the carry-select add
+about 100 cells, a cloned enable register one flop a gate).
+
+The SRAM margin of 80 ps does not move with the clock. It comes from the gap
+between the macros' typical views and their likely slow-corner delay (see
+Timing budgets), which depends on the access time alone.
+
+Order of work
+~~~~~~~~~~~~~
+
+The release 1.2 paths were synthesized and repaired for 1,000 ps.
+Synthesis maps for the clock that it is given, and the placer and repair
+work to the same target with the SLVT cells that the 35% limit leaves
+(release 1.2 used 4.0%). We therefore synthesize at 909 ps first and judge
+each class at placement at SS, with scan flops, clock gates, OCV and
+uncertainty in. An RTL fix above goes in only for a class that is still
+short there, each in a commit of its own with its failing path. Then the
+trees, routing and closure follow, class by class.
+
+Measured at 909 ps
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis at 909 ps (run 21) gave 49,773 cells, 251 more than
+release 1.2's base with revision 2 added, and placed timing of +5.8 ps at SS
+with ideal clocks, within the 5% bound. The RTL needed no change. After
+routing, every class above met with the flow's own extraction: the worst SAD
+path +26.1 ps, gate enables +85.5 ps, the integrator +72.4 ps, the SRAM pin
+groups 80 ps clear, AXI4 and results outputs +162.7 and +127.6 ps.
+
+The output ports gained on the scaled figures because the 1.0 GHz paths were
+only as fast as that clock asked. A port budget counts from the mean clock
+arrival at the registers, so the tree's insertion does not enter it, and the
+block's share of the AXI4 window at 909 ps is 909 - 450 - 30 = 429 ps for
+clock-to-output and wire. At 1.0 GHz synthesis left the worst output path
+at 398.7 ps of that share. At 909 ps it sized the same paths to 266 ps.
+
+The clk_core tree failed instead: insertion 365.7 ps and skew 81.6 ps at
+SS, against 350 and 80. The latest sinks were four spare flops and four SRAM
+clock pins (cb0, cb1, rw2 and rw3). All four SRAM gates had been hung on the
+same feed net, whose BUFx6f then drove four ICGx8DC clock pins and 53 um of
+wire. That slowed the net, and the spare flops on its other leaf came 80 ps
+after its input. The gate step now takes one feed net a gate (run 22). With
+that, insertion is 324.2 ps and skew 42.2 ps, setup +47.1 ps and hold
++11.0 ps, and 0 of 33 SRAM groups are under 80 ps (worst 119.0 ps).
+
+Costs
+~~~~~
+
+=================================  ==============  ==============
+Figure                             Release 1.2     909 ps (run 22)
+=================================  ==============  ==============
+Cycles a block, latency (cycles)   518, 16         518, 16
+Synthesized cells                  49,791          49,773
+Final cells                        61,789          62,614
+SLVT share                         4.0%            9.1%
+Logic power (estimate)             12.65 mW        about 14.2 mW
+Power (estimate)                   31.81 mW        about 35.3 mW
+=================================  ==============  ==============
+
+The release 1.2 column is revision 2 on the base, and its cells and power
+are the ECO's. The bench at 909 ps ran on the RTL with revision 2 in it.
+Memory latency in the bench is a time, so more core cycles pass while a
+read is out, and the block's 518 cycles show that the next strip's fetch
+still hides it.
+
+The power estimate scales release 1.2's dynamic power by 1.1 and adds the
+leakage of the extra SLVT cells. SRAM power follows the macros' models,
+which charge an access at every clock edge, so it also scales by 1.1 (19.2
+to 21.1 mW). Both estimates stay under the goals of 16.27 and 42.0 mW. The
+sign-off run on the workload at 909 ps gives the figures.
+
+Static IR drop follows the current. Release 1.2 dropped 0.59% on VDD, so
+about 0.65% is expected at 1.1 GHz against the 3% limit. The sign-off grid
+analysis takes 1.5 mW a SRAM, as the specification states. The macros'
+models charge about 1.9 mW each at 1.1 GHz, which would still leave the drop
+far under its limit.
+
+Crossings, resets and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Crossings into clk_core and the two clk_core reset inputs are bounded by
+the new period in the SDC, and so are the crossings out of clk_core. A Gray
+pointer launched every 909 ps must settle within 909 ps, or a receiver can
+see two steps at once, so every crossing takes the shorter of its two
+periods as its bound. Release 1.2 bounded each crossing by its destination
+period alone.
+
+A two-stage synchronizer at 909 ps gives its first stage about 90 ps less
+to settle than at 1.0 GHz, about 800 ps at SS. The kit's Liberty gives no
+metastability figures (resolution time constant and window), so we compute
+no MTBF for either grade and leave it unchecked.
+
+Faster cells and more SLVT shorten the shortest paths, so hold repair at FF
+runs with the same 5 ps margin as before, on top of the 8 ps hold
+uncertainty in the SDC. The gate and port hold figures are read at FF after
+routing.
+
+The spare cell groups stay, with their flops as ordinary clk_core sinks, so
+that a metal-only ECO remains possible on the 909 ps base. They count in the
+tree's insertion and skew like every other register.
 
 Matcher throughput
 ------------------
