@@ -21,7 +21,7 @@ module result_arb
   output logic [REC_W-1:0] res_data
 );
 
-  localparam int LEAD = 16;    // cycles of hold-off before an expected marker
+  localparam int LEAD = 24;    // cycles of hold-off before an expected marker
   localparam int GRACE = 64;   // cycles past the expected marker before giving up
 
   // PORT REGISTER AND SKID BUFFER
