@@ -25,7 +25,6 @@ module result_arb
   localparam int GRACE = 64;   // cycles past the expected marker before giving up
 
   // PORT REGISTER AND SKID BUFFER
-  logic             stop;
   logic             hold;
   logic             take_row;
   logic             take_block;
@@ -36,26 +35,28 @@ module result_arb
   logic [REC_W-1:0] skid_data;
   logic             row_accepted;
 
-  assign stop = rst | core_rst_req;
-  assign row_ready = !skid_valid & !stop;
-  assign blk_ready = !skid_valid & !stop & !row_valid & !hold;
+  // Row records stop when the core reset is requested, because they belong to
+  // the frame that the reset ends. A block record that is complete in that
+  // cycle is still taken, past the hold-off, because its frame may be finished.
+  assign row_ready = !skid_valid & !rst & !core_rst_req;
+  assign blk_ready = !skid_valid & !rst & (core_rst_req | (!row_valid & !hold));
   assign take_row = row_valid & row_ready;
   assign take_block = blk_valid & blk_ready;
   assign port_free = !res_valid | res_ready;
   assign row_accepted = res_valid & res_ready & res_row;
 
-  // On a core reset the record on the port stays until it is accepted and the
-  // skid entry is dropped. Only both reset requests together, as at power-up,
-  // clear the port at once.
+  // On a core reset the records on the port and in the skid entry stay until
+  // they are accepted. Only both reset requests together, as at power-up,
+  // clear them at once.
   always_ff @(posedge clk) begin
     if (axi_rst && core_rst_req) begin
       res_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (port_free) begin
-        res_valid <= (skid_valid & !stop) | take_row | take_block;
+        res_valid <= skid_valid | take_row | take_block;
       end
-      if (stop || port_free) begin
+      if (port_free) begin
         skid_valid <= 1'b0;
       end else if (take_row || take_block) begin
         skid_valid <= 1'b1;
