@@ -13,7 +13,8 @@ requirements alone, and R33 to R40 from a reading of the spare cell plan and
 the revision 2 ECO plan of release 1.2 against the requirements alone, with
 each case run on the layouts of the first spare trials. R41 to R47 come
 from a reading of the speed grade plan of release 2.0 against the
-requirements alone. Each failing case became a test or a run, named in the
+requirements alone, and R48 and R49 from the gate-level bench runs of run
+23. Each failing case became a test or a run, named in the
 last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
@@ -429,3 +430,23 @@ runs/ yet.
        keeps possible on every base, and their flops count in the tree's
        insertion and skew.
      - ``make measure`` (run 23)
+   * - R48
+     - At 909 ps the bench's warp engine lowers res_ready 19 to 20 core
+       cycles ahead of a marker. A block record taken 19 cycles ahead stood
+       on res_data through the hold, and the prediction came 20 cycles after
+       its marker (backpressure, seed 2).
+     - high
+     - The hold-off is 24 cycles, in the RTL, the interface specification
+       and the integration notes.
+     - gate-level bench, backpressure with seeds 1 to 3 (sign-off gatesim);
+       seeds 4 to 13 on the RTL
+   * - R49
+     - A core reset requested while the last block record of a finished
+       frame waited behind a row record's hold-off dropped that record
+       (core_reset, seeds 2 and 3 on both netlists, most seeds at 909 ps).
+     - high
+     - A complete block record is taken in the cycle the reset is
+       requested, and the port and its skid entry keep their records through
+       the reset.
+     - gate-level bench, core_reset with seeds 1 to 3 (sign-off gatesim);
+       seeds 4 to 13 on the RTL at 909 ps and 1.0 GHz

@@ -239,11 +239,13 @@ res_valid, res_ready and res_data (64 bits) form a valid/ready channel on
 clk_core with 400 ps input and output delay. Row records go first. With
 res_ready high, the row record of each row is on res_data no later than 18
 clk_core cycles after that row's ROW_START leaves the link FIFO. The
-sign-off bench of run 12 measured 16 cycles at worst.
+sign-off bench measured 16 cycles at worst at 909 ps, as at 1.0 GHz.
 
-The warp engine takes the prediction at this fixed offset, so it must keep
-res_ready high from 16 cycles before each row start until the row record is
-taken. The block offers no block record in that window. Block records may be
+The warp engine takes the prediction at this fixed offset. The block offers
+no block record from 24 cycles before each expected row start until the row
+record is taken, so the warp engine may hold res_ready low within that window
+and still finds the row record next. Release 1.2 held block records off for
+16 cycles. Block records may be
 back-pressured freely at other times, but a long stall can make the next
 frame find its buffer busy, and that frame is then dropped.
 

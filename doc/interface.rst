@@ -19,7 +19,7 @@ Clocks and resets
      - Period
      - Logic on it
    * - clk_core
-     - 1.000 ns
+     - 0.909 ns
      - stream control, pyramid, trajectory, matcher, AXI4 master, results, ring read ports
    * - fwd_clk
      - 1.250 ns
@@ -589,7 +589,7 @@ Records
 -------
 
 res_data carries one record per transfer. Row records go first: no block
-record is offered from 16 cycles before each expected row marker until that
+record is offered from 24 cycles before each expected row marker until that
 row's prediction has been accepted. The expected marker is the last row
 marker plus the last row-to-row spacing in core cycles. If no marker comes by
 64 cycles after the expected time, block records go on.
@@ -684,7 +684,10 @@ core_rst_n: the AXI4 port side is not cleared at once. The reset's assertion
 reaches it through its synchronizer. An address already valid stays valid
 until accepted; an accepted write burst is finished with WSTRB zero; every
 outstanding R beat and B response is taken and discarded; no new address is
-issued. A record on res_data stays valid until accepted. The rest of the core
+issued. A record on res_data, and one waiting behind it, stay valid until
+accepted. A block record that is complete in the cycle the reset request
+reaches the core is still offered, because its frame may be finished, and
+row records stop in that cycle. The rest of the core
 leaves reset when the drain is done, the configuration copy has reloaded and
 core_rst_n has been released. No frame is taken before that, and a
 FRAME_START on the link before it is dropped with its frame.

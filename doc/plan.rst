@@ -1229,6 +1229,13 @@ runs with the same 5 ps margin as before, on top of the 8 ps hold
 uncertainty in the SDC. The gate and port hold figures are read at FF after
 routing.
 
+The gate-level bench at 909 ps also found the core reset racing the last
+block record of a finished frame. The bench requests the reset about 20
+cycles after the matcher ends that frame, and the record could still wait
+behind a row record's hold-off. In the cycle the reset is requested, a
+complete block record is now taken past the hold-off, and the port and its
+skid entry keep their records through the reset (run 23).
+
 The spare cell groups stay, with their flops as ordinary clk_core sinks, so
 that a metal-only ECO remains possible on the 909 ps base. They count in the
 tree's insertion and skew like every other register.
@@ -1313,8 +1320,13 @@ Cycle   Step
 13      record on res_data
 ======  ============================================================
 
-result_arb offers no block record from 16 cycles before each expected row
-marker until that row's record has been accepted. Of the five cycles left to
+result_arb offers no block record from 24 cycles before each expected row
+marker until that row's record has been accepted. A warp engine that holds
+res_ready low around a marker must find the row record next. At 909 ps a
+marker's path through the link side takes about 10% more core cycles, and
+the bench's warp engine lowers res_ready 19 to 20 cycles ahead of the
+marker, so the 16 cycles of release 1.2 were too few (run 23). Of the five
+cycles left to
 the bound, one covers a marker that comes earlier than expected, when a block
 record may still stand on res_data. The shortest row (WIDTH 64) lasts 40 ns,
 so two rows do not share the pipeline.
