@@ -9,14 +9,25 @@ and scan on the south edge. What each port does is specified in the
 interface specification. These notes give what the chip must provide around
 the block and what it cannot read from the hand-off views.
 
-The committed views are revision 2 of the block, release 1.2: the layout
-of the revision 2 ECO (run 19), made in metal alone on the routed base of
-release 1.2 (run 18), which carries spare cells. Revision 2 adds the
-read-only register LINK_ERRORS at 0x054 and reads version 2 in ID, as the
-interface specification states. Its ports, pins, outline, routing over the
-block and supply straps are those of release 1.1, whose views stand at that
-release's commit. Figures below are revision 2's unless a column says
-otherwise.
+The committed views are release 2.0, the 1.1 GHz grade of the block:
+clk_core runs at 909 ps, and revision 2 (the read-only register
+LINK_ERRORS at 0x054, ID version 2) is part of the RTL. Outline, pins,
+routing over the block and supply straps are those of release 1.2, so the
+block drops into the chip where release 1.2 stands. For integration the
+grade changes the following:
+
+- The timing models and SDCs are new. clk_core's period is 909 ps, and the
+  crossings out of clk_core are bounded by it.
+- The port budgets are unchanged as absolute figures (AXI4 450 ps, results
+  400 ps, AHB-Lite 1.25 ns, the link window).
+- The prediction latency is still at most 18 clk_core cycles, now 16.4 ns.
+- Block records are held off from 24 cycles before each expected row marker
+  (16 in release 1.2), and a block record that is complete when a core
+  reset is requested is still offered.
+- No pin moved. ``make views`` compares every pin shape of the built LEF with
+  release 1.2's, and all 615 signal pins match.
+
+Figures below are release 2.0's (run 23) unless a column says otherwise.
 
 Pins
 ----
@@ -67,7 +78,7 @@ Clocks
 ========  ========  ==========================================  ==================================
 Pin       Period    Source                                      Logic
 ========  ========  ==========================================  ==================================
-clk_core  1.000 ns  ISP PLL                                     processing, AXI4 and results ports
+clk_core  0.909 ns  ISP PLL                                     processing, AXI4 and results ports
 fwd_clk   1.250 ns  sensor front end, forwarded with the lanes  capture flops, FIFO write side
 hclk      2.500 ns  fabric clock                                AHB-Lite slave, registers, samples
 ========  ========  ==========================================  ==================================
@@ -94,9 +105,9 @@ trees against it.
 ========  ======================  ======================
 Clock     Insertion at SS (ps)    Insertion at FF (ps)
 ========  ======================  ======================
-clk_core  336                     196
-fwd_clk   102                     60
-hclk      198                     120
+clk_core  330                     194
+fwd_clk   106                     59
+hclk      197                     113
 ========  ======================  ======================
 
 Each SRAM clock pin and most register banks sit behind a clock gate, which
@@ -302,7 +313,7 @@ domains.
 Chain  Clock     Flops
 =====  ========  =====
 0      fwd_clk   407
-1      hclk      606
+1      hclk      614
 2      clk_core  2,161
 3      clk_core  2,162
 4      clk_core  2,162

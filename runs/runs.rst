@@ -240,6 +240,24 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 21,987
+   * - 21
+     - release 2.0, clk_core at 909 ps, RTL with revision 2, flow of release 1.2
+     - routed, flow's own figures: clk_core insertion 365.7 ps and skew 81.6 ps over their limits
+     - +21.6
+     - 0
+     - +9.9
+     - not read
+     - not read
+     - not read
+   * - 22
+     - run 21 with one feed net for each SRAM clock gate
+     - routed; sign-off slack, clocks, electrical, sdc alone pass; 486 pins moved
+     - +55.2
+     - 0
+     - +10.7
+     - not read
+     - not read
+     - not read
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

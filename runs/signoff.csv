@@ -2,20 +2,20 @@ name,figure,value
 bayonne_me,bench_block_cycles,518
 bayonne_me,bench_prediction_latency,16
 bayonne_me,bench_sad_columns,1
-bayonne_me,cell_area_um2,10189.3
+bayonne_me,cell_area_um2,10324.7
 bayonne_me,core_area_um2,39501.7
 bayonne_me,die_area_um2,40382.7
-bayonne_me,excepted_endpoints,14827
-bayonne_me,exceptions,17
-bayonne_me,hold_slack_ns,0.009162
-bayonne_me,logic_power_mw,12.6448
-bayonne_me,max_delays_ns,4.75
-bayonne_me,period_ns,1
-bayonne_me,power_mw,31.8072
-bayonne_me,setup_slack_ns,0.040518
-bayonne_me,synth_cells,49522
-bayonne_me,timed_endpoints,61498
-bayonne_me,wire_length_um,443212
+bayonne_me,excepted_endpoints,14851
+bayonne_me,exceptions,16
+bayonne_me,hold_slack_ns,0.00958
+bayonne_me,logic_power_mw,13.5416
+bayonne_me,max_delays_ns,4.659
+bayonne_me,period_ns,0.909
+bayonne_me,power_mw,32.7139
+bayonne_me,setup_slack_ns,0.028878
+bayonne_me,synth_cells,49972
+bayonne_me,timed_endpoints,61534
+bayonne_me,wire_length_um,447993
 bayonne_me_eco1,bench_block_cycles,518
 bayonne_me_eco1,bench_prediction_latency,16
 bayonne_me_eco1,bench_sad_columns,1
