@@ -282,13 +282,13 @@ The block is flat, so its drop and that of the chip's grid add, and the chip
 must fit its own grid into what is left of the total limit. The estimate
 assumes 1.5 mW for each of the 11 SRAMs, as the specification states.
 
-============================================  ====================  ====================
-Figure                                        Release 1.0 (run 13)  Release 1.1 (run 16)
-============================================  ====================  ====================
-Power, typical corner, workload run           67.9 mW               31.3 mW
-Power without the SRAMs                       20.3 mW               12.1 mW
-Static drop, worst rail                       0.81% (5.7 mV, VSS)   0.50% (3.5 mV)
-============================================  ====================  ====================
+============================================  ====================  ====================  ====================
+Figure                                        Release 1.0 (run 13)  Release 1.1 (run 16)  Release 2.0 (run 23)
+============================================  ====================  ====================  ====================
+Power, typical corner, workload run           67.9 mW               31.3 mW               32.7 mW
+Power without the SRAMs                       20.3 mW               12.1 mW               13.5 mW
+Static drop, worst rail                       0.81% (5.7 mV, VSS)   0.50% (3.5 mV)        0.68% (4.8 mV, VDD)
+============================================  ====================  ====================  ====================
 
 The SRAM models charge a full access on every clock edge, and release 1.1
 clocks each macro only in the cycles that access it. Most of the saving of

@@ -1,7 +1,8 @@
 # Bayonne-ME
 
 Bayonne-ME is the gyro-assisted residual motion estimator of a phone ISP,
-one flat block in ASAP7 at 1.0 GHz. It captures two 11-bit pixel lanes on
+one flat block in ASAP7. Release 2.0 runs its core clock at 1.1 GHz (909 ps);
+releases 1.0 to 1.2 ran it at 1.0 GHz. It captures two 11-bit pixel lanes on
 their forwarded 800 MHz clock, writes half and quarter resolution copies of
 every frame to system memory through a 128-bit AXI4 master, predicts each
 row's displacement from gyro and lens-shift samples written over AHB-Lite,
@@ -12,69 +13,89 @@ and shift, and 11 SRAMs.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed layout of release 1.2, revision 2 (runs 19 and
-20), drawn by `make picture` and scaled to 640 pixels. The boxes are the 57
-spare cell groups: white where the revision 2 ECO used a cell, yellow where
-it used none.
+The picture is the routed layout of release 2.0 (run 23), drawn by `make
+picture` and scaled to 640 pixels. The yellow boxes are the 57 spare cell
+groups, kept for metal-only changes on this base.
 
-## Status: release 1.2 signed off, release 2.0 in work
+## Status: release 2.0 at 1.1 GHz, sign-off passed, release run pending
 
-Main is moving to release 2.0, a 1.1 GHz grade of the block in the same
-outline and pins, with revision 2 (LINK_ERRORS at 0x054, ID version 2) now
-in the RTL and its test in the testbench. Nothing of 2.0 is signed off yet,
-and the table below still gives release 1.2's figures.
+Release 2.0 is the 1.1 GHz grade of the block: clk_core at 909 ps in the
+outline and at the pins of release 1.2, with revision 2 (LINK_ERRORS at
+0x054, ID version 2) in the RTL. The whole sign-off with the locked limits
+and a goal of period_ns at most 0.909 ended in **SIGNOFF PASS** (29 checks,
+run 23, `runs/23-release-2.0-record.rst`), on the sources of commit ce484dd.
+The release run from a clean checkout with the release bars has not been
+made yet, so release 2.0 is **not yet signed off as a release**. Nothing is
+listed as pending.
 
-Release 1.2 is **signed off**. It had two parts: the base, the RTL and flow
-of release 1.1 with 57 groups of spare cells, and revision 2, a metal-only
-ECO on the base's routed database made from a patch to a copy of the RTL. A
-clean checkout of commit f3c91ef, next to the locked limits, ran `make
-signoff SIGNOFF_ARGS=--release` and ended in SIGNOFF PASS for the base (29
-checks) and for revision 2 (31 checks), with every figure equal to the
-recorded runs 18 and 19 (run 20, `runs/20-release-1.2.rst`).
+Release 1.2 is signed off (run 20): the base with spare cells and its
+revision 2 ECO, both SIGNOFF PASS from a clean checkout of f3c91ef.
 
-| Target | Limit | Release 1.2 revision 2 (ECO) | Release 1.2 base | Release 1.1 | Release 1.0 |
+| Target | Limit | Release 2.0, 909 ps (run 23) | Release 1.2 revision 2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|---|
-| Power, typical corner, workload (power_mw) | at most 42.0 mW | 31.81 mW | 31.81 mW | 31.26 mW | 67.9 mW |
-| Logic power, power_mw less macro_power_mw | at most 16.27 mW | 12.65 mW | 12.65 mW | 12.09 mW | 20.34 mW |
-| Synthesized cells (synth_cells) | at most 54,000 | 49,791 (patched RTL) | 49,522 | 49,522 | 60,227 |
-| Base cells added, removed, moved, resized | none | 0, 0, 0, 0 (134 nets rerouted) | | | |
+| Core clock period (period_ns) | 909 ps for the grade, 1,000 ps before | 909 ps | 1,000 ps | 1,000 ps | 1,000 ps |
+| Power, typical corner, workload (power_mw) | at most 42.0 mW | 32.71 mW | 31.81 mW | 31.26 mW | 67.9 mW |
+| Logic power, power_mw less macro_power_mw | at most 16.27 mW | 13.54 mW | 12.65 mW | 12.09 mW | 20.34 mW |
+| Synthesized cells (synth_cells) | at most 54,000 | 49,972 | 49,791 (patched RTL) | 49,522 | 60,227 |
 | Sustained cycles per block (bench_block_cycles) | at most 1,000 | 518 | 518 | 518 | 518 |
 | Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 16 | 16 | 16 |
-| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +40.6, +10.6 ps | +40.5, +9.2 ps | +38.4, +11.2 ps | +37.9, +8.4 ps |
-| Link window (link_ lanes against fwd_clk, 900/300 ps) | met | setup +305.0, hold +249.1 ps (SS) | +305.0, +249.1 ps | +304.8, +249.4 ps | +293.2, +261.8 ps |
-| AXI4 ports (450 ps budgets) | met | setup +121.3 ps (SS), hold +22.3 ps (FF) | +124.3, +22.1 ps | +122.1, +19.2 ps | +130.0, +26.3 ps |
-| Results port (400 ps budgets) | met | setup +160.2 ps (SS), hold +48.3 ps (FF) | +167.4, +48.2 ps | +149.2, +42.2 ps | +151.2, +29.9 ps |
-| AHB-Lite (1,250 ps budgets) | met | setup +755.3 ps (SS), hold +11.0 ps (FF) | +768.6, +9.0 ps | +785.3, +12.3 ps | +788.4, +13.7 ps |
-| Scan ports in shift (4,000 ps budgets) | met | setup +5,278 ps (SS), hold +15.1 ps (FF) | +5,278, +16.0 ps | +5,274, +15.9 ps | +5,280, +28.1 ps |
-| Rotation integrator, 32-bit add and saturate | met at 1 GHz | +84.4 ps at SS | +84.1 ps | +131.2 ps | +111.3 ps |
-| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 336 / 196, hclk 198 / 120, fwd_clk 102 / 60 ps | 336 / 196, 192 / 118, 102 / 60 ps | 331 / 196, 190 / 112, 105 / 61 ps | 291 / 174, 160 / 96, 101 / 58 ps |
-| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 53 / 33, hclk 31 / 22 ps | 53 / 33, 26 / 20 ps | 53 / 33, 19 / 12 ps | 30 / 22, 21 / 10 ps |
-| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.64 / 0.67 ps at worst | 0.64 / 0.67 ps | 0.65 / 0.67 ps | 0.64 / 0.67 ps |
-| Pin-to-D spread in each lane, SS / FF | 25 ps | 2.04 / 0.27 ps at worst | 2.04 / 0.27 ps | 2.04 / 0.27 ps | 3.99 / 0.69 ps |
-| Clock gate enables, setup at SS; registers behind gates, hold at FF | met | +86.0 ps, +11.0 ps | +86.0, +9.0 ps | +81.8, +11.7 ps | no such gates |
-| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +80.5 ps (estimate) | 33 of 33, +80.5 ps | 33 of 33, +94.2 ps | +154.8 ps |
-| SLVT share | at most 35% of cells | 4.0% | 4.0% | 4.3% | 5.7% |
-| Static IR drop | 3% per rail | 0.59% (4.1 mV, VDD) | 0.59% (4.1 mV) | 0.50% (3.5 mV) | 0.81% (5.7 mV) |
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +28.9, +9.6 ps | +40.6, +10.6 ps | +38.4, +11.2 ps | +37.9, +8.4 ps |
+| Link window (link_ lanes against fwd_clk, 900/300 ps) | met | setup +295.5, hold +259.3 ps (SS) | +305.0, +249.1 ps | +304.8, +249.4 ps | +293.2, +261.8 ps |
+| AXI4 ports (450 ps budgets) | met | setup +69.7 ps (SS), hold +27.7 ps (FF) | +121.3, +22.3 ps | +122.1, +19.2 ps | +130.0, +26.3 ps |
+| Results port (400 ps budgets) | met | setup +125.2 ps (SS), hold +38.6 ps (FF) | +160.2, +48.3 ps | +149.2, +42.2 ps | +151.2, +29.9 ps |
+| AHB-Lite (1,250 ps budgets) | met | setup +746.4 ps (SS), hold +9.0 ps (FF) | +755.3, +11.0 ps | +785.3, +12.3 ps | +788.4, +13.7 ps |
+| Scan ports in shift (4,000 ps budgets) | met | setup +5,326 ps (SS), hold +19.7 ps (FF) | +5,278, +15.1 ps | +5,274, +15.9 ps | +5,280, +28.1 ps |
+| Rotation integrator, 32-bit add and saturate | met in one cycle | +49.6 ps at SS, 909 ps | +84.4 ps at 1 GHz | +131.2 ps | +111.3 ps |
+| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 330 / 194, hclk 197 / 113, fwd_clk 106 / 59 ps | 336 / 196, 198 / 120, 102 / 60 ps | 331 / 196, 190 / 112, 105 / 61 ps | 291 / 174, 160 / 96, 101 / 58 ps |
+| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 45 / 31, hclk 31 / 17 ps | 53 / 33, 31 / 22 ps | 53 / 33, 19 / 12 ps | 30 / 22, 21 / 10 ps |
+| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.65 / 0.68 ps at worst | 0.64 / 0.67 ps | 0.65 / 0.67 ps | 0.64 / 0.67 ps |
+| Pin-to-D spread in each lane, SS / FF | 25 ps | 4.27 / 0.72 ps at worst | 2.04 / 0.27 ps | 2.04 / 0.27 ps | 3.99 / 0.69 ps |
+| Clock gate enables, setup at SS; registers behind gates, hold at FF | met | +86.6 ps, +9.0 ps | +86.0, +11.0 ps | +81.8, +11.7 ps | no such gates |
+| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +100.3 ps (estimate) | 33 of 33, +80.5 ps | 33 of 33, +94.2 ps | +154.8 ps |
+| SLVT share | at most 35% of cells | 6.1% | 4.0% | 4.3% | 5.7% |
+| Static IR drop | 3% per rail | 0.68% (4.8 mV, VDD) | 0.59% (4.1 mV, VDD) | 0.50% (3.5 mV) | 0.81% (5.7 mV) |
 | Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, reserved M7 tracks free, 0 router faults | the same | the same | the same |
 | DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same | the same | the same |
-| Outline (die_area_um2) | at most 40,400 um2 | die 245.592 x 164.430 um (40,383 um2) | the same | the same | the same |
-| Cells | planned 48,000, within the sign-off size check | 49,791 synthesized from the patched RTL; the base's 54,015 placed and 61,789 final, 88 spares used | 49,522 synthesized, 54,015 placed (1,197 spares), 61,789 final | 49,522, 52,818, 61,518 | 60,227, 64,247, 67,592 |
-| Scan shift through every chain, four-state reset | all chains, no unknown control output | 8 chains pass on the ECO's netlist, 0 unknown outputs; the 8 count flops are in no chain | 8 chains pass | the same | the same |
+| Outline (die_area_um2) and pins | at most 40,400 um2, pins of release 1.2 | die 245.592 x 164.430 um (40,383 um2), 615 of 615 pins where release 1.2 put them | 40,383 um2 | the same | the same |
+| Cells | planned 48,000, within the sign-off size check | 49,972 synthesized, 54,695 placed (1,197 spares), 63,320 final | 49,791, 54,015, 61,789 | 49,522, 52,818, 61,518 | 60,227, 64,247, 67,592 |
+| Scan shift through every chain, four-state reset | all chains, no unknown control output | 8 chains pass on the final netlist, the 8 LINK_ERRORS flops in them; 0 unknown outputs | 8 chains pass, count flops in no chain | the same | the same |
 
-Sign-off figures (power, logic power, cells, slack, IR drop, DRC, LVS) come
-from the sign-off runs: run 18 for the base (`runs/18-spares-base.rst`),
-run 19 for revision 2 (`runs/19-eco-link-errors.rst`) and run 20 for the
-release run of both (`runs/20-release-1.2.rst`). Port, integrator, gate and
-SRAM figures come from the flow's own extraction in `make paths`, and clock
-figures from `make measure`, on the same layouts. Release 1.1's figures are
-those of commit 3025b4d and runs 16 and 17 (`runs/16-release-1.1.rst`), and
-release 1.0's those of commit 0ad85b9 and run 13 (`runs/13-release.rst`).
+Release 2.0's sign-off figures (power, logic power, cells, slack, IR drop,
+DRC, LVS) come from run 23 (`runs/23-release-2.0-record.rst`), its port,
+integrator, gate and SRAM figures from the flow's own extraction in `make
+paths`, and its clock figures from `make measure`, on the same layout.
+Release 1.2's figures are those of runs 19 and 20 at commit f3c91ef
+(`runs/20-release-1.2.rst`), release 1.1's those of commit 3025b4d and runs
+16 and 17 (`runs/16-release-1.1.rst`), and release 1.0's those of commit
+0ad85b9 and run 13 (`runs/13-release.rst`). The steps of the grade are runs
+21 to 23 and the plan's "Speed grade" section.
 
 To rebuild a release, check out its commit in a clean folder next to the
 locked limits and run `make signoff SIGNOFF_ARGS=--release` there: release
-1.2 and its revision 2 ECO at f3c91ef (builds the base, then the ECO on it,
-and signs off both),
-release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
+2.0 at the commit that records its release run (not made yet; run 23's
+sources are at ce484dd, where `make signoff SIGNOFF_ARGS=--record`
+repeats run 23), release 1.2 and its revision 2 ECO at f3c91ef (builds the
+base, then the ECO on it, and signs off both), release 1.1 at 3025b4d,
+release 1.0 at 0ad85b9.
+
+### Closed in release 2.0
+
+- The whole sign-off at 909 ps with the locked limits (run 23), with the
+  gate-level bench on both netlists for every seed.
+- Revision 2 folded into the RTL and the testbench, which now equals the
+  locked revision 2 bench; the 8 LINK_ERRORS flops are ordinary scan flops
+  in the chains.
+- The speed grade plan (`doc/plan.rst`, "Speed grade") and its review,
+  findings R41 to R49 (`doc/design_review.rst`), each with its fix or
+  reason and its run.
+- No RTL change for timing: synthesis at 909 ps closed every class at
+  placement. Two RTL changes from the gate-level bench at 909 ps: a 24-cycle
+  hold-off of block records ahead of a row marker, and a block record that
+  is complete when a core reset is requested is delivered.
+- The clk_core tree: one feed net a SRAM clock gate (run 22).
+- Pins kept where release 1.2 put them, placed from a table written from
+  its LEF and checked on every `make views` (`make pins-test` shows the
+  check failing on a moved pin).
 
 ### Closed in release 1.2
 
@@ -103,33 +124,30 @@ release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
   with each build.
 - CI (`make ci`, through `.ci/run` with an empty HOME) passed from a clean checkout of commit f3c91ef in 6 min 57 s, with revision 2's lock, design and bench beside the base's checks.
 
-### Open in release 1.2
+### Open in release 2.0
 
-- The 8 LINK_ERRORS count flops are spare scan flops outside the chains, so
-  a tester can neither load nor observe them, and their faults are not
-  covered by scan.
+- The release run from a clean checkout with the release bars.
 - Power: power_mw meets 42.0 only through the SRAM models, which charge a
-  full access on every clock edge whatever the enable. Left out, the block
-  would read about 59 mW, so power_mw and IR drop are estimates. The logic
-  power is the figure that the gates decide.
-- Cell count: 54,015 placed and 61,789 final, against 48,000 planned. The
-  sign-off's size limit passes.
-- Only four spare groups stand within 30 um of the AHB read data registers
-  (R40). A second change there would take spares from further away.
-- The revision 2 test runs inside the registers bench run, because the
-  design description allows 12 runs. Reset windows are probed at one point
-  on each side of each bound, not between the bounds.
-- Ungated banks, the 1,417 buffers behind the inferred gates, and the
-  surviving mutants 104 (pyramid pipeline_empty, unreachable) and 1
-  (matcher_feed filling, timing only: 522 against 518 cycles a block), as in
-  release 1.1. The sign-off's mutant bars pass.
+  full access on every clock edge whatever the enable, so power_mw and IR
+  drop are estimates. The logic power is the figure that the gates decide.
 - SRAM timing and power rest on typical-only views and the assumed 1.5 mW a
   macro, so SRAM slacks are estimates.
+- Synchronizer MTBF at 909 ps is not computed; the kit gives no
+  metastability figures (R45).
+- Cell count: 54,695 placed and 63,320 final, against 48,000 planned. The
+  sign-off's size limit passes.
+- The surviving mutants 104 (pyramid pipeline_empty, unreachable) and 1
+  (matcher_feed filling, timing only), as before. The sign-off's mutant bars
+  pass.
+- The revision 2 test runs inside the registers bench run, because the
+  design description allows 12 runs.
+- Only four spare groups stand within 30 um of the AHB read data registers
+  (R40).
 - SAD_COLUMNS = 3 was never routed.
 
 ### Hand-off
 
-The committed hand-off is still release 1.2's revision 2 (`doc/integration.rst`).
+The committed hand-off is release 2.0, from run 23's layout (`doc/integration.rst`).
 
 | View | Make target | Where |
 |---|---|---|
@@ -178,5 +196,5 @@ whole sign-off about 25 minutes on 10 cores.
   and verification plan.
 - `runs/`: the table of runs, a record of each run that decided something,
   and the recorded sign-off figures.
-- `views/`: the committed hand-off views, generated by `make views-update`
-  and `make lanes`. Until release 2.0 they are release 1.2's revision 2.
+- `views/`: the committed hand-off views of release 2.0, generated by `make
+  views-update` and `make lanes`.
