@@ -154,8 +154,7 @@ results outputs +138.6 ps at SS, and the worst port hold +9.0 ps at FF
 What failed or went unchecked
 -----------------------------
 
-- The release run from a clean checkout with the release bars is still to
-  be made (``make signoff SIGNOFF_ARGS=--release``).
+- The release run from a clean checkout followed as run 24.
 - power_mw rests on the SRAM models, and SRAM slacks on typical-only views,
   so both are estimates.
 - Synchronizer MTBF is not computed, because the kit gives no

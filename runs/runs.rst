@@ -258,6 +258,24 @@ rest on typical-only views, so their slack is an estimate.
      - not read
      - not read
      - not read
+   * - 23
+     - release 2.0 at 909 ps with the result port fixes, sign-off --record
+     - whole sign-off: SIGNOFF PASS, figures recorded
+     - +28.9
+     - 0
+     - +9.6
+     - 24 tracks
+     - 0
+     - 22,123
+   * - 24
+     - release 2.0 from a clean checkout of d8f5b0f
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - +28.9
+     - 0
+     - +9.6
+     - 24 tracks
+     - 0
+     - 22,123
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

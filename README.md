@@ -17,21 +17,21 @@ The picture is the routed layout of release 2.0 (run 23), drawn by `make
 picture` and scaled to 640 pixels. The yellow boxes are the 57 spare cell
 groups, kept for metal-only changes on this base.
 
-## Status: release 2.0 at 1.1 GHz, sign-off passed, release run pending
+## Status: release 2.0 at 1.1 GHz, signed off
 
 Release 2.0 is the 1.1 GHz grade of the block: clk_core at 909 ps in the
 outline and at the pins of release 1.2, with revision 2 (LINK_ERRORS at
-0x054, ID version 2) in the RTL. The whole sign-off with the locked limits
-and a goal of period_ns at most 0.909 ended in **SIGNOFF PASS** (29 checks,
-run 23, `runs/23-release-2.0-record.rst`), on the sources of commit ce484dd.
-The release run from a clean checkout with the release bars has not been
-made yet, so release 2.0 is **not yet signed off as a release**. Nothing is
-listed as pending.
+0x054, ID version 2) in the RTL. It is **signed off**: a clean checkout of
+commit d8f5b0f, next to the locked limits, ran `make signoff
+SIGNOFF_ARGS=--release` and ended in SIGNOFF PASS (30 checks, the goal of
+period_ns at most 0.909 among them), with every figure equal to the
+recorded run 23 and the committed views equal to the ones built (run 24,
+`runs/24-release-2.0.rst`). Nothing is listed as pending.
 
 Release 1.2 is signed off (run 20): the base with spare cells and its
 revision 2 ECO, both SIGNOFF PASS from a clean checkout of f3c91ef.
 
-| Target | Limit | Release 2.0, 909 ps (run 23) | Release 1.2 revision 2 | Release 1.1 | Release 1.0 |
+| Target | Limit | Release 2.0, 909 ps (runs 23, 24) | Release 1.2 revision 2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|---|
 | Core clock period (period_ns) | 909 ps for the grade, 1,000 ps before | 909 ps | 1,000 ps | 1,000 ps | 1,000 ps |
 | Power, typical corner, workload (power_mw) | at most 42.0 mW | 32.71 mW | 31.81 mW | 31.26 mW | 67.9 mW |
@@ -72,16 +72,17 @@ Release 1.2's figures are those of runs 19 and 20 at commit f3c91ef
 
 To rebuild a release, check out its commit in a clean folder next to the
 locked limits and run `make signoff SIGNOFF_ARGS=--release` there: release
-2.0 at the commit that records its release run (not made yet; run 23's
-sources are at ce484dd, where `make signoff SIGNOFF_ARGS=--record`
-repeats run 23), release 1.2 and its revision 2 ECO at f3c91ef (builds the
+2.0 at d8f5b0f, release 1.2 and its revision 2 ECO at f3c91ef (builds the
 base, then the ECO on it, and signs off both), release 1.1 at 3025b4d,
 release 1.0 at 0ad85b9.
 
 ### Closed in release 2.0
 
-- The whole sign-off at 909 ps with the locked limits (run 23), with the
-  gate-level bench on both netlists for every seed.
+- The whole sign-off at 909 ps with the locked limits (run 23) and the
+  release run from a clean checkout (run 24), with the gate-level bench on
+  both netlists for every seed.
+- CI (`make ci`, through `.ci/run` with an empty HOME) passed from a clean
+  checkout of d8f5b0f in 12 min 32 s.
 - Revision 2 folded into the RTL and the testbench, which now equals the
   locked revision 2 bench; the 8 LINK_ERRORS flops are ordinary scan flops
   in the chains.
@@ -126,7 +127,6 @@ release 1.0 at 0ad85b9.
 
 ### Open in release 2.0
 
-- The release run from a clean checkout with the release bars.
 - Power: power_mw meets 42.0 only through the SRAM models, which charge a
   full access on every clock edge whatever the enable, so power_mw and IR
   drop are estimates. The logic power is the figure that the gates decide.
