@@ -32,7 +32,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_core", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "fwd_clk", "period_ns": 1.25, "target_ns": 1.25},
     {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
   ],

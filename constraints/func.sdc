@@ -18,9 +18,9 @@ if {!$::test_ports_free} {
 }
 
 # CLOCKS
-# The 1.1 GHz grade of the block. Port budgets and the setup uncertainty stay
+# The 1.2 GHz grade of the block. Port budgets and the setup uncertainty stay
 # as absolute figures.
-set core_period 909
+set core_period 833
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name fwd_clk -period 1250 [get_ports fwd_clk]
 create_clock -name hclk -period 2500 [get_ports hclk]

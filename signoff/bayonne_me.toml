@@ -25,7 +25,7 @@ committed = "views/bayonne_me_*.sdc"
 built = "$views/bayonne_me_*.sdc"
 
 # GRADE
-# Release 2.0 is the 1.1 GHz grade of the block: clk_core at 909 ps.
+# Release 2.1 is the 1.2 GHz grade of the block: clk_core at 833 ps.
 [[goal]]
 figure = "period_ns"
-max = 0.909
+max = 0.833
