@@ -11,7 +11,7 @@ BENCH_TOP ?= $(call design_list,[d["bench"]["top"]])
 BENCH_RUNS ?= $(call design_list,[a.split()[0].split("=")[1] for a in d["bench"]["plusargs"]])
 MODEL_FILES ?= $(wildcard $(SIM_ROOT)/models/*.v)
 CELL_FILES ?= $(SIM_ROOT)/tb/icg_cell.sv
-CORE_PERIOD ?= 0.909
+CORE_PERIOD ?= 0.833
 SEED ?= 1
 
 SIM_SOURCES = $(CELL_FILES) $(MODEL_FILES) $(addprefix $(SIM_ROOT)/,$(DESIGN_FILES) $(BENCH_FILES))
