@@ -57,12 +57,13 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 SPARES_SCRIPTS := flow/setup.tcl flow/spares.tcl
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/setup.tcl flow/global_route.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
 ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: spares gate-banks gate-banks-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: spares gate-banks gate-banks-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -128,13 +129,22 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 
 cts: $(BUILD)/4_cts.odb
 
-# ROUTING
-$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+# GLOBAL ROUTE
+$(STAMPS)/global_route: $(BUILD)/4_cts.odb FORCE
+	@$(stamp) $@ $< $(GLOBAL_ROUTE_SCRIPTS) $(FUNC_SDC) tools/flow.mk $(LAYOUT_HOOKS)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route
+	$(RUN_LAYOUT) flow/global_route.tcl > $(LOGS)/5_global_route.log 2>&1 || (tail -30 $(LOGS)/5_global_route.log; exit 1)
+	@grep "^TIMING\|^OVERFLOW" $(LOGS)/5_global_route.log
+
+global-route: $(BUILD)/5_1_grt.odb
+
+# DETAILED ROUTE
+$(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(stamp) $@ $< $(ROUTE_SCRIPTS) $(FUNC_SDC) tools/flow.mk $(LAYOUT_HOOKS)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(RUN_LAYOUT) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -30 $(LOGS)/5_route.log; exit 1)
-	@grep "^TIMING" $(LOGS)/5_route.log
 
 route: $(BUILD)/5_route.odb
 

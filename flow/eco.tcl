@@ -5,8 +5,7 @@ set ::clock_tree_built 1
 read_constraints
 source_layout_hooks
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_resources
 
 # ROUTED TIMING
 # The extracted parasitics are read back for each corner, so that the

@@ -4,8 +4,7 @@ read_db $build/5_2_eco.odb
 set ::clock_tree_built 1
 read_shift_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_resources
 
 # ROUTED TIMING IN SHIFT
 # One test clock drives all three trees in shift, so paths that cross

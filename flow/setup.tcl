@@ -186,6 +186,20 @@ proc source_layout_hooks {} {
   }
 }
 
+# ROUTING RESOURCES
+# Signals use M2 to M7 and clocks M4 to M7. Every layer keeps a quarter of its
+# tracks in reserve for the detailed router, and the reserved M7 tracks are
+# out of the grid already. M6 carries every wire that crosses the line
+# buffers and has no cell pins, so it keeps less. The macro blockages reach
+# one gcell beyond the macros, which leaves M2 to M4 beside the line buffers'
+# edges to the wires that come down from M6 there.
+proc set_routing_resources {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M6 0.15
+  set_macro_extension 1
+}
+
 # One corner at a time, so that no figure pairs SS with FF.
 proc report_clock_latency_summary {stage} {
   set report $::reports/${stage}.rpt
