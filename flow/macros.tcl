@@ -190,7 +190,24 @@ check_macros $channel
 
 # CHANNELS
 # Soft blockages keep logic out of the channels between macros, which hold the
-# pin escapes and the hold buffers of the SRAM inputs.
+# pin escapes and the hold buffers of the SRAM inputs. Between the line
+# buffers the blockage starts 1 um above the read data pins, at the foot of
+# each east edge, so that their readers stand beside them. A net that crosses
+# a line buffer can only take M6, the one horizontal layer above it, and those
+# crossings overflowed M6 at the macros' edges.
+proc read_pins_top {inst} {
+  set top 0
+  foreach iterm [$inst getITerms] {
+    if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+      set top [expr {max($top, [[$iterm getBBox] yMax])}]
+    }
+  }
+  if {!$top} {
+    flow_error "[$inst getName] has no read data pins"
+  }
+  return [expr {$top + [dbu 1.0]}]
+}
+
 proc soft_blockage {x1 y1 x2 y2} {
   set blockage [odb::dbBlockage_create [block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
   $blockage setSoft
@@ -199,7 +216,11 @@ foreach {west east} [list {*}[lrange $line_buffers 0 1] {*}[lrange $line_buffers
     {*}[lrange $windows 0 1] {*}[lrange $windows 2 3] {*}$current_blocks {*}$rings] {
   set west_box [$west getBBox]
   set east_box [$east getBBox]
-  soft_blockage [microns [$west_box xMax]] [microns [expr {max([$west_box yMin], [$east_box yMin])}]] \
+  set y_low [expr {max([$west_box yMin], [$east_box yMin])}]
+  if {$west in $line_buffers} {
+    set y_low [read_pins_top $west]
+  }
+  soft_blockage [microns [$west_box xMax]] [microns $y_low] \
     [microns [$east_box xMin]] [microns [expr {min([$west_box yMax], [$east_box yMax])}]]
 }
 

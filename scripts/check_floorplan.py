@@ -10,6 +10,7 @@ UTILIZATION_RANGE = (0.48, 0.56)
 DIE_UM = (245.592, 164.430)  # outline frozen at RTL freeze
 ASPECT = 1.5
 CHANNEL_UM = 8.0
+READERS_UM = 37.7  # line buffer channels open to the readers up to 1 um above rd_out[127]
 SAD_DENSITY = 0.60
 CAPTURE_UM = (2.0, 4.0)
 CHAINS = 8
@@ -185,6 +186,8 @@ class Checker:
                 if 0 < x_gap < 3 * CHANNEL_UM and y_gap < 0:
                     left, right = (a, b) if a[0] < b[0] else (b, a)
                     low, high = max(a[1], b[1]), min(a[3], b[3])
+                    if re.search(r"u_lb\d", first) and re.search(r"u_lb\d", second):
+                        low += READERS_UM
                     covered = any(s[0] <= left[2] + 1e-3 and s[2] >= right[0] - 1e-3 and
                                   s[1] <= low + 1e-3 and s[3] >= high - 1e-3 for s in soft)
                     self.expect(covered, f"the channel between {first} and {second} has no soft blockage")
