@@ -28,7 +28,9 @@ repair_timing -hold -hold_margin 5
 # The SRAM views are typical only, so every path into an SRAM keeps 80 ps of
 # setup slack beyond the constraints' uncertainty, 30 ps on clk_core and
 # 75 ps on hclk, which writes the rings. The setup repair works on the few
-# paths that fall short of that, and hold is repaired again after it.
+# paths that fall short of that, and hold is repaired again after it. The
+# repair aims 5 ps past the margin, because it stops short of its aim where
+# further steps gain little, and the changed nets are routed again after it.
 set sram_margin 80
 set sram_clock_pins [get_pins -filter "is_clock == 1" -of_objects [get_cells -filter "ref_name =~ fake*" *]]
 if {[llength $sram_clock_pins] != 13} {
@@ -38,7 +40,7 @@ foreach pin $sram_clock_pins {
   set uncertainty [expr {[get_property $pin lib_pin_name] eq "wclk" ? 75 : 30}]
   set_clock_uncertainty -setup [expr {$uncertainty + $sram_margin}] $pin
 }
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \

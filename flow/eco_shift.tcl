@@ -17,6 +17,18 @@ read_spef -corner FF $build/5_2_eco.spef
 report_stage_timing 5_shift scan_clk
 
 # HOLD ECO
+# Hold buffers on the SRAM input nets took the functional paths into the
+# SRAMs under their 80 ps margin, and the SRAM pins meet hold in shift
+# without them, so those nets stay as they are.
+set sram_nets {}
+foreach pin [get_pins -filter "direction == input" -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+    lappend sram_nets $net
+  }
+}
+puts "ECO shift: [llength $sram_nets] SRAM input nets held"
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
@@ -26,6 +38,9 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_shift_congestion.rpt
 detailed_route -output_drc $reports/5_shift_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+foreach net $sram_nets {
+  $net setDoNotTouch 0
+}
 check_placement -verbose
 check_supplies 5_shift
 write_db $build/5_3_shift_eco.odb
