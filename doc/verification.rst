@@ -210,6 +210,11 @@ once on a bad input before it is trusted.
    * - clock gates by unit (``make gate-banks``)
      - reported: gates, gated and ungated flops, and the load fraction of
        the workload, from the last sign-off run's activity
+   * - result port hold-off, unit bench of result_arb in the simulator
+       (``make hold-off-test``)
+     - the last block record ahead of each expected row marker is offered
+       24 cycles before it, and the next only after the row record is
+       accepted (R52)
 
 ``make measure`` reads the final database with its extracted parasitics, one
 corner to a session, and ``make measure-test`` shows the check failing on the
@@ -229,6 +234,14 @@ From four cycles after release, no VALID or READY output, ahb_hreadyout,
 ahb_hresp or irq may be unknown on any clock edge (R5). Each run must fail on
 its case in tests/cases, and on the netlist with one chain cut or every
 clock gate closed. ``make gate-sims`` runs all four on the final netlist.
+
+The hold-off bench (tests/units/result_arb_hold_off_tb.sv) drives result_arb
+alone with row markers 100 cycles apart, a block record always waiting and
+res_ready always high, so that a block record is offered in every cycle the
+hold-off allows. It must fail on a copy with the hold-off one cycle short
+(tests/cases/hold_off_23.patch). The top-level bench cannot show that
+shortfall, because a block record seldom completes in the one cycle that
+decides it (R52).
 
 The shift run looks only at what reaches scan_out, so it cannot tell two
 flops swapped inside a chain from the listed order. The reset run drives no
