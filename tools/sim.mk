@@ -165,3 +165,23 @@ reset-sim-test: $(GATE_CELLS)
 	@echo ' is x at ' > $(GATE_BUILD)/reset_closed.allowed
 	@$(call gate_run,$(GATE_BUILD)/reset_closed.v,reset/reset_four_state_tb.sv,$(GATE_BUILD)/reset_closed.log,); \
 	  $(call expect_failures,$(GATE_BUILD)/reset_closed.log,$(GATE_BUILD)/reset_closed.expect,$(GATE_BUILD)/reset_closed.allowed)
+
+# RESULT PORT HOLD-OFF
+# The unit bench on the RTL, then on a copy with the hold-off one cycle short,
+# which must fail.
+HOLD_OFF_BUILD ?= $(SIM_BUILD)/hold_off
+HOLD_OFF_SIM = $(POPPY) sim $(SIM_ROOT)/rtl/bayonne_pkg.sv $(1) $(SIM_ROOT)/tests/units/result_arb_hold_off_tb.sv \
+  --top result_arb_hold_off_tb --timescale 1ns/1ps --seed 1 --threads 1
+
+.PHONY: hold-off-test
+hold-off-test:
+	@mkdir -p $(HOLD_OFF_BUILD)
+	@$(call HOLD_OFF_SIM,$(SIM_ROOT)/rtl/result_arb.sv) > $(HOLD_OFF_BUILD)/rtl.log 2>&1; status=$$?; \
+	  tail -n 2 $(HOLD_OFF_BUILD)/rtl.log; [ $$status -eq 0 ] && grep -qx 'HOLD-OFF PASS' $(HOLD_OFF_BUILD)/rtl.log
+	@cp $(SIM_ROOT)/rtl/result_arb.sv $(HOLD_OFF_BUILD)/result_arb.sv
+	@patch -s $(HOLD_OFF_BUILD)/result_arb.sv $(SIM_ROOT)/tests/cases/hold_off_23.patch
+	@$(call HOLD_OFF_SIM,$(HOLD_OFF_BUILD)/result_arb.sv) > $(HOLD_OFF_BUILD)/short.log 2>&1; status=$$?; \
+	  { [ $$status -ne 0 ] && grep -qx 'HOLD-OFF FAIL' $(HOLD_OFF_BUILD)/short.log && \
+	    grep -q '23 cycles before the expected marker' $(HOLD_OFF_BUILD)/short.log; } || \
+	  { echo "hold-off of 23 cycles was not caught"; exit 1; }; \
+	  echo "hold-off of 23 cycles caught: $$(grep -c '^ERROR' $(HOLD_OFF_BUILD)/short.log) errors"
