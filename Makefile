@@ -406,7 +406,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 
 equiv: $(EQUIV_DIR)/passed
 
-ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test pins-test \
+ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test pins-test hold-off-test \
 	gate-banks-test early equiv
 
 # CI
