@@ -14,8 +14,10 @@ the revision 2 ECO plan of release 1.2 against the requirements alone, with
 each case run on the layouts of the first spare trials. R41 to R47 come
 from a reading of the speed grade plan of release 2.0 against the
 requirements alone, and R48 and R49 from the gate-level bench runs of run
-23. Each failing case became a test or a run, named in the
-last column.
+23. R50 to R53 come from a reading of the 1.2 GHz grade plan of release 2.1
+against the requirements alone, with its cases run on the RTL bench and on
+the layout of run 25. Each failing case became a test or a run, named in
+the last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
 open are covered by layout and sign-off runs that have not been recorded in
@@ -450,3 +452,49 @@ runs/ yet.
        the reset.
      - gate-level bench, core_reset with seeds 1 to 3 (sign-off gatesim);
        seeds 4 to 13 on the RTL at 909 ps and 1.0 GHz
+   * - R50
+     - The plan gave the 24-cycle hold-off as 28.8 ns, which is 24 x 1.2 ns.
+       At 833 ps it is 20.0 ns, and a warp engine built to 28.8 ns would
+       lower res_ready about 34 cycles ahead of a marker.
+     - low
+     - The plan and the interface specification state 20.0 ns.
+     - none (text)
+   * - R51
+     - The plan derived the hold-off from a lead of 18.3 ns taken as fixed in
+       time. The bench's warp engine lowers res_ready 22 core cycles after a
+       point 30 ns ahead of the marker, so its lead grows in time as the
+       period shrinks: 17.0 ns at 1.0 GHz, 18.2 at 909 ps, 18.3 at 833 ps,
+       and 27 to 28 cycles (19.4 to 20.2 ns) at 720 ps in a probe run. With
+       18.33 ns the plan's own rule gave 25 cycles at 833 ps.
+     - low
+     - The plan derives the lead in cycles for each grade (about 30 ns /
+       period - 14) and sets the hold-off to the largest lead plus 2, which
+       is 24 at 833 ps with no cycle to spare.
+     - backpressure at 833 ps with seeds 1 to 13 on the RTL; lead read at
+       the row marker in a probe copy of the bench, not committed
+   * - R52
+     - The bench cannot show a hold-off that is too short. A copy with the
+       hold-off at 23 cycles passed backpressure with seeds 1 to 40 and
+       core_reset with seeds 1 to 30 at 833 ps, and the unchanged design at
+       720 ps, 4 cycles short by the rule, passed backpressure seed 1. A
+       block record must complete in the one cycle that decides it, and the
+       seeds change only the res_ready pattern, not the link timing. The
+       bench's own check opens 5 cycles ahead of a marker (HOLD_LEAD 16,
+       LEAD_MARGIN 11).
+     - medium
+     - A unit bench of result_arb with a block record always waiting checks
+       that the last block record ahead of each expected marker is offered 24
+       cycles before it. It fails on the copy with 23 cycles. The locked
+       bench is unchanged.
+     - ``make hold-off-test`` (CI), with tests/cases/hold_off_23.patch
+   * - R53
+     - The block's expected marker is the last marker plus the last spacing,
+       and each marker crosses the FIFO synchronizer with a cycle of
+       uncertainty, so in silicon a marker can come up to 2 cycles earlier
+       than expected, where the bench shows 1. A warp engine that times its
+       hold from the link, as the bench's does, then has one cycle less.
+     - low
+     - Not changed. The integration notes state that the hold must be timed
+       from the expected marker at the block, at most 23 cycles ahead of it,
+       and that a warp engine timed from the link must allow 2 cycles.
+     - none (integration notes)

@@ -19,7 +19,7 @@ Clocks and resets
      - Period
      - Logic on it
    * - clk_core
-     - 0.909 ns
+     - 0.833 ns
      - stream control, pyramid, trajectory, matcher, AXI4 master, results, ring read ports
    * - fwd_clk
      - 1.250 ns
@@ -589,8 +589,8 @@ Records
 -------
 
 res_data carries one record per transfer. Row records go first: no block
-record is offered from 24 cycles before each expected row marker until that
-row's prediction has been accepted. The expected marker is the last row
+record is offered from 24 cycles (20.0 ns) before each expected row marker
+until that row's prediction has been accepted. The expected marker is the last row
 marker plus the last row-to-row spacing in core cycles. If no marker comes by
 64 cycles after the expected time, block records go on.
 

@@ -1240,6 +1240,151 @@ The spare cell groups stay, with their flops as ordinary clk_core sinks, so
 that a metal-only ECO remains possible on the 909 ps base. They count in the
 tree's insertion and skew like every other register.
 
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+Release 2.1 runs clk_core at 833 ps in release 2.0's outline, at release
+1.2's pin places and with revision 2's function (ID version 2). Every other
+target stays. The port budgets stay absolute, so the block's share of an
+AXI4 input path is 833 - 450 - 30 = 353 ps, and the setup uncertainty of
+30 ps is now 3.6% of the period. fwd_clk, hclk and the shift mode are
+unchanged.
+
+Classes at 833 ps
+^^^^^^^^^^^^^^^^^
+
+Release 2.0's routed paths (run 23), taken 76 ps shorter, give the middle
+column. Synthesis at 909 ps had recovered most of the scaled shortfall of
+release 2.0, so we synthesize at 833 ps first and judge at placement at SS
+with scan flops, clock gates, OCV and uncertainty in. An RTL fix goes in
+only for a class that is still short there.
+
+=================================  =========  ==========  ==============================================
+Class                              909 ps     scaled      Fix at the cause, if it stays short
+=================================  =========  ==========  ==============================================
+Trajectory row_stage to lane_part  +21.0 ps   about -55   split the lane product one level earlier in
+                                                          the same stage pair, or move the row-time
+                                                          select into cycle 1 (no new cycle)
+SAD column adder trees             +26.1 ps   about -50   move one adder level so that stage_a and
+                                                          stage_b take the same depth
+Rotation integrator                +49.6 ps   about -26   carry-select add in SLVT with saturation on
+                                                          signed overflow toward the operands' sign,
+                                                          in one cycle, never pipelined
+SRAM pin groups (80 ps kept)       +100.3 ps  about +24   register the next address and enable ahead
+                                                          of the macro, loaded a cycle earlier from
+                                                          the same state
+AXI4 inputs                        +69.7 ps   about -6    flop the ready inputs straight at the pins
+Clock gate enables                 +86.6 ps   about +11   clone the enable register for distant gates
+AXI4 outputs                       +155.1 ps  about +79   none
+Results outputs                    +138.6 ps  about +63   none
+Hold at FF                         +9.6 ps    shorter     hold repair with the 5 ps margin
+=================================  =========  ==========  ==============================================
+
+A stage on the row path would cost prediction latency, of which 2 cycles
+are left (16 against 18), so the trajectory fixes above keep the stage
+count. None of the fixes changes the block's schedule.
+
+Measured at 833 ps
+^^^^^^^^^^^^^^^^^^
+
+Synthesis at 833 ps (run 25) gives 51,088 cells, 1,116 more than at 909 ps,
+and placed timing of +7.4 ps at SS with ideal clocks, within the 5% bound.
+No class is short at placement, so the RTL is unchanged. After the tree,
+routing and the ECOs, with the flow's own extraction, every class meets:
+
+=================================  ==========  ==========================
+Class                              scaled      run 25
+=================================  ==========  ==========================
+Trajectory row_stage to lane_part  about -55   +32.8 ps
+Rotation increments (the worst)    not listed  +23.2 ps
+SAD column stage_a, stage_b        about -50   +27.8, +36.1 ps
+Rotation integrator                about -26   +41.6 ps
+SRAM pin groups                    about +24   +85.4 ps, 0 of 33 under 80
+AXI4 inputs                        about -6    +51.6 ps
+Clock gate enables                 about +11   +64.3 ps
+AXI4 outputs                       about +79   +105.5 ps
+Results outputs                    about +63   +92.8 ps
+Hold at FF, func and shift         shorter     +7.8 ps
+=================================  ==========  ==========================
+
+The rotation increments (rate times row time, into inc_part) were not in
+the scaled list, and now hold the block's worst path.
+The scaled column assumed that synthesis and layout keep release 2.0's
+paths. They do not: synthesis maps each class for the clock that it is
+given, and the repairs work to the same target.
+
+Two layout faults had to be mended on the way, neither in the RTL:
+
+- The global route of release 2.0 left 24 tracks of overflow, and at
+  833 ps it left 12 gcell edges over capacity, all on M6 at the west edge of
+  LB0. The channels between the line buffers were under soft blockages, so
+  the line buffer readers were placed west of LB0, and about 300 read nets
+  crossed LB0 on M6, the one horizontal layer above a macro. The channel
+  blockages now start above the read data pins, M6 keeps 15% of its tracks
+  in reserve instead of 25%, and the macro blockages reach one gcell out
+  instead of two. Detailed routing starts with no overflow.
+- The shift-mode hold ECO padded nets into LB1's write data pins and took
+  that group to 77.7 ps, under its 80 ps margin. The SRAM input nets are now
+  left out of the shift ECO, where those pins meet hold without it (worst
+  +20.5 ps at FF).
+
+Costs
+^^^^^
+
+==================================  ================  ==============
+Figure                              909 ps (run 23)   833 ps
+==================================  ================  ==============
+Cycles a block, latency (cycles)    518, 16           526, 16
+Synthesized cells                   49,972            51,088
+SLVT share                          6.1%              9.1%
+Logic power (estimate)              13.54 mW          about 14.8 mW
+Power (estimate)                    32.71 mW          about 35.7 mW
+==================================  ================  ==============
+
+The bench figures at 833 ps are on the RTL. Memory latency in the bench is a
+time, so more core cycles pass while a read is out, and the block takes 8
+cycles more. The logic power estimate scales release 2.0's by 909/833, and
+the SRAM models charge an access at every clock edge, so their 19.2 mW scale
+the same way. Both stay under the goals of 16.27 and 42.0 mW, and the
+sign-off run on the workload gives the figures.
+
+Hold-off at 833 ps
+^^^^^^^^^^^^^^^^^^
+
+The bench's warp engine lowers res_ready 22 core cycles after a point 24
+link words (30 ns) ahead of a marker on the link, and the marker then takes
+about 8 core cycles through capture, the FIFO and its synchronizer to the
+core's row marker. Its lead at the row marker is therefore about
+
+    lead = 30 ns / period - 14 cycles
+
+which is 16 to 17 cycles at 1.0 GHz, 19 to 20 at 909 ps and 21 to 22 at
+833 ps (18.3 ns), as measured at the row marker in bench runs. The lead
+grows in time as the period shrinks, so it has no single value in
+nanoseconds, and the hold-off must be set for each grade:
+
+    hold-off = largest lead + 2 cycles
+
+One cycle covers a marker that comes a cycle earlier than expected, and one
+is the last block record before the hold-off, which is still on res_data in
+the hold-off's first cycle. At 833 ps this gives 22 + 2 = 24, so the 24
+cycles of release 2.0 stay (20.0 ns at 833 ps), with no cycle to spare. A
+period under 833 ps needs a longer hold-off. The top-level bench cannot show
+a hold-off one cycle short, so a unit bench of result_arb checks the 24
+cycles and fails on 23 (R52).
+
+Before any layout, the backpressure and core_reset runs passed with seeds 1
+to 13 at 833 ps on the RTL, and every other run with seeds 1 to 3.
+
+Crossings and synchronizers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Crossings and the clk_core reset inputs take the shorter period of their
+two clocks, 833 ps, in the SDC. A synchronizer's first stage at clk_core has
+at least 597.6 ps beyond clock-to-output, setup and uncertainty at SS to
+settle in run 25 (u_gyro_wptr_sync, bit 7), 76 ps less than the same path
+would have at 909 ps. The kit gives no metastability figures, so MTBF stays unchecked.
+
 Matcher throughput
 ------------------
 
