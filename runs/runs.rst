@@ -276,6 +276,25 @@ rest on typical-only views, so their slack is an estimate.
      - 24 tracks
      - 0
      - 22,123
+   * - 25
+     - release 2.1 at 833 ps, readers beside the line buffers, SRAM nets out
+       of the shift ECO
+     - routed, flow extraction (``make layout``)
+     - +23.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - not read
+   * - 26
+     - release 2.1 at 833 ps, sign-off --record
+     - whole sign-off: SIGNOFF PASS, figures recorded
+     - +28.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 22,327
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

@@ -1,21 +1,21 @@
 name,figure,value
-bayonne_me,bench_block_cycles,518
+bayonne_me,bench_block_cycles,526
 bayonne_me,bench_prediction_latency,16
 bayonne_me,bench_sad_columns,1
-bayonne_me,cell_area_um2,10324.7
+bayonne_me,cell_area_um2,10529
 bayonne_me,core_area_um2,39501.7
 bayonne_me,die_area_um2,40382.7
 bayonne_me,excepted_endpoints,14851
 bayonne_me,exceptions,16
-bayonne_me,hold_slack_ns,0.00958
-bayonne_me,logic_power_mw,13.5416
-bayonne_me,max_delays_ns,4.659
-bayonne_me,period_ns,0.909
-bayonne_me,power_mw,32.7139
-bayonne_me,setup_slack_ns,0.028878
-bayonne_me,synth_cells,49972
+bayonne_me,hold_slack_ns,0.007155
+bayonne_me,logic_power_mw,14.2702
+bayonne_me,max_delays_ns,4.583
+bayonne_me,period_ns,0.833
+bayonne_me,power_mw,33.4376
+bayonne_me,setup_slack_ns,0.028007
+bayonne_me,synth_cells,51077
 bayonne_me,timed_endpoints,61534
-bayonne_me,wire_length_um,447993
+bayonne_me,wire_length_um,440444
 bayonne_me_eco1,bench_block_cycles,518
 bayonne_me_eco1,bench_prediction_latency,16
 bayonne_me_eco1,bench_sad_columns,1
