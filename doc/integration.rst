@@ -9,25 +9,34 @@ and scan on the south edge. What each port does is specified in the
 interface specification. These notes give what the chip must provide around
 the block and what it cannot read from the hand-off views.
 
-The committed views are release 2.0, the 1.1 GHz grade of the block:
-clk_core runs at 909 ps, and revision 2 (the read-only register
+The committed views are release 2.1, the 1.2 GHz grade of the block:
+clk_core runs at 833 ps, and revision 2 (the read-only register
 LINK_ERRORS at 0x054, ID version 2) is part of the RTL. Outline, pins,
 routing over the block and supply straps are those of release 1.2, so the
-block drops into the chip where release 1.2 stands. For integration the
-grade changes the following:
+block drops into the chip where releases 1.2 and 2.0 stand. Against release
+2.0 (909 ps) the grade changes the following for integration:
 
-- The timing models and SDCs are new. clk_core's period is 909 ps, and the
-  crossings out of clk_core are bounded by it.
+- The timing models and SDCs are new. clk_core's period is 833 ps, and the
+  crossings into and out of clk_core and the clk_core reset inputs are
+  bounded by it.
 - The port budgets are unchanged as absolute figures (AXI4 450 ps, results
-  400 ps, AHB-Lite 1.25 ns, the link window).
-- The prediction latency is still at most 18 clk_core cycles, now 16.4 ns.
-- Block records are held off from 24 cycles before each expected row marker
-  (16 in release 1.2), and a block record that is complete when a core
-  reset is requested is still offered.
+  400 ps, AHB-Lite 1.25 ns, the link window), so the block's share of an
+  AXI4 input path is 353 ps.
+- The prediction latency is still at most 18 clk_core cycles, now 15.0 ns,
+  and the bench measures 16 cycles.
+- Block records are still held off from 24 cycles before each expected row
+  marker, now 20.0 ns. A warp engine that holds res_ready low around a
+  marker must lower it no more than 23 cycles ahead of the marker that the
+  block expects (the last marker plus the last spacing). Each marker crosses
+  the link FIFO's synchronizer with a cycle of uncertainty, so a warp engine
+  that times its hold from the link rather than from the block's own
+  markers must stay 2 cycles inside that bound. At 833 ps the bench's warp
+  engine lowers res_ready 21 to 22 cycles ahead, with no cycle to spare.
 - No pin moved. ``make views`` compares every pin shape of the built LEF with
-  release 1.2's, and all 615 signal pins match.
+  release 1.2's, and all 615 signal pins match. The LEF equals release
+  2.0's.
 
-Figures below are release 2.0's (run 23) unless a column says otherwise.
+Figures below are release 2.1's (run 26) unless a column says otherwise.
 
 Pins
 ----
@@ -78,7 +87,7 @@ Clocks
 ========  ========  ==========================================  ==================================
 Pin       Period    Source                                      Logic
 ========  ========  ==========================================  ==================================
-clk_core  0.909 ns  ISP PLL                                     processing, AXI4 and results ports
+clk_core  0.833 ns  ISP PLL                                     processing, AXI4 and results ports
 fwd_clk   1.250 ns  sensor front end, forwarded with the lanes  capture flops, FIFO write side
 hclk      2.500 ns  fabric clock                                AHB-Lite slave, registers, samples
 ========  ========  ==========================================  ==================================
@@ -105,9 +114,9 @@ trees against it.
 ========  ======================  ======================
 Clock     Insertion at SS (ps)    Insertion at FF (ps)
 ========  ======================  ======================
-clk_core  330                     194
-fwd_clk   106                     59
-hclk      197                     113
+clk_core  331                     190
+fwd_clk   101                     59
+hclk      201                     119
 ========  ======================  ======================
 
 Each SRAM clock pin and most register banks sit behind a clock gate, which
@@ -250,14 +259,15 @@ res_valid, res_ready and res_data (64 bits) form a valid/ready channel on
 clk_core with 400 ps input and output delay. Row records go first. With
 res_ready high, the row record of each row is on res_data no later than 18
 clk_core cycles after that row's ROW_START leaves the link FIFO. The
-sign-off bench measured 16 cycles at worst at 909 ps, as at 1.0 GHz.
+sign-off bench measured 16 cycles at worst at 833 ps, as at 909 ps and
+1.0 GHz.
 
-The warp engine takes the prediction at this fixed offset. The block offers
-no block record from 24 cycles before each expected row start until the row
-record is taken, so the warp engine may hold res_ready low within that window
-and still finds the row record next. Release 1.2 held block records off for
-16 cycles. Block records may be
-back-pressured freely at other times, but a long stall can make the next
+The warp engine takes the prediction at this fixed offset. The last block
+record ahead of each expected row start is offered 24 cycles before it, and
+the next only after the row record is taken, so a warp engine that lowers
+res_ready within 23 cycles of the expected row start still finds the row
+record next. Release 1.2 held block records off for 16 cycles, releases 2.0
+and 2.1 for 24. Block records may be back-pressured freely at other times, but a long stall can make the next
 frame find its buffer busy, and that frame is then dropped.
 
 AHB-Lite slave and interrupt
@@ -282,13 +292,13 @@ The block is flat, so its drop and that of the chip's grid add, and the chip
 must fit its own grid into what is left of the total limit. The estimate
 assumes 1.5 mW for each of the 11 SRAMs, as the specification states.
 
-============================================  ====================  ====================  ====================
-Figure                                        Release 1.0 (run 13)  Release 1.1 (run 16)  Release 2.0 (run 23)
-============================================  ====================  ====================  ====================
-Power, typical corner, workload run           67.9 mW               31.3 mW               32.7 mW
-Power without the SRAMs                       20.3 mW               12.1 mW               13.5 mW
-Static drop, worst rail                       0.81% (5.7 mV, VSS)   0.50% (3.5 mV)        0.68% (4.8 mV, VDD)
-============================================  ====================  ====================  ====================
+============================================  ====================  ====================  ====================  ====================
+Figure                                        Release 1.0 (run 13)  Release 1.1 (run 16)  Release 2.0 (run 23)  Release 2.1 (run 26)
+============================================  ====================  ====================  ====================  ====================
+Power, typical corner, workload run           67.9 mW               31.3 mW               32.7 mW               33.4 mW
+Power without the SRAMs                       20.3 mW               12.1 mW               13.5 mW               14.3 mW
+Static drop, worst rail                       0.81% (5.7 mV, VSS)   0.50% (3.5 mV)        0.68% (4.8 mV, VDD)   0.73% (5.1 mV, VSS)
+============================================  ====================  ====================  ====================  ====================
 
 The SRAM models charge a full access on every clock edge, and release 1.1
 clocks each macro only in the cycles that access it. Most of the saving of
@@ -399,13 +409,13 @@ the project's constraints.
 =====================================  ====================  ====================
 Check                                  func                  shift
 =====================================  ====================  ====================
-Worst setup at SS, constraints and     32.224 ps both        4,751.951 ps both
+Worst setup at SS, constraints and     23.181 ps both        5,076.909 ps both
 hand-off SDC
-Worst hold at SS, constraints and      24.902 ps both        28.496 ps both
+Worst hold at SS, constraints and      24.374 ps both        24.374 ps both
 hand-off SDC
 Ports whose slacks agree               all 617               all 617
-FF clock-to-output, largest share of   56% (axi_arlen[5],    56% (axi_arlen[5],
-SS                                     210.1 against 373.1)  210.1 against 373.1)
+FF clock-to-output, largest share of   59% (axi_araddr[3],   59% (axi_araddr[3],
+SS                                     202.8 against 345.0)  202.8 against 345.0)
 =====================================  ====================  ====================
 
 The SRAMs have no layout in the kit and stand in the GDS as outlines only.
