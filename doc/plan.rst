@@ -1465,16 +1465,16 @@ Cycle   Step
 13      record on res_data
 ======  ============================================================
 
-result_arb offers no block record from 24 cycles before each expected row
-marker until that row's record has been accepted. A warp engine that holds
-res_ready low around a marker must find the row record next. At 909 ps a
-marker's path through the link side takes about 10% more core cycles, and
-the bench's warp engine lowers res_ready 19 to 20 cycles ahead of the
-marker, so the 16 cycles of release 1.2 were too few (run 23). Of the five
-cycles left to
-the bound, one covers a marker that comes earlier than expected, when a block
-record may still stand on res_data. The shortest row (WIDTH 64) lasts 40 ns,
-so two rows do not share the pipeline.
+result_arb offers its last block record 24 cycles before each expected row
+marker and the next only after that row's record has been accepted. A warp
+engine that holds res_ready low around a marker must find the row record
+next. The bench's warp engine lowers res_ready 19 to 20 cycles ahead of the
+marker at 909 ps and 21 to 22 at 833 ps, so the 16 cycles of release 1.2
+were too few (run 23). The hold-off is the largest lead plus 2 cycles, one
+for a marker that comes a cycle early and one for the block record that
+still stands on res_data in the hold-off's first cycle ("1.2 GHz grade").
+The shortest row (WIDTH 64) lasts 40 ns, so two rows do not share the
+pipeline.
 
 A sample needs about 30 core cycles from the end of its W1 write to a settled
 bracket. The ring write and its pointer take about 5 on hclk, the pointer
