@@ -295,6 +295,15 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,327
+   * - 27
+     - release 2.1 from a clean checkout of 7d14c34
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - +28.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 22,327
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

@@ -1,9 +1,10 @@
 # Bayonne-ME
 
 Bayonne-ME is the gyro-assisted residual motion estimator of a phone ISP,
-one flat block in ASAP7. Release 2.0 runs its core clock at 1.1 GHz (909 ps);
-releases 1.0 to 1.2 ran it at 1.0 GHz. It captures two 11-bit pixel lanes on
-their forwarded 800 MHz clock, writes half and quarter resolution copies of
+one flat block in ASAP7. Release 2.1 runs its core clock at 1.2 GHz
+(833 ps); release 2.0 ran it at 1.1 GHz (909 ps), and releases 1.0 to 1.2
+at 1.0 GHz. It captures two 11-bit pixel lanes on their forwarded 800 MHz
+clock, writes half and quarter resolution copies of
 every frame to system memory through a 128-bit AXI4 master, predicts each
 row's displacement from gyro and lens-shift samples written over AHB-Lite,
 and searches every 16x16 half-resolution block around that prediction. Row
@@ -13,68 +14,98 @@ and shift, and 11 SRAMs.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed layout of release 2.0 (run 23), drawn by `make
-picture` and scaled to 640 pixels. The yellow boxes are the 57 spare cell
-groups, kept for metal-only changes on this base.
+The picture is the routed layout of release 2.1 (runs 25 and 26), drawn by
+`make picture` and scaled to 640 pixels. The yellow boxes are the 60 spare
+cell groups, kept for metal-only changes on this base.
 
-## Status: release 2.0 at 1.1 GHz, signed off
+## Status: release 2.1 at 1.2 GHz, signed off
 
-Release 2.0 is the 1.1 GHz grade of the block: clk_core at 909 ps in the
-outline and at the pins of release 1.2, with revision 2 (LINK_ERRORS at
-0x054, ID version 2) in the RTL. It is **signed off**: a clean checkout of
-commit d8f5b0f, next to the locked limits, ran `make signoff
+Release 2.1 is the 1.2 GHz grade of the block: clk_core at 833 ps in the
+outline and at the pins of release 1.2, with the function of release 2.0
+(revision 2, ID version 2). It is **signed off**: a clean checkout of
+commit 7d14c34, next to the locked limits, ran `make signoff
 SIGNOFF_ARGS=--release` and ended in SIGNOFF PASS (30 checks, the goal of
-period_ns at most 0.909 among them), with every figure equal to the
-recorded run 23 and the committed views equal to the ones built (run 24,
-`runs/24-release-2.0.rst`). Nothing is listed as pending.
+period_ns at most 0.833 among them), with every figure equal to the
+recorded run 26 and the committed views equal to the ones built (run 27,
+`runs/27-release-2.1.rst`). The RTL is release 2.0's. Nothing is listed as
+pending.
 
-Release 1.2 is signed off (run 20): the base with spare cells and its
-revision 2 ECO, both SIGNOFF PASS from a clean checkout of f3c91ef.
+Release 2.0 (909 ps) is signed off (run 24, clean checkout of d8f5b0f), and
+so is release 1.2 (run 20): the base with spare cells and its revision 2
+ECO, both SIGNOFF PASS from a clean checkout of f3c91ef.
 
-| Target | Limit | Release 2.0, 909 ps (runs 23, 24) | Release 1.2 revision 2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|---|
-| Core clock period (period_ns) | 909 ps for the grade, 1,000 ps before | 909 ps | 1,000 ps | 1,000 ps | 1,000 ps |
-| Power, typical corner, workload (power_mw) | at most 42.0 mW | 32.71 mW | 31.81 mW | 31.26 mW | 67.9 mW |
-| Logic power, power_mw less macro_power_mw | at most 16.27 mW | 13.54 mW | 12.65 mW | 12.09 mW | 20.34 mW |
-| Synthesized cells (synth_cells) | at most 54,000 | 49,972 | 49,791 (patched RTL) | 49,522 | 60,227 |
-| Sustained cycles per block (bench_block_cycles) | at most 1,000 | 518 | 518 | 518 | 518 |
-| Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 16 | 16 | 16 |
-| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +28.9, +9.6 ps | +40.6, +10.6 ps | +38.4, +11.2 ps | +37.9, +8.4 ps |
-| Link window (link_ lanes against fwd_clk, 900/300 ps) | met | setup +295.5, hold +259.3 ps (SS) | +305.0, +249.1 ps | +304.8, +249.4 ps | +293.2, +261.8 ps |
-| AXI4 ports (450 ps budgets) | met | setup +69.7 ps (SS), hold +27.7 ps (FF) | +121.3, +22.3 ps | +122.1, +19.2 ps | +130.0, +26.3 ps |
-| Results port (400 ps budgets) | met | setup +125.2 ps (SS), hold +38.6 ps (FF) | +160.2, +48.3 ps | +149.2, +42.2 ps | +151.2, +29.9 ps |
-| AHB-Lite (1,250 ps budgets) | met | setup +746.4 ps (SS), hold +9.0 ps (FF) | +755.3, +11.0 ps | +785.3, +12.3 ps | +788.4, +13.7 ps |
-| Scan ports in shift (4,000 ps budgets) | met | setup +5,326 ps (SS), hold +19.7 ps (FF) | +5,278, +15.1 ps | +5,274, +15.9 ps | +5,280, +28.1 ps |
-| Rotation integrator, 32-bit add and saturate | met in one cycle | +49.6 ps at SS, 909 ps | +84.4 ps at 1 GHz | +131.2 ps | +111.3 ps |
-| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 330 / 194, hclk 197 / 113, fwd_clk 106 / 59 ps | 336 / 196, 198 / 120, 102 / 60 ps | 331 / 196, 190 / 112, 105 / 61 ps | 291 / 174, 160 / 96, 101 / 58 ps |
-| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 45 / 31, hclk 31 / 17 ps | 53 / 33, 31 / 22 ps | 53 / 33, 19 / 12 ps | 30 / 22, 21 / 10 ps |
-| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.65 / 0.68 ps at worst | 0.64 / 0.67 ps | 0.65 / 0.67 ps | 0.64 / 0.67 ps |
-| Pin-to-D spread in each lane, SS / FF | 25 ps | 4.27 / 0.72 ps at worst | 2.04 / 0.27 ps | 2.04 / 0.27 ps | 3.99 / 0.69 ps |
-| Clock gate enables, setup at SS; registers behind gates, hold at FF | met | +86.6 ps, +9.0 ps | +86.0, +11.0 ps | +81.8, +11.7 ps | no such gates |
-| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +100.3 ps (estimate) | 33 of 33, +80.5 ps | 33 of 33, +94.2 ps | +154.8 ps |
-| SLVT share | at most 35% of cells | 6.1% | 4.0% | 4.3% | 5.7% |
-| Static IR drop | 3% per rail | 0.68% (4.8 mV, VDD) | 0.59% (4.1 mV, VDD) | 0.50% (3.5 mV) | 0.81% (5.7 mV) |
-| Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, reserved M7 tracks free, 0 router faults | the same | the same | the same |
-| DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same | the same | the same |
-| Outline (die_area_um2) and pins | at most 40,400 um2, pins of release 1.2 | die 245.592 x 164.430 um (40,383 um2), 615 of 615 pins where release 1.2 put them | 40,383 um2 | the same | the same |
-| Cells | planned 48,000, within the sign-off size check | 49,972 synthesized, 54,695 placed (1,197 spares), 63,320 final | 49,791, 54,015, 61,789 | 49,522, 52,818, 61,518 | 60,227, 64,247, 67,592 |
-| Scan shift through every chain, four-state reset | all chains, no unknown control output | 8 chains pass on the final netlist, the 8 LINK_ERRORS flops in them; 0 unknown outputs | 8 chains pass, count flops in no chain | the same | the same |
+| Target | Limit | Release 2.1, 833 ps (runs 26, 27) | Release 2.0, 909 ps (runs 23, 24) | Release 1.2 revision 2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|---|
+| Core clock period (period_ns) | 833 ps for the 1.2 GHz grade, 909 ps for 2.0, 1,000 ps before | 833 ps | 909 ps | 1,000 ps | 1,000 ps | 1,000 ps |
+| Power, typical corner, workload (power_mw) | at most 42.0 mW | 33.44 mW | 32.71 mW | 31.81 mW | 31.26 mW | 67.9 mW |
+| Logic power, power_mw less macro_power_mw | at most 16.27 mW | 14.27 mW | 13.54 mW | 12.65 mW | 12.09 mW | 20.34 mW |
+| Synthesized cells (synth_cells) | at most 54,000 | 51,077 | 49,972 | 49,791 (patched RTL) | 49,522 | 60,227 |
+| Sustained cycles per block (bench_block_cycles) | at most 1,000 | 526 | 518 | 518 | 518 | 518 |
+| Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 16 | 16 | 16 | 16 |
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +28.0, +7.2 ps | +28.9, +9.6 ps | +40.6, +10.6 ps | +38.4, +11.2 ps | +37.9, +8.4 ps |
+| Link window (link_ lanes against fwd_clk, 900/300 ps) | met | setup +291.6, hold +263.5 ps (SS) | setup +295.5, hold +259.3 ps (SS) | +305.0, +249.1 ps | +304.8, +249.4 ps | +293.2, +261.8 ps |
+| AXI4 ports (450 ps budgets) | met | setup +51.7 ps (SS), hold +19.4 ps (FF) | setup +69.7 ps (SS), hold +27.7 ps (FF) | +121.3, +22.3 ps | +122.1, +19.2 ps | +130.0, +26.3 ps |
+| Results port (400 ps budgets) | met | setup +92.9 ps (SS), hold +33.4 ps (FF) | setup +125.2 ps (SS), hold +38.6 ps (FF) | +160.2, +48.3 ps | +149.2, +42.2 ps | +151.2, +29.9 ps |
+| AHB-Lite (1,250 ps budgets) | met | setup +771.2 ps (SS), hold +14.4 ps (FF) | setup +746.4 ps (SS), hold +9.0 ps (FF) | +755.3, +11.0 ps | +785.3, +12.3 ps | +788.4, +13.7 ps |
+| Scan ports in shift (4,000 ps budgets) | met | setup +5,364 ps (SS), hold +17.4 ps (FF) | setup +5,326 ps (SS), hold +19.7 ps (FF) | +5,278, +15.1 ps | +5,274, +15.9 ps | +5,280, +28.1 ps |
+| Rotation integrator, 32-bit add and saturate | met in one cycle | +41.6 ps at SS, 833 ps | +49.6 ps at SS, 909 ps | +84.4 ps at 1 GHz | +131.2 ps | +111.3 ps |
+| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 331 / 190, hclk 201 / 119, fwd_clk 101 / 59 ps | clk_core 330 / 194, hclk 197 / 113, fwd_clk 106 / 59 ps | 336 / 196, 198 / 120, 102 / 60 ps | 331 / 196, 190 / 112, 105 / 61 ps | 291 / 174, 160 / 96, 101 / 58 ps |
+| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 42 / 25, hclk 29 / 20 ps | clk_core 45 / 31, hclk 31 / 17 ps | 53 / 33, 31 / 22 ps | 53 / 33, 19 / 12 ps | 30 / 22, 21 / 10 ps |
+| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.65 / 0.67 ps at worst | 0.65 / 0.68 ps at worst | 0.64 / 0.67 ps | 0.65 / 0.67 ps | 0.64 / 0.67 ps |
+| Pin-to-D spread in each lane, SS / FF | 25 ps | 4.27 / 0.72 ps at worst | 4.27 / 0.72 ps at worst | 2.04 / 0.27 ps | 2.04 / 0.27 ps | 3.99 / 0.69 ps |
+| Clock gate enables, setup at SS; registers behind gates, hold at FF | met | +64.3 ps, +11.0 ps | +86.6 ps, +9.0 ps | +86.0, +11.0 ps | +81.8, +11.7 ps | no such gates |
+| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +85.4 ps (estimate) | 33 of 33 kept, worst +100.3 ps (estimate) | 33 of 33, +80.5 ps | 33 of 33, +94.2 ps | +154.8 ps |
+| SLVT share | at most 35% of cells | 9.0% | 6.1% | 4.0% | 4.3% | 5.7% |
+| Static IR drop | 3% per rail | 0.73% (5.1 mV, VSS) | 0.68% (4.8 mV, VDD) | 0.59% (4.1 mV, VDD) | 0.50% (3.5 mV) | 0.81% (5.7 mV) |
+| Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0 | M2 to M7 signal, reserved M7 tracks free, 0 router faults | the same | the same | the same |
+| DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same | the same | the same |
+| Outline (die_area_um2) and pins | at most 40,400 um2, pins of release 1.2 | 40,383 um2, 615 of 615 pins kept | die 245.592 x 164.430 um (40,383 um2), 615 of 615 pins where release 1.2 put them | 40,383 um2 | the same | the same |
+| Cells | planned 48,000, within the sign-off size check | 51,077 synthesized, 55,660 placed (1,260 spares), 64,452 final | 49,972 synthesized, 54,695 placed (1,197 spares), 63,320 final | 49,791, 54,015, 61,789 | 49,522, 52,818, 61,518 | 60,227, 64,247, 67,592 |
+| Scan shift through every chain, four-state reset | all chains, no unknown control output | 8 chains pass; 0 unknown outputs | 8 chains pass on the final netlist, the 8 LINK_ERRORS flops in them; 0 unknown outputs | 8 chains pass, count flops in no chain | the same | the same |
 
-Release 2.0's sign-off figures (power, logic power, cells, slack, IR drop,
-DRC, LVS) come from run 23 (`runs/23-release-2.0-record.rst`), its port,
+Release 2.1's sign-off figures (power, logic power, cells, slack, IR drop,
+DRC, LVS) come from run 26 (`runs/26-release-2.1-record.rst`), its port,
 integrator, gate and SRAM figures from the flow's own extraction in `make
-paths`, and its clock figures from `make measure`, on the same layout.
-Release 1.2's figures are those of runs 19 and 20 at commit f3c91ef
-(`runs/20-release-1.2.rst`), release 1.1's those of commit 3025b4d and runs
-16 and 17 (`runs/16-release-1.1.rst`), and release 1.0's those of commit
-0ad85b9 and run 13 (`runs/13-release.rst`). The steps of the grade are runs
-21 to 23 and the plan's "Speed grade" section.
+paths`, and its clock figures from `make measure`, on the same layout (run
+25, `runs/25-grade-833-layout.rst`). Release 2.0's figures are those of runs
+23 and 24 at commit d8f5b0f (`runs/24-release-2.0.rst`), release 1.2's those
+of runs 19 and 20 at commit f3c91ef (`runs/20-release-1.2.rst`), release
+1.1's those of commit 3025b4d and runs 16 and 17 (`runs/16-release-1.1.rst`),
+and release 1.0's those of commit 0ad85b9 and run 13 (`runs/13-release.rst`).
+The steps of the grades are runs 21 to 27 and the plan's "Speed grade"
+section.
 
 To rebuild a release, check out its commit in a clean folder next to the
 locked limits and run `make signoff SIGNOFF_ARGS=--release` there: release
-2.0 at d8f5b0f, release 1.2 and its revision 2 ECO at f3c91ef (builds the
-base, then the ECO on it, and signs off both), release 1.1 at 3025b4d,
-release 1.0 at 0ad85b9.
+2.1 at 7d14c34, release 2.0 at d8f5b0f, release 1.2 and its revision 2 ECO
+at f3c91ef (builds the base, then the ECO on it, and signs off both),
+release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
+
+### Closed in release 2.1
+
+- The whole sign-off at 833 ps with the locked limits (run 26) and the
+  release run from a clean checkout (run 27), with the gate-level bench on
+  both netlists for every seed and the workload at 833 ps.
+- No RTL change: synthesis at 833 ps met every class at placement (+7.4 ps
+  with ideal clocks), and every class met after routing. The 1.2 GHz part
+  of the plan (`doc/plan.rst`, "Speed grade") and its review, findings R50
+  to R53 (`doc/design_review.rst`), each with its fix or reason and its run.
+- Detailed routing starts with no global route overflow: the line buffer
+  readers are placed beside their read pins, M6 keeps a smaller reserve, and
+  the macro blockages reach one gcell out (run 25). Routing is split into a
+  global and a detailed stage, and the global stage reports the overflow.
+- The SRAM input nets are left out of the shift hold ECO, which had taken
+  LB1's write data under its 80 ps margin (run 25).
+- The result port hold-off is derived for each grade (24 cycles, 20.0 ns at
+  833 ps, no cycle to spare), and a unit bench of result_arb checks it and
+  fails on 23 cycles (`make hold-off-test`, in CI).
+- Backpressure and core_reset with seeds 1 to 13 and every other run with
+  seeds 1 to 3 at 833 ps on the RTL before any layout.
+- Pins, outline and LEF equal release 2.0's (615 of 615 pins where release
+  1.2 put them).
+- CI (`make ci`, through `.ci/run` with an empty HOME) passed from a clean
+  checkout of 9419678 in 13 min 11 s, the hold-off unit bench and its short
+  case among its checks.
 
 ### Closed in release 2.0
 
@@ -125,16 +156,22 @@ release 1.0 at 0ad85b9.
   with each build.
 - CI (`make ci`, through `.ci/run` with an empty HOME) passed from a clean checkout of commit f3c91ef in 6 min 57 s, with revision 2's lock, design and bench beside the base's checks.
 
-### Open in release 2.0
+### Open in release 2.1
 
 - Power: power_mw meets 42.0 only through the SRAM models, which charge a
   full access on every clock edge whatever the enable, so power_mw and IR
   drop are estimates. The logic power is the figure that the gates decide.
 - SRAM timing and power rest on typical-only views and the assumed 1.5 mW a
   macro, so SRAM slacks are estimates.
-- Synchronizer MTBF at 909 ps is not computed; the kit gives no
-  metastability figures (R45).
-- Cell count: 54,695 placed and 63,320 final, against 48,000 planned. The
+- Synchronizer MTBF at 833 ps is not computed; the kit gives no
+  metastability figures (R45). Settling slack at SS is at least 597.6 ps.
+- The hold-off has no cycle to spare at 833 ps, and the top-level bench
+  cannot see it one cycle short (R52); the unit bench covers it outside the
+  sign-off. A warp engine timed from the link must allow 2 cycles of
+  crossing jitter (R53).
+- The bench's clk_core runs at 0.834 ns for +period_ns=0.833, because its
+  time precision of 1 ps rounds the half period up.
+- Cell count: 55,660 placed and 64,452 final, against 48,000 planned. The
   sign-off's size limit passes.
 - The surviving mutants 104 (pyramid pipeline_empty, unreachable) and 1
   (matcher_feed filling, timing only), as before. The sign-off's mutant bars
@@ -147,7 +184,7 @@ release 1.0 at 0ad85b9.
 
 ### Hand-off
 
-The committed hand-off is release 2.0, from run 23's layout (`doc/integration.rst`).
+The committed hand-off is release 2.1, from run 25's layout (`doc/integration.rst`).
 
 | View | Make target | Where |
 |---|---|---|
@@ -178,8 +215,10 @@ Verilator for the bench.
     scripts/run_bench.sh workload  # one bench run
 
 `build/` holds every result and is made anew from the committed files. The
-flow takes about 3 minutes from synthesis to GDS on 10 threads, and the
-whole sign-off about 25 minutes on 10 cores.
+flow takes about 3 minutes from synthesis to GDS on 10 threads. The whole
+sign-off took 36 minutes on 12 threads (run 26), and `make signoff` from a
+clean checkout, with the layout, 38 minutes (run 27) and 41 minutes for
+release 2.0 (run 24).
 
 ## Layout of the repository
 
@@ -196,5 +235,5 @@ whole sign-off about 25 minutes on 10 cores.
   and verification plan.
 - `runs/`: the table of runs, a record of each run that decided something,
   and the recorded sign-off figures.
-- `views/`: the committed hand-off views of release 2.0, generated by `make
+- `views/`: the committed hand-off views of release 2.1, generated by `make
   views-update` and `make lanes`.
