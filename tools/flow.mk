@@ -22,12 +22,28 @@ RUN_SYNTH = SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) TOP=$(TOP) SDC=$(FUNC_SDC)
 RUN_LAYOUT = $(LAYOUT_TOOL) -exit
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
+# ROUTE OVERFLOW
+# The router prints a final congestion report after each global route of the
+# stage, the first and the repaired one. The check reads their total
+# overflow, and fails where the repaired route, from which detailed routing
+# starts, has any, or where a report is missing or unread.
+CHECK_ROUTE_OVERFLOW = python3 tools/route_overflow.py
+
+.PHONY: overflow-test
+overflow-test:
+	python3 tools/route_overflow.py tools/log_excerpts/global_route_overflow.log \
+		--expect-fail "the repaired global route ends with 12 tracks of overflow"
+	python3 tools/route_overflow.py tools/log_excerpts/global_route_one_report.log \
+		--expect-fail "1 congestion reports in the log, 2 expected"
+	python3 tools/route_overflow.py tools/log_excerpts/global_route_unread.log \
+		--expect-fail "the total row of the congestion report at line 11 is not understood"
+
 # EQUIVALENCE
 # The reference is the RTL as written, in word-level cells, with the SRAMs as
 # black boxes and the scan outputs taken off, as they are off the netlist's
 # copy. The checker refuses inputs in its working folder and paths through
 # links, so it runs in the real folder with its inputs one folder below.
-EQUIV_DIR := $(shell readlink -f build)/$(TOP)/equiv
+EQUIV_DIR := $(shell readlink -f build)/$(notdir $(BUILD))/equiv
 comma := ,
 space := $(subst ,, )
 EQUIV_LIBS = $(subst $(space),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
