@@ -135,7 +135,8 @@ $(STAMPS)/global_route: $(BUILD)/4_cts.odb FORCE
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route
 	$(RUN_LAYOUT) flow/global_route.tcl > $(LOGS)/5_global_route.log 2>&1 || (tail -30 $(LOGS)/5_global_route.log; exit 1)
-	@grep "^TIMING\|^OVERFLOW" $(LOGS)/5_global_route.log
+	@grep "^TIMING" $(LOGS)/5_global_route.log
+	@$(CHECK_ROUTE_OVERFLOW) $(LOGS)/5_global_route.log || (mv $@ $(BUILD)/5_1_grt_overflow.odb; exit 1)
 
 global-route: $(BUILD)/5_1_grt.odb
 
@@ -407,7 +408,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 equiv: $(EQUIV_DIR)/passed
 
 ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test pins-test hold-off-test \
-	gate-banks-test early equiv
+	gate-banks-test overflow-test early equiv
 
 # CI
 # The sign-off checks that need only the sources, and beside them the flow

@@ -10,8 +10,9 @@ set_wire_rc -clock -layer M5
 set_routing_resources
 
 # GLOBAL ROUTE
-# The router writes a congestion report only where overflow is left, so
-# reports of an earlier run are removed first.
+# The router writes a congestion report file only where overflow is left, so
+# files of an earlier run are removed first. Its overflow figures are read
+# from the log after the stage.
 file delete $reports/5_congestion.rpt $reports/5_congestion_repaired.rpt
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -24,16 +25,7 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt
-
-# OVERFLOW
-foreach {stage file} {first 5_congestion.rpt repaired 5_congestion_repaired.rpt} {
-  set edges 0
-  if {[file exists $reports/$file]} {
-    set edges [regexp -all {violation type} [read [set handle [open $reports/$file]]][close $handle]]
-  }
-  puts "OVERFLOW $stage global route: $edges gcell edges over the adjusted capacity"
-}
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt -verbose
 
 
 # FILLERS
