@@ -1,6 +1,18 @@
 TOP := bayonne_me
 .DEFAULT_GOAL := all
-BUILD := build/$(TOP)
+
+# OUTLINES
+# The base outline and the compact derivative share every script and differ
+# only in the floorplan's settings (flow/outlines). Each has its own build,
+# sign-off configuration, hand-off views and picture.
+OUTLINE ?= base
+OUTLINES := base compact
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE must be one of $(OUTLINES))
+endif
+OUTLINE_SUFFIX := $(if $(filter base,$(OUTLINE)),,_$(OUTLINE))
+BUILD := build/$(TOP)$(OUTLINE_SUFFIX)
+VIEWS_COMMITTED := views$(if $(OUTLINE_SUFFIX),/$(OUTLINE))
 
 DESIGN_JSON := design.json
 THREADS := 6
@@ -34,7 +46,7 @@ DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* ICGx1_ASAP7_75t_L ICGx1
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)$(OUTLINE_SUFFIX).toml
 
 SYNTH_DIR := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
@@ -44,16 +56,16 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/mutant_proofs.mk
 
-export TOP BUILD THREADS PLATFORM_DIR FUNC_SDC SHIFT_SDC TECH_LEF DONT_USE
+export TOP BUILD OUTLINE THREADS PLATFORM_DIR FUNC_SDC SHIFT_SDC TECH_LEF DONT_USE
 export FLOW_SLOW_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
 export FLOW_FAST_LIBS := $(FAST_LIBS) $(MACRO_LIBS)
 export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 stamp = python3 scripts/stamp.py
 
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_places.tcl flow/tracks.tcl \
-	flow/pdn.tcl flow/capture.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/outlines/$(OUTLINE).tcl flow/macros.tcl flow/pins.tcl \
+	flow/pin_places.tcl flow/pin_groups.tcl flow/tracks.tcl flow/pdn.tcl flow/capture.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/outlines/$(OUTLINE).tcl flow/place.tcl flow/scan_stitch.tcl
 SPARES_SCRIPTS := flow/setup.tcl flow/spares.tcl
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
@@ -63,7 +75,7 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: spares gate-banks gate-banks-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: ci-compact spares gate-banks gate-banks-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -198,6 +210,9 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 gds: $(BUILD)/6_final.gds
 
 # PIN PLACES
+# The base keeps every pin's place, and other outlines keep each edge's order.
+PIN_CHECK := $(if $(OUTLINE_SUFFIX),--check-order,--check)
+
 # The pins stay where release 1.2 put them. The table is written from that
 # release's LEF, which stands at its commit.
 RELEASE_1_2 := f3c91ef
@@ -206,12 +221,15 @@ pin-places:
 	git show $(RELEASE_1_2):views/$(TOP).lef > $(BUILD)/release_1_2.lef
 	python3 scripts/pin_places.py $(BUILD)/release_1_2.lef > flow/pin_places.tcl
 
-# The bad case moves one pin, adds one and leaves out the rest.
+# The bad cases move one pin, add one, swap two and put one on the wrong edge.
 pins-test:
 	python3 scripts/pin_places.py tests/cases/pins_moved.lef --check flow/pin_places.tcl \
 		--expect-fail "ahb_hsel moved from (153.936, 0.000) to (153.840, 0.000)" \
 		--expect-fail "irq_spare is in the LEF but not in the table" \
 		--expect-fail "irq is in the table but not in the LEF"
+	python3 scripts/pin_places.py tests/cases/pins_order_bad.lef --check-order flow/pin_places.tcl \
+		--expect-fail "res_valid is on the north edge, not east" \
+		--expect-fail "the south edge order differs at place 2: ahb_hsel comes where the table has ahb_hready"
 
 # HAND-OFF VIEWS
 # For each mode, the hand-off SDC is written from the mode's constraints on
@@ -247,7 +265,7 @@ $(VIEWS)/passed: $(STAMPS)/views $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.v $(VIEWS)/$(TOP).v
 	cp $(BUILD)/6_final_SS.spef $(VIEWS)/$(TOP)_SS.spef
 	cp $(BUILD)/6_final_FF.spef $(VIEWS)/$(TOP)_FF.spef
-	python3 scripts/pin_places.py $(VIEWS)/$(TOP).lef --check flow/pin_places.tcl
+	python3 scripts/pin_places.py $(VIEWS)/$(TOP).lef $(PIN_CHECK) flow/pin_places.tcl
 	@touch $@
 
 views: $(VIEWS)/passed
@@ -255,8 +273,8 @@ views: $(VIEWS)/passed
 # The LEF, timing models and SDCs are committed in views/, and the sign-off
 # compares them with the build's. This copies the build's over them.
 views-update: views
-	@mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(VIEWS_COMMITTED)/
 
 # Each bad case breaks one rule on purpose, and the check must catch it.
 gds-test:
@@ -342,7 +360,7 @@ measure-test:
 # PER-LANE SKEW REPORT
 # The hand-off copy is a generated file, rewritten from the measurement
 # reports on every call.
-LANE_REPORT := views/$(TOP)_lanes.rpt
+LANE_REPORT := $(VIEWS_COMMITTED)/$(TOP)_lanes.rpt
 
 .PHONY: lanes lanes-test
 lanes: $(MEASURE_REPORTS)
@@ -380,7 +398,7 @@ paths: $(PATHS_REPORTS)
 
 # CHECKS
 early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(THREADS) --out $(BUILD)/signoff-early
 
 # Spare flops stay off the scan chains, with SI tied low.
 SPARE_FLOPS := spare_[0-9]+_flop_[0-9]+
@@ -388,6 +406,7 @@ SPARE_FLOPS := spare_[0-9]+_flop_[0-9]+
 check-floorplan: $(BUILD)/3_spares.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_spares.def $(BUILD)/reports/floorplan.json --unchained '$(SPARE_FLOPS)' \
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+	python3 scripts/pin_places.py $(BUILD)/3_spares.def $(PIN_CHECK) flow/pin_places.tcl
 
 # The bad case breaks the rules on purpose: the check must catch each of these.
 check-floorplan-test:
@@ -410,6 +429,10 @@ equiv: $(EQUIV_DIR)/passed
 ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test pins-test hold-off-test \
 	gate-banks-test overflow-test early equiv
 
+# The compact outline through placement, with the checks that read it
+ci-compact:
+	$(MAKE) OUTLINE=compact timing check-floorplan early equiv
+
 # CI
 # The sign-off checks that need only the sources, and beside them the flow
 # through placement with its own checks. The mutants take most of the time,
@@ -418,16 +441,20 @@ ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds
 CI_JOBS := 10
 
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-signoff ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-signoff ci-flow ci-compact
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff-ci
 
-# The whole sign-off on the final layout, in its own folder. SIGNOFF_ARGS
-# takes --record or --release.
+# The whole sign-off on the final layout, in its own folder, one outline
+# after the other. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
 
-signoff: layout views
+.PHONY: signoff-outline
+signoff:
+	$(foreach outline,$(OUTLINES),$(MAKE) OUTLINE=$(outline) signoff-outline &&) true
+
+signoff-outline: layout views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS)
 
 # CLOCK GATE BANKS
@@ -453,4 +480,4 @@ picture: $(BUILD)/6_final.odb
 	LEFS="$(FLOW_LEFS)" DEF=$(BUILD)/6_final.def PNG=$(BUILD)/reports/routed_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -30 $(LOGS)/picture.log; exit 1)
 	marks="$$(python3 scripts/spare_marks.py $(BUILD)/6_final.def)" && \
-		eval convert $(BUILD)/reports/routed_full.png $$marks -resize 640x -colors 128 doc/img/routed.png
+		eval convert $(BUILD)/reports/routed_full.png $$marks -resize 640x -colors 128 doc/img/routed$(OUTLINE_SUFFIX).png

@@ -6,12 +6,11 @@ read_constraints
 check_constraints 2_floorplan
 
 # CORE SIZE
-# The outline was fixed at RTL freeze, from the synthesized area then at 52%
-# starting utilization and 1.5:1, and it no longer follows the netlist, so that
-# later RTL changes leave the layout where it is. The cell and macro areas are
+# Each outline is fixed in rows and sites and does not follow the netlist, so
+# that RTL changes leave the layout where it is. The cell and macro areas are
 # only recorded, for the floorplan check.
-set core_rows 601
-set core_sites 4508
+set outline $::env(OUTLINE)
+source flow/outlines/$outline.tcl
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -67,6 +66,7 @@ source flow/capture.tcl
 set core_box [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set record [open $reports/floorplan.json w]
 puts $record "\{"
+puts $record "  \"outline\": \"$outline\","
 puts $record "  \"die\": \[0, 0, $die_width, $die_height\],"
 puts $record "  \"cell_area_um2\": [format %.2f $cell_area],"
 puts $record "  \"macro_area_um2\": [format %.2f $macro_area],"

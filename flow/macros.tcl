@@ -1,9 +1,10 @@
 # MACRO PLACEMENT
 # The SRAMs' pins sit on their west edge in R0, with clock and address at the
-# top, so every macro on the north edge is flipped to turn that corner south.
+# top, so the windows on the north edge are flipped to turn that corner
+# south. Line buffers on the north edge stay in MY, with their read data at
+# the bottom, facing the logic below.
 set channel 8.0
 set sad_width 40.0
-set west_strip 22.0
 
 set core [[block] getCoreArea]
 set core_x [microns [$core xMin]]
@@ -77,16 +78,20 @@ lassign [macro_size [lindex $windows 0]] sram_width sram_height
 lassign [macro_size [lindex $current_blocks 0]] block_width block_height
 lassign [macro_size [lindex $rings 0]] ring_width ring_height
 
-# Line buffers facing east, flush south
+# Line buffers facing east, flush with the outline's edge
 set x [expr {$core_x + $west_strip}]
 foreach inst $line_buffers {
-  place_sram $inst $x $core_y MY
+  if {$line_buffer_row eq "south"} {
+    place_sram $inst $x $core_y $line_buffer_orientation
+  } else {
+    place_sram $inst $x [expr {$core_y2 - $north_clearance - [lindex [macro_size $inst] 1]}] $line_buffer_orientation
+  }
   set x [expr {$x + $sram_width + $channel}]
 }
 set line_buffer_east [expr {$x - $channel}]
 
 # Reference windows flush north, pairs facing the SAD region
-set window_y [expr {$core_y2 - $sram_height}]
+set window_y [expr {$core_y2 - $north_clearance - $sram_height}]
 set rw3_x [expr {$core_x2 - $sram_width}]
 set rw2_x [expr {$rw3_x - $channel - $sram_width}]
 set sad_x [expr {$rw2_x - $sad_width}]
@@ -181,7 +186,14 @@ proc ring_x {inst x orientation} {
   return [microns $x]
 }
 
-set rg0_x [ring_x [lindex $rings 0] $rw0_x R0]
+# The rings stand under RW0 and RW1, or at the outline's offset from the
+# west edge.
+if {$ring_offset eq ""} {
+  set rg0_x $rw0_x
+} else {
+  set rg0_x [expr {$core_x + $ring_offset}]
+}
+set rg0_x [ring_x [lindex $rings 0] $rg0_x R0]
 set rg1_x [ring_x [lindex $rings 1] [expr {$rg0_x + $ring_width + $channel}] R0]
 place_sram [lindex $rings 0] $rg0_x $core_y R0
 place_sram [lindex $rings 1] $rg1_x $core_y R0
@@ -190,11 +202,11 @@ check_macros $channel
 
 # CHANNELS
 # Soft blockages keep logic out of the channels between macros, which hold the
-# pin escapes and the hold buffers of the SRAM inputs. Between the line
-# buffers the blockage starts 1 um above the read data pins, at the foot of
-# each east edge, so that their readers stand beside them. A net that crosses
-# a line buffer can only take M6, the one horizontal layer above it, and those
-# crossings overflowed M6 at the macros' edges.
+# pin escapes and the hold buffers of the SRAM inputs. Between line buffers
+# on the south edge the blockage starts 1 um above the read data pins, at the
+# foot of each east edge, so that their readers stand beside them. A net that
+# crosses a line buffer can only take M6, the one horizontal layer above it,
+# and those crossings overflowed M6 at the macros' edges.
 proc read_pins_top {inst} {
   set top 0
   foreach iterm [$inst getITerms] {
@@ -217,11 +229,30 @@ foreach {west east} [list {*}[lrange $line_buffers 0 1] {*}[lrange $line_buffers
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   set y_low [expr {max([$west_box yMin], [$east_box yMin])}]
-  if {$west in $line_buffers} {
-    set y_low [read_pins_top $west]
+  set y_high [expr {min([$west_box yMax], [$east_box yMax])}]
+  if {$west in $line_buffers && $line_buffer_row eq "south"} {
+    set y_low [expr {max($y_low, [read_pins_top $west])}]
   }
-  soft_blockage [microns [$west_box xMax]] [microns $y_low] \
-    [microns [$east_box xMin]] [microns [expr {min([$west_box yMax], [$east_box yMax])}]]
+  soft_blockage [microns [$west_box xMax]] [microns $y_low] [microns [$east_box xMin]] [microns $y_high]
+}
+
+# The SAD region is the block's congestion peak, so an outline whose cells
+# crowd the core holds its density down there.
+if {$sad_max_density ne ""} {
+  set sad_limit [odb::dbBlockage_create [block] [dbu $sad_x] [$core yMin] [dbu [expr {$sad_x + $sad_width}]] [$core yMax]]
+  $sad_limit setMaxDensity $sad_max_density
+}
+
+# Below a north row of line buffers, each channel's nets fan out into the
+# logic, so the cells there are held to half the density. The rows that the
+# tap halo cuts, with their end caps, stay out of it.
+if {$line_buffer_row eq "north"} {
+  foreach {west east} [list {*}[lrange $line_buffers 0 1] {*}[lrange $line_buffers 1 2]] {
+    set mouth_top [expr {min([[$west getBBox] yMin], [[$east getBBox] yMin]) - [dbu 1.5]}]
+    set mouth [odb::dbBlockage_create [block] [[$west getBBox] xMax] [expr {$mouth_top - [dbu 6.0]}] \
+      [[$east getBBox] xMin] $mouth_top]
+    $mouth setMaxDensity 50
+  }
 }
 
 # RING PIN FIELD

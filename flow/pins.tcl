@@ -26,14 +26,17 @@ foreach name $link_pins {
 # in release 1.2: AXI4 over the middle 40% of the north edge, results on the
 # east edge between the current blocks and the windows, scan, test_mode and
 # fwd_rst_n under the west strip, core_rst_n east of the line buffers, and
-# AHB-Lite with hclk, hrst_n and irq east of the sample rings. clk_core stands
-# at about 40% of the width in the gap east of the line buffers.
-set clock_x [expr {min(max($core_x + 0.40 * $core_width, $line_buffer_east + 2.0), $rw0_x - 4.0)}]
+# AHB-Lite with hclk, hrst_n and irq east of the sample rings. On the base
+# outline every pin stays where release 1.2 put it, so that later grades drop
+# into the chip's floorplan in its place; the table is written from release
+# 1.2's LEF by scripts/pin_places.py. Other outlines move whole groups.
+if {$pin_rule eq "table"} {
+  source flow/pin_places.tcl
+} else {
+  source flow/pin_groups.tcl
+}
 
-# Every pin stays where release 1.2 put it, so that later grades drop into
-# the chip's floorplan in its place. The placer chose from the netlist, so a
-# new netlist would move them: the places are read from a table written from
-# release 1.2's LEF by scripts/pin_places.py.
-source flow/pin_places.tcl
+set clock_box [[lindex [[[block] findBTerm clk_core] getBPins] 0] getBBox]
+set clock_x [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 puts [format "FLOORPLAN clk_core pin at x %.2f um, %.0f%% of the core width" $clock_x \
   [expr {100.0 * ($clock_x - $core_x) / $core_width}]]

@@ -5,11 +5,20 @@ read_constraints
 
 # GLOBAL PLACEMENT
 # A first timing-driven placement gives the flops their places, the chains
-# are stitched along them, and an incremental pass settles the new nets.
-set density 0.60
-global_placement -timing_driven -density $density -random_seed 1
+# are stitched along them, and an incremental pass settles the new nets. The
+# target density is the outline's.
+source flow/outlines/$::env(OUTLINE).tcl
+global_placement -timing_driven -density $place_density -random_seed 1
 source flow/scan_stitch.tcl
-global_placement -incremental -density $density -random_seed 1
+global_placement -incremental -density $place_density -random_seed 1
+
+# Partial blockages only guide global placement. The detailed placer takes
+# them as hard, with taps and end caps under them, so they go here.
+foreach blockage [[block] getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # REPAIR
 # Every port gets a buffer of its own, then slew, load and fanout are mended

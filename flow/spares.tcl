@@ -48,6 +48,31 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
   }
 }
 
+# A sparse tile whose flops lie beyond reach of every group gets a group of
+# its own, at the centroid of its flops.
+foreach key [lsort -dictionary [dict keys $tiles]] {
+  set members [dict get $tiles $key]
+  if {[llength $members] >= $least_flops} continue
+  set stranded 0
+  foreach member $members {
+    set nearest inf
+    foreach group $groups {
+      set nearest [expr {min($nearest, hypot([lindex $member 0] - [lindex $group 0], [lindex $member 1] - [lindex $group 1]))}]
+    }
+    if {[microns $nearest] > $reach} {
+      set stranded 1
+    }
+  }
+  if {!$stranded} continue
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  lappend groups [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
 # GROUP CONTENTS
 # Cells are placed in the order given, each on the free sites nearest the
 # group's centre, so the flops and complex gates stand closest.
@@ -132,12 +157,26 @@ set row_by_y {}
 foreach row [dict keys $rows] {
   dict lappend row_by_y [[$row getBBox] yMin] $row
 }
+# Hard placement blockages need not start on a row, so any row they touch
+# loses the span.
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set taken {}
 foreach inst [[block] getInsts] {
   set box [$inst getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box yMin]]
+}
+foreach blockage [[block] getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {[$box yMin] - $row_height + 1}]]
+  }
+}
+foreach box $taken {
+  lassign $box x_min y_min x_max y_max lowest_row
   dict for {y row_list} $row_by_y {
-    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    if {$y < $lowest_row || $y >= $y_max} continue
     foreach row $row_list {
-      dict set rows $row [row_spans_without [dict get $rows $row] [$box xMin] [$box xMax]]
+      dict set rows $row [row_spans_without [dict get $rows $row] $x_min $x_max]
     }
   }
 }

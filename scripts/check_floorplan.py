@@ -5,9 +5,14 @@ import json
 import re
 import sys
 
-UTILIZATION = 0.52
-UTILIZATION_RANGE = (0.48, 0.56)
-DIE_UM = (245.592, 164.430)  # outline frozen at RTL freeze
+# Each outline's die, starting utilization band, routing strip above the
+# north row, and the north row's macros that keep their clock corner north
+OUTLINES = {
+    "base": {"die": (245.592, 164.430), "utilization": 0.52, "band": (0.48, 0.56), "north_strip": 0.0,
+             "unflipped": None},
+    "compact": {"die": (215.460, 143.640), "utilization": 0.659, "band": (0.62, 0.70), "north_strip": 1.08,
+                "unflipped": r"u_lb\d"},
+}
 ASPECT = 1.5
 CHANNEL_UM = 8.0
 READERS_UM = 37.7  # line buffer channels open to the readers up to 1 um above rd_out[127]
@@ -130,17 +135,21 @@ class Checker:
     def core(self):
         return self.record["core"]
 
+    def outline(self):
+        return OUTLINES[self.record["outline"]]
+
     def check_outline(self):
+        die = self.outline()["die"]
         x1, y1, x2, y2 = self.design.die
-        self.expect(abs(x2 - x1 - DIE_UM[0]) < 1e-3 and abs(y2 - y1 - DIE_UM[1]) < 1e-3,
-                    f"the die is {x2 - x1:.3f} x {y2 - y1:.3f} um, not the frozen {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f}")
+        self.expect(abs(x2 - x1 - die[0]) < 1e-3 and abs(y2 - y1 - die[1]) < 1e-3,
+                    f"the die is {x2 - x1:.3f} x {y2 - y1:.3f} um, not the outline's {die[0]:.3f} x {die[1]:.3f}")
         x1, y1, x2, y2 = self.core()
         width, height = x2 - x1, y2 - y1
         used = (self.record["cell_area_um2"] + self.record["macro_area_um2"]) / (width * height)
-        low, high = UTILIZATION_RANGE
+        low, high = self.outline()["band"]
         self.expect(low <= used <= high,
                     f"starting utilization {used:.1%} is outside {low:.0%} to {high:.0%}")
-        print(f"  starting utilization {used:.1%} against {UTILIZATION:.0%}")
+        print(f"  {self.record['outline']} outline, starting utilization {used:.1%} against {self.outline()['utilization']:.1%}")
         self.expect(abs(width / height - ASPECT) <= 0.02,
                     f"core width to height {width / height:.3f}, target {ASPECT}")
 
@@ -171,8 +180,12 @@ class Checker:
             self.expect(status == "FIXED", f"macro {name} is {status}, not FIXED")
             self.expect(box[0] >= x1 - 1e-6 and box[1] >= y1 - 1e-6 and box[2] <= x2 + 1e-6 and box[3] <= y2 + 1e-6,
                         f"macro {name} leaves the core")
-            if abs(box[3] - y2) < 1.0:
-                self.expect(orient in FLIPPED, f"macro {name} on the north edge is {orient}, not flipped (MX or R180)")
+            if abs(box[3] - (y2 - self.outline()["north_strip"])) < 1.0:
+                unflipped = self.outline()["unflipped"]
+                if unflipped and re.search(unflipped, name):
+                    self.expect(orient == "FN", f"line buffer {name} on the north edge is {orient}, not MY")
+                else:
+                    self.expect(orient in FLIPPED, f"macro {name} on the north edge is {orient}, not flipped (MX or R180)")
         soft = [box for kind, box in self.design.blockages if kind == "SOFT"]
         names = sorted(boxes)
         for index, first in enumerate(names):

@@ -1,0 +1,18 @@
+# BASE OUTLINE
+# Sized at RTL freeze from 52% starting utilization at 1.5:1, and kept since.
+set core_rows 601
+set core_sites 4508
+
+# MACRO ARRANGEMENT
+set west_strip 22.0
+set line_buffer_row south
+set line_buffer_orientation MY
+set north_clearance 0.0
+set sad_max_density {}
+set ring_offset {}
+
+# PLACEMENT
+set place_density 0.60
+
+# PINS
+set pin_rule table

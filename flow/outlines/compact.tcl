@@ -1,0 +1,25 @@
+# COMPACT OUTLINE
+# A die of at most 31,000 um2 at 1.5:1, with the base's margins.
+set core_rows 524
+set core_sites 3950
+
+# MACRO ARRANGEMENT
+# The seven tall macros stand along the north edge, so that the logic below
+# them is one band. The line buffers face their read pins toward the band,
+# the rings stand at its west end, out of its traffic, and a strip above the
+# macros takes the jogs of the AXI4 pins over RW0 and RW1.
+set west_strip 0.0
+set line_buffer_row north
+set line_buffer_orientation MY
+set north_clearance 1.08
+set sad_max_density 55
+set ring_offset 22.0
+
+# PLACEMENT
+# The cells fill 61% of the free area at placement, where the placer would
+# lift the base's 0.60 to a uniform spread and leave no unit its own
+# neighbourhood.
+set place_density 0.75
+
+# PINS
+set pin_rule groups
