@@ -408,7 +408,7 @@ check-floorplan: $(BUILD)/3_spares.odb
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 	python3 scripts/pin_places.py $(BUILD)/3_spares.def $(PIN_CHECK) flow/pin_places.tcl
 
-# The bad case breaks the rules on purpose: the check must catch each of these.
+# The bad cases break the rules on purpose: the check must catch each of these.
 check-floorplan-test:
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def tests/cases/floorplan_bad.json \
 		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
@@ -416,6 +416,11 @@ check-floorplan-test:
 		--expect-fail "stands 5.96 um" --expect-fail "reserved M7 tracks lack" --expect-fail "routes on" \
 		--expect-fail "drives nothing" --unchained '$(SPARE_FLOPS)' --expect-fail "1 scan flops are on no chain" \
 		--expect-fail "spare flop spare_0_flop_0 has its SI on no tie cell"
+	python3 scripts/check_floorplan.py tests/cases/floorplan_bad_compact.def tests/cases/floorplan_bad_compact.json \
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		--expect-fail "starting utilization 56.7% is outside 62% to 70%" \
+		--expect-fail "line buffer u_pyramid.u_lb0.u_macro on the north edge is S, not MY" \
+		--expect-fail "macro u_matcher_ctrl.u_rw0.u_macro on the north edge is N, not flipped"
 
 $(STAMPS)/equiv: $(BUILD)/3_place.odb FORCE
 	@$(stamp) $@ $(BUILD)/3_place_equiv.v $(RTL_FILES) $(MACRO_MODELS) tools/flow.mk tools/equiv.yaml
