@@ -16,7 +16,10 @@ from a reading of the speed grade plan of release 2.0 against the
 requirements alone, and R48 and R49 from the gate-level bench runs of run
 23. R50 to R53 come from a reading of the 1.2 GHz grade plan of release 2.1
 against the requirements alone, with its cases run on the RTL bench and on
-the layout of run 25. Each failing case became a test or a run, named in
+the layout of run 25. R54 to R61 come from a reading of the compact
+derivative plan of release 2.2, written before its first layout, against the
+requirements alone, with its cases worked on the kit's macro views and small
+router runs of one macro. Each failing case became a test or a run, named in
 the last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
@@ -498,3 +501,71 @@ runs/ yet.
        from the expected marker at the block, at most 23 cycles ahead of it,
        and that a warp engine timed from the link must allow 2 cycles.
      - none (integration notes)
+   * - R54
+     - The compact core starts at 65.9%, (8,090.6 + 11,797.6) / (213.30 x
+       141.48). The requirements' outline starts at 52%, which needs a die of
+       about 39,100 um2 with this netlist, and the plan's band of 62 to 70%
+       would pass it.
+     - high
+     - Not changed. The derivative is asked for at a die of at most
+       31,000 um2, which no outline can meet at 52%. The base keeps its
+       outline from RTL freeze, and the plan, the README and the integration
+       notes state the compact outline's starting utilization.
+     - ``make check-floorplan`` (band per outline); none for the departure
+   * - R55
+     - clk_core is timed at 833 ps (1.2 GHz), where the requirements give
+       1.0 GHz, so the area decision and the placed-timing gate are judged
+       at a period that the requirements do not contain.
+     - medium
+     - Not changed. The derivative is of release 2.1's 1.2 GHz grade, whose
+       period is a locked goal of both configurations.
+     - sign-off goal period_ns
+   * - R56
+     - With the line buffers south and the windows north, RW0 turned to MX
+       and the overlap of LB2's and RW0's columns under a soft blockage, the
+       two logic bands touch only at that 9.18 x 26.57 um overlap. A raster
+       of the plan gives placeable regions of 7,244 and 8,475 um2, and a
+       buffer path of 204 um from the link FIFO to RG0 (114 um straight).
+     - medium
+     - The arrangement was replaced: all seven tall macros in one north row
+       with one band below, rings at its west end.
+     - run 28 (the first arrangement overflowed at global route), run 29
+   * - R57
+     - The farthest clk_core sinks stand about 149 um from the planned root
+       and 219 um from the pin, as far as in the base, so the expected fall
+       of insertion has no support, with 19 ps of margin in the base.
+     - medium
+     - The plan no longer expects insertion to fall. The tree is measured
+       on the layout.
+     - ``make measure`` (run 30: 331.4 ps, skew 64.3 ps at SS), sign-off
+       clocks
+   * - R58
+     - At the plan's flush positions (LB2 in MY at 1.08 um, RW0 in MX at
+       58.56 um) every macro signal pin is half a track off the M4 grid, and
+       a router run of one macro found no access point.
+     - medium
+     - The flow's macro placement already snaps y so that the pin centres
+       meet the M4 tracks (57.456 and 57.480 um in run 29). The floorplan
+       check does not test it.
+     - router DRC and sign-off routing on the final layout
+   * - R59
+     - The overlap's hold buffer bound was 75 x 5 + 75 x 3 = 600, not 560.
+     - low
+     - Moot: the overlap is gone with the first arrangement.
+     - none (text)
+   * - R60
+     - The macros keep their footprint, so the logic's current density rises
+       by 27,704 / 18,380 = 1.51, not 1.3, and the drop should be about 1.1%,
+       not 0.95%.
+     - low
+     - The plan scales by the free area.
+     - sign-off ir
+   * - R61
+     - "Every 56 reserved pitches" could be read as 56 tracks, which would
+       put 20 of 60 straps on reserved tracks, and an offset from the core
+       edge is on a track only at 0.024 um modulo 0.064.
+     - low
+     - The grid's pitch is 56 reserved pitches of three tracks, and its offset
+       is taken to a kept track from the die's first track, as in the base.
+     - ``make check-floorplan`` (M7 shapes off reserved tracks) and its bad
+       case

@@ -419,3 +419,57 @@ SS                                     202.8 against 345.0)  202.8 against 345.0
 =====================================  ====================  ====================
 
 The SRAMs have no layout in the kit and stand in the GDS as outlines only.
+
+Compact derivative
+------------------
+
+Release 2.2 is the same block in a smaller outline, for chips with less room:
+215.46 by 143.64 um (30,948.7 um2, 23% under 40,383 um2), routed on M1 to M7,
+with release 2.1's RTL, function (ID version 2), clk_core at 833 ps and
+every port budget. Its views are committed in views/compact/ and built by
+``make OUTLINE=compact views``; its GDS, netlist and SPEF stay in
+build/bayonne_me_compact/views. Everything in these notes holds for it except
+the following.
+
+- The outline is new, and so is every pin's place. Each interface keeps its
+  edge and the order of its pins along the edge, pin by pin, and the spacing
+  within each group below is release 1.2's. ``make OUTLINE=compact views``
+  compares each edge's order with release 1.2's table.
+- The timing models and SDCs are written from the compact layout, so the
+  top must take the compact views, not the base's. The port budgets are the
+  same.
+- The seven tall SRAMs stand in one row under the north edge, so the AXI4
+  pins over x 91.5 to 133.0 um lie above RW0 and RW1.
+
+=========  =============================  =====  =====  ====================  ====
+Interface  Ports                          Edge   Layer  Span (um)             Pins
+=========  =============================  =====  =====  ====================  ====
+Link       as the base                    west   M4     y 21.180 to 44.940    23
+AXI4       as the base                    north  M5     x 73.692 to 171.900   409
+Results    as the base                    east   M4     y 44.220 to 56.316    66
+AHB-Lite   as the base                    south  M5     x 91.404 to 129.324   96
+Core       clk_core, core_rst_n           south  M5     x 76.668 to 82.044    2
+Test       as the base                    south  M5     x 2.172 to 20.988     19
+=========  =============================  =====  =====  ====================  ====
+
+- clk_core is at x 82.044 and hclk at x 99.084 on the south edge. The link,
+  AXI4 and test pins keep the base's coordinates.
+- Every third M7 track from the die's west edge is free, as on the base:
+  1,123 reserved tracks, x = 0.016 + 0.192 k um for k from 0 to 1122, with
+  the LEF's M7 strips between them.
+- VDD and VSS are 20 M7 straps each, 10.752 um apart, from y 1.071 to
+  142.569.
+
+The clock figures at SS and FF (``make measure``, run 30):
+
+========  ======================  ======================
+Clock     Insertion, skew at SS   Insertion, skew at FF
+========  ======================  ======================
+clk_core  331.4 ps, 64.3 ps       187.1 ps, 38.7 ps
+hclk      188.3 ps, 20.1 ps       110.6 ps, 14.5 ps
+fwd_clk   100.4 ps                57.5 ps
+========  ======================  ======================
+
+The hand-off SDC of each mode times the compact layout as its constraints do
+(worst setup at SS 12.846 ps in func, hold 18.312 ps, all 617 port slacks
+equal), and the FF clock-to-output is at most 58% of SS.

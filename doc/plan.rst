@@ -1393,9 +1393,11 @@ room: the same RTL (ID version 2), the same 11 SRAMs and function, clk_core at
 833 ps and the same interfaces on the same edges, in a die of at most
 31,000 um2 at 1.5:1 with the long edges north and south, about 23% under the
 base's 40,383 um2. The base stays as released. Both outlines share every
-script of the flow and differ only in the floorplan's settings: outline,
-macro arrangement, channels, pin rule, spare grid and the floorplan check's
-bands. This part was written before the first compact layout.
+script of the flow and differ only in the floorplan's settings
+(``flow/outlines``): outline, macro arrangement, channels, placement density
+and pin rule. The first version of this part was written before any compact
+layout. Its arrangement failed at global route (run 28) and was replaced by
+the one below (run 29); both are described, with the reasons.
 
 Outline
 ~~~~~~~
@@ -1408,106 +1410,106 @@ margins of 20 sites and 4 rows, the core is
 - die 215.46 x 143.64 um, 30,948.7 um2, 51 um2 under the goal
 
 The core loses 20.79 um of height and 30.13 um of width against the base.
+The synthesized netlist at 833 ps takes 8,090.6 um2 of cells and 11,797.6 um2
+of macros, so the compact core starts at 65.9% (the base at 50.3%, 52% at RTL
+freeze). No outline of 31,000 um2 can start at the requirements' 52%, which
+would need a die of about 39,100 um2 (R54). The floorplan check holds the
+compact outline to 62 to 70%, four points either way as for the base.
 
-Width
-~~~~~
+Columns
+~~~~~~~
 
 The seven 84 um macros (LB0 to LB2, RW0 to RW3) cannot stand one above
 another in 141.48 um, so each takes a column, 7 x 16.72 = 117.04 um. The
 base spends the rest of its 243.43 um on the west strip (22.0), four 8 um
-channels, the 40 um SAD region and a 32.4 um gap east of LB2. Without the
-gap, the base arrangement still needs 22.0 + 117.04 + 5 x 8 + 40 = 219.04 um,
-5.74 um more than the compact core has, because LB2's east-facing pins need
-a channel of their own.
+channels, the 40 um SAD region and a 32.4 um gap east of LB2, and keeps the
+line buffers on the south edge and the windows on the north. Without the
+gap that arrangement needs 22.0 + 117.04 + 5 x 8 + 40 = 219.04 um, 5.74 um
+more than the compact core.
 
-The data flow gives the saving. LB2 is written by the pyramid from the band
-above the line buffers, and RW0 is written from AXI read data, whose master
-stands in the same band. In the base RW0 stands in R180 with its pins east,
-facing RW1 across an 8 um channel, and its read data cross RW1 to the SAD
-region in any case. In the derivative RW0 turns to MX, pins west, and shares
-one channel with LB2: LB2's pins run from 1.08 to 85.08 um, RW0's from 58.56
-to 142.56 um, so the two pin fields meet only in the 26.52 um where the
-columns overlap. RW0 and RW1 then stand back to back, with no pins on the
-facing edges, 1.08 um apart (their grid halos of 1 um overlap, and no row
-fits between them). The widths from west to east:
+The first plan kept that arrangement and found the 5.74 um by turning RW0 to
+MX, so that it shared LB2's channel, with RW0 and RW1 back to back. Its two
+logic bands, 57.48 um high above the line buffers and below the windows,
+then touched only at the 9.18 x 26.57 um where the two columns overlap (R56).
+In run 28 the placer spread the trajectory unit and the pyramid's readers
+into the west strip, far from the rings and the other line buffers, and
+their nets crossed the line buffers on M6: 46 tracks of overflow at global
+route, 11 after repair, at the macros' edges, at a placement density of
+0.60. At 0.75 the overflow fell to 36 and 4, still at the same edges, and
+the setup slack after repair was +1.2 ps.
+
+The arrangement used puts all seven tall macros in one row along the north
+edge, so that the logic forms one band below them, 56.38 um high and the
+full width of the core:
 
 ==============================  ==========  ===============================================
 Part                            Width (um)  Holds
 ==============================  ==========  ===============================================
-West strip                      22.00       link pins, capture column, link FIFO; as base
-LB0, channel, LB1, channel,     66.16       line buffers in MY, pins east, 8 um channels
-LB2
-LB2 and RW0 channel             9.18        LB2's pins (south) and RW0's (north), clk_core
-RW0, RW1 back to back           34.52       RW0 in MX (pins west), RW1 in R180 (pins east)
+LB0, channel, LB1, channel,     66.16       line buffers in MY, pins east, from the west
+LB2                                         core edge, 8 um channels
+Gap                             24.26       AXI4 master, clk_core pin below it
+RW0, channel, RW1               41.44       in R180, pins east, as base
 SAD region                      40.00       the SAD columns; RW1 and RW2 face it
 RW2, channel, RW3               41.44       in MX, pins west, as base
 Total                           213.30
 ==============================  ==========  ===============================================
 
-Channels are sized from the hold buffers that each pin field took in
-release 2.1 (run 27's final layout), counted back from each macro input
-through buffers:
+The link needs no west strip here. Its pins stand 20 to 45 um above the
+south edge, in the band, with the capture column at 2.2 um as in the base.
+LB0 therefore stands at the west edge of the core, and the 22 um of the
+base's strip become the gap east of LB2, which joins the band to the north
+edge under the AXI4 pins. The gap stays wider than three channels, so the
+floorplan check does not count it as one.
 
-=========  ==========  ==========  ========  ============  ====================
-Macro      Inputs      Buffers     Most on   Area (um2)    Buffers stood within
-                                   one pin
-=========  ==========  ==========  ========  ============  ====================
-LB0        139         357         5         27.5          the LB0 channel
-LB1        139         377         5         29.0          the LB1 channel
-LB2        139         561         5         41.6          4.7 um of LB2's edge
-RW0 to     139 each    56 to 110   3         7.6 to 11.6   the SAD region and
-RW3                                                        channels
-CB0, CB1   75 each     61, 15      3         8.0, 1.2
-RG0, RG1   146 each    6, 1        2         0.6, 0.1
-=========  ==========  ==========  ========  ============  ====================
+Height and channels
+~~~~~~~~~~~~~~~~~~~
 
-LB2's 561 buffers took 41.6 um2 within 4.7 um of its edge, so the 9.18 um
-channel holds them at 5% of the 771 um2 beside LB2's pins. Where RW0's pins
-join them, over the 26.52 um of overlap, both clock and address corners face
-each other: about 75 inputs of each macro (the upper half of the write data,
-address, write enable, chip enable, clock), with at most 5 and 3 buffers
-each. That is at most 560 buffers, 45 um2 in the 243 um2 of the overlap,
-under a soft blockage like every channel between macros. Outside the
-overlap the channel is open to logic: beside LB2's lower pins, where its
-readers stand, and beside RW0's upper pins next to the band above the line
-buffers. The 8 um channels between the line buffers keep the base's rule
-(blockage from 1 um above the read data pins), and the channels of RW2 to
-RW3 and CB0 to CB1 are the base's.
+The windows keep their flip (R180 and MX), with the clock and address corner
+at the south, facing the band. The line buffers stand in MY, unflipped, so
+their read data (the lower 37 um of the macro) open into the band. The
+pyramid reads all three line buffers into one multiplexer and two 128-bit
+holding registers, so in the base's south row and in run 28 two of the three
+read buses crossed a line buffer on M6. Below a north row they only fall
+into the band. The clock and address corner then stands at the north edge,
+84 um from the band. The line buffers' clock gates move there and are fed
+from the nearest leaf of the tree, and the SRAM group checks carry the
+difference.
 
-Height
-~~~~~~
+The row stands 1.08 um below the core's north edge. The AXI4 pins over RW0
+and RW1 jog along that strip to the gap and the SAD region, and without it
+the margin above the macros overflowed by one track at RW0's and RW1's west
+edges (run 29).
 
-The line buffers stand flush south and the windows flush north, as in the
-base. The bands above the line buffers and below the windows are 57.48 um
-high (78 in the base). Below RW0 and RW1 stand RG0 and RG1 (33.6 um, R0,
-pins west), RG0 16 um east of LB2 and RG1 8 um east of RG0, each with its
-channel on its pin edge, which leaves 23.9 um of logic up to the windows.
-Below RW2 and RW3 stand CB0 and CB1 (42 um, R0) as in the base, 15.48 um
-below the windows, where the results pins enter on the east edge.
+The channels between the line buffers are under a soft blockage for their
+whole height, since their readers stand in the band below. The band under
+each channel mouth takes every pin net of the macro beside it, and the
+global route overflowed there by one track. A partial blockage of 50%, 6 um
+deep below each mouth, cured it. The window and current block channels are
+the base's.
 
-The logic therefore has two bands, north-west above the line buffers (66.16
-x 57.48 um) and south-east below the windows, joined through the SAD region,
-the west strip, and the LB2 and RW0 channel. The two bands met in the base's
-32 um gap; here wires between them cross the windows on M6 or run through
-the SAD region, about 17 um more for RW0's read data, which the read path's
-slack (SRAM groups at +85.4 ps in release 2.1) can carry.
+RG0 and RG1 stand on the south edge at the band's west end (RG0 at 22 um
+from the west core edge, RG1 8 um east of it, both R0 with the base's escape
+strip west of RG0). Under RW0 and RW1, as in the base, they took 62% of the
+band's height across 33 um, and the band's east-west traffic overflowed over
+them. Facing them east moved the overflow to RG0's other edge. At the west
+end they stand in the path of the link alone. CB0 and CB1 stand under RW2
+and RW3 as in the base, 14.4 um below the windows, where the results pins
+enter on the east edge.
 
-Utilization and density
-~~~~~~~~~~~~~~~~~~~~~~~
+Density
+~~~~~~~
 
-The synthesized netlist at 833 ps takes 8,090.6 um2 of cells and 11,797.6 um2
-of macros, 65.9% of the compact core at the start (50.3% of the base core;
-52% at RTL freeze). The floorplan check holds it to 62 to 70%, the base's
-band of four points either way; outside it the outline is reviewed again.
-Release 2.1 placed 9,412 um2 of cells (incl. spares) and ended at
-10,529 um2, which would be 57% of the 18,380 um2 that the macros leave free.
+The cells fill 61% of the free area at placement (the base: 38%), so the
+base's target density of 0.60 was raised by the placer to a uniform 0.62,
+and every unit spread over the whole core. The compact outline asks for
+0.75. With the partial blockages counted, the placer raises it again to
+0.81, the least it can reach.
 
-The SAD region keeps its 40 um width, so its area falls with the height from
-6,491 to 5,659 um2. At placement in release 2.1 its cells filled 43.4% of it;
-the same cells in the shorter region fill 49.8%, and the bands beside it are
-smaller, so more logic can drift in. The floorplan check fails above 60% at
-placement, with M7 unchanged: every third track stays free and the rest
-carry the same one-track straps.
+The SAD region is 40 x 141.48 um (5,659 um2). In the first north-row layout
+it was 65.4% full at placement, over the plan's limit of 60%, because the
+band runs through its south part. A partial blockage of 55% over the region
+holds it down: 43.0% in run 29. M7 is unchanged: every third track stays
+free and the rest carry the same one-track straps.
 
 Pins
 ~~~~
@@ -1516,57 +1518,57 @@ Every interface keeps its base edge and the base order along it, pin by
 pin. The pins are found by query, by port name, into groups, and each group
 is placed by one rule: it keeps its base places where they lie inside its
 span, and is otherwise moved as a whole to the middle of the span, by a
-multiple of the track pitch. The spans are found from the macros' places:
+multiple of the 48 nm track pitch. The spans are found from the macros'
+places:
 
-=======  =====================================  ==========================================
-Edge     Group                                  Span
-=======  =====================================  ==========================================
-West     link_lane0, fwd_clk, link_lane1        capture rows from 20 um, as base
-South    scan_in, test_mode, scan_out,          the west strip
+=======  =====================================  ==========================================  =========
+Edge     Group                                  Span                                        Moved
+=======  =====================================  ==========================================  =========
+West     link_lane0, fwd_clk, link_lane1        the west edge                               0
+South    scan_in, test_mode, scan_out,          west of the first macro on the south edge   0
          scan_en, fwd_rst_n
-South    core_rst_n, clk_core                   between LB2 and RW0
-South    AHB-Lite, hclk, hrst_n, irq            between RG1 and CB0
-North    AXI4                                   the north edge
-East     res_valid, res_ready, res_data         between CB1 and RW3
-=======  =====================================  ==========================================
+South    core_rst_n, clk_core                   between LB2 and RW0                         -16.42 um
+South    AHB-Lite, hclk, hrst_n, irq            between RG1 and CB0                         -56.98 um
+North    AXI4                                   the north edge                              0
+East     res_valid, res_ready, res_data         between CB1 and RW3                         -21.02 um
+=======  =====================================  ==========================================  =========
 
-On the base outline the rule leaves every pin where release 1.2 put it. On
-the compact one it moves core_rst_n and clk_core into the LB2 and RW0
-channel (clk_core at about 45% of the width), the AHB group 15.9 um west and
-the results group about 20 um south; the link, scan and AXI4 pins keep their
-base coordinates. The base keeps its table, and a check compares the order
-of each edge of the compact LEF with the base's.
+On the base outline the rule leaves every pin where release 1.2 put it; the
+base keeps its table all the same. clk_core enters at 82.04 um, 38% of the
+core width. A check compares the order of each edge of the compact DEF and
+LEF with the base table.
 
 Clock trees
 ~~~~~~~~~~~
 
-clk_core enters in the LB2 and RW0 channel, and its trunk runs north in the
-channel to where the two bands meet, at the overlap of the columns, which is
-the middle of the registers in both bands. The farthest sinks lie about
-125 um from the root (base about 150), so insertion should fall from
-331 ps at SS by a buffer level or less, and skew stay near the base's 42 ps
-against the 80 ps limit. hclk enters with the AHB pins, 40 um east of the
-clk_core pin. The west strip, its link pins, the capture column at 2.2 um
-and the fwd_clk spine are the base's, so the lanes' spreads (0.65 ps and
-4.27 ps in release 2.1) should stay under 15 and 25 ps, and the capture
-column stays about 90 um from the clk_core root, far more than the 20 um
-that keeps the core tree's large buffers off the spine.
+clk_core enters below the gap, and its trunk runs north into the band. The
+band is as wide as the core, so the farthest sinks stand about 150 um from
+the pin, as in the base, and insertion was not expected to fall (R57). The
+line buffers' clock pins are 84 um above the band. Run 29 measured 331.4 ps
+of insertion and 64.3 ps of skew at SS (base 331 and 42). The link pins,
+the capture column at 2.2 um and the fwd_clk spine are the base's, and the
+lanes' spreads stay far under 15 and 25 ps (0.66 and 4.82 ps at SS at
+worst).
 
 Power grid
 ~~~~~~~~~~
 
 The grid is the base's: rails, M5 and M6 straps at 5.4 um, M7 straps one
-track wide every 56 reserved pitches, fed at the M7 pins. The same power in
-77% of the area raises the current through each piece of grid by about 1.3,
-so the drop should rise from 0.73% to about 0.95%, under the 3% limit.
+track wide every 56 reserved pitches on a kept track, fed at the M7 pins.
+The macros keep their footprint, so the logic's current density rises by the
+ratio of the free areas, 27,704 / 18,380 = 1.51, and the drop should rise
+from 0.73% to about 1.1%, under the 3% limit (R60).
 
 Spare cells
 ~~~~~~~~~~~
 
-The spare rule follows the placed logic, not the outline: tiles of 27 um,
-one group for every 300 sequential cells in a tile, every flop within 36 um
-of a group. On the compact core it gives 8 x 6 tiles where the base has 10 x
-7, and about the base's 60 groups, since they follow the registers.
+The spare rule follows the placed flops, not the outline: tiles of 27 um,
+one group for every 300 flops in a tile of 20 or more, every flop within
+36 um of a group. In the north-row layouts a few pyramid flops stood at the
+top of a line buffer channel, beside the address pins, 50 um from any group.
+A tile whose flops lie beyond reach of every group now gets a group of its
+own at their centroid. The base has no such tile, so its spares are
+unchanged; the compact layout has 60 groups (1,260 cells).
 
 Checks
 ~~~~~~
@@ -1574,10 +1576,11 @@ Checks
 Each outline is judged at placement and global route before detailed
 routing: placed timing at SS with scan, clock gates, OCV and uncertainty
 within about 5% of 833 ps, the SAD density, the congestion map and the
-router's own overflow figure, which must be 0 and is read from the router's
-report of each route (a missing report fails the stage). If three
-well-founded floorplans miss 31,000 um2 at 833 ps, the smallest outline
-that closes is released and the goal stays pending with its best figure.
+router's own overflow figure. The global route stage reads the router's
+final congestion report after each route and fails when the repaired route
+has overflow or a report is missing or unread. If three well-founded
+floorplans had missed 31,000 um2 at 833 ps, the smallest outline that closes
+would have been released with the goal pending.
 
 Matcher throughput
 ------------------
