@@ -304,6 +304,52 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,327
+   * - 28
+     - release 2.2 compact, line buffers south, RW0 in MX beside LB2
+     - global route, stopped by the overflow check
+     - -12.8 (placed)
+     - -12.8
+     - +6.6 (global route)
+     - 46 / 11 tracks; 36 / 4 at density 0.75
+     - not routed
+     - not read
+   * - 29
+     - release 2.2 compact, one north row of tall macros, seven steps
+     - global route
+     - +9.3 (global route)
+     - 0
+     - +7.2
+     - 0 / 0 (last step)
+     - not routed
+     - not read
+   * - 30
+     - release 2.2 compact, the layout of run 29
+     - routed, flow extraction (``make layout``)
+     - +12.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - not read
+   * - 31
+     - base of the outline settings (a788ba6) against release 2.1
+     - GDS, final DEF equal to release 2.1's
+     - +23.2 (flow)
+     - 0
+     - +7.8 (flow)
+     - 0
+     - 0
+     - 22,327
+   * - 32
+     - release 2.2 compact, sign-off --record
+     - whole sign-off: rtl failed, figures recorded; rtl alone passed after
+       [[retimed]]
+     - +21.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 22,250
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
