@@ -192,10 +192,17 @@ once on a bad input before it is trusted.
      - 35% of cells
    * - SRAM read and write paths at SS
      - 80 ps of slack, reported as an estimate
-   * - floorplan and scan rules on the placed design and the flow settings
-     - utilization, outline and aspect, keep-outs and channels, pin sides,
-       macro orientation, capture column, reserved M7 tracks, routing layers
-       up to M7, eight chains within their domains
+   * - floorplan and scan rules on the placed design and the flow settings,
+       for each outline
+     - utilization band, outline and aspect, keep-outs and channels, pin
+       sides, macro orientation, capture column, reserved M7 tracks, routing
+       layers up to M7, eight chains within their domains
+   * - pin places on the placed DEF and the hand-off LEF
+     - base: every pin where release 1.2 put it; compact: every pin on its
+       base edge in the base order (``make pins-test`` for the bad cases)
+   * - global route overflow, from the router's own congestion reports
+     - none after the repaired route, both reports present and read (``make
+       overflow-test`` for the bad cases)
    * - scan shift through every chain of the routed netlist
      - each chain passes a pattern from scan_in to scan_out in its length
    * - four-state reset simulation in the simulator, from unknown flops
@@ -254,7 +261,8 @@ Continuous integration
 ----------------------
 
 Every landing runs ``signoff run --only lock,design,bench,mutants,coverage``
-on the sources and, beside it, the flow through global placement, equivalence of that netlist with the RTL,
+on the sources and, beside it, the flow through global placement of both
+outlines, equivalence of each placed netlist with the RTL,
 ``signoff run --early`` on the placed design, the floorplan and scan rules,
 and the bad cases of the own checks. ``make`` builds the rest outside CI,
 from a clean checkout to GDS with the measurements and gate-level runs, and
