@@ -350,6 +350,15 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,250
+   * - 33
+     - releases 2.2 (compact) and 2.1 (base) from a clean checkout of 04a18c0
+     - whole sign-off of both with the release bars: SIGNOFF PASS on both
+     - +21.1 (base +28.0)
+     - 0
+     - +6.5 (base +7.2)
+     - 0
+     - 0
+     - 22,250 (base 22,327)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

@@ -1,85 +1,128 @@
 # Bayonne-ME
 
 Bayonne-ME is the gyro-assisted residual motion estimator of a phone ISP,
-one flat block in ASAP7. Release 2.1 runs its core clock at 1.2 GHz
-(833 ps); release 2.0 ran it at 1.1 GHz (909 ps), and releases 1.0 to 1.2
-at 1.0 GHz. It captures two 11-bit pixel lanes on their forwarded 800 MHz
-clock, writes half and quarter resolution copies of
-every frame to system memory through a 128-bit AXI4 master, predicts each
-row's displacement from gyro and lens-shift samples written over AHB-Lite,
-and searches every 16x16 half-resolution block around that prediction. Row
-predictions and block vectors leave on a 64-bit valid/ready results port.
-It has three asynchronous clocks (clk_core, fwd_clk, hclk), the modes func
-and shift, and 11 SRAMs.
+one flat block in ASAP7. Releases 2.1 and 2.2 run its core clock at 1.2 GHz
+(833 ps): release 2.1 in the base outline (245.6 x 164.4 um) and release
+2.2, its compact derivative, in 215.5 x 143.6 um. Release 2.0 ran it at
+1.1 GHz (909 ps), and releases 1.0 to 1.2 at 1.0 GHz. It captures two 11-bit
+pixel lanes on their forwarded 800 MHz clock, writes half and quarter
+resolution copies of every frame to system memory through a 128-bit AXI4
+master, predicts each row's displacement from gyro and lens-shift samples
+written over AHB-Lite, and searches every 16x16 half-resolution block around
+that prediction. Row predictions and block vectors leave on a 64-bit
+valid/ready results port. It has three asynchronous clocks (clk_core,
+fwd_clk, hclk), the modes func and shift, and 11 SRAMs.
 
-![Routed layout](doc/img/routed.png)
+<img src="doc/img/routed.png" width="400" alt="Base outline, release 2.1"> <img src="doc/img/routed_compact.png" width="351" alt="Compact outline, release 2.2">
 
-The picture is the routed layout of release 2.1 (runs 25 and 26), drawn by
-`make picture` and scaled to 640 pixels. The yellow boxes are the 60 spare
-cell groups, kept for metal-only changes on this base.
+The pictures are the routed layouts of release 2.1 (left, runs 25 and 26)
+and release 2.2 (right, runs 30 and 32), drawn by `make picture` and `make
+OUTLINE=compact picture` at the same scale. The yellow boxes are the 60
+spare cell groups of each, kept for metal-only changes.
 
-## Status: release 2.1 at 1.2 GHz, signed off
+## Status: releases 2.2 (compact) and 2.1 (base) at 1.2 GHz, signed off
 
-Release 2.1 is the 1.2 GHz grade of the block: clk_core at 833 ps in the
-outline and at the pins of release 1.2, with the function of release 2.0
-(revision 2, ID version 2). It is **signed off**: a clean checkout of
-commit 7d14c34, next to the locked limits, ran `make signoff
-SIGNOFF_ARGS=--release` and ended in SIGNOFF PASS (30 checks, the goal of
-period_ns at most 0.833 among them), with every figure equal to the
-recorded run 26 and the committed views equal to the ones built (run 27,
-`runs/27-release-2.1.rst`). The RTL is release 2.0's. Nothing is listed as
-pending.
+Release 2.2 is release 2.1's block, RTL and function (revision 2, ID
+version 2) in a die of 30,949 um2 (goal at most 31,000, 23% under the
+base's 40,383), with every interface on its base edge in the base order. It
+is **signed off**: a clean checkout of commit 04a18c0, next to the locked
+limits, ran `make signoff SIGNOFF_ARGS=--release`, which built and signed
+off both outlines, and each ended in SIGNOFF PASS (30 checks, die_area_um2
+at most 31,000 and period_ns at most 0.833 among the compact's goals), with
+every figure equal to its recorded run and the committed views of each equal
+to the ones built (run 33, `runs/33-release-2.2.rst`). The RTL is release
+2.0's, and nothing is listed as pending. Release 2.1, the base outline, is built
+unchanged by the same flow (run 31) and signed off in the same release run.
 
-Release 2.0 (909 ps) is signed off (run 24, clean checkout of d8f5b0f), and
-so is release 1.2 (run 20): the base with spare cells and its revision 2
-ECO, both SIGNOFF PASS from a clean checkout of f3c91ef.
+Release 2.1 (833 ps) was first signed off from a clean checkout of 7d14c34
+(run 27), release 2.0 (909 ps) from d8f5b0f (run 24), and release 1.2, the
+base with spare cells and its revision 2 ECO, from f3c91ef (run 20).
 
-| Target | Limit | Release 2.1, 833 ps (runs 26, 27) | Release 2.0, 909 ps (runs 23, 24) | Release 1.2 revision 2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|---|---|
-| Core clock period (period_ns) | 833 ps for the 1.2 GHz grade, 909 ps for 2.0, 1,000 ps before | 833 ps | 909 ps | 1,000 ps | 1,000 ps | 1,000 ps |
-| Power, typical corner, workload (power_mw) | at most 42.0 mW | 33.44 mW | 32.71 mW | 31.81 mW | 31.26 mW | 67.9 mW |
-| Logic power, power_mw less macro_power_mw | at most 16.27 mW | 14.27 mW | 13.54 mW | 12.65 mW | 12.09 mW | 20.34 mW |
-| Synthesized cells (synth_cells) | at most 54,000 | 51,077 | 49,972 | 49,791 (patched RTL) | 49,522 | 60,227 |
-| Sustained cycles per block (bench_block_cycles) | at most 1,000 | 526 | 518 | 518 | 518 | 518 |
-| Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 16 | 16 | 16 | 16 |
-| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +28.0, +7.2 ps | +28.9, +9.6 ps | +40.6, +10.6 ps | +38.4, +11.2 ps | +37.9, +8.4 ps |
-| Link window (link_ lanes against fwd_clk, 900/300 ps) | met | setup +291.6, hold +263.5 ps (SS) | setup +295.5, hold +259.3 ps (SS) | +305.0, +249.1 ps | +304.8, +249.4 ps | +293.2, +261.8 ps |
-| AXI4 ports (450 ps budgets) | met | setup +51.7 ps (SS), hold +19.4 ps (FF) | setup +69.7 ps (SS), hold +27.7 ps (FF) | +121.3, +22.3 ps | +122.1, +19.2 ps | +130.0, +26.3 ps |
-| Results port (400 ps budgets) | met | setup +92.9 ps (SS), hold +33.4 ps (FF) | setup +125.2 ps (SS), hold +38.6 ps (FF) | +160.2, +48.3 ps | +149.2, +42.2 ps | +151.2, +29.9 ps |
-| AHB-Lite (1,250 ps budgets) | met | setup +771.2 ps (SS), hold +14.4 ps (FF) | setup +746.4 ps (SS), hold +9.0 ps (FF) | +755.3, +11.0 ps | +785.3, +12.3 ps | +788.4, +13.7 ps |
-| Scan ports in shift (4,000 ps budgets) | met | setup +5,364 ps (SS), hold +17.4 ps (FF) | setup +5,326 ps (SS), hold +19.7 ps (FF) | +5,278, +15.1 ps | +5,274, +15.9 ps | +5,280, +28.1 ps |
-| Rotation integrator, 32-bit add and saturate | met in one cycle | +41.6 ps at SS, 833 ps | +49.6 ps at SS, 909 ps | +84.4 ps at 1 GHz | +131.2 ps | +111.3 ps |
-| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 331 / 190, hclk 201 / 119, fwd_clk 101 / 59 ps | clk_core 330 / 194, hclk 197 / 113, fwd_clk 106 / 59 ps | 336 / 196, 198 / 120, 102 / 60 ps | 331 / 196, 190 / 112, 105 / 61 ps | 291 / 174, 160 / 96, 101 / 58 ps |
-| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 42 / 25, hclk 29 / 20 ps | clk_core 45 / 31, hclk 31 / 17 ps | 53 / 33, 31 / 22 ps | 53 / 33, 19 / 12 ps | 30 / 22, 21 / 10 ps |
-| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.65 / 0.67 ps at worst | 0.65 / 0.68 ps at worst | 0.64 / 0.67 ps | 0.65 / 0.67 ps | 0.64 / 0.67 ps |
-| Pin-to-D spread in each lane, SS / FF | 25 ps | 4.27 / 0.72 ps at worst | 4.27 / 0.72 ps at worst | 2.04 / 0.27 ps | 2.04 / 0.27 ps | 3.99 / 0.69 ps |
-| Clock gate enables, setup at SS; registers behind gates, hold at FF | met | +64.3 ps, +11.0 ps | +86.6 ps, +9.0 ps | +86.0, +11.0 ps | +81.8, +11.7 ps | no such gates |
-| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +85.4 ps (estimate) | 33 of 33 kept, worst +100.3 ps (estimate) | 33 of 33, +80.5 ps | 33 of 33, +94.2 ps | +154.8 ps |
-| SLVT share | at most 35% of cells | 9.0% | 6.1% | 4.0% | 4.3% | 5.7% |
-| Static IR drop | 3% per rail | 0.73% (5.1 mV, VSS) | 0.68% (4.8 mV, VDD) | 0.59% (4.1 mV, VDD) | 0.50% (3.5 mV) | 0.81% (5.7 mV) |
-| Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0 | M2 to M7 signal, reserved M7 tracks free, 0 router faults | the same | the same | the same |
-| DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same | the same | the same |
-| Outline (die_area_um2) and pins | at most 40,400 um2, pins of release 1.2 | 40,383 um2, 615 of 615 pins kept | die 245.592 x 164.430 um (40,383 um2), 615 of 615 pins where release 1.2 put them | 40,383 um2 | the same | the same |
-| Cells | planned 48,000, within the sign-off size check | 51,077 synthesized, 55,660 placed (1,260 spares), 64,452 final | 49,972 synthesized, 54,695 placed (1,197 spares), 63,320 final | 49,791, 54,015, 61,789 | 49,522, 52,818, 61,518 | 60,227, 64,247, 67,592 |
-| Scan shift through every chain, four-state reset | all chains, no unknown control output | 8 chains pass; 0 unknown outputs | 8 chains pass on the final netlist, the 8 LINK_ERRORS flops in them; 0 unknown outputs | 8 chains pass, count flops in no chain | the same | the same |
+| Target | Limit | Release 2.2 compact, 833 ps (runs 32, 33) | Release 2.1, 833 ps (runs 26, 27) | Release 2.0, 909 ps (runs 23, 24) | Release 1.2 revision 2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|---|---|
+| Core clock period (period_ns) | 833 ps for the 1.2 GHz grade, 909 ps for 2.0, 1,000 ps before | 833 ps | 833 ps | 909 ps | 1,000 ps | 1,000 ps | 1,000 ps |
+| Power, typical corner, workload (power_mw) | at most 42.0 mW | 33.58 mW | 33.44 mW | 32.71 mW | 31.81 mW | 31.26 mW | 67.9 mW |
+| Logic power, power_mw less macro_power_mw | at most 16.27 mW | 14.41 mW | 14.27 mW | 13.54 mW | 12.65 mW | 12.09 mW | 20.34 mW |
+| Synthesized cells (synth_cells) | at most 54,000 | 51,077 | 51,077 | 49,972 | 49,791 (patched RTL) | 49,522 | 60,227 |
+| Sustained cycles per block (bench_block_cycles) | at most 1,000 | 526 | 526 | 518 | 518 | 518 | 518 |
+| Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 16 | 16 | 16 | 16 | 16 |
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +21.1, +6.5 ps | +28.0, +7.2 ps | +28.9, +9.6 ps | +40.6, +10.6 ps | +38.4, +11.2 ps | +37.9, +8.4 ps |
+| Link window (link_ lanes against fwd_clk, 900/300 ps) | met | setup +290.8, hold +263.8 ps (SS) | setup +291.6, hold +263.5 ps (SS) | setup +295.5, hold +259.3 ps (SS) | +305.0, +249.1 ps | +304.8, +249.4 ps | +293.2, +261.8 ps |
+| AXI4 ports (450 ps budgets) | met | setup +42.5 ps (SS), hold +16.9 ps (FF) | setup +51.7 ps (SS), hold +19.4 ps (FF) | setup +69.7 ps (SS), hold +27.7 ps (FF) | +121.3, +22.3 ps | +122.1, +19.2 ps | +130.0, +26.3 ps |
+| Results port (400 ps budgets) | met | setup +89.5 ps (SS), hold +29.3 ps (FF) | setup +92.9 ps (SS), hold +33.4 ps (FF) | setup +125.2 ps (SS), hold +38.6 ps (FF) | +160.2, +48.3 ps | +149.2, +42.2 ps | +151.2, +29.9 ps |
+| AHB-Lite (1,250 ps budgets) | met | setup +818.0 ps (SS), hold +13.0 ps (FF) | setup +771.2 ps (SS), hold +14.4 ps (FF) | setup +746.4 ps (SS), hold +9.0 ps (FF) | +755.3, +11.0 ps | +785.3, +12.3 ps | +788.4, +13.7 ps |
+| Scan ports in shift (4,000 ps budgets) | met | setup +5,379 ps (SS), hold +19.1 ps (FF) | setup +5,364 ps (SS), hold +17.4 ps (FF) | setup +5,326 ps (SS), hold +19.7 ps (FF) | +5,278, +15.1 ps | +5,274, +15.9 ps | +5,280, +28.1 ps |
+| Rotation integrator, 32-bit add and saturate | met in one cycle | +58.8 ps at SS, 833 ps | +41.6 ps at SS, 833 ps | +49.6 ps at SS, 909 ps | +84.4 ps at 1 GHz | +131.2 ps | +111.3 ps |
+| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 331 / 187, hclk 188 / 111, fwd_clk 100 / 58 ps | clk_core 331 / 190, hclk 201 / 119, fwd_clk 101 / 59 ps | clk_core 330 / 194, hclk 197 / 113, fwd_clk 106 / 59 ps | 336 / 196, 198 / 120, 102 / 60 ps | 331 / 196, 190 / 112, 105 / 61 ps | 291 / 174, 160 / 96, 101 / 58 ps |
+| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 64 / 39, hclk 20 / 14 ps | clk_core 42 / 25, hclk 29 / 20 ps | clk_core 45 / 31, hclk 31 / 17 ps | 53 / 33, 31 / 22 ps | 53 / 33, 19 / 12 ps | 30 / 22, 21 / 10 ps |
+| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.66 / 0.68 ps at worst | 0.65 / 0.67 ps at worst | 0.65 / 0.68 ps at worst | 0.64 / 0.67 ps | 0.65 / 0.67 ps | 0.64 / 0.67 ps |
+| Pin-to-D spread in each lane, SS / FF | 25 ps | 4.82 / 1.01 ps at worst | 4.27 / 0.72 ps at worst | 4.27 / 0.72 ps at worst | 2.04 / 0.27 ps | 2.04 / 0.27 ps | 3.99 / 0.69 ps |
+| Clock gate enables, setup at SS; registers behind gates, hold at FF | met | +64.7 ps, +9.3 ps | +64.3 ps, +11.0 ps | +86.6 ps, +9.0 ps | +86.0, +11.0 ps | +81.8, +11.7 ps | no such gates |
+| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +87.2 ps (estimate) | 33 of 33 kept, worst +85.4 ps (estimate) | 33 of 33 kept, worst +100.3 ps (estimate) | 33 of 33, +80.5 ps | 33 of 33, +94.2 ps | +154.8 ps |
+| SLVT share | at most 35% of cells | 9.6% | 9.0% | 6.1% | 4.0% | 4.3% | 5.7% |
+| Static IR drop | 3% per rail | 0.43% (3.0 mV) | 0.73% (5.1 mV, VSS) | 0.68% (4.8 mV, VDD) | 0.59% (4.1 mV, VDD) | 0.50% (3.5 mV) | 0.81% (5.7 mV) |
+| Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0 | M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0 | M2 to M7 signal, reserved M7 tracks free, 0 router faults | the same | the same | the same |
+| DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same | the same | the same |
+| Outline (die_area_um2) and pins | at most 40,400 um2 and the pins of release 1.2; compact: at most 31,000 um2, each edge in the base order | 215.460 x 143.640 um (30,949 um2, goal at most 31,000), 615 pins on their base edges in the base order | 40,383 um2, 615 of 615 pins kept | die 245.592 x 164.430 um (40,383 um2), 615 of 615 pins where release 1.2 put them | 40,383 um2 | the same | the same |
+| Cells | planned 48,000, within the sign-off size check | 51,077 synthesized, 55,544 placed (1,260 spares), 64,669 final | 51,077 synthesized, 55,660 placed (1,260 spares), 64,452 final | 49,972 synthesized, 54,695 placed (1,197 spares), 63,320 final | 49,791, 54,015, 61,789 | 49,522, 52,818, 61,518 | 60,227, 64,247, 67,592 |
+| Scan shift through every chain, four-state reset | all chains, no unknown control output | 8 chains pass; 0 unknown outputs | 8 chains pass; 0 unknown outputs | 8 chains pass on the final netlist, the 8 LINK_ERRORS flops in them; 0 unknown outputs | 8 chains pass, count flops in no chain | the same | the same |
 
-Release 2.1's sign-off figures (power, logic power, cells, slack, IR drop,
-DRC, LVS) come from run 26 (`runs/26-release-2.1-record.rst`), its port,
-integrator, gate and SRAM figures from the flow's own extraction in `make
-paths`, and its clock figures from `make measure`, on the same layout (run
-25, `runs/25-grade-833-layout.rst`). Release 2.0's figures are those of runs
-23 and 24 at commit d8f5b0f (`runs/24-release-2.0.rst`), release 1.2's those
-of runs 19 and 20 at commit f3c91ef (`runs/20-release-1.2.rst`), release
-1.1's those of commit 3025b4d and runs 16 and 17 (`runs/16-release-1.1.rst`),
-and release 1.0's those of commit 0ad85b9 and run 13 (`runs/13-release.rst`).
-The steps of the grades are runs 21 to 27 and the plan's "Speed grade"
-section.
+Release 2.2's sign-off figures (power, logic power, cells, slack, IR drop,
+DRC, LVS) come from run 32 (`runs/32-release-2.2-record.rst`), equal in the
+release run 33, its port, integrator, gate and SRAM figures from the flow's
+own extraction in `make OUTLINE=compact paths`, and its clock figures from
+`make OUTLINE=compact measure`, on the same layout (run 30,
+`runs/30-compact-layout.rst`). Release 2.1's sign-off figures come from run
+26 (`runs/26-release-2.1-record.rst`), its port, integrator, gate and SRAM
+figures from `make paths`, and its clock figures from `make measure`, on the
+same layout (run 25, `runs/25-grade-833-layout.rst`). Release 2.0's figures
+are those of runs 23 and 24 at commit d8f5b0f (`runs/24-release-2.0.rst`),
+release 1.2's those of runs 19 and 20 at commit f3c91ef
+(`runs/20-release-1.2.rst`), release 1.1's those of commit 3025b4d and runs
+16 and 17 (`runs/16-release-1.1.rst`), and release 1.0's those of commit
+0ad85b9 and run 13 (`runs/13-release.rst`). The steps of the grades are runs
+21 to 27 and the plan's "Speed grade" section, those of the compact outline
+runs 28 to 33 and the plan's "Compact derivative" section.
+
+The compact outline starts at 65.9% utilization, not the 52% that the
+requirements give for the block's outline: no die of 31,000 um2 can hold
+this netlist at 52% (R54). The base keeps its outline of RTL freeze.
 
 To rebuild a release, check out its commit in a clean folder next to the
-locked limits and run `make signoff SIGNOFF_ARGS=--release` there: release
-2.1 at 7d14c34, release 2.0 at d8f5b0f, release 1.2 and its revision 2 ECO
-at f3c91ef (builds the base, then the ECO on it, and signs off both),
-release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
+locked limits and run `make signoff SIGNOFF_ARGS=--release` there: releases
+2.2 and 2.1 together at 04a18c0 (both outlines, one after the other),
+release 2.1 alone at 7d14c34, release 2.0 at d8f5b0f, release 1.2 and its
+revision 2 ECO at f3c91ef (builds the base, then the ECO on it, and signs off
+both), release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
+
+### Closed in release 2.2
+
+- The compact outline: 215.46 x 143.64 um (30,948.7 um2), all seven tall
+  SRAMs in one row along the north edge with the logic in one band below,
+  the rings at the band's west end, a routing strip over the row, partial
+  blockages at the line buffer channel mouths and over the SAD region
+  (plan, "Compact derivative"; runs 28 to 30). Three arrangements were
+  tried; the first one (line buffers south) failed at global route (run 28).
+- Every check of the sign-off on the compact layout with its own locked
+  limits (run 32) and the release run from a clean checkout (run 33).
+- Both outlines from one flow: `make OUTLINE=compact`, settings in
+  `flow/outlines/`, each outline with its own build, sign-off configuration,
+  views and picture. The base builds release 2.1's final DEF, GDS and
+  netlist unchanged at the same thread count (run 31).
+- Pins placed by whole groups found by port name, each edge in the base
+  order, checked on the placed DEF and the LEF (`make pins-test` shows the
+  order check failing).
+- The global route stage reads the router's own overflow figures and fails
+  when the repaired route has overflow or a report is missing or unread;
+  before, a missing report file read as no overflow (`make overflow-test`,
+  in CI). Both outlines start detailed routing with no overflow.
+- The floorplan check holds each outline to its own die and band, with a
+  compact bad case. A sparse tile whose flops lie beyond every spare group
+  gets one of its own (the base has none).
+- The plan's compact part and its review, findings R54 to R61, each with its
+  fix or reason and its run.
+- CI (`make ci`, through `.ci/run` with an empty HOME) places both outlines
+  and passed from a clean checkout of 04a18c0 in 12 min 22 s.
 
 ### Closed in release 2.1
 
@@ -156,8 +199,24 @@ release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
   with each build.
 - CI (`make ci`, through `.ci/run` with an empty HOME) passed from a clean checkout of commit f3c91ef in 6 min 57 s, with revision 2's lock, design and bench beside the base's checks.
 
-### Open in release 2.1
+### Open in releases 2.2 and 2.1
 
+- Compact, register matching: the sign-off's check of the final netlist
+  against the RTL cannot pair one register of SAD column 0's adder stage in
+  the compact layout (stage_b[3][10]), so it is listed under [[retimed]] in
+  `signoff/bayonne_me_compact.toml`. The four upper bits of that column's
+  out_sad then rest on the check's random runs, and out_sad[13] never
+  changed in them; the equivalence checks (final against synthesis, placed
+  against the RTL) cover them (run 32).
+- Compact: clk_core skew is 64 ps at SS (base 42 ps) against the limit of
+  80, and hold at FF +6.5 ps. The line buffers keep their clock corner at the
+  north edge, 84 um from the band; their SRAM groups keep 80 ps (worst
+  +87.2 ps, an estimate).
+- Compact: the plan expected the static drop to rise to about 1.1%; it fell
+  to 0.43%, and the reason was not analysed (R60).
+- Compact: the placer raises the target density to 0.81 because the free
+  area is small, so the outline's setting of 0.75 is a floor, not the
+  figure used.
 - Power: power_mw meets 42.0 only through the SRAM models, which charge a
   full access on every clock edge whatever the enable, so power_mw and IR
   drop are estimates. The logic power is the figure that the gates decide.
@@ -171,7 +230,8 @@ release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
   crossing jitter (R53).
 - The bench's clk_core runs at 0.834 ns for +period_ns=0.833, because its
   time precision of 1 ps rounds the half period up.
-- Cell count: 55,660 placed and 64,452 final, against 48,000 planned. The
+- Cell count: 55,660 placed and 64,452 final on the base, 55,544 placed and
+  64,669 final on the compact outline, against 48,000 planned. The
   sign-off's size limit passes.
 - The surviving mutants 104 (pyramid pipeline_empty, unreachable) and 1
   (matcher_feed filling, timing only), as before. The sign-off's mutant bars
@@ -184,16 +244,19 @@ release 1.1 at 3025b4d, release 1.0 at 0ad85b9.
 
 ### Hand-off
 
-The committed hand-off is release 2.1, from run 25's layout (`doc/integration.rst`).
+The committed hand-offs are release 2.1, from run 25's layout, in `views/`,
+and release 2.2, from run 30's layout, in `views/compact/`
+(`doc/integration.rst`, whose last section gives what differs for the
+compact outline).
 
-| View | Make target | Where |
+| View | Make target | Where (compact: `OUTLINE=compact`) |
 |---|---|---|
-| GDS | `make views` | build/bayonne_me/views/bayonne_me.gds |
-| LEF, reserved M7 tracks clear | `make views-update` | views/bayonne_me.lef |
-| Liberty, func and shift at SS, TT and FF | `make views-update` | views/bayonne_me_{func,shift}_{SS,TT,FF}.lib |
-| SDC for each mode, stand-alone | `make views-update` | views/bayonne_me_func.sdc, views/bayonne_me_shift.sdc |
-| Netlist and SPEF (SS, FF) | `make views` | build/bayonne_me/views/ |
-| Per-lane skew report | `make lanes` | views/bayonne_me_lanes.rpt |
+| GDS | `make views` | build/bayonne_me/views/bayonne_me.gds; build/bayonne_me_compact/views/ |
+| LEF, reserved M7 tracks clear | `make views-update` | views/bayonne_me.lef; views/compact/bayonne_me.lef |
+| Liberty, func and shift at SS, TT and FF | `make views-update` | views/bayonne_me_{func,shift}_{SS,TT,FF}.lib; views/compact/ |
+| SDC for each mode, stand-alone | `make views-update` | views/bayonne_me_func.sdc, views/bayonne_me_shift.sdc; views/compact/ |
+| Netlist and SPEF (SS, FF) | `make views` | build/bayonne_me/views/; build/bayonne_me_compact/views/ |
+| Per-lane skew report | `make lanes` | views/bayonne_me_lanes.rpt; views/compact/bayonne_me_lanes.rpt |
 | Integration notes | | doc/integration.rst |
 
 TT takes the SS parasitics, because the kit has one set of extraction rules.
@@ -206,19 +269,23 @@ simulator and the equivalence checker named in `tools/README.rst`, KLayout
 for the GDS merge, OpenROAD and ImageMagick for pictures, `patch`, and
 Verilator for the bench.
 
-    make ci                        # the test command: source checks beside the flow through placement
-    make                           # the layout to GDS, measurements, reports and gate-level runs
-    make views views-update        # the hand-off views, copied into views/
-    make picture                   # doc/img/routed.png from the routed layout
-    make signoff                   # the whole sign-off (SIGNOFF_ARGS=--record or --release)
+    make ci                        # the test command: source checks beside both outlines through placement
+    make                           # the base layout to GDS, measurements, reports and gate-level runs
+    make OUTLINE=compact           # the same for the compact outline, in build/bayonne_me_compact
+    make views views-update        # the hand-off views, copied into views/ (compact: views/compact/)
+    make picture                   # doc/img/routed.png (compact: doc/img/routed_compact.png)
+    make signoff                   # the whole sign-off of both outlines (SIGNOFF_ARGS=--record or --release)
+    make OUTLINE=compact signoff-outline  # the whole sign-off of one outline
     make gate-banks                # clock gates by unit, from the last sign-off run's activity
     scripts/run_bench.sh workload  # one bench run
 
 `build/` holds every result and is made anew from the committed files. The
-flow takes about 3 minutes from synthesis to GDS on 10 threads. The whole
-sign-off took 36 minutes on 12 threads (run 26), and `make signoff` from a
-clean checkout, with the layout, 38 minutes (run 27) and 41 minutes for
-release 2.0 (run 24).
+flow takes about 3 minutes from synthesis to GDS on 10 threads, for either
+outline. The whole sign-off of one outline took 36 minutes on 12 threads
+(run 26, base) and 33 minutes (run 32, compact), and `make signoff` from a
+clean checkout, with both layouts and both sign-offs, 73 minutes on 12 threads (run 33).
+Release 2.1 alone took 38 minutes (run 27) and release 2.0 41 minutes
+(run 24).
 
 ## Layout of the repository
 
@@ -226,14 +293,16 @@ release 2.0 (run 24).
 - `tb/`: the self-checking testbench, the reference model (`tb/model/`), and
   the gate-level scan and reset benches.
 - `constraints/`: `func.sdc` and `shift.sdc`.
-- `flow/`: the Tcl stages, the spare stage and the timing ECOs; `tools/`:
-  everything that names a tool.
+- `flow/`: the Tcl stages, the spare stage and the timing ECOs, with each
+  outline's floorplan settings in `flow/outlines/`; `tools/`: everything
+  that names a tool.
 - `scripts/`: the project's own checks, the GDS merge and small utilities.
-- `signoff/`: the sign-off configuration, its common part, and the locked
-  limits.
+- `signoff/`: the sign-off configuration of each outline, their common
+  part, and the locked limits of each.
 - `doc/`: the interface specification, plan, design review, integration notes
   and verification plan.
 - `runs/`: the table of runs, a record of each run that decided something,
   and the recorded sign-off figures.
-- `views/`: the committed hand-off views of release 2.1, generated by `make
-  views-update` and `make lanes`.
+- `views/`: the committed hand-off views of release 2.1, and in
+  `views/compact/` those of release 2.2, generated by `make views-update`
+  and `make lanes`.
