@@ -128,14 +128,11 @@ reason = "every transfer moves a whole word register: size, burst and protection
 # Clock gating of the SRAMs and register banks, in the outline of release
 # 1.0. Power is at the typical corner on the workload. The logic figure
 # leaves out the macros, whose power rests on the kit's abstract SRAM models.
+# The logic power goal of release 1.1 (16.27 mW) gave way to release 2.3's
+# 13.0 mW, which each outline's limits file holds.
 [[goal]]
 figure = "power_mw"
 max = 42.0
-
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 16.27
 
 [[goal]]
 figure = "synth_cells"

@@ -104,6 +104,19 @@ max = 1000
 figure = "bench_max_prediction_latency"
 max = 18
 
+# GRADE
+# clk_core at 833 ps, the 1.2 GHz grade of the block.
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+# POWER
+# Logic power at the typical corner on the workload, the macros left out, since their power rests on the kit's abstract SRAM models.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.0
+
 # OUTLINE
 # The outline fixed at RTL freeze: die 245.59 x 164.43 um (40,383 um2), from 52% starting utilization at 1.5:1.
 [[goal]]

@@ -110,6 +110,13 @@ max = 18
 figure = "period_ns"
 max = 0.833
 
+# POWER
+# Logic power at the typical corner on the workload, the macros left out, since their power rests on the kit's abstract SRAM models.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.0
+
 # OUTLINE
 # The compact outline: a rectangle at 1.5:1, long edges north and south, about 23% under the base's 40,383 um2.
 [[goal]]
