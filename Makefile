@@ -75,7 +75,7 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: ci-compact spares gate-banks gate-banks-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: ci-compact spares gate-banks gate-banks-test power-breakdown power-breakdown-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -432,7 +432,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 equiv: $(EQUIV_DIR)/passed
 
 ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test pins-test hold-off-test \
-	gate-banks-test overflow-test early equiv
+	gate-banks-test power-breakdown-test overflow-test early equiv
 
 # The compact outline through placement, with the checks that read it
 ci-compact:
@@ -473,6 +473,27 @@ gate-banks-test:
 	python3 scripts/clock_gate_banks.py tests/cases/clock_gate_banks_bad.v tests/cases/clock_gate_banks_bad.tcl \
 		--expect-fail "line 1 is not understood" --expect-fail "clockgate\$$_1.ENA has no activity" \
 		--expect-fail "clockgate\$$_2 drives no flop"
+
+# POWER BREAKDOWN
+# Logic power by group, unit and clock level, from the final layout with the
+# activity and typical parasitics of the last sign-off run in the build.
+POWER_DIR := $(BUILD)/power
+POWER_LIBS := $(call lib_set,TT) $(MACRO_LIBS)
+
+power-breakdown: $(BUILD)/6_final.def
+	mkdir -p $(POWER_DIR) $(LOGS) $(BUILD)/reports
+	LEFS="$(FLOW_LEFS)" LIBS="$(POWER_LIBS)" DEF=$(BUILD)/6_final.def CLOCK_PORTS="clk_core hclk fwd_clk" \
+		SPEF=$(BUILD)/signoff/parasitics/TT.spef ACTIVITY=$(BUILD)/signoff/activity/activity.tcl \
+		PORTS_SDC=$(BUILD)/signoff/power/ports.sdc OUT=$(POWER_DIR) \
+		openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1 \
+		|| (tail -30 $(LOGS)/power_breakdown.log; exit 1)
+	@grep -q "^POWER written" $(LOGS)/power_breakdown.log || (grep "POWER\|Error" $(LOGS)/power_breakdown.log; exit 1)
+	python3 scripts/power_breakdown.py $(POWER_DIR) > $(BUILD)/reports/power_breakdown.rpt || (cat $(BUILD)/reports/power_breakdown.rpt; exit 1)
+	@cat $(BUILD)/reports/power_breakdown.rpt
+
+# The bad case's cell table holds a figure that is not a number.
+power-breakdown-test:
+	python3 scripts/power_breakdown.py tests/cases/power_breakdown_bad --expect-fail "is not a power or capacitance"
 
 clean:
 	rm -rf $(BUILD)
