@@ -75,7 +75,7 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: ci-compact spares gate-banks gate-banks-test power-breakdown power-breakdown-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: ci-compact spares gate-banks gate-banks-test power-breakdown power-breakdown-test ir-report ir-report-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -432,7 +432,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 equiv: $(EQUIV_DIR)/passed
 
 ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test pins-test hold-off-test \
-	gate-banks-test power-breakdown-test overflow-test early equiv
+	gate-banks-test power-breakdown-test ir-report-test overflow-test early equiv
 
 # The compact outline through placement, with the checks that read it
 ci-compact:
@@ -494,6 +494,22 @@ power-breakdown: $(BUILD)/6_final.def
 # The bad case's cell table holds a figure that is not a number.
 power-breakdown-test:
 	python3 scripts/power_breakdown.py tests/cases/power_breakdown_bad --expect-fail "is not a power or capacitance"
+
+# IR DROP
+# The worst place of each rail, the rail and via stack that feed it, and the
+# loads that set it, from the grid analysis of the last sign-off run.
+IR_DIR := $(BUILD)/signoff/ir
+IR_LEFS := $(MACRO_LEFS)
+
+ir-report: $(BUILD)/6_final.def
+	$(foreach net,VDD VSS,python3 scripts/ir_worst.py $(IR_DIR)/$(net).voltage.csv $(BUILD)/6_final.def && \
+		python3 scripts/ir_spot.py $(IR_DIR) $(BUILD)/signoff/power/instances.tsv $(BUILD)/6_final.def --net $(net) --lef $(IR_LEFS) && \
+		python3 scripts/ir_hot.py $(IR_DIR) $(BUILD)/signoff/power/instances.tsv $(BUILD)/6_final.def --net $(net) --top 12 &&) true
+
+# The bad case holds a voltage that is not a number.
+ir-report-test:
+	@out=$$(python3 scripts/ir_worst.py tests/cases/ir_bad/nan.voltage.csv tests/cases/ir_bad/missing.def 2>&1); status=$$?; \
+		echo "$$out"; test $$status -ne 0 && echo "$$out" | grep -q "is not a finite number" && echo "IR expected failure seen"
 
 clean:
 	rm -rf $(BUILD)

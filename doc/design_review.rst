@@ -558,8 +558,10 @@ runs/ yet.
        by 27,704 / 18,380 = 1.51, not 1.3, and the drop should be about 1.1%,
        not 0.95%.
      - low
-     - The plan scales by the free area.
-     - sign-off ir
+     - Sign-off measured 0.43% (3.0 mV) against the base's 0.73% because the worst
+       drop follows one clock buffer on a rail fed from one side beside a macro,
+       not the mean density, and the plan now bounds it at 1.1%.
+     - sign-off ir, run 35
    * - R61
      - "Every 56 reserved pitches" could be read as 56 tracks, which would
        put 20 of 60 straps on reserved tracks, and an offset from the core

@@ -1555,9 +1555,29 @@ Power grid
 
 The grid is the base's: rails, M5 and M6 straps at 5.4 um, M7 straps one
 track wide every 56 reserved pitches on a kept track, fed at the M7 pins.
-The macros keep their footprint, so the logic's current density rises by the
-ratio of the free areas, 27,704 / 18,380 = 1.51, and the drop should rise
-from 0.73% to about 1.1%, under the 3% limit (R60).
+The pins keep the base's 10.752 um pitch, and the sign-off analysis holds
+each pin at the supply over its whole length, so the shorter straps change
+nothing.
+
+The worst drop does not follow the mean current density. The logic's
+density rises by the ratio of the free areas, 27,704 / 18,380 = 1.51, but
+the macros draw 19.17 of the 33.5 mW in both outlines, and the bulk of the
+drop rises by about 1.3. The worst place is a strong clock buffer on a rail
+that starts at a macro's halo. The M5 strap on the macro's side stops at
+the halo, so a single via stack from M2 to M5 feeds that end of the rail.
+For a buffer drawing I at a distance d along the rail from that stack, the
+drop is about::
+
+    0.7 mV + I x (27.9 ohm/um x d + 20.2 ohm)
+
+The terms are the M1 and M2 rails in parallel, the stack's cuts, and the
+rest of the grid at the stack. The base's clkbuf_2_1__f_clk_core (35.7 uA,
+3.5 to 3.7 um) gives 4.9 to 5.1 mV against 5.08 mV measured, and the
+compact outline's clkbuf_0__015188_ (25.3 uA, 2.6 um) gives 3.0 mV against
+3.02 mV. Which buffer lands on such a rail is decided by placement, not by
+the outline. A dead end is at most one M5 pitch long and the strongest
+buffers draw up to 40 uA, so the drop is bounded by 7.5 mV (1.1%) on either
+outline, under the 3% limit (R60, run 35).
 
 Spare cells
 ~~~~~~~~~~~
