@@ -146,6 +146,25 @@ module axi_master
     if (!open) begin
       owner <= w1_valid;
     end
+  end
+
+  // ADDRESS REGISTER GATES
+  // The burst, AW and AR registers have clock gates of their own, opened by
+  // their load conditions without the stop term. Synthesis refuses a gate on
+  // stop, because it carries the core reset request from its pin. The exact
+  // condition stays on the registers' multiplexers.
+  logic burst_clk;
+  logic aw_clk;
+  logic ar_clk;
+
+  clock_gate u_burst_gate (
+    .clk     (clk),
+    .en      (open & room & beat_valid),
+    .test_en (scan_en),
+    .gclk    (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
     if (beat_take) begin
       burst_beats <= beat_first ? 4'd1 : burst_beats + 4'd1;
       if (beat_first) begin
@@ -232,7 +251,14 @@ module axi_master
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_aw_gate (
+    .clk     (clk),
+    .en      (!awvalid & (queued != '0) & (writes_open != 4'(WRITES_OUTSTANDING))),
+    .test_en (scan_en),
+    .gclk    (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
     if (raise) begin
       awid <= ID_W'(queue_id[queue_out[QPTR_W-2:0]]);
       awaddr <= queue_addr[queue_out[QPTR_W-2:0]];
@@ -372,12 +398,24 @@ module axi_master
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_ar_gate (
+    .clk     (clk),
+    .en      (rq_valid & any_free & !arvalid),
+    .test_en (scan_en),
+    .gclk    (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
     if (ar_load) begin
       arid <= free_id;
       araddr <= rq_addr;
       arlen <= {4'd0, rq_len};
       arqos <= cfg.arqos;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_load) begin
       tags[free_id] <= rq_tag;
     end
   end

@@ -173,6 +173,7 @@ module bayonne_me
   cfg_handshake u_cfg_handshake (
     .hclk          (hclk),
     .h_rst         (h_rst),
+    .scan_en       (scan_en),
     .cfg_h         (cfg_h),
     .cfg_h_update  (cfg_h_update),
     .clk           (clk_core),
@@ -278,6 +279,7 @@ module bayonne_me
   link_fifo u_link_fifo (
     .fwd_clk     (fwd_clk),
     .fwd_rst     (fwd_rst),
+    .scan_en     (scan_en),
     .wvalid      (fifo_wvalid),
     .wdata       (fifo_wdata),
     .clk         (clk_core),

@@ -4,6 +4,7 @@ module cfg_handshake
 (
   input  logic hclk,
   input  logic h_rst,
+  input  logic scan_en,
   input  cfg_t cfg_h,
   input  logic cfg_h_update,   // a configuration register was written
   input  logic clk,
@@ -53,7 +54,18 @@ module cfg_handshake
     end
   end
 
-  always_ff @(posedge hclk) begin
+  // The snapshot has a gate of its own that opens without the h_rst term of
+  // send, because h_rst comes from its pin in test mode.
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk     (hclk),
+    .en      (!busy && (dirty || cfg_h_update || !loaded_h)),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (send) begin
       held <= cfg_h;
     end

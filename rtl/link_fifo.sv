@@ -5,6 +5,7 @@ module link_fifo
   // WRITE SIDE
   input  logic              fwd_clk,
   input  logic              fwd_rst,
+  input  logic              scan_en,
   input  logic              wvalid,
   input  logic [FIFO_W-1:0] wdata,
 
@@ -20,7 +21,7 @@ module link_fifo
 
   localparam int PTR_W = $clog2(FIFO_DEPTH) + 1;
 
-  logic [FIFO_W-1:0] entries [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][FIFO_W-1:0] entries;
   logic [PTR_W-1:0]  read_bin;
   logic [PTR_W-1:0]  read_gray;
   logic [PTR_W-1:0]  read_next;
@@ -86,9 +87,22 @@ module link_fifo
     end
   end
 
-  always_ff @(posedge fwd_clk) begin
-    if (wvalid && !full && !fwd_rst) begin
-      entries[write_bin[PTR_W-2:0]] <= wdata;
+  // WORD WRITES
+  // Each entry has a clock gate of its own in place of a hold multiplexer,
+  // because synthesis gates no register written at a run-time index. The
+  // entries stay one packed bus, the name under which the crossing is listed.
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk     (fwd_clk),
+      .en      (wvalid && !full && !fwd_rst && write_bin[PTR_W-2:0] == (PTR_W-1)'(entry)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= wdata;
     end
   end
 

@@ -443,6 +443,7 @@ module matcher_ctrl
   matcher_fetch u_matcher_fetch (
     .clk                    (clk),
     .rst                    (rst),
+    .scan_en                (scan_en),
     .job_valid              (job_valid),
     .job_ready              (job_ready),
     .job_table              (job_table),
@@ -1090,8 +1091,20 @@ module matcher_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run == RUN_RECORD && record_free) begin
+  // The record register's own gate opens on the state alone, because
+  // record_free carries the core reset request from its pin, on which
+  // synthesis puts no gate.
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (run == RUN_RECORD),
+    .test_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (record_free) begin
       rec_data[63:62] <= REC_BLOCK;
       rec_data[61] <= !searched;
       rec_data[60] <= strip_no_pred[compute_buffer];

@@ -207,12 +207,17 @@ module matcher_feed #(
     read_first_beat <= beat == 9'd0;
     read_last_beat <= beat == last_beat;
     read_end <= row_last_word;
-    word <= sram_rdata[read_from];
-    word_row <= read_row;
-    word_index <= read_word;
-    word_first_beat <= read_first_beat;
-    word_last_beat <= read_last_beat;
-    word_end <= read_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      word <= sram_rdata[read_from];
+      word_row <= read_row;
+      word_index <= read_word;
+      word_first_beat <= read_first_beat;
+      word_last_beat <= read_last_beat;
+      word_end <= read_end;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module matcher_fetch
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   // JOBS
   input  logic                     job_valid,
@@ -344,7 +345,18 @@ module matcher_fetch
 
   assign pre_take = pre_valid && slot_free && (!rq_valid || rq_ready);
 
-  always_ff @(posedge clk) begin
+  // The request register's own gate opens on pre_valid and slot_free alone,
+  // because rq_ready carries the core reset request from its pin.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (pre_valid && slot_free),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (pre_take) begin
       rq_addr <= {page, page_offset};
       rq_len <= pre_kind == KIND_TABLE ? 4'd0 : beat_len;
@@ -400,8 +412,19 @@ module matcher_fetch
   end
 
   // The target is looked up on arrival, so that the write enables of the
-  // memories come from flops.
-  always_ff @(posedge clk) begin
+  // memories come from flops. The beat register has a gate of its own, because
+  // rd_valid carries the core reset request from its pin, on which synthesis
+  // puts no gate.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (rd_valid),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_last <= rd_last;
     beat_slot <= rd_tag[3:0];
     beat_target <= context_target[rd_tag[3:0]];

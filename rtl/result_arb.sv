@@ -65,7 +65,11 @@ module result_arb
   end
 
   always_ff @(posedge clk) begin
-    if (port_free) begin
+    // The port register loads only while a record is offered, since port_free
+    // alone is high whenever the port is ready. The take terms would put the
+    // core reset request on the gate's enable, so an untaken record is loaded
+    // too and leaves res_valid low.
+    if (port_free && (skid_valid || row_valid || blk_valid)) begin
       if (skid_valid) begin
         res_data <= skid_data;
         res_row <= skid_row;

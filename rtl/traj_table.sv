@@ -2,6 +2,7 @@
 module traj_table (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         frame_start,
   input  logic         generation,       // of the current frame
 
@@ -74,19 +75,34 @@ module traj_table (
   // A new entry that finds the waiting one still there replaces it. Three
   // entries in a row span at least 64 idle cycles and 16 rows, so this needs
   // the write channel stalled for several hundred cycles.
-  always_ff @(posedge clk) begin
-    if (out_free && slot_valid && room) begin
+  // The offered entry has a gate of its own that opens without out_free,
+  // because wready carries the core reset request from its pin. The waiting
+  // entry takes every new one, since it is read only while slot_valid.
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (room && (slot_valid || entry_new)),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (out_free && slot_valid) begin
       out_addr <= slot_addr;
       out_data <= slot_data;
       out_counts <= slot_counts;
       out_generation <= slot_generation;
-    end else if (out_free && entry_new && room) begin
+    end else if (out_free && entry_new) begin
       out_addr <= entry_addr;
       out_data <= entry_data;
       out_counts <= entry_counts;
       out_generation <= entry_generation;
     end
-    if (entry_new && !(out_free && !slot_valid && room)) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_new) begin
       slot_addr <= entry_addr;
       slot_data <= entry_data;
       slot_counts <= entry_counts;

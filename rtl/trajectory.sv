@@ -351,9 +351,11 @@ module trajectory
   assign lane_base[1] = ({16{row_stage[2]}} & gyro_base[31:16]) | ({16{row_stage[3]}} & ois_base[31:16]);
 
   always_ff @(posedge gclk) begin
-    for (int i = 0; i < 2; i++) begin
-      lane_part0[i] <= $signed(lane_diff[i]) * $signed({1'b0, lane_frac[7:0]});
-      lane_part1[i] <= $signed(lane_diff[i]) * $signed({1'b0, lane_frac[15:8]});
+    if (row_stage[1] || row_stage[2] || row_stage[3]) begin
+      for (int i = 0; i < 2; i++) begin
+        lane_part0[i] <= $signed(lane_diff[i]) * $signed({1'b0, lane_frac[7:0]});
+        lane_part1[i] <= $signed(lane_diff[i]) * $signed({1'b0, lane_frac[15:8]});
+      end
     end
   end
 
@@ -393,10 +395,12 @@ module trajectory
   assign step_factor = select_factor_gap ? step_gap : {8'h00, row_time};
 
   always_ff @(posedge gclk) begin
-    for (int i = 0; i < 2; i++) begin
-      inc_part0[i] <= $signed(inc_rate[i]) * $signed({1'b0, step_factor[7:0]});
-      inc_part1[i] <= $signed(inc_rate[i]) * $signed({1'b0, step_factor[15:8]});
-      inc_part2[i] <= $signed(inc_rate[i]) * $signed({1'b0, step_factor[23:16]});
+    if (row_stage[3] || row_stage[5] || frame_stage[3]) begin
+      for (int i = 0; i < 2; i++) begin
+        inc_part0[i] <= $signed(inc_rate[i]) * $signed({1'b0, step_factor[7:0]});
+        inc_part1[i] <= $signed(inc_rate[i]) * $signed({1'b0, step_factor[15:8]});
+        inc_part2[i] <= $signed(inc_rate[i]) * $signed({1'b0, step_factor[23:16]});
+      end
     end
   end
 
@@ -465,13 +469,17 @@ module trajectory
   logic [12:0]        roll;
 
   always_ff @(posedge gclk) begin
-    focal <= (frame_stage[5] || frame_stage[6]) ? step_focal : row_focal;
-    proj_angle <= angle_load[1] ? angle_next[1] : angle[0];
+    if (row_stage[5] || row_stage[6] || frame_stage[5] || frame_stage[6]) begin
+      focal <= (frame_stage[5] || frame_stage[6]) ? step_focal : row_focal;
+      proj_angle <= angle_load[1] ? angle_next[1] : angle[0];
+    end
   end
 
   always_ff @(posedge gclk) begin
-    proj_part0 <= $signed(proj_angle) * $signed({1'b0, focal[7:0]});
-    proj_part1 <= $signed(proj_angle) * $signed({1'b0, focal[15:8]});
+    if (row_stage[6] || row_stage[7] || frame_stage[6] || frame_stage[7]) begin
+      proj_part0 <= $signed(proj_angle) * $signed({1'b0, focal[7:0]});
+      proj_part1 <= $signed(proj_angle) * $signed({1'b0, focal[15:8]});
+    end
     if (row_stage[8]) begin
       roll <= angle[2][31:19];
     end
@@ -525,10 +533,12 @@ module trajectory
   // A second entry holds a record that meets back-pressure until the next row.
   logic [REC_W-1:0] record;
   logic             record_new;
+  logic             record_free;
   logic [REC_W-1:0] held_data;
 
   assign record_new = row_stage[9];
   assign record = {REC_ROW, row_gyro_flag, row_ois_flag, record_saturated, row_first, row_number, roll, pred_y, pred_x};
+  assign record_free = !rec_valid || rec_ready;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -537,20 +547,40 @@ module trajectory
       sample_flag <= 1'b0;
     end else begin
       sample_flag <= record_new && (row_gyro_flag || row_ois_flag);
-      if (!rec_valid || rec_ready) begin
+      if (record_free) begin
         if (held_valid) begin
           rec_valid <= 1'b1;
-          rec_data <= held_data;
           held_valid <= record_new;
-          held_data <= record;
         end else begin
           rec_valid <= record_new;
-          rec_data <= record;
         end
       end else if (record_new) begin
         held_valid <= 1'b1;
-        held_data <= record;
       end
+    end
+  end
+
+  // The held entry takes every new record, since it is read only while
+  // held_valid. The port register has a gate of its own that opens without
+  // record_free, because rec_ready carries the core reset request from its pin.
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk     (gclk),
+    .en      (held_valid || record_new),
+    .test_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (record_free) begin
+      rec_data <= held_valid ? held_data : record;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (record_new) begin
+      held_data <= record;
     end
   end
 
@@ -580,6 +610,7 @@ module trajectory
   traj_table u_table (
     .clk              (gclk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .generation       (generation),
     .entry_new        (entry_new),
