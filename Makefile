@@ -476,15 +476,17 @@ gate-banks-test:
 
 # POWER BREAKDOWN
 # Logic power by group, unit and clock level, from the final layout with the
-# activity and typical parasitics of the last sign-off run in the build.
+# activity and typical parasitics of the last sign-off run in the build, or
+# of the run that POWER_RUN names.
+POWER_RUN ?= $(BUILD)/signoff
 POWER_DIR := $(BUILD)/power
 POWER_LIBS := $(call lib_set,TT) $(MACRO_LIBS)
 
 power-breakdown: $(BUILD)/6_final.def
 	mkdir -p $(POWER_DIR) $(LOGS) $(BUILD)/reports
 	LEFS="$(FLOW_LEFS)" LIBS="$(POWER_LIBS)" DEF=$(BUILD)/6_final.def CLOCK_PORTS="clk_core hclk fwd_clk" \
-		SPEF=$(BUILD)/signoff/parasitics/TT.spef ACTIVITY=$(BUILD)/signoff/activity/activity.tcl \
-		PORTS_SDC=$(BUILD)/signoff/power/ports.sdc OUT=$(POWER_DIR) \
+		SPEF=$(POWER_RUN)/parasitics/TT.spef ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
+		PORTS_SDC=$(POWER_RUN)/power/ports.sdc OUT=$(POWER_DIR) \
 		openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1 \
 		|| (tail -30 $(LOGS)/power_breakdown.log; exit 1)
 	@grep -q "^POWER written" $(LOGS)/power_breakdown.log || (grep "POWER\|Error" $(LOGS)/power_breakdown.log; exit 1)

@@ -19,7 +19,9 @@ against the requirements alone, with its cases run on the RTL bench and on
 the layout of run 25. R54 to R61 come from a reading of the compact
 derivative plan of release 2.2, written before its first layout, against the
 requirements alone, with its cases worked on the kit's macro views and small
-router runs of one macro. Each failing case became a test or a run, named in
+router runs of one macro. R62 to R71 come from a reading of the power recovery
+plan of release 2.3 and its RTL change against the requirements alone, before
+their first layout, with random old-against-new runs of two changed units. Each failing case became a test or a run, named in
 the last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
@@ -571,3 +573,94 @@ runs/ yet.
        is taken to a kept track from the die's first track, as in the base.
      - ``make check-floorplan`` (M7 shapes off reserved tracks) and its bad
        case
+   * - R62
+     - The plan's savings are upper bounds. The load fraction taken as twice
+       the Q toggles is a lower bound, and the enables' own probabilities
+       give 0.090 for the beat register, 0.110 for the feed word and 0.044
+       for each link FIFO entry. Run 34 gives 1.16 and 1.13 fJ for the flops
+       that take every edge, not 1.21 fJ, and the buffers below the 130 new
+       gates cost about 0.16 mW. The net is nearer 1.8 mW than 2.1 mW, which
+       leaves the compact outline about 0.4 mW.
+     - medium
+     - The plan takes the enables' probabilities and run 34's energies, counts
+       the buffers below the new gates and states an expected logic figure
+       for each outline. Measured: 11.99 and 11.78 mW (savings 2.27 and
+       2.62 mW), more than derived, because the trees above the gates shrank
+       by 0.29 and 0.35 mW.
+     - ``make power-breakdown`` and sign-off power on both outlines, run 36
+   * - R63
+     - The reserve measure (the bank gates' root buffers) costs skew that the
+       compact outline does not have, and the compact's extra 0.33 mW of
+       pyramid clock power was not traced.
+     - medium
+     - Moot for this release: both outlines meet the goal with the first
+       measure and no reserve is used. In run 36 the compact pyramid's clock
+       cells draw 0.87 mW against the base's 0.89 mW, so the difference of
+       run 34 came with that layout's tree, not with the outline. The plan
+       states that no fallback without a skew cost is known.
+     - run 36
+   * - R64
+     - beat_slot and beat_target move behind the new beat gate and launch the
+       address of the current-block macros, 96.8 ps in release 2.2 against
+       the 80 ps SRAM margin.
+     - medium
+     - Measured after the change, both outlines.
+     - flow SRAM pin groups at SS (6_paths), run 36 and the sign-off slack
+   * - R65
+     - The multiplier stage enables (336 bits, the plan's largest row) are not
+       named in run 34, while an RTL change needs a reason in the activity or
+       power report.
+     - medium
+     - Run 34 now lists the ranking of the trajectory unit's multiplier
+       stages from the workload activity.
+     - run 34
+   * - R66
+     - "Function unchanged" rests on the bench alone. Several registers now
+       hold where release 2.2 followed its input while their valid is low,
+       and the interface specification does not say what res_data carries
+       while res_valid is low.
+     - medium
+     - The interface specification states that res_data is undefined while
+       res_valid is low. Random old-against-new runs of traj_table and
+       result_arb (200,000 and 300,000 cycles) found no difference under the
+       valid bits. The other changed units were compared only through the
+       bench, mutants and coverage, and no formal old-against-new proof was
+       run (listed).
+     - bench, mutants and coverage in the sign-off, run 37
+   * - R67
+     - The link FIFO's gates carry fwd_rst, and the beat gate replaced no
+       multiplexer, since the beat register loaded on every edge.
+     - low
+     - Text corrected. The beat gate keeps rd_valid, whose reset term stands
+       on the core reset's maximum delay exception, and its enable met
+       timing in both modes.
+     - sign-off slack, run 37
+   * - R68
+     - res_data already had bank gates, enabled by port_free, which is high
+       whenever res_ready is. Its gain comes from opening them only while a
+       record is offered, not from taking a reset term off the enable.
+     - low
+     - RTL comment and plan corrected. The figure holds for a receiver that
+       is always ready, as in the workload.
+     - none (text)
+   * - R69
+     - The scan chains join newly gated flops to ungated ones, so hold cells
+       may be needed where the plan expects none.
+     - low
+     - Counted in run 36 from the cell counts, and held by the sign-off's
+       hold checks in both modes.
+     - sign-off slack (shift and func at FF), gate-level scan shift, run 37
+   * - R70
+     - The fwd_clk tree loses 336 of its 409 every-edge sinks and gains 16
+       gates beside the capture column, so the lanes' spreads must be
+       judged again.
+     - low
+     - Per-lane report rebuilt on both outlines.
+     - ``make lanes``, ``views/*_lanes.rpt``, run 37
+   * - R71
+     - Some large every-edge registers are left without a reason:
+       r_data_in (128 bits), the AHB bases and focal on hclk, the AXI tags
+       and the fetch context words.
+     - low
+     - The plan gives each its reason.
+     - none (text)

@@ -588,7 +588,8 @@ completed, and none of them carries LAST.
 Records
 -------
 
-res_data carries one record per transfer. Row records go first: no block
+res_data carries one record per transfer and is undefined while res_valid
+is low. Row records go first: no block
 record is offered from 24 cycles (20.0 ns) before each expected row marker
 until that row's prediction has been accepted. The expected marker is the last row
 marker plus the last row-to-row spacing in core cycles. If no marker comes by

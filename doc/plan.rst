@@ -1602,6 +1602,163 @@ has overflow or a report is missing or unread. If three well-founded
 floorplans had missed 31,000 um2 at 833 ps, the smallest outline that closes
 would have been released with the goal pending.
 
+Power recovery
+--------------
+
+Release 2.3 keeps release 2.2's function, period, memories, outlines and pins,
+and brings the logic power (power_mw less macro_power_mw, TT, on the workload)
+to at most 13.0 mW on both outlines. Release 2.2 signed off at 14.27 mW on the
+base and 14.41 mW on the compact outline, so we need 1.27 and 1.41 mW. Every
+other limit stays, among them clk_core and hclk skew under 80 ps (64 ps on the
+compact outline), insertion under 350 ps (331 ps there) and SLVT under 35%.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run 34 splits the signed-off figures by group, unit and clock level. On the
+base:
+
+- The clock group (6.21 mW) is 1.24 mW of tree above the gates at full rate,
+  1.72 mW of clock gates with the charge of their CLK pins, 1.35 mW of
+  buffers below the gates and 0.86 mW of clock wire, with the rest in the
+  registers' clock pin charge.
+- The sequential group (6.19 mW) is mostly the registers' clock pins. Their
+  internal energy alone is 5.13 mW, and 2.30 mW of it comes from the 1,651
+  clk_core registers that take every edge, as much as from all 11,443 gated
+  ones. Another 0.55 mW comes from the fwd_clk and hclk registers that take
+  every edge of their clocks.
+- The combinational group (1.87 mW) is mostly the matcher's adders and muxes
+  (1.38 mW).
+- Logic leakage is 0.09 mW. The 1.51 mW of leakage in the sign-off's figure
+  is almost all the SRAM models'.
+
+The compact outline differs by 0.14 mW, most of it in the pyramid's buffers
+below its gates.
+
+Measures
+~~~~~~~~
+
+We use the Liberty figures of "Gate break-even" and scale them to 1.2 GHz,
+where 1 fJ a cycle is 1.2 uW. A register whose clock is gated at load
+fraction f saves 1.444 (1 - f) fJ a cycle at its clock's rate, and its gate
+costs 1.411 + 1.040 f fJ a cycle at the rate of the gate's own clock. The
+load fraction is the enable's probability in the workload activity where
+one signal gives it (0.090 for the beat register, 0.110 for the feed word,
+0.044 for each link FIFO entry), and otherwise twice the register's Q toggles
+a cycle, a lower bound, since random data changes half its bits on a load.
+
+**Registers that take every edge.** Run 34 ranks the registers by clock rate
+times the share of edges on which they hold. Seventeen groups of 1,711 bits
+hold on more than 95% of their edges. Synthesis already gates any enable of
+four bits or more, but it keeps the multiplexer for an enable on a path with
+a timing exception. The enables of these groups contain stop, rq_ready,
+wready, rec_ready, blk_ready or send, which all carry the core or AHB reset
+request from its pin, and that input has a maximum delay exception. Others
+have no enable at all, since they load every cycle (the returned beat, the
+feed's SRAM word, the trajectory unit's multiplier stages), or are an array
+written at a run-time index (the link FIFO). The RTL change is limited to
+enables and clock gates:
+
+- where a wider load condition reads the same while its data matters, the
+  load condition is widened and the reset term dropped, and synthesis
+  infers the gate
+- where the exact condition matters, a gate of the RTL's clock_gate wrapper
+  is opened by flops only, and the exact condition stays on the registers'
+  multiplexers, as in the AXI4 write buffer
+- the link FIFO gets one gate an entry, with the entries kept as one packed
+  bus under the name that its crossing entry lists
+
+=======================================================  =====  ======  =======
+Registers                                                Bits   Rate    Saving
+                                                                        (uW)
+=======================================================  =====  ======  =======
+fetch beat (beat_data and tags)                          135    1.000   213
+feed SRAM word and its tags                              134    1.000   207
+matcher record (rec_data)                                64     1.000   111
+arbiter port register (res_data, res_row)                65     1.000   113
+trajectory held and record entries                       128    0.735   164
+configuration snapshot (hclk)                            134    0.334   78
+AXI4 burst, AW and AR registers                          156    1.000   271
+fetch request register                                   51     1.000   89
+prediction table slot and offered entry                  172    0.735   220
+trajectory multiplier stages (lane, inc, proj)           336    0.735   428
+link FIFO entries (fwd_clk)                              336    0.667   372
+all                                                      1,711          2,266
+=======================================================  =====  ======  =======
+
+Rate is the clock edges a clk_core cycle before the change. Run 34 gives
+1.16 fJ a cycle of internal energy for these flops rather than 1.21 fJ,
+which takes the sum to 2.19 mW. Synthesis adds 130 gates, 25 of them
+explicit. At their clocks' rates and loads near zero they cost about 1.7 uW
+each at full rate, 0.2 mW together, and the buffers below them about
+1.2 uW a gate, 0.16 mW (R62). The derived net saving is 1.83 mW, so we
+expect 12.44 mW on the base and 12.58 mW on the compact outline. The trees above the gates lose 1,011
+sinks that take every edge (1,531 to 990 on clk_core, 409 to 73 on fwd_clk
+and 371 to 237 on hclk at synthesis), which the derivation does not count.
+
+The arbiter's port register had bank gates before, opened by port_free,
+which is high whenever res_ready is. They now open only while a record is
+offered (R68).
+
+Costs. Synthesis area falls by 38 um2 (gates replace hold multiplexers), and
+the cell count by 700. Every new enable comes from flops, except two. The
+beat gate's rd_valid and the link FIFO gates' fwd_rst carry a reset request
+from its pin, on the maximum delay exception of that reset (R67). A gate's
+clock arrives one or two buffer stages before its registers, so each new
+enable path is shorter by that much. The new gated nets (44 to 336 bits) get
+trees of their own below the gates, which the tree builder balances as it
+does the bank gates, so skew is judged on the compact outline after the
+tree. The scan chains join newly gated flops to ungated ones, so a few hold
+cells may be needed (R69). beat_slot and beat_target launch the current-block
+macros' address and stay held to the 80 ps SRAM margin (R64).
+
+Left ungated, since the goal is met without them, and recorded as the next
+candidates (R71):
+
+- u_axi_master.r_data_in (128 bits, about 0.21 mW), whose only enable is
+  the rvalid pin. A gate there would take the AXI4 input budget, 353 ps of
+  the period, for the gate's own clock.
+- u_matcher_fetch.context_word (128 bits) and u_axi_master.tags (64 bits),
+  arrays written at a run-time index, which would need a gate an entry.
+- the AHB base registers and focal on hclk (about 0.05 mW), whose enables
+  carry the AHB reset request.
+
+**Leakage by threshold swap.** Logic leakage at TT is 0.09 mW, so even
+removing all of it would save 0.09 mW. Not taken.
+
+**Tree above the gates.** The 300 buffers above the gates (313 on the
+compact outline) run at full rate, and 76 of them are BUFx12f, whose 2.44 fF
+input is nearly three times a BUFx8's. A smaller buffer list or larger
+clusters would trade insertion and skew, and the compact outline has 19 ps
+of insertion and 16 ps of skew left. The measure above removes 1,011 of the
+2,311 sinks that take every edge, which shrinks this tree on its own. Not taken.
+
+**Grouping of the bank gates.** 885 BUFx16f (395 on the compact outline)
+stand below bank gates as the roots of their small trees, 0.47 mW on the
+base. Removing such buffers cost 26 ps of skew in release 1.1 (trial a3b),
+more than the compact outline has left. Kept in reserve, not taken. No
+fallback without a skew cost is known (R63).
+
+**Spare flops.** The 120 spare flops are sinks of the clk_core tree and
+take every edge, 0.17 mW. Hanging them on gated nets would make an ECO that
+uses one move its clock as well, which the spare plan avoided (trial s7).
+Not taken.
+
+**Data that toggles unused.** The SAD columns' registers stand behind the
+column gate (31% of edges), so an idle column's adders see held inputs and
+draw nothing. What they draw is in the active cycles. Not taken.
+
+Order and judgement
+~~~~~~~~~~~~~~~~~~~
+
+The RTL measure goes first, with the locked bench, equivalence, mutants and
+coverage run again. Each outline is then laid out from synthesis, and the
+power is judged with ``make power-breakdown`` on the routed layout with the
+sign-off's own typical parasitics and a new workload activity, since the
+change of netlist changes the activity by design. The sign-off's power check
+at TT confirms it. If an outline misses 13.0 mW, the reserve measure (bank
+gate root buffers) is weighed next on the placed and clock-tree databases.
+
 Matcher throughput
 ------------------
 

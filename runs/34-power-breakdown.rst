@@ -88,7 +88,9 @@ beat and its copy at the AXI4 read input (128 bits each, 0.022), the feed's
 SRAM read word (128, 0.033), the matcher's and the arbiter's result records
 (64 each, 0.0001 and 0.0009), and the AXI and fetch addresses (160). Behind
 unit gates, the trajectory unit's record, held word and table slots (about
-300 bits at 0.735 of the edges) hold too, as do the link FIFO's 16 entries
+300 bits at 0.735 of the edges) hold too, and so do its multiplier stages
+(lane_part, inc_part, proj_part, proj_angle and focal, 336 bits at 0.735 of
+the edges, at most 0.0016 Q toggles a cycle, about 0.43 mW at stake), as do the link FIFO's 16 entries
 (336 bits at fwd_clk, an array written at a run-time index, which synthesis
 does not gate).
 
