@@ -255,6 +255,16 @@ if {$line_buffer_row eq "north"} {
   }
 }
 
+# The band's traffic to its east end turns into the channel above the current
+# blocks at the west corner of the first one. Where the outline asks for it,
+# the cells around that corner are held to a lower density.
+if {$block_corner_density ne ""} {
+  set corner_box [[lindex $current_blocks 0] getBBox]
+  set corner [odb::dbBlockage_create [block] [expr {[$corner_box xMin] - [dbu 6.0]}] [expr {[$corner_box yMax] - [dbu 6.0]}] \
+    [expr {[$corner_box xMin] + [dbu 6.0]}] [expr {[$corner_box yMax] + [dbu 6.0]}]]
+  $corner setMaxDensity $block_corner_density
+}
+
 # RING PIN FIELD
 # The register files have a signal pin on every third M4 track, between
 # supply stripes that end 24 nm inside the macro. Each pin can only be left

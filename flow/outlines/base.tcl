@@ -8,6 +8,7 @@ set west_strip 22.0
 set line_buffer_row south
 set line_buffer_orientation MY
 set north_clearance 0.0
+set block_corner_density {}
 set sad_max_density {}
 set ring_offset {}
 

@@ -7,11 +7,14 @@ set core_sites 3950
 # The seven tall macros stand along the north edge, so that the logic below
 # them is one band. The line buffers face their read pins toward the band,
 # the rings stand at its west end, out of its traffic, and a strip above the
-# macros takes the jogs of the AXI4 pins over RW0 and RW1.
+# macros takes the jogs of the AXI4 pins over RW0 and RW1. The corner where
+# the band's traffic turns above the current blocks overflowed M4 by one
+# track after repair at full density.
 set west_strip 0.0
 set line_buffer_row north
 set line_buffer_orientation MY
 set north_clearance 1.08
+set block_corner_density 50
 set sad_max_density 55
 set ring_offset 22.0
 
