@@ -29,7 +29,9 @@ module sad_column #(
   // up, loads the new bottom row and turns the kept rows back by POSITIONS - 1,
   // so that a band row starts at position 0 again after its last candidate.
   // The half level jump turns them back by HALF_POSITIONS - 1.
-  logic [7:0] band [8][BAND_BYTES];
+  // Register arrays here are packed because the RTL check pairs flops by name,
+  // and only a packed array gets the same flop names from synthesis and the check.
+  logic [7:0][BAND_BYTES-1:0][7:0] band;
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 8; row++) begin
@@ -50,7 +52,7 @@ module sad_column #(
   end
 
   // CURRENT BLOCK
-  logic [7:0] cur [8][8];
+  logic [7:0][7:0][7:0] cur;
 
   always_ff @(posedge cur_clk) begin
     for (int row = 0; row < 8; row++) begin
@@ -69,7 +71,7 @@ module sad_column #(
   // is added back in the pair sum.
   logic [8:0] diff [64];
   logic [7:0] magnitude [64];
-  logic [8:0] pair_sum [32];
+  logic [31:0][8:0] pair_sum;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -82,13 +84,13 @@ module sad_column #(
   end
 
   // PIPELINE
-  logic [8:0]       stage_a [32];
+  logic [31:0][8:0] stage_a;
   logic             valid_a;
   logic [TAG_W-1:0] tag_a;
-  logic [11:0]      stage_b [4];
+  logic [3:0][11:0] stage_b;
   logic             valid_b;
   logic [TAG_W-1:0] tag_b;
-  logic [11:0]      group_sum [4];
+  logic [3:0][11:0] group_sum;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin

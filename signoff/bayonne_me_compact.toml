@@ -28,12 +28,3 @@ built = "$views/bayonne_me_*.lib"
 committed = "views/compact/bayonne_me_*.sdc"
 built = "$views/bayonne_me_*.sdc"
 
-# REGISTER MATCHING
-# The check of the final netlist against the RTL names one register of
-# column 0's adder stage stage_b[10] on the RTL side and cannot pair it with
-# the netlist's stage_b[3][10] in this layout; out_sad then rests on the
-# random runs. The final netlist passes equiv against synthesis, and the
-# placed netlist is proved equal to the RTL (make OUTLINE=compact equiv).
-[[retimed]]
-registers = ["u_matcher_ctrl.g_column[0].u_sad_column.stage_b[10]"]
-reason = "the RTL check pairs this register by name only in the base's layout; equivalence proves it in both"
