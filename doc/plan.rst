@@ -374,9 +374,15 @@ because the 25 fF clock pin would take about 130 ps from ICGx1 at SS, and the
 larger gate drives it in about a third of that.
 
 The fwd_clk spine buffer stands 1.5 um east of the middle of the capture
-column and is fed straight from the pin, and the tree builder makes the FIFO
-branch. The FIFO branch arrives later than the spine, so the paths from the
-capture flops need hold buffers.
+column, and the tree builder makes the FIFO branch. The FIFO branch arrives
+later than the spine, so the paths from the capture flops need hold buffers.
+Up to release 2.2 the spine buffer was fed straight from the pin. From
+release 2.3 the FIFO entries stand behind clock gates, which moved fwd_clk's
+mean arrival at SS from 87 to 136 ps while the capture flops stayed at
+35 ps. The port budgets count from that mean, and sign-off holds the port
+registers within 5% of the period (62.5 ps) of it, so four BUFx2 now stand
+ahead of the spine buffer and bring the capture flops to about 110 ps at SS.
+That is still far inside the 275 ps that hold at capture allows.
 
 Clock gates (clock_gate around the ICG cell, test enable on scan_en) stop each
 SAD column, the pyramid and the trajectory unit when idle. The trajectory

@@ -79,7 +79,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
 
 # FWD_CLK SPINE
 # One buffer in the middle of the capture column drives all 22 flops on a
-# net of its own, straight from the pin, so that the lanes see one edge.
+# net of its own, so that the lanes see one edge. Four small buffers ahead of
+# it hold the capture flops within 5% of the period of fwd_clk's mean
+# arrival, which the gated FIFO entries set, because the port budgets count
+# from that mean.
 set capture_x 0
 set capture_y 0
 foreach iterm $capture_pins {
@@ -94,8 +97,22 @@ $spine_net setSigType CLOCK
 set spine_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] fwd_clk_spine_buffer]
 $spine_buffer setLocation [expr {$capture_x + [dbu 1.5]}] $capture_y
 $spine_buffer setPlacementStatus PLACED
-[$spine_buffer findITerm A] connect $fwd_net
 [$spine_buffer findITerm Y] connect $spine_net
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set delay_net $fwd_net
+set spine_cells [list $spine_buffer]
+for {set stage 0} {$stage < 4} {incr stage} {
+  set delay [odb::dbInst_create [block] $delay_master fwd_clk_spine_delay_$stage]
+  $delay setLocation [expr {$capture_x + [dbu 1.5]}] [expr {$capture_y + [dbu [expr {1.08 * ($stage + 1)}]]}]
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect $delay_net
+  set delay_net [odb::dbNet_create [block] fwd_clk_spine_delay_$stage]
+  $delay_net setSigType CLOCK
+  [$delay findITerm Y] connect $delay_net
+  lappend spine_cells $delay
+}
+[$spine_buffer findITerm A] connect $delay_net
 foreach iterm $capture_pins {
   $iterm connect $spine_net
 }
@@ -188,7 +205,7 @@ puts "CTS SRAM clock gates: $gate_count"
 
 detailed_placement
 global_connect
-foreach inst [list $spine_buffer] {
+foreach inst $spine_cells {
   $inst setPlacementStatus FIRM
 }
 
