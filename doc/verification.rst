@@ -217,6 +217,14 @@ once on a bad input before it is trusted.
    * - clock gates by unit (``make gate-banks``)
      - reported: gates, gated and ungated flops, and the load fraction of
        the workload, from the last sign-off run's activity
+   * - logic power by group, unit and clock level (``make
+       power-breakdown``), from a sign-off run's activity and typical
+       parasitics
+     - reported, and its totals within 0.01 mW of the sign-off's power check
+       (``make power-breakdown-test`` for the bad case)
+   * - worst static drop of each rail, the rail and via stack that feed it
+       (``make ir-report``), from a sign-off run's grid analysis
+     - reported (``make ir-report-test`` for the bad case)
    * - result port hold-off, unit bench of result_arb in the simulator
        (``make hold-off-test``)
      - the last block record ahead of each expected row marker is offered

@@ -30,6 +30,13 @@ and the rtl check alone passed (878 s)::
 out_sad[13] never changed in the random runs, so it rests on the equivalence
 proofs alone.
 
+Correction (run 37): repair did not rebuild that logic. Its fan-in cone in
+the final netlist differs from synthesis only by three swaps of like pins.
+The check reads every unpacked register array of the SAD column as one flat
+vector and pairs none of those flops by name, so all of them rest on its
+seeded search by behaviour, which lost this one pair in the compact netlist.
+Release 2.3 packs those arrays, and the [[retimed]] entry is gone.
+
 .. list-table::
    :header-rows: 1
 
