@@ -107,7 +107,7 @@ for {set stage 0} {$stage < 4} {incr stage} {
   $delay setLocation [expr {$capture_x + [dbu 1.5]}] [expr {$capture_y + [dbu [expr {1.08 * ($stage + 1)}]]}]
   $delay setPlacementStatus PLACED
   [$delay findITerm A] connect $delay_net
-  set delay_net [odb::dbNet_create [block] fwd_clk_spine_delay_$stage]
+  set delay_net [odb::dbNet_create [block] fwd_clk_spine_net_$stage]
   $delay_net setSigType CLOCK
   [$delay findITerm Y] connect $delay_net
   lappend spine_cells $delay
