@@ -19,13 +19,31 @@ report_stage_timing 5_shift scan_clk
 # HOLD ECO
 # Hold buffers on the SRAM input nets took the functional paths into the
 # SRAMs under their 80 ps margin, and the SRAM pins meet hold in shift
-# without them, so those nets stay as they are.
+# without them, so those nets stay as they are. So does the buffer chain in
+# front of each, because a hold buffer for another branch of a shared net
+# there took LB1's write data from 91 to 57 ps.
+proc buffer_chain_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    lappend found {*}[buffer_chain_nets [$input getNet]]
+  }
+  return $found
+}
+
 set sram_nets {}
 foreach pin [get_pins -filter "direction == input" -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
   set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    $net setDoNotTouch 1
-    lappend sram_nets $net
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach chain_net [buffer_chain_nets $net] {
+    if {[$chain_net getSigType] eq "SIGNAL" && ![$chain_net isDoNotTouch]} {
+      $chain_net setDoNotTouch 1
+      lappend sram_nets $chain_net
+    }
   }
 }
 puts "ECO shift: [llength $sram_nets] SRAM input nets held"
