@@ -2,37 +2,37 @@ name,figure,value
 bayonne_me,bench_block_cycles,526
 bayonne_me,bench_prediction_latency,16
 bayonne_me,bench_sad_columns,1
-bayonne_me,cell_area_um2,10529
+bayonne_me,cell_area_um2,10437.7
 bayonne_me,core_area_um2,39501.7
 bayonne_me,die_area_um2,40382.7
-bayonne_me,excepted_endpoints,14851
+bayonne_me,excepted_endpoints,14849
 bayonne_me,exceptions,16
-bayonne_me,hold_slack_ns,0.007155
-bayonne_me,logic_power_mw,14.2702
+bayonne_me,hold_slack_ns,0.011625
+bayonne_me,logic_power_mw,11.9119
 bayonne_me,max_delays_ns,4.583
 bayonne_me,period_ns,0.833
-bayonne_me,power_mw,33.4376
-bayonne_me,setup_slack_ns,0.028007
-bayonne_me,synth_cells,51077
-bayonne_me,timed_endpoints,61534
-bayonne_me,wire_length_um,440444
+bayonne_me,power_mw,31.08
+bayonne_me,setup_slack_ns,0.017692
+bayonne_me,synth_cells,50632
+bayonne_me,timed_endpoints,61790
+bayonne_me,wire_length_um,442201
 bayonne_me_compact,bench_block_cycles,526
 bayonne_me_compact,bench_prediction_latency,16
 bayonne_me_compact,bench_sad_columns,1
-bayonne_me_compact,cell_area_um2,10452.3
+bayonne_me_compact,cell_area_um2,10461.4
 bayonne_me_compact,core_area_um2,30177.7
 bayonne_me_compact,die_area_um2,30948.7
-bayonne_me_compact,excepted_endpoints,14851
+bayonne_me_compact,excepted_endpoints,14849
 bayonne_me_compact,exceptions,16
-bayonne_me_compact,hold_slack_ns,0.006509
-bayonne_me_compact,logic_power_mw,14.4075
+bayonne_me_compact,hold_slack_ns,0.007376
+bayonne_me_compact,logic_power_mw,11.9359
 bayonne_me_compact,max_delays_ns,4.583
 bayonne_me_compact,period_ns,0.833
-bayonne_me_compact,power_mw,33.5819
-bayonne_me_compact,setup_slack_ns,0.021087
-bayonne_me_compact,synth_cells,51077
-bayonne_me_compact,timed_endpoints,61534
-bayonne_me_compact,wire_length_um,415783
+bayonne_me_compact,power_mw,31.1101
+bayonne_me_compact,setup_slack_ns,0.023565
+bayonne_me_compact,synth_cells,50632
+bayonne_me_compact,timed_endpoints,61790
+bayonne_me_compact,wire_length_um,424414
 bayonne_me_eco1,bench_block_cycles,518
 bayonne_me_eco1,bench_prediction_latency,16
 bayonne_me_eco1,bench_sad_columns,1
