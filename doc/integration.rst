@@ -9,7 +9,9 @@ and scan on the south edge. What each port does is specified in the
 interface specification. These notes give what the chip must provide around
 the block and what it cannot read from the hand-off views.
 
-The committed views are release 2.1, the 1.2 GHz grade of the block:
+The committed views are release 2.3, the low-power revision of the 1.2 GHz
+grade, whose changes are listed in the last section. Release 2.1 was the
+first at that grade:
 clk_core runs at 833 ps, and revision 2 (the read-only register
 LINK_ERRORS at 0x054, ID version 2) is part of the RTL. Outline, pins,
 routing over the block and supply straps are those of release 1.2, so the
@@ -473,3 +475,53 @@ fwd_clk   100.4 ps                57.5 ps
 The hand-off SDC of each mode times the compact layout as its constraints do
 (worst setup at SS 12.846 ps in func, hold 18.312 ps, all 617 port slacks
 equal), and the FF clock-to-output is at most 58% of SS.
+
+Release 2.3
+-----------
+
+Release 2.3 gates the clocks of the registers that took every edge while
+holding, on both outlines. The function, clk_core at 833 ps, the outlines,
+every pin and every port budget are release 2.1's and 2.2's, and both LEFs
+are unchanged byte for byte. Its views are committed in views/ and
+views/compact/. What changes for the chip:
+
+- The Liberty views carry timing only, with no power figure, as before. The
+  block's power for the chip's budget is the sign-off's, at TT on the
+  workload, in the table below. The SRAMs' share rests on the kit's
+  abstract models and the 1.5 mW assumed for each.
+- The timing models and SDCs are rebuilt from the new layouts, so the top
+  must take release 2.3's views. The port budgets and their clocks are
+  unchanged.
+- fwd_clk reaches the capture flops about 120 ps after the pin at SS on the
+  base and 110 ps on the compact outline (35 ps before), through four
+  buffers ahead of the spine. The link window at the pins is unchanged, and
+  its slack at SS is +375.9 ps setup and +164.8 ps hold on the base
+  (+388.6 and +149.7 ps on the compact outline).
+- res_data is undefined while res_valid is low. Between records it now holds
+  the last record offered.
+
+The block's power at TT on the workload, from the sign-off (run 37):
+
+====================================  ==========  ==========  ==========
+Figure (mW)                           Base        Compact     Release 2.2
+                                                              base
+====================================  ==========  ==========  ==========
+power_mw (11 SRAMs at 1.5 mW assumed  31.08       31.11       33.44
+each, plus their models)
+logic, power_mw less macro_power_mw   11.91       11.94       14.27
+clock group                           5.55        5.57        6.21
+sequential group                      4.41        4.41        6.19
+combinational group                   1.95        1.95        1.87
+====================================  ==========  ==========  ==========
+
+The clock figures at SS and FF (``make measure``, run 37):
+
+========  ==========================  ==========================
+Clock     Base, SS / FF               Compact, SS / FF
+========  ==========================  ==========================
+clk_core  334.1 / 201.0 ps, skew      321.8 / 185.2 ps, skew
+          52.0 / 39.1 ps              48.4 / 36.4 ps
+hclk      216.9 / 128.6 ps, skew      205.3 / 119.8 ps, skew
+          25.3 / 18.0 ps              21.8 / 16.2 ps
+fwd_clk   156.7 / 91.6 ps             163.7 / 82.5 ps
+========  ==========================  ==========================

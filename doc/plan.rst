@@ -1765,6 +1765,22 @@ change of netlist changes the activity by design. The sign-off's power check
 at TT confirms it. If an outline misses 13.0 mW, the reserve measure (bank
 gate root buffers) is weighed next on the placed and clock-tree databases.
 
+Measured
+~~~~~~~~
+
+The first layouts (run 36) came to 12.00 mW on the base and 11.80 mW on the
+compact outline, and the signed-off ones (run 37) to 11.91 and 11.936 mW. The
+saving beat the derived 1.83 mW by 0.4 to 0.8 mW, because the trees above
+and below the gates shrank with 1,011 fewer sinks on every edge. Two costs
+showed only in layout:
+
+- The gated FIFO entries moved fwd_clk's mean arrival at SS from 87 to
+  136 ps, and the port registers must stay within 62.5 ps of it. Four
+  buffers ahead of the capture spine restore that (see Clock trees).
+- The shift hold ECO buffered a shared net in front of LB1's write data for
+  another branch, which took that SRAM group to +57 ps. The ECO now holds the
+  buffer chains in front of the SRAM inputs.
+
 Matcher throughput
 ------------------
 

@@ -359,6 +359,43 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,250 (base 22,327)
+   * - 34
+     - release 2.2's power broken down by group, unit and clock level
+     - analysis of runs 26 and 32 (``make power-breakdown``)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - 35
+     - release 2.2 compact, static drop read against the base
+     - analysis of the sign-off's grid reports (``make ir-report``)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - 36
+     - release 2.3 register gates, both outlines
+     - routed, flow extraction, sign-off power alone
+     - +17.2 (flow; compact +15.9)
+     - 0
+     - +9.1 (flow; compact +6.7)
+     - 0
+     - 0
+     - not read
+   * - 37
+     - release 2.3 both outlines, sign-off --record
+     - whole sign-off: SIGNOFF PASS on both after the spine, name and ECO
+       fixes
+     - +17.7 (compact +23.6)
+     - 0
+     - +11.6 (compact +7.4)
+     - 0
+     - 0
+     - 22,236 (compact 22,259)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
