@@ -119,4 +119,4 @@ The rtl check passes on both outlines with no [[retimed]] entry. As in
 release 2.2, 423 of 43,797 compare points rest on the random runs, among
 them the SAD column's stage_b, which now pairs by name.
 
-Not run here: the release run (run 38).
+The release run is run 38.

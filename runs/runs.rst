@@ -396,6 +396,15 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,236 (compact 22,259)
+   * - 38
+     - release 2.3, both outlines from a clean checkout of 985b1bb
+     - whole sign-off of both with the release bars: SIGNOFF PASS on both
+     - +17.7 (compact +23.6)
+     - 0
+     - +11.6 (compact +7.4)
+     - 0
+     - 0
+     - 22,236 (compact 22,259)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
