@@ -297,7 +297,7 @@ and 0x054 is unmapped there, so it reads 0.
      - ID
      - RO
      - 0xBA7E02nn
-     - [31:16] 0xBA7E, [15:8] version 2, [7:0] SAD columns
+     - [31:16] 0xBA7E, [15:8] version 2, [7:4] row class (0: rows to 7,680 pixels, 1: rows to 3,840), [3:0] SAD columns
    * - 0x004
      - CTRL
      - RW
@@ -317,7 +317,7 @@ and 0x054 is unmapped there, so it reads 0.
      - FRAME_SIZE
      - RW
      - 0
-     - [12:0] WIDTH (multiple of 32, 64 to 7680), [28:16] HEIGHT (even, 32 to 4320)
+     - [12:0] WIDTH (multiple of 32, 64 to 7680; 3840 in the 4K configuration), [28:16] HEIGHT (even, 32 to 4320)
    * - 0x014
      - FOCAL
      - RW
@@ -757,3 +757,53 @@ Where requests meet
 - A count of LINK_ERRORS during a read of it: the read returns the count that
   stood during its wait state, and a count on the edge that ends the wait
   state shows in the next read.
+
+The 4K configuration
+--------------------
+
+The block is built in one of two configurations, which differ only in the
+size of their line buffers. The base configuration (and its compact outline)
+takes rows of up to 7,680 pixels. The 4K configuration takes rows of up to
+3,840 pixels (4K120 at half resolution, 979,200 blocks a second) and holds
+its line buffers in 256x64 memories, half the size of the base's. Every port,
+clock, reset, register, field, record and arithmetic rule of this document
+is the same in both, except for what this section states.
+
+Telling them apart
+~~~~~~~~~~~~~~~~~~
+
+ID [7:4] reads the row class: 0 in the base configuration, 1 in the 4K
+configuration. The ID register of the 4K configuration therefore resets to
+0xBA7E0211 with one SAD column, and the base's to 0xBA7E0201. Software reads
+the row class before it writes FRAME_SIZE.
+
+Row width
+~~~~~~~~~
+
+In the 4K configuration WIDTH is a multiple of 32 from 64 to 3,840. WIDTH
+is a write-any, read-legal field there: a FRAME_SIZE write whose WIDTH
+exceeds 3,840 stores 3,840 in WIDTH, and HEIGHT as written. A read of
+FRAME_SIZE returns the stored value, so software sees the change, and the
+core's copy, which every frame uses, never holds a WIDTH above 3,840. A frame
+can therefore never start with a larger WIDTH. Where the sensor still sends
+rows longer than 3,840 pixels, the link rule above (a pixel pair beyond
+WIDTH/2 pairs) sets LINK_ERROR, counts in LINK_ERRORS and ends the frame as
+aborted at the first pair beyond WIDTH/2 of its first row, which no line
+buffer takes; no write of that frame leaves the rows of its memory planes. A
+WIDTH of at most 3,840 is stored as written, as in the base.
+
+Memory layout
+~~~~~~~~~~~~~
+
+The planes keep the base's layout and row pitches: a half-resolution row at
+y * 4096 and a quarter-resolution row at y * 2048 from its plane's offset,
+of which a 4K row uses WIDTH/2 and WIDTH/4 bytes. Keeping the pitches lets
+one driver and one buffer allocation serve both configurations; the 4K
+configuration leaves the upper half of each row pitch unwritten.
+
+Throughput
+~~~~~~~~~~
+
+The 4K configuration keeps the base's cycle counts: a block takes at most
+1,000 core cycles and a row prediction at most 18, as in the base.
+

@@ -140,7 +140,11 @@ module ahb_regs
         enable <= hwdata[0];
       end
       if (write_frame_size) begin
+`ifdef BAYONNE_4K
+        width <= (hwdata[12:0] > 13'(MAX_WIDTH)) ? 13'(MAX_WIDTH) : hwdata[12:0];
+`else
         width <= hwdata[12:0];
+`endif
         height <= hwdata[28:16];
       end
       if (write_focal) begin
@@ -283,7 +287,11 @@ module ahb_regs
   always_comb begin
     read_value = '0;
     case (word)
+`ifdef BAYONNE_4K
+      REG_ID[11:2]: read_value = {ID_CODE, ID_VERSION, ROW_CLASS, 4'(SAD_COLUMNS)};
+`else
       REG_ID[11:2]: read_value = {ID_CODE, ID_VERSION, 8'(SAD_COLUMNS)};
+`endif
       REG_CTRL[11:2]: read_value[0] = enable;
       REG_STATUS[11:2]: read_value = {15'd0, core_active, 9'd0, status};
       REG_IRQ_MASK[11:2]: read_value[EVENTS-1:0] = irq_mask;

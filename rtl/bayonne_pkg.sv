@@ -11,7 +11,12 @@ package bayonne_pkg;
   localparam int LANE_W = 11;
   localparam int FIFO_W = 22;
   localparam int FIFO_DEPTH = 16;
+`ifdef BAYONNE_4K
+  localparam int MAX_WIDTH = 3840;         // full-resolution pixels, 256x64 line buffers
+  localparam logic [3:0] ROW_CLASS = 4'd1; // ID [7:4]
+`else
   localparam int MAX_WIDTH = 7680;         // full-resolution pixels
+`endif
   localparam int MAX_HEIGHT = 4320;        // full-resolution rows
   localparam int READS_OUTSTANDING = 16;
   localparam int WBUF_BEATS = 16;

@@ -40,6 +40,11 @@ module pyramid
   // The writer reads the beats back for the write channel. A beat still to be
   // sent is never overwritten: the pixel stream stops instead, and the link
   // FIFO takes up the stall until it overflows.
+  //
+  // The 4K line buffers are 64 bits wide. LB0 holds the low and LB1 the high
+  // half of each 128-bit entry at the same address, so the two act as one
+  // buffer of 256 entries. LB2 holds each beat as two words, low word at 2e
+  // and high word at 2e+1, written and read one word a cycle.
 
   // CLOCK GATE
   logic gclk;
@@ -156,13 +161,20 @@ module pyramid
   logic        s1_valid;
   logic [11:0] s1_col;
   logic [12:1] s1_row;
+`ifndef BAYONNE_4K
   logic        s1_macro;
+`endif
   logic [15:0] s1_pair;
   logic [DATA_W-1:0] even_hold;
   logic [DATA_W-1:0] lb01_rdata;
   logic [15:0] even_pixels;
+`ifdef BAYONNE_4K
+  logic [63:0] lb0_rdata;
+  logic [63:0] lb1_rdata;
+`else
   logic [DATA_W-1:0] lb0_rdata;
   logic [DATA_W-1:0] lb1_rdata;
+`endif
 
   always_ff @(posedge gclk) begin
     if (rst || frame_abort) begin
@@ -176,12 +188,18 @@ module pyramid
     if (accept) begin
       s1_col <= pix_col;
       s1_row <= pix_row[12:1];
+`ifndef BAYONNE_4K
       s1_macro <= lb01_entry[0];
+`endif
       s1_pair <= pix_data;
     end
   end
 
+`ifdef BAYONNE_4K
+  assign lb01_rdata = {lb1_rdata, lb0_rdata};
+`else
   assign lb01_rdata = s1_macro ? lb1_rdata : lb0_rdata;
+`endif
   assign even_pixels = (s1_col[2:0] == 3'd0) ? lb01_rdata[15:0] : even_hold[16*s1_col[2:0] +: 16];
 
   always_ff @(posedge gclk) begin
@@ -197,7 +215,11 @@ module pyramid
   logic [11:0] s2_col;
   logic [12:1] s2_row;
 
+`ifdef BAYONNE_4K
+  assign read_lb2 = s1_valid & s1_row[1] & (s1_col[2:0] == 3'd0);
+`else
   assign read_lb2 = s1_valid & s1_row[1] & (s1_col[3:0] == 4'd0);
+`endif
 
   always_ff @(posedge gclk) begin
     if (rst || frame_abort) begin
@@ -216,8 +238,13 @@ module pyramid
 
   // STAGE 2: HALF PIXEL AND THE EVEN HALF ROW ABOVE IT
   logic [7:0]  half_pixel;
+`ifdef BAYONNE_4K
+  logic [63:0] lb2_rdata;
+  logic [63:0] half_hold;
+`else
   logic [DATA_W-1:0] lb2_rdata;
   logic [DATA_W-1:0] half_hold;
+`endif
   logic [7:0]  half_above;
   logic        s3_valid;
   logic [11:0] s3_col;
@@ -226,6 +253,15 @@ module pyramid
   logic [7:0]  s3_above;
 
   assign half_pixel = 8'(({1'b0, s2_top_sum} + {1'b0, s2_bottom_sum} + 10'd2) >> 2);
+`ifdef BAYONNE_4K
+  assign half_above = (s2_col[2:0] == 3'd0) ? lb2_rdata[7:0] : half_hold[8*s2_col[2:0] +: 8];
+
+  always_ff @(posedge gclk) begin
+    if (s2_valid && s2_row[1] && s2_col[2:0] == 3'd0) begin
+      half_hold <= lb2_rdata;
+    end
+  end
+`else
   assign half_above = (s2_col[3:0] == 4'd0) ? lb2_rdata[7:0] : half_hold[8*s2_col[3:0] +: 8];
 
   always_ff @(posedge gclk) begin
@@ -233,6 +269,7 @@ module pyramid
       half_hold <= lb2_rdata;
     end
   end
+`endif
 
   always_ff @(posedge gclk) begin
     if (rst || frame_abort) begin
@@ -277,6 +314,30 @@ module pyramid
 
   // Half row 2z goes over quarter row z-1 below its quarter beat count and
   // over half row 2z-2 above it.
+`ifdef BAYONNE_4K
+  logic half_word;       // next LB2 word of the half beat
+  logic half_written;
+
+  assign half_written = half_write & (~half_to_lb2 | half_word);
+
+  always_ff @(posedge gclk) begin
+    if (rst || frame_abort) begin
+      half_valid <= 1'b0;
+    end else if (half_done) begin
+      half_valid <= 1'b1;
+    end else if (half_written) begin
+      half_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst || frame_abort || half_done) begin
+      half_word <= 1'b0;
+    end else if (half_write && half_to_lb2) begin
+      half_word <= ~half_word;
+    end
+  end
+`else
   always_ff @(posedge gclk) begin
     if (rst || frame_abort) begin
       half_valid <= 1'b0;
@@ -286,6 +347,7 @@ module pyramid
       half_valid <= 1'b0;
     end
   end
+`endif
 
   always_ff @(posedge gclk) begin
     if (half_done) begin
@@ -361,6 +423,30 @@ module pyramid
   end
 
   // Quarter row z goes over half row 2z, whose entries this row has read.
+`ifdef BAYONNE_4K
+  logic quarter_word;    // next LB2 word of the quarter beat
+  logic quarter_written;
+
+  assign quarter_written = quarter_write & quarter_word;
+
+  always_ff @(posedge gclk) begin
+    if (rst || frame_abort) begin
+      quarter_valid <= 1'b0;
+    end else if (quarter_done) begin
+      quarter_valid <= 1'b1;
+    end else if (quarter_written) begin
+      quarter_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst || frame_abort || quarter_done) begin
+      quarter_word <= 1'b0;
+    end else if (quarter_write) begin
+      quarter_word <= ~quarter_word;
+    end
+  end
+`else
   always_ff @(posedge gclk) begin
     if (rst || frame_abort) begin
       quarter_valid <= 1'b0;
@@ -370,6 +456,7 @@ module pyramid
       quarter_valid <= 1'b0;
     end
   end
+`endif
 
   // A row of a width that is an odd multiple of 32 ends in half a quarter beat,
   // whose upper half is written as zeros.
@@ -397,6 +484,33 @@ module pyramid
   logic [10:0] quarter_rows;
   logic [6:0]  quarter_beats;
 
+`ifdef BAYONNE_4K
+  always_ff @(posedge gclk) begin
+    if (rst || frame_start) begin
+      half_rows <= '0;
+      half_beats <= '0;
+      quarter_rows <= '0;
+      quarter_beats <= '0;
+    end else begin
+      if (half_written) begin
+        if (half_beats == last_half_beat) begin
+          half_beats <= '0;
+          half_rows <= half_rows + 1'b1;
+        end else begin
+          half_beats <= half_beats + 1'b1;
+        end
+      end
+      if (quarter_written) begin
+        if (quarter_beats == last_quarter_beat) begin
+          quarter_beats <= '0;
+          quarter_rows <= quarter_rows + 1'b1;
+        end else begin
+          quarter_beats <= quarter_beats + 1'b1;
+        end
+      end
+    end
+  end
+`else
   always_ff @(posedge gclk) begin
     if (rst || frame_start) begin
       half_rows <= '0;
@@ -422,6 +536,7 @@ module pyramid
       end
     end
   end
+`endif
 
   // LINE BUFFER PORTS
   // Pipeline reads come first because their data is used in the next cycle,
@@ -430,17 +545,71 @@ module pyramid
   logic              writer_lb2;
   logic [7:0]        writer_entry;
   logic              writer_grant;
+`ifndef BAYONNE_4K
   logic              writer_macro;
+`endif
   logic [DATA_W-1:0] writer_rdata;
+`ifdef BAYONNE_4K
+  logic              writer_source;    // LB2, else LB0 and LB1
+  logic              lb01_busy;
+`else
   logic [1:0]        writer_source;
   logic [1:0]        lb01_busy;
   logic              half_macro;
+`endif
   logic              lb2_busy;
   logic              half_lb2_pending;
 
+`ifndef BAYONNE_4K
   assign half_macro = half_entry[0];
+`endif
   assign half_lb2_pending = half_valid & half_to_lb2;
 
+`ifdef BAYONNE_4K
+  // The writer's LB2 beat takes two reads. The low word is read first and
+  // held, and the grant comes with the read of the high word, so that the
+  // writer sees one beat as in the base.
+  logic        writer_low_read;
+  logic        writer_low_pending;
+  logic        writer_low_ready;
+  logic [63:0] writer_low;
+
+  always_comb begin
+    lb01_busy = read_lb01 | full_write;
+    half_write = half_valid & half_clear & (half_to_lb2 ? ~read_lb2 : ~lb01_busy);
+    if (half_write && !half_to_lb2) begin
+      lb01_busy = 1'b1;
+    end
+    lb2_busy = read_lb2 | half_lb2_pending;
+    quarter_write = quarter_valid & quarter_clear & ~lb2_busy;
+    if (quarter_write) begin
+      lb2_busy = 1'b1;
+    end
+    writer_low_read = writer_request & writer_lb2 & ~writer_low_pending & ~writer_low_ready & ~lb2_busy;
+    writer_grant = writer_request & (writer_lb2 ? (writer_low_pending | writer_low_ready) & ~lb2_busy
+                                                : ~lb01_busy);
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst || frame_abort) begin
+      writer_low_pending <= 1'b0;
+      writer_low_ready <= 1'b0;
+    end else begin
+      writer_low_pending <= writer_low_read;
+      if (writer_grant && writer_lb2) begin
+        writer_low_ready <= 1'b0;
+      end else if (writer_low_pending) begin
+        writer_low_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (writer_low_pending) begin
+      writer_low <= lb2_rdata;
+    end
+  end
+`else
   // A quarter beat also waits while a half beat for LB2 is pending, so that
   // the LB2 data select is a register.
   always_comb begin
@@ -460,7 +629,102 @@ module pyramid
     writer_macro = writer_entry[0];
     writer_grant = writer_request & (writer_lb2 ? ~lb2_busy : ~lb01_busy[writer_macro]);
   end
+`endif
 
+`ifdef BAYONNE_4K
+  // LB0 AND LB1
+  logic              lb01_ce;
+  logic              lb01_we;
+  logic [7:0]        lb01_addr;
+  logic [DATA_W-1:0] lb01_wdata;
+
+  always_comb begin
+    lb01_ce = 1'b0;
+    lb01_we = 1'b0;
+    lb01_addr = writer_entry;
+    lb01_wdata = full_write ? {pix_data, full_pack} : half_data;
+    if (read_lb01 || full_write) begin
+      lb01_ce = 1'b1;
+      lb01_we = full_write;
+      lb01_addr = lb01_entry[7:0];
+    end else if (half_write && !half_to_lb2) begin
+      lb01_ce = 1'b1;
+      lb01_we = 1'b1;
+      lb01_addr = half_entry;
+    end else if (writer_grant && !writer_lb2) begin
+      lb01_ce = 1'b1;
+    end
+  end
+
+  sram_256x64 u_lb0 (
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .ce      (lb01_ce),
+    .we      (lb01_we),
+    .addr    (lb01_addr),
+    .wdata   (lb01_wdata[63:0]),
+    .rdata   (lb0_rdata)
+  );
+
+  sram_256x64 u_lb1 (
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .ce      (lb01_ce),
+    .we      (lb01_we),
+    .addr    (lb01_addr),
+    .wdata   (lb01_wdata[127:64]),
+    .rdata   (lb1_rdata)
+  );
+
+  // LB2
+  logic        lb2_ce;
+  logic        lb2_we;
+  logic [7:0]  lb2_addr;
+  logic [63:0] lb2_wdata;
+
+  always_comb begin
+    lb2_ce = 1'b0;
+    lb2_we = 1'b0;
+    lb2_addr = {writer_entry[6:0], writer_low_pending | writer_low_ready};
+    if (half_lb2_pending) begin
+      lb2_wdata = half_word ? half_data[127:64] : half_data[63:0];
+    end else begin
+      lb2_wdata = quarter_word ? quarter_data[127:64] : quarter_data[63:0];
+    end
+    if (read_lb2) begin
+      lb2_ce = 1'b1;
+      lb2_addr = s1_col[10:3];
+    end else if (half_write && half_to_lb2) begin
+      lb2_ce = 1'b1;
+      lb2_we = 1'b1;
+      lb2_addr = {half_entry[6:0], half_word};
+    end else if (quarter_write) begin
+      lb2_ce = 1'b1;
+      lb2_we = 1'b1;
+      lb2_addr = {quarter_entry, quarter_word};
+    end else if (writer_low_read || (writer_grant && writer_lb2)) begin
+      lb2_ce = 1'b1;
+    end
+  end
+
+  sram_256x64 u_lb2 (
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .ce      (lb2_ce),
+    .we      (lb2_we),
+    .addr    (lb2_addr),
+    .wdata   (lb2_wdata),
+    .rdata   (lb2_rdata)
+  );
+
+  always_ff @(posedge gclk) begin
+    if (writer_grant) begin
+      writer_source <= writer_lb2;
+    end
+  end
+
+  assign writer_rdata = writer_source ? {lb2_rdata, writer_low} : {lb1_rdata, lb0_rdata};
+`else
   // LB0 AND LB1
   logic [1:0]        lb01_ce;
   logic [1:0]        lb01_we;
@@ -557,6 +821,7 @@ module pyramid
       default: writer_rdata = lb2_rdata;
     endcase
   end
+`endif
 
   // WRITER
   logic writer_idle;
