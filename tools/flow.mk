@@ -13,7 +13,7 @@ export EDA_NO_STAMP := 1
 RUN_SYNTH = SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) TOP=$(TOP) SDC=$(FUNC_SDC) \
 	SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) \
 	CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" DONT_USE="$(DONT_USE)" \
-	RTL_FILES="$(RTL_FILES)" \
+	RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" \
 	$(SYNTH_TOOL) tools/synth.tcl
 
 # LAYOUT
@@ -51,7 +51,7 @@ EQUIV_LIBS = $(subst $(space),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS),'$(li
 define RUN_EQUIV
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs $(LOGS)
 $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-	$(foreach macro,$(MACROS),--blackbox $(macro)) --remove-port scan_out \
+	$(foreach macro,$(MACROS),--blackbox $(macro)) $(foreach define,$(RTL_DEFINES),-D $(define)) --remove-port scan_out \
 	--findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v \
 	$(RTL_FILES) $(MACRO_MODELS) > $(LOGS)/4_reference.log 2>&1 || (tail -30 $(LOGS)/4_reference.log; exit 1)
 cp $(BUILD)/3_place_equiv.v $(EQUIV_DIR)/inputs/netlist.v

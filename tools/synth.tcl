@@ -25,8 +25,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # SOURCES
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define $define
+}
 foreach file $::env(RTL_FILES) {
-  read_rtl -top $::env(TOP) $file
+  read_rtl -top $::env(TOP) {*}$defines $file
 }
 
 # CLOCK GATES
