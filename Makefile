@@ -2,11 +2,12 @@ TOP := bayonne_me
 .DEFAULT_GOAL := all
 
 # OUTLINES
-# The base outline and the compact derivative share every script and differ
-# only in the floorplan's settings (flow/outlines). Each has its own build,
-# sign-off configuration, hand-off views and picture.
+# The base outline and its derivatives share every script and differ only in
+# the floorplan's settings (flow/outlines). Each has its own build, sign-off
+# configuration, hand-off views and picture. The 4K derivative also has its
+# own design description, whose defines select its smaller line buffers.
 OUTLINE ?= base
-OUTLINES := base compact
+OUTLINES := base compact 4k
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE must be one of $(OUTLINES))
 endif
@@ -14,7 +15,7 @@ OUTLINE_SUFFIX := $(if $(filter base,$(OUTLINE)),,_$(OUTLINE))
 BUILD := build/$(TOP)$(OUTLINE_SUFFIX)
 VIEWS_COMMITTED := views$(if $(OUTLINE_SUFFIX),/$(OUTLINE))
 
-DESIGN_JSON := design.json
+DESIGN_JSON := $(if $(filter 4k,$(OUTLINE)),design_4k.json,design.json)
 THREADS := 6
 
 # PLATFORM
@@ -44,6 +45,7 @@ DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* ICGx1_ASAP7_75t_L ICGx1
 
 # DESIGN
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
+RTL_DEFINES ?= $(shell python3 scripts/design_files.py --defines $(DESIGN_JSON))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP)$(OUTLINE_SUFFIX).toml
@@ -68,14 +70,14 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/outlines/$(OUTLINE).
 PLACE_SCRIPTS := flow/setup.tcl flow/outlines/$(OUTLINE).tcl flow/place.tcl flow/scan_stitch.tcl
 SPARES_SCRIPTS := flow/setup.tcl flow/spares.tcl
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl
-CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/outlines/$(OUTLINE).tcl flow/cts.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/setup.tcl flow/global_route.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
 ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: ci-compact spares gate-banks gate-banks-test power-breakdown power-breakdown-test ir-report ir-report-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: ci-compact ci-4k spares gate-banks gate-banks-test power-breakdown power-breakdown-test ir-report ir-report-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -83,7 +85,7 @@ layout: gds measure lanes paths gate-sims check-scan-enable
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
-	@$(stamp) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk --text "$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE)"
+	@$(stamp) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk --text "$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE)$(if $(RTL_DEFINES), $(RTL_DEFINES))"
 
 $(SYNTH_DIR)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
@@ -137,7 +139,7 @@ $(STAMPS)/cts: $(BUILD)/3_spares.odb FORCE
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(RUN_LAYOUT) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -30 $(LOGS)/4_cts.log; exit 1)
-	@grep "^TIMING" $(LOGS)/4_cts.log
+	@grep "^CTS fwd_clk\|^TIMING" $(LOGS)/4_cts.log
 
 cts: $(BUILD)/4_cts.odb
 
@@ -421,6 +423,12 @@ check-floorplan-test:
 		--expect-fail "starting utilization 56.7% is outside 62% to 70%" \
 		--expect-fail "line buffer u_pyramid.u_lb0.u_macro on the north edge is S, not MY" \
 		--expect-fail "macro u_matcher_ctrl.u_rw0.u_macro on the north edge is N, not flipped"
+	python3 scripts/check_floorplan.py tests/cases/floorplan_bad_4k.def tests/cases/floorplan_bad_4k.json \
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		--expect-fail "starting utilization 55.1% is outside 61% to 69%" \
+		--expect-fail "line buffer u_pyramid.u_lb0.u_macro on the north edge is S, not MY" \
+		--expect-fail "the channel between u_pyramid.u_lb0.u_macro and u_pyramid.u_lb2.u_macro has no soft blockage" \
+		--expect-fail "clk_core enters at 41% of the width, outside 25% to 35%"
 
 $(STAMPS)/equiv: $(BUILD)/3_place.odb FORCE
 	@$(stamp) $@ $(BUILD)/3_place_equiv.v $(RTL_FILES) $(MACRO_MODELS) tools/flow.mk tools/equiv.yaml
@@ -434,9 +442,12 @@ equiv: $(EQUIV_DIR)/passed
 ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test pins-test hold-off-test \
 	gate-banks-test power-breakdown-test ir-report-test overflow-test early equiv
 
-# The compact outline through placement, with the checks that read it
+# The compact and 4K outlines through placement, with the checks that read them
 ci-compact:
 	$(MAKE) OUTLINE=compact timing check-floorplan early equiv
+
+ci-4k:
+	$(MAKE) OUTLINE=4k timing check-floorplan early equiv
 
 # CI
 # The sign-off checks that need only the sources, and beside them the flow
@@ -446,7 +457,7 @@ ci-compact:
 CI_JOBS := 10
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-signoff ci-flow ci-compact
+	$(MAKE) -j 4 --output-sync=target ci-signoff ci-flow ci-compact ci-4k
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff-ci

@@ -3,6 +3,7 @@ read_corner_libraries
 read_db $build/3_spares.odb
 read_constraints
 source_layout_hooks
+source flow/outlines/$::env(OUTLINE).tcl
 
 # CLOCK WIRES
 # Clock nets are routed on M4 to M7, so the tree is sized for M5 wires rather
@@ -79,10 +80,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
 
 # FWD_CLK SPINE
 # One buffer in the middle of the capture column drives all 22 flops on a
-# net of its own, so that the lanes see one edge. Four small buffers ahead of
-# it hold the capture flops within 5% of the period of fwd_clk's mean
-# arrival, which the gated FIFO entries set, because the port budgets count
-# from that mean.
+# net of its own, so that the lanes see one edge. BUFx2 stages ahead of it
+# delay the capture flops toward fwd_clk's mean arrival (see SPINE STAGES
+# below). The chain starts with release 2.3's four stages, or with the
+# count that the outline fixes.
 set capture_x 0
 set capture_y 0
 foreach iterm $capture_pins {
@@ -102,7 +103,8 @@ $spine_buffer setPlacementStatus PLACED
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set delay_net $fwd_net
 set spine_cells [list $spine_buffer]
-for {set stage 0} {$stage < 4} {incr stage} {
+set spine_first_stages [expr {$spine_stages eq "" ? 4 : $spine_stages}]
+for {set stage 0} {$stage < $spine_first_stages} {incr stage} {
   set delay [odb::dbInst_create [block] $delay_master fwd_clk_spine_delay_$stage]
   $delay setLocation [expr {$capture_x + [dbu 1.5]}] [expr {$capture_y + [dbu [expr {1.08 * ($stage + 1)}]]}]
   $delay setPlacementStatus PLACED
@@ -216,6 +218,97 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SPINE STAGES
+# The port budgets count from fwd_clk's mean arrival at its registers, which
+# the gated FIFO entries set, and sign-off holds the capture flops within 5%
+# of the period (62.5 ps) of it. The target is that mean, at SS on placed
+# wires, within 15 ps either way. A BUFx2 stage moves the capture flops by
+# about 25 ps, so stages are added or taken off at the end of the chain, and
+# the constraints read again, until they land in that band. An outline that
+# fixes the count only has it reported.
+proc fwd_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+  if {![regexp {\(fwd_clk \^\) r (\S+):(\S+)} $text -> early late]} {
+    flow_error "no fwd_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc capture_arrival {} {
+  set sum 0.0
+  foreach iterm $::capture_pins {
+    set sum [expr {$sum + [fwd_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
+  }
+  return [expr {$sum / [llength $::capture_pins]}]
+}
+
+proc spine_delay {} {
+  if {[llength $::spine_cells] == 1} {
+    return 0.0
+  }
+  set first [lindex $::spine_cells 1]
+  return [expr {[fwd_arrival [get_pins [$::spine_buffer getName]/A]] - [fwd_arrival [get_pins [$first getName]/A]]}]
+}
+
+set spine_band 15.0
+set capture [capture_arrival]
+set mean [mean_clock_arrival fwd_clk SS]
+puts [format "CTS fwd_clk at SS: mean of the registers %.1f ps, capture flops %.1f ps with %d stages (%.1f ps without them)" \
+  $mean $capture [expr {[llength $spine_cells] - 1}] [expr {$capture - [spine_delay]}]]
+set direction 0
+while {abs($capture - $mean) > $spine_band && $spine_stages eq ""} {
+  set stages [expr {[llength $spine_cells] - 1}]
+  set step [expr {$capture < $mean ? 1 : -1}]
+  if {$step == -$direction || $stages + $step < 0 || $stages + $step > 10} {
+    flow_error "no count of spine stages brings the capture flops within $spine_band ps of fwd_clk's mean"
+  }
+  set direction $step
+
+  if {$step > 0} {
+    set delay [odb::dbInst_create [block] $delay_master fwd_clk_spine_delay_$stages]
+    $delay setLocation [expr {$capture_x + [dbu 1.5]}] [expr {$capture_y + [dbu [expr {1.08 * ($stages + 1)}]]}]
+    $delay setPlacementStatus PLACED
+    [$spine_buffer findITerm A] disconnect
+    [$delay findITerm A] connect $delay_net
+    set delay_net [odb::dbNet_create [block] fwd_clk_spine_net_$stages]
+    $delay_net setSigType CLOCK
+    [$delay findITerm Y] connect $delay_net
+    [$spine_buffer findITerm A] connect $delay_net
+    lappend spine_cells $delay
+  } else {
+    set delay [lindex $spine_cells end]
+    set spine_cells [lrange $spine_cells 0 end-1]
+    set feed [[$delay findITerm A] getNet]
+    [$spine_buffer findITerm A] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    set delay_net $feed
+    [$spine_buffer findITerm A] connect $delay_net
+  }
+  detailed_placement
+  global_connect
+  foreach inst $spine_cells {
+    $inst setPlacementStatus FIRM
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set capture [capture_arrival]
+  set mean [mean_clock_arrival fwd_clk SS]
+  puts [format "CTS fwd_clk at SS: mean of the registers %.1f ps, capture flops %.1f ps with %d stages" \
+    $mean $capture [expr {[llength $spine_cells] - 1}]]
+}
+set stages [expr {[llength $spine_cells] - 1}]
+if {abs($capture - $mean) > $spine_band} {
+  if {$spine_stages eq ""} {
+    flow_error "the capture flops stay [format %.1f [expr {$capture - $mean}]] ps off fwd_clk's mean with $stages stages"
+  }
+  puts [format "CTS fwd_clk spine: %d stages, fixed by the outline, capture flops %+.1f ps from the mean, outside the band" \
+    $stages [expr {$capture - $mean}]]
+} else {
+  puts [format "CTS fwd_clk spine: %d stages, capture flops %+.1f ps from the mean (band %.0f ps)" $stages [expr {$capture - $mean}] $spine_band]
+}
 
 report_clock_latency_summary 4_cts_latency
 repair_design

@@ -21,6 +21,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set unit [lindex [split [$inst getName] ./] 0]
   switch -glob $master:$unit {
     fakeram_256x128:u_pyramid { lappend line_buffers $inst }
+    fakeram_256x64:u_pyramid { lappend line_buffers $inst }
     fakeram_256x128:* { lappend windows $inst }
     fakeram_256x64:* { lappend current_blocks $inst }
     fakeregfile_128x64:* { lappend rings $inst }
@@ -78,14 +79,50 @@ lassign [macro_size [lindex $windows 0]] sram_width sram_height
 lassign [macro_size [lindex $current_blocks 0]] block_width block_height
 lassign [macro_size [lindex $rings 0]] ring_width ring_height
 
-# Line buffers facing east, flush with the outline's edge
-set x [expr {$core_x + $west_strip}]
-foreach inst $line_buffers {
-  if {$line_buffer_row eq "south"} {
-    place_sram $inst $x $core_y $line_buffer_orientation
-  } else {
-    place_sram $inst $x [expr {$core_y2 - $north_clearance - [lindex [macro_size $inst] 1]}] $line_buffer_orientation
+proc unit_macro {group name} {
+  foreach inst $group {
+    if {[string match *.$name.* [$inst getName]]} {
+      return $inst
+    }
   }
+  flow_error "no macro of $name"
+}
+
+# Line buffers facing east, flush with the outline's edge, in columns from
+# the west. A column may stack two short line buffers from the edge inward,
+# and on the north edge it then takes the narrower strip, if there is one.
+set x [expr {$core_x + $west_strip}]
+set line_buffer_pairs {}
+set previous_column {}
+foreach column $line_buffer_columns {
+  if {$line_buffer_row eq "south"} {
+    set y $core_y
+  } else {
+    set y [expr {$core_y2 - $north_clearance}]
+    if {[llength $column] > 1 && $stacked_clearance ne ""} {
+      set y [expr {$core_y2 - $stacked_clearance}]
+    }
+  }
+  set placed {}
+  foreach name $column {
+    set inst [unit_macro $line_buffers $name]
+    if {$line_buffer_row eq "south"} {
+      place_sram $inst $x $y $line_buffer_orientation
+      set y [expr {$y + [lindex [macro_size $inst] 1] + $channel}]
+    } else {
+      place_sram $inst $x [expr {$y - [lindex [macro_size $inst] 1]}] $line_buffer_orientation
+      set y [expr {$y - [lindex [macro_size $inst] 1] - $channel}]
+    }
+    lappend placed $inst
+  }
+  foreach west $previous_column {
+    foreach east $placed {
+      if {[[$west getBBox] yMax] > [[$east getBBox] yMin] && [[$east getBBox] yMax] > [[$west getBBox] yMin]} {
+        lappend line_buffer_pairs $west $east
+      }
+    }
+  }
+  set previous_column $placed
   set x [expr {$x + $sram_width + $channel}]
 }
 set line_buffer_east [expr {$x - $channel}]
@@ -97,14 +134,24 @@ set rw2_x [expr {$rw3_x - $channel - $sram_width}]
 set sad_x [expr {$rw2_x - $sad_width}]
 set rw1_x [expr {$sad_x - $sram_width}]
 set rw0_x [expr {$rw1_x - $channel - $sram_width}]
+set rw2_y $window_y
+if {$current_block_row eq "sad" && $stacked_clearance ne ""} {
+  set rw2_y [expr {$core_y2 - $stacked_clearance - $sram_height}]
+}
 place_sram [lindex $windows 0] $rw0_x $window_y R180
 place_sram [lindex $windows 1] $rw1_x $window_y R180
-place_sram [lindex $windows 2] $rw2_x $window_y MX
+place_sram [lindex $windows 2] $rw2_x $rw2_y MX
 place_sram [lindex $windows 3] $rw3_x $window_y MX
 
-# Current blocks flush south-east, facing the SAD region
-place_sram [lindex $current_blocks 0] $rw2_x $core_y R0
-place_sram [lindex $current_blocks 1] $rw3_x $core_y R0
+# Current blocks flush south, under the east pair of windows, or one under
+# RW2 and one a channel inside the SAD region, facing each other
+if {$current_block_row eq "east"} {
+  place_sram [lindex $current_blocks 0] $rw2_x $core_y R0
+  place_sram [lindex $current_blocks 1] $rw3_x $core_y R0
+} else {
+  place_sram [lindex $current_blocks 1] [expr {$sad_x + $channel}] $core_y MY
+  place_sram [lindex $current_blocks 0] $rw2_x $core_y R0
+}
 
 # Sample rings flush south, beside the AHB pins. A ring pin is 24 nm of M4
 # at the macro edge, and 24 nm further in start the M4 supply stripes with
@@ -224,8 +271,12 @@ proc soft_blockage {x1 y1 x2 y2} {
   set blockage [odb::dbBlockage_create [block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
   $blockage setSoft
 }
-foreach {west east} [list {*}[lrange $line_buffers 0 1] {*}[lrange $line_buffers 1 2] \
-    {*}[lrange $windows 0 1] {*}[lrange $windows 2 3] {*}$current_blocks {*}$rings] {
+set block_pair $current_blocks
+if {$current_block_row eq "sad"} {
+  set block_pair [lreverse $current_blocks]
+}
+foreach {west east} [list {*}$line_buffer_pairs \
+    {*}[lrange $windows 0 1] {*}[lrange $windows 2 3] {*}$block_pair {*}$rings] {
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   set y_low [expr {max([$west_box yMin], [$east_box yMin])}]
@@ -247,7 +298,7 @@ if {$sad_max_density ne ""} {
 # logic, so the cells there are held to half the density. The rows that the
 # tap halo cuts, with their end caps, stay out of it.
 if {$line_buffer_row eq "north"} {
-  foreach {west east} [list {*}[lrange $line_buffers 0 1] {*}[lrange $line_buffers 1 2]] {
+  foreach {west east} $line_buffer_pairs {
     set mouth_top [expr {min([[$west getBBox] yMin], [[$east getBBox] yMin]) - [dbu 1.5]}]
     set mouth [odb::dbBlockage_create [block] [[$west getBBox] xMax] [expr {$mouth_top - [dbu 6.0]}] \
       [[$east getBBox] xMin] $mouth_top]

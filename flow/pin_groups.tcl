@@ -51,14 +51,30 @@ lassign [macro_box u_matcher_ctrl.u_cb0.*] cb0_x1 cb0_y1 cb0_x2 cb0_y2
 lassign [macro_box u_matcher_ctrl.u_cb1.*] cb1_x1 cb1_y1 cb1_x2 cb1_y2
 lassign [macro_box u_rg1.*] rg1_x1 rg1_y1 rg1_x2 rg1_y2
 
+# The south and east spans follow the current blocks. Under the east pair of
+# windows they leave the results pins between CB1 and RW3, the clock pins
+# between the line buffers and RW0, and the AHB pins between the rings and
+# CB0. With the current blocks at the SAD region, the clock pins stand
+# between the rings and RW0, the AHB pins from there to CB1, and the results
+# pins below RW3.
+if {$current_block_row eq "east"} {
+  set core_span [list $lb2_x2 $rw0_x1]
+  set ahb_span [list $rg1_x2 $cb0_x1]
+  set results_span [list $cb1_y2 $rw3_y1]
+} else {
+  set core_span [list $rg1_x2 $rw0_x1]
+  set ahb_span [list $rw0_x1 $cb1_x1]
+  set results_span [list 0.0 $rw3_y1]
+}
+
 # name, edge, port pattern, span along the edge
 set pin_groups [list \
   link west {^(link_lane[01]\[\d+\]|fwd_clk)$} [list 0.0 $die_y1] \
   test south {^(scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode|fwd_rst_n)$} [list 0.0 [south_macro_west]] \
-  core south {^(core_rst_n|clk_core)$} [list $lb2_x2 $rw0_x1] \
-  ahb south {^(ahb_\w+(\[\d+\])?|hclk|hrst_n|irq)$} [list $rg1_x2 $cb0_x1] \
+  core south {^(core_rst_n|clk_core)$} $core_span \
+  ahb south {^(ahb_\w+(\[\d+\])?|hclk|hrst_n|irq)$} $ahb_span \
   axi north {^axi_\w+(\[\d+\])?$} [list 0.0 $die_x1] \
-  results east {^res_\w+(\[\d+\])?$} [list $cb1_y2 $rw3_y1]]
+  results east {^res_\w+(\[\d+\])?$} $results_span]
 
 set grouped {}
 foreach {group edge pattern span} $pin_groups {

@@ -6,16 +6,19 @@ import re
 import sys
 
 # Each outline's die, starting utilization band, routing strip above the
-# north row, and the north row's macros that keep their clock corner north
+# north row, the north row's macros that keep their clock corner north, the
+# height at the foot of a line buffer channel left open to its readers, and
+# the band of the clk_core pin along the south edge
 OUTLINES = {
     "base": {"die": (245.592, 164.430), "utilization": 0.52, "band": (0.48, 0.56), "north_strip": 0.0,
-             "unflipped": None},
+             "unflipped": None, "readers": 37.7, "clock": (0.35, 0.45)},
     "compact": {"die": (215.460, 143.640), "utilization": 0.659, "band": (0.62, 0.70), "north_strip": 1.08,
-                "unflipped": r"u_lb\d"},
+                "unflipped": r"u_lb\d", "readers": 0.0, "clock": (0.35, 0.45)},
+    "4k": {"die": (204.228, 136.890), "utilization": 0.649, "band": (0.61, 0.69), "north_strip": 1.08,
+           "unflipped": r"u_lb\d", "readers": 0.0, "clock": (0.25, 0.35)},
 }
 ASPECT = 1.5
 CHANNEL_UM = 8.0
-READERS_UM = 37.7  # line buffer channels open to the readers up to 1 um above rd_out[127]
 SAD_DENSITY = 0.60
 CAPTURE_UM = (2.0, 4.0)
 CHAINS = 8
@@ -200,7 +203,7 @@ class Checker:
                     left, right = (a, b) if a[0] < b[0] else (b, a)
                     low, high = max(a[1], b[1]), min(a[3], b[3])
                     if re.search(r"u_lb\d", first) and re.search(r"u_lb\d", second):
-                        low += READERS_UM
+                        low += self.outline()["readers"]
                     covered = any(s[0] <= left[2] + 1e-3 and s[2] >= right[0] - 1e-3 and
                                   s[1] <= low + 1e-3 and s[3] >= high - 1e-3 for s in soft)
                     self.expect(covered, f"the channel between {first} and {second} has no soft blockage")
@@ -254,7 +257,8 @@ class Checker:
         if "clk_core" in placed:
             x1, _, x2, _ = self.core()
             share = (placed["clk_core"][0] - x1) / (x2 - x1)
-            self.expect(0.35 <= share <= 0.45, f"clk_core enters at {share:.0%} of the width, not about 40%")
+            low, high = self.outline()["clock"]
+            self.expect(low <= share <= high, f"clk_core enters at {share:.0%} of the width, outside {low:.0%} to {high:.0%}")
         else:
             self.failures.append("clk_core pin is missing")
 

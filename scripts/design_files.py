@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
-"""Print the RTL files of design.json, in order, on one line."""
+"""Print the RTL files of design.json, in order, on one line, or with --defines its defines."""
 import json
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "design.json"
+arguments = sys.argv[1:]
+defines = "--defines" in arguments
+if defines:
+    arguments.remove("--defines")
+path = arguments[0] if arguments else "design.json"
 with open(path) as handle:
     design = json.load(handle)
-print(" ".join(design["files"]))
+print(" ".join(design.get("defines", []) if defines else design["files"]))

@@ -7,8 +7,11 @@ set core_sites 4508
 set west_strip 22.0
 set line_buffer_row south
 set line_buffer_orientation MY
+set line_buffer_columns {u_lb0 u_lb1 u_lb2}
 set north_clearance 0.0
+set stacked_clearance {}
 set block_corner_density {}
+set current_block_row east
 set sad_max_density {}
 set ring_offset {}
 
@@ -17,3 +20,6 @@ set place_density 0.60
 
 # PINS
 set pin_rule table
+
+# CLOCK TREE
+set spine_stages ""

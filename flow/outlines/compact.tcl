@@ -13,8 +13,11 @@ set core_sites 3950
 set west_strip 0.0
 set line_buffer_row north
 set line_buffer_orientation MY
+set line_buffer_columns {u_lb0 u_lb1 u_lb2}
 set north_clearance 1.08
+set stacked_clearance {}
 set block_corner_density 50
+set current_block_row east
 set sad_max_density 55
 set ring_offset 22.0
 
@@ -26,3 +29,8 @@ set place_density 0.75
 
 # PINS
 set pin_rule groups
+
+# CLOCK TREE
+# Release 2.3's count, kept so that the released layout rebuilds unchanged.
+# The arrival target alone gives 3 here.
+set spine_stages 4
