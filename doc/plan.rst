@@ -1781,6 +1781,260 @@ showed only in layout:
   another branch, which took that SRAM group to +57 ps. The ECO now holds the
   buffer chains in front of the SRAM inputs.
 
+4K derivative
+-------------
+
+Release 3.0 adds a third configuration of the block for a 4K camera. It is
+the base RTL built with the define ``BAYONNE_4K``, which takes rows of up to
+3,840 pixels and holds its three line buffers in fakeram_256x64 macros
+(16.72 x 42.0 um) in place of fakeram_256x128. The windows, current blocks
+and rings stay, so the block keeps 11 SRAMs, its clocks, modes, ports and
+port budgets, clk_core at 833 ps and a logic power of at most 13.0 mW. The
+die must be at most 28,000 um2 at 1.5:1, with the long edges north and
+south. The level is ``bayonne_me_4k``, built with ``make OUTLINE=4k`` into
+its own folder, with its own views in ``views/4k`` and its own sign-off
+configuration. It shares every flow script with the other two outlines and
+differs only in its settings (``flow/outlines/4k.tcl``).
+
+Line buffers
+~~~~~~~~~~~~
+
+The base stages a row in three 256x128 buffers. LB0 and LB1 hold the even
+full-resolution row at 16 pixels an entry, alternate entries in each macro,
+and later the odd half row. LB2 holds the even half row and then the quarter
+row, one 128-bit beat an entry. A 3,840-pixel row needs 240 full-resolution
+entries, 120 half beats and 60 quarter beats, so half of each buffer is
+enough, and the 4K configuration keeps every entry number of the base.
+
+- LB0 and LB1 hold the low and the high 64 bits of an entry at the same
+  address and are always accessed together. The pair is one 256x128 buffer
+  with one port, where the base had two ports for alternate entries.
+- LB2 holds beat e as two words, the low word at 2e and the high word at
+  2e+1. The pipeline reads the even half row above one word every 8 pairs
+  instead of one beat every 16, and a staged half or quarter beat is written
+  as two words in two cycles. Its progress count, which releases it to the
+  writer, moves on the second word.
+- The writer still asks for one 128-bit beat and gets it in the cycle after
+  its grant. For LB2 the pyramid reads the low word first and holds it, and
+  grants with the read of the high word, so the writer and its overwrite
+  checks are unchanged.
+
+We count port use in a window of 16 pixel pairs at the peak input rate of
+one pair a cycle:
+
+=================  ===============================  ===============================
+Buffer             Base                             4K
+=================  ===============================  ===============================
+LB0, LB1           2 pipeline accesses, 1 staged    the same 3 on one port, 13 of
+                   half beat, spread over two       16 cycles left for the writer
+                   ports
+LB2, rows 4z+1     1 staged half beat               2 words
+LB2, rows 4z+3     1 pipeline read, half a          2 pipeline reads, 1 quarter
+                   quarter beat                     word, 13 of 16 cycles left
+=================  ===============================  ===============================
+
+Pipeline reads take a fixed cycle and are never delayed. A staged write
+waits at most two cycles behind them, well inside the 16 cycles before the
+next beat is staged. The writer reads LB2 at one beat in three cycles (low
+word, high word with the grant, data), against one in two in the base, and
+LB0 and LB1 at one beat in two as before. That is at least 5.3 bytes a cycle,
+against an average of 0.63 bytes a cycle that the pyramid writes at the peak
+input rate (a quarter byte for each input pixel at half resolution and a
+sixteenth at quarter resolution, two pixels a cycle), so the writer keeps up
+and the W-channel stall budget of the specification is that of the base.
+
+The matcher reads its windows and current blocks from system memory, not
+from the line buffers, so the search's cycles are untouched. The workload
+takes 526 cycles a block on the 4K RTL as on the base, and a prediction 16
+cycles.
+
+Two costs come with the narrower macros:
+
+- Macro accesses. Over four rows of width W the base makes 7W/16 line
+  buffer accesses. The 4K configuration makes 14W/16, because LB0 and LB1
+  are always enabled together and each LB2 beat takes two words. Per pixel
+  that is twice the base, and at its widest row of 3,840 pixels the same
+  count per row as the base at 7,680. The sign-off takes each macro at the
+  1.5 mW that the limits assume, so this shows in no figure, and the
+  macros' share of power and IR drop stays an estimate on the kit's
+  abstract model.
+- Write channel occupancy. A 16-beat burst from LB2 holds the write buffer's
+  input for up to 48 cycles instead of 32, so a prediction table write that
+  arrives behind it waits up to 16 cycles longer. No port rule changes, and
+  the table write keeps its place behind the burst.
+
+Outline
+~~~~~~~
+
+At 833 ps the 4K netlist has 49,754 cells, 7,981.3 um2 as the floorplan
+counts them, and its macros take 4 x 1,404.5 + 5 x 702.2 + 2 x 280.9 =
+9,690.9 um2, 2,107 um2 less than the compact outline's. At the 52% that the
+requirements give for the starting utilization, the core would need
+17,672 / 0.52 = 33,985 um2 and the die about 35,000 um2, far over the goal,
+so the 4K outline departs from 52% as the compact one does (R54).
+
+The height is set by the column of RW2, which stands over CB0 (see Columns):
+a 0.54 um strip, 84 um of window, an 8 um channel and 42 um of current block
+make 134.54 um. With the base's margins of 20 sites and 4 rows:
+
+- 499 rows of 0.27 um, 134.73 um high, the only row count that holds the
+  column and stays under the goal (500 rows give a die of 28,071 um2)
+- 3,742 sites of 0.054 um, 202.068 um wide (1.4998:1)
+- die 204.228 x 136.890 um, 27,956.8 um2, 43 um2 under the goal
+
+The 4K netlist then starts at 64.9% (the compact outline at 65.9%). The
+floorplan check holds the 4K outline to 61 to 69%, four points either way,
+as for the other two.
+
+Columns
+~~~~~~~
+
+The three 42 um line buffers can stand two to a column, and the data flow
+decides where. The pyramid is the only reader and writer of the line
+buffers, its pixels come from the link FIFO at the west edge, and what it
+writes leaves through the AXI4 master, whose write pins lie on the north
+edge from 73.7 um. The line buffers therefore take the north-west corner,
+as on the compact outline, with their pins facing east into the pyramid and
+the AXI4 master. LB0 and LB1 share a column, since they are accessed at one
+address, and LB2 stands alone in the west column, because a second macro
+under it would cover the link pins (21.2 to 44.9 um above the south edge)
+and the capture column at 2.2 um. The windows keep the compact's north row
+either side of the SAD region:
+
+==============================  ==========  ===============================================
+Part                            Width (um)  Holds
+==============================  ==========  ===============================================
+LB2, channel, LB0 over LB1      41.44       line buffers in MY, pins east, from the west
+                                            core edge
+Gap                             37.75       pyramid and AXI4 master, clk_core pin below
+RW0, channel, RW1               41.44       in R180, pins east, as base
+SAD region                      40.00       the SAD columns; CB1 at its south end
+RW2, channel, RW3               41.44       in MX, pins west; CB0 under RW2
+Total                           202.07
+==============================  ==========  ===============================================
+
+The gap stays wider than three channels, so the floorplan check does not
+count it as one.
+
+Each current block is as tall as a line buffer, and under a window it leaves
+at most 8.7 um to the window above it. The results group needs 12.1 um of
+the east edge and the AHB-Lite group 37.9 um of the south edge, so the
+current blocks cannot stand under RW3, and under RW0 and RW1 they would cut
+the south band in two between the rings, the trajectory unit and the AHB
+pins (run 39). CB0 stands under RW2 in R0 and CB1 in MY one channel inside
+the SAD region, so the two face each other across 15.3 um at the region's
+south end, below the SAD columns that read them. The band below RW0 and RW1
+stays open from the west edge to CB1, and the east edge below RW3 is free
+for the results pins.
+
+RG0 and RG1 stand on the south edge under LB1, 24.72 um from the west core
+edge, in R0 with the base's escape strip west of RG0. That is the band's
+west end, as on the compact outline, between the AHB pins and the trajectory
+unit, which reads them, and in the path of the link alone.
+
+Height and channels
+~~~~~~~~~~~~~~~~~~~
+
+The strip above the north row is 1.08 um (4 rows) over RW0, RW1, RW3 and
+LB2, where the AXI4 pins jog along it as on the compact outline. 163 of them
+stand over RW0 here, against 95 there. The two columns that hold two macros (LB0 over
+LB1, RW2 over CB0) have only 134.73 um, and their strip is 0.54 um (2 rows).
+Under LB1 the rings keep 8.5 um to it.
+
+The channel between LB2 and LB0 is under a soft blockage over their common
+height, and the band under its mouth is held to half the density, as on the
+compact outline. The channel between LB0 and LB1 faces no pins and is left
+open. The window channels are the base's, and the 15.3 um between the
+current blocks is under a soft blockage like a channel.
+
+Density
+~~~~~~~
+
+The target density is the compact's 0.75, which the placer raises to 0.76
+for the free area. The SAD region is 40 x 134.73 um, with CB1 in its south
+end, and keeps the compact's partial blockage of 55%. M7 is unchanged: every
+third track stays free and the rest carry the same one-track straps.
+
+Pins
+~~~~
+
+Every interface keeps its base edge and the base order along it, placed by
+the group rule of the compact outline. The spans follow the current blocks:
+
+=======  =====================================  ==========================================  =========
+Edge     Group                                  Span                                        Moved
+=======  =====================================  ==========================================  =========
+West     link_lane0, fwd_clk, link_lane1        the west edge                               0
+South    scan_in, test_mode, scan_out,          west of the first macro on the south edge   0
+         scan_en, fwd_rst_n                     (RG0)
+South    core_rst_n, clk_core                   between RG1 and RW0                         -30.34 um
+South    AHB-Lite, hclk, hrst_n, irq            between RW0 and CB1                         -62.35 um
+North    AXI4                                   the north edge                              0
+East     res_valid, res_ready, res_data         below RW3                                   -45.94 um
+=======  =====================================  ==========================================  =========
+
+The clock and AHB spans meet at RW0's west edge, so that the clock root
+enters at the foot of the gap and the AHB pins and their logic stand in the
+band below RW0 and RW1. clk_core then enters at 68.12 um, 33% of the core
+width, and the floorplan check holds the 4K pin to 25 to 35% (the other
+outlines to 35 to 45%).
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's: rails, M5 and M6 straps at 5.4 um, M7 straps one
+track wide every 56 reserved pitches on a kept track, fed at the M7 pins,
+and M5 straps over each macro. We estimate the static drop as for the
+compact outline (run 35). The macros draw the same assumed 1.5 mW each, and
+the logic's current density rises by the ratio of the free areas,
+18,382 / 17,534 = 1.05, so the bulk of the drop stays near the compact's
+2.7 mV. The worst place is again a strong clock buffer at the dead end of a
+rail beside a macro halo, bounded by 7.5 mV (1.1%), under the 3% limit.
+Both figures are estimates, since the SRAM power is assumed.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as on the other outlines. clk_core enters below the gap
+and its trunk runs north into the band. The core is 11 um narrower than the
+compact's, so we expect insertion no higher than its 322 ps at SS, with the
+SRAM clock pins counted, against the 350 ps limit, and skew under 80 ps.
+The link pins, the capture column and the fwd_clk spine are the base's, so
+the lanes' spreads should stay near 1 and 5 ps against 15 and 25 ps.
+
+The number of BUFx2 stages ahead of the fwd_clk spine buffer is now derived
+on each layout, since the four of release 2.3 were fitted to the base and
+the compact outline. Once the trees stand, the flow measures fwd_clk's mean
+arrival at its registers and the capture flops' arrival at SS on placed
+wires, and adds or removes stages until the capture flops lie within 15 ps
+of the mean, about half a stage either way, well inside sign-off's 62.5 ps.
+It reports both arrivals before and after. On the base it keeps four stages
+(capture flops 2.8 ps before the mean). On the compact outline it would take
+three, because its capture flops arrive 23.8 ps after the mean with four;
+the compact outline fixes four, so that its released layout is rebuilt
+unchanged, and its sign-off passed with the flops 23.3 ps late. The 4K
+layout starts with four stages at 23.5 ps late and settles on three.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare rule and the scan chains are those of the other outlines: tiles
+of 27 um, one group for every 300 flops in a tile of 20 or more, every flop
+within 36 um of a group, and eight chains stitched by place, chain 0 on
+fwd_clk, chain 1 on hclk and chains 2 to 7 sharing the clk_core flops.
+
+Checks
+~~~~~~
+
+The 4K outline is judged at placement and global route before detailed
+routing, as the compact one was: placed timing at SS, the SAD region's
+density, the congestion map and the router's overflow, which must be zero
+after repair. The floorplan check holds it to its own die, the 61 to 69%
+band, the strips, the line buffers in MY, the channel blockages and the
+clock pin band, with a bad case in ``tests/cases``. CI takes the 4K outline
+through placement with the floorplan check, the early sign-off and
+equivalence, beside the other two.
+
 Matcher throughput
 ------------------
 
