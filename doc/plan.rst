@@ -380,9 +380,11 @@ Up to release 2.2 the spine buffer was fed straight from the pin. From
 release 2.3 the FIFO entries stand behind clock gates, which moved fwd_clk's
 mean arrival at SS from 87 to 136 ps while the capture flops stayed at
 35 ps. The port budgets count from that mean, and sign-off holds the port
-registers within 5% of the period (62.5 ps) of it, so four BUFx2 now stand
-ahead of the spine buffer and bring the capture flops to about 110 ps at SS.
-That is still far inside the 275 ps that hold at capture allows.
+registers within 5% of the period (62.5 ps) of it, so BUFx2 stages now stand
+ahead of the spine buffer. Their number is derived on each layout (see the
+4K derivative's clock trees), and the base's four bring the capture flops to
+about 110 ps at SS. That is still far inside the 275 ps that hold at capture
+allows.
 
 Clock gates (clock_gate around the ICG cell, test enable on scan_en) stop each
 SAD column, the pyramid and the trajectory unit when idle. The trajectory
@@ -1859,9 +1861,9 @@ Two costs come with the narrower macros:
   macros' share of power and IR drop stays an estimate on the kit's
   abstract model.
 - Write channel occupancy. A 16-beat burst from LB2 holds the write buffer's
-  input for up to 48 cycles instead of 32, so a prediction table write that
-  arrives behind it waits up to 16 cycles longer. No port rule changes, and
-  the table write keeps its place behind the burst.
+  input for at least 48 cycles instead of at least 32, so a prediction table
+  write that arrives behind it waits 16 cycles longer. No port rule changes,
+  and the table write keeps its place behind the burst.
 
 Outline
 ~~~~~~~
@@ -1874,15 +1876,22 @@ requirements give for the starting utilization, the core would need
 so the 4K outline departs from 52% as the compact one does (R54).
 
 The height is set by the column of RW2, which stands over CB0 (see Columns):
-a 0.54 um strip, 84 um of window, an 8 um channel and 42 um of current block
-make 134.54 um. With the base's margins of 20 sites and 4 rows:
+84 um of window, an 8 um channel and 42 um of current block make 134.0 um.
+No pin stands over that column or over LB0 and LB1 (see Pins), so their
+strip needs no tracks for pin escapes. With the base's margins of 20 sites
+and 4 rows, the die is held to 1.5:1:
 
-- 499 rows of 0.27 um, 134.73 um high, the only row count that holds the
-  column and stays under the goal (500 rows give a die of 28,071 um2)
-- 3,742 sites of 0.054 um, 202.068 um wide (1.4998:1)
-- die 204.228 x 136.890 um, 27,956.8 um2, 43 um2 under the goal
+- 498 rows of 0.27 um, 134.46 um high, which leave one row above the column
+- 3,755 sites of 0.054 um, 202.77 um wide
+- die 204.93 x 136.62 um, 27,997.5 um2 at 1.500:1, 2.5 um2 under the goal
 
-The 4K netlist then starts at 64.9% (the compact outline at 65.9%). The
+The core is then 1.508:1. A die of 1.5:1 on 499 rows would take 28,108 um2,
+and the 8 um channel between RW2 and CB0 cannot give up the 0.08 um that a
+two-row strip would need, because the floorplan check holds every pair of
+macros to 8 um. Runs 39 and 40 used 499 rows and 3,742 sites, a die of
+204.228 x 136.890 um at 1.492:1 (R83).
+
+The 4K netlist then starts at 64.8% (the compact outline at 65.9%). The
 floorplan check holds the 4K outline to 61 to 69%, four points either way,
 as for the other two.
 
@@ -1893,10 +1902,10 @@ The three 42 um line buffers can stand two to a column, and the data flow
 decides where. The pyramid is the only reader and writer of the line
 buffers, its pixels come from the link FIFO at the west edge, and what it
 writes leaves through the AXI4 master, whose write pins lie on the north
-edge from 73.7 um. The line buffers therefore take the north-west corner,
-as on the compact outline, with their pins facing east into the pyramid and
-the AXI4 master. LB0 and LB1 share a column, since they are accessed at one
-address, and LB2 stands alone in the west column, because a second macro
+edge east of the line buffers. The line buffers therefore take the
+north-west corner, as on the compact outline, with their pins facing east
+into the pyramid and the AXI4 master. LB0 and LB1 share a column, since
+they are accessed at one address, and LB2 stands alone in the west column, because a second macro
 under it would cover the link pins (21.2 to 44.9 um above the south edge)
 and the capture column at 2.2 um. The windows keep the compact's north row
 either side of the SAD region:
@@ -1906,11 +1915,11 @@ Part                            Width (um)  Holds
 ==============================  ==========  ===============================================
 LB2, channel, LB0 over LB1      41.44       line buffers in MY, pins east, from the west
                                             core edge
-Gap                             37.75       pyramid and AXI4 master, clk_core pin below
+Gap                             38.45       pyramid and AXI4 master, clk_core pin below
 RW0, channel, RW1               41.44       in R180, pins east, as base
 SAD region                      40.00       the SAD columns; CB1 at its south end
 RW2, channel, RW3               41.44       in MX, pins west; CB0 under RW2
-Total                           202.07
+Total                           202.77
 ==============================  ==========  ===============================================
 
 The gap stays wider than three channels, so the floorplan check does not
@@ -1936,10 +1945,11 @@ Height and channels
 ~~~~~~~~~~~~~~~~~~~
 
 The strip above the north row is 1.08 um (4 rows) over RW0, RW1, RW3 and
-LB2, where the AXI4 pins jog along it as on the compact outline. 163 of them
-stand over RW0 here, against 95 there. The two columns that hold two macros (LB0 over
-LB1, RW2 over CB0) have only 134.73 um, and their strip is 0.54 um (2 rows).
-Under LB1 the rings keep 8.5 um to it.
+LB2, as on the compact outline, where the AXI4 pins jog along it and their
+port buffers stand. 41 of the pins stand over RW0 (95 on the compact
+outline). The two columns that hold two macros (LB0 over LB1, RW2 over CB0)
+have a strip of 0.27 um (1 row) and no pin above them. In run 39 a strip of
+0.54 um under 163 pins overflowed. Under LB1 the rings keep 8.5 um to it.
 
 The channel between LB2 and LB0 is under a soft blockage over their common
 height, and the band under its mouth is held to half the density, as on the
@@ -1951,9 +1961,12 @@ Density
 ~~~~~~~
 
 The target density is the compact's 0.75, which the placer raises to 0.76
-for the free area. The SAD region is 40 x 134.73 um, with CB1 in its south
-end, and keeps the compact's partial blockage of 55%. M7 is unchanged: every
-third track stays free and the rest carry the same one-track straps.
+for the free area. The SAD region is 40 x 134.46 um and keeps the compact's
+partial blockage of 55%. CB1 and the blocked channel between the current
+blocks take 1,344 um2 of it, so 4,034 um2 can hold cells. The floorplan
+check takes the SAD region's density over that area and holds it to 60%.
+Run 41 placed 39.4% there (R84). M7 is unchanged: every third track stays
+free and the rest carry the same one-track straps.
 
 Pins
 ~~~~
@@ -1967,40 +1980,68 @@ Edge     Group                                  Span                            
 West     link_lane0, fwd_clk, link_lane1        the west edge                               0
 South    scan_in, test_mode, scan_out,          west of the first macro on the south edge   0
          scan_en, fwd_rst_n                     (RG0)
-South    core_rst_n, clk_core                   between RG1 and RW0                         -30.34 um
-South    AHB-Lite, hclk, hrst_n, irq            between RW0 and CB1                         -62.35 um
-North    AXI4                                   the north edge                              0
-East     res_valid, res_ready, res_data         below RW3                                   -45.94 um
+South    core_rst_n, clk_core                   between RG1 and RW0                         -30.00 um
+South    AHB-Lite, hclk, hrst_n, irq            between RW0 and CB1                         -61.63 um
+North    AXI4                                   between LB0 and RW2                         -20.35 um
+East     res_valid, res_ready, res_data         below RW3                                   -46.08 um
 =======  =====================================  ==========================================  =========
 
 The clock and AHB spans meet at RW0's west edge, so that the clock root
 enters at the foot of the gap and the AHB pins and their logic stand in the
-band below RW0 and RW1. clk_core then enters at 68.12 um, 33% of the core
+band below RW0 and RW1. clk_core then enters at 68.46 um, 33% of the core
 width, and the floorplan check holds the 4K pin to 25 to 35% (the other
 outlines to 35 to 45%).
+
+At its base places the AXI4 group (73.7 to 171.9 um) put the handshake
+inputs over RW0 and 85 read data pins over RW2 (R82). In run 40 the path
+from axi_wready to the write buffer's out pointer in the gap had 53 um of
+wire and +9.9 ps at SS, the smallest port margin. The group's span now runs
+from the east edge of LB0 and LB1 to the west edge of RW2, and the group
+rule centres it there, 20.35 um west of its base places (53.3 to 151.5 um).
+The write data pins then stand over the write buffer (53.3 to 70.8 um,
+against a median of 60 um for its cells in run 40), the handshake inputs at
+68.8 to 73.1 um beside the out pointer, and the read data over RW0, RW1 and
+the SAD region, where the matcher's feed and fetch logic stands. Run 41
+measured +22.7 ps on the axi_wready path.
 
 Power grid
 ~~~~~~~~~~
 
 The grid is the base's: rails, M5 and M6 straps at 5.4 um, M7 straps one
 track wide every 56 reserved pitches on a kept track, fed at the M7 pins,
-and M5 straps over each macro. We estimate the static drop as for the
-compact outline (run 35). The macros draw the same assumed 1.5 mW each, and
-the logic's current density rises by the ratio of the free areas,
-18,382 / 17,534 = 1.05, so the bulk of the drop stays near the compact's
-2.7 mV. The worst place is again a strong clock buffer at the dead end of a
-rail beside a macro halo, bounded by 7.5 mV (1.1%), under the 3% limit.
-Both figures are estimates, since the SRAM power is assumed.
+and M5 straps over each macro. The static drop has not been analysed on a
+4K layout, so we estimate it from the compact outline (run 35). The macros
+draw the same assumed 1.5 mW each, and the logic's current density rises by
+the ratio of the free areas, 18,380 / 17,574 = 1.05. The compact's worst
+drop at sign-off was 2.7 mV, and its worst place, a strong clock buffer at
+the dead end of a rail beside a macro halo, depends on placement rather
+than on the outline. We therefore estimate the 4K's worst drop at about
+2.7 x 1.05 = 2.8 mV, within the 7.5 mV (1.1%) that the dead-end model above
+gives for the strongest buffers, under the 3% limit. Both figures are
+estimates, since the SRAM power is assumed.
 
 Clock trees
 ~~~~~~~~~~~
 
 The trees are built as on the other outlines. clk_core enters below the gap
-and its trunk runs north into the band. The core is 11 um narrower than the
-compact's, so we expect insertion no higher than its 322 ps at SS, with the
-SRAM clock pins counted, against the 350 ps limit, and skew under 80 ps.
-The link pins, the capture column and the fwd_clk spine are the base's, so
-the lanes' spreads should stay near 1 and 5 ps against 15 and 25 ps.
+and its trunk runs north into the band. The root stands at 33% of the width
+(38% on the compact outline), so the farthest sinks are no nearer than on
+the compact outline although the core is narrower. Measured with the SRAM
+clock pins counted:
+
+==================================  ===============  ===============
+Figure                              Run 40           Run 41
+==================================  ===============  ===============
+clk_core insertion, skew at SS      306.1, 35.7 ps   322.9, 40.9 ps
+clk_core insertion, skew at FF      185.1, 32.4 ps   188.1, 29.4 ps
+hclk insertion, skew at SS          177.5, 23.3 ps   166.9, 14.7 ps
+fwd_clk insertion at SS / FF        151.0 / 82.1 ps  155.2 / 88.7 ps
+lane clock spread at SS, worst      0.67 ps          0.66 ps
+pin-to-D spread at SS / FF, worst   4.76 / 0.99 ps   4.53 / 0.86 ps
+==================================  ===============  ===============
+
+The limits are 350 ps of insertion, 80 ps of skew, and 15 and 25 ps for the
+lanes' spreads.
 
 The number of BUFx2 stages ahead of the fwd_clk spine buffer is now derived
 on each layout, since the four of release 2.3 were fitted to the base and
@@ -2012,8 +2053,10 @@ It reports both arrivals before and after. On the base it keeps four stages
 (capture flops 2.8 ps before the mean). On the compact outline it would take
 three, because its capture flops arrive 23.8 ps after the mean with four;
 the compact outline fixes four, so that its released layout is rebuilt
-unchanged, and its sign-off passed with the flops 23.3 ps late. The 4K
-layout starts with four stages at 23.5 ps late and settles on three.
+unchanged, and its sign-off passed with the flops 23.3 ps late. On the 4K
+outline run 40 found the capture flops 23.5 ps late with four stages and
+settled on three. In run 41 four stages put them 2.1 ps after the mean, so
+it kept four.
 
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
@@ -2021,7 +2064,10 @@ Spare cells and scan
 The spare rule and the scan chains are those of the other outlines: tiles
 of 27 um, one group for every 300 flops in a tile of 20 or more, every flop
 within 36 um of a group, and eight chains stitched by place, chain 0 on
-fwd_clk, chain 1 on hclk and chains 2 to 7 sharing the clk_core flops.
+fwd_clk, chain 1 on hclk and chains 2 to 7 sharing the clk_core flops. Run
+41 placed 53 groups (1,113 cells) with the farthest flop 29.0 um from a group
+(run 40: 51 groups, 1,071 cells, 35.1 um), and chains of 407, 614 and
+6 x 2,162 flops.
 
 Checks
 ~~~~~~

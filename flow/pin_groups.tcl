@@ -57,14 +57,21 @@ lassign [macro_box u_rg1.*] rg1_x1 rg1_y1 rg1_x2 rg1_y2
 # CB0. With the current blocks at the SAD region, the clock pins stand
 # between the rings and RW0, the AHB pins from there to CB1, and the results
 # pins below RW3.
+#
+# The AXI4 group takes the north edge. With CB0 under RW2 it keeps off the two
+# columns that stack two macros under a one-row strip, and stands between the
+# line buffers and RW2, over the write buffer in the gap.
 if {$current_block_row eq "east"} {
   set core_span [list $lb2_x2 $rw0_x1]
   set ahb_span [list $rg1_x2 $cb0_x1]
   set results_span [list $cb1_y2 $rw3_y1]
+  set axi_span [list 0.0 $die_x1]
 } else {
+  lassign [macro_box u_matcher_ctrl.u_rw2.*] rw2_x1 rw2_y1 rw2_x2 rw2_y2
   set core_span [list $rg1_x2 $rw0_x1]
   set ahb_span [list $rw0_x1 $cb1_x1]
   set results_span [list 0.0 $rw3_y1]
+  set axi_span [list $line_buffer_east $rw2_x1]
 }
 
 # name, edge, port pattern, span along the edge
@@ -73,7 +80,7 @@ set pin_groups [list \
   test south {^(scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode|fwd_rst_n)$} [list 0.0 [south_macro_west]] \
   core south {^(core_rst_n|clk_core)$} $core_span \
   ahb south {^(ahb_\w+(\[\d+\])?|hclk|hrst_n|irq)$} $ahb_span \
-  axi north {^axi_\w+(\[\d+\])?$} [list 0.0 $die_x1] \
+  axi north {^axi_\w+(\[\d+\])?$} $axi_span \
   results east {^res_\w+(\[\d+\])?$} $results_span]
 
 set grouped {}

@@ -405,6 +405,36 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,236 (compact 22,259)
+   * - 39
+     - release 3.0 4K, current blocks under RW0 and RW1, 0.54 um strip
+     - global route, stopped by the overflow check
+     - +11.1 (global route)
+     - 0
+     - +6.1 (global route)
+     - 12 / 7 tracks
+     - not routed
+     - not read
+   * - 40
+     - release 3.0 4K, CB0 under RW2, CB1 in the SAD region, rings under LB1
+     - routed, GDS, views; sign-off slack, electrical, placement, macros and
+       clocks pass
+     - +14.0
+     - 0
+     - +7.7
+     - 1 / 0 tracks
+     - 0 (router)
+     - 20,213
+   * - 41
+     - release 3.0 4K, die at 1.5:1 (498 rows, 3,755 sites), AXI4 pins
+       20.35 um west
+     - routed, GDS, views; sign-off slack, electrical, placement, macros and
+       clocks pass
+     - +28.8
+     - 0
+     - +8.3
+     - 0 / 0 tracks
+     - 0 (router)
+     - 20,157
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

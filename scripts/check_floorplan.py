@@ -14,7 +14,7 @@ OUTLINES = {
              "unflipped": None, "readers": 37.7, "clock": (0.35, 0.45)},
     "compact": {"die": (215.460, 143.640), "utilization": 0.659, "band": (0.62, 0.70), "north_strip": 1.08,
                 "unflipped": r"u_lb\d", "readers": 0.0, "clock": (0.35, 0.45)},
-    "4k": {"die": (204.228, 136.890), "utilization": 0.649, "band": (0.61, 0.69), "north_strip": 1.08,
+    "4k": {"die": (204.930, 136.620), "utilization": 0.648, "band": (0.61, 0.69), "north_strip": 1.08,
            "unflipped": r"u_lb\d", "readers": 0.0, "clock": (0.25, 0.35)},
 }
 ASPECT = 1.5
@@ -217,6 +217,16 @@ class Checker:
         west = windows[1][0] + self.sizes["fakeram_256x128"][0]
         east = windows[2][0]
         _, y1, _, y2 = self.core()
+
+        # Macros and blocked channels inside the region take no cells, so they
+        # leave the area that the density is taken over.
+        def overlap(box):
+            return max(0.0, min(box[2], east) - max(box[0], west)) * max(0.0, min(box[3], y2) - max(box[1], y1))
+        taken = sum(overlap(self.macro_box(master, x, y, orient))
+                    for master, status, x, y, orient in self.macros().values() if x is not None)
+        taken += sum(overlap(box) for kind, box in self.design.blockages if kind == "SOFT")
+        free = (east - west) * (y2 - y1) - taken
+
         area = 0.0
         for name, (master, status, x, y, orient) in self.design.components.items():
             if x is None or master.startswith(MACRO_MASTERS) or master.startswith("TAPCELL"):
@@ -224,10 +234,10 @@ class Checker:
             width, height = self.sizes[master]
             overlap = max(0.0, min(x + width, east) - max(x, west))
             area += overlap * height
-        density = area / ((east - west) * (y2 - y1))
+        density = area / free
         self.expect(east - west >= 35.0, f"the SAD region is {east - west:.1f} um wide, not about 40")
         self.expect(density <= SAD_DENSITY, f"the SAD region is {density:.0%} full, over {SAD_DENSITY:.0%}")
-        print(f"  SAD region {east - west:.1f} um wide, {density:.1%} cell density")
+        print(f"  SAD region {east - west:.1f} um wide, {density:.1%} cell density over its {free:,.0f} um2 free of macros and channels")
 
     def side(self, x, y):
         x1, y1, x2, y2 = self.design.die

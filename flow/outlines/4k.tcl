@@ -1,9 +1,9 @@
 # 4K OUTLINE
 # A die of at most 28,000 um2 at 1.5:1. RW2 stands over CB0 with 8 um
-# between them, 134.5 um with a two-row strip above, which only 499 rows
-# reach under the limit.
-set core_rows 499
-set core_sites 3742
+# between them, 134.27 um with a one-row strip above, so 498 rows hold the
+# column and 3,755 sites give a die of 204.93 x 136.62 um.
+set core_rows 498
+set core_sites 3755
 
 # MACRO ARRANGEMENT
 # The short line buffers stand in two columns at the north-west corner, LB2
@@ -14,14 +14,15 @@ set core_sites 3742
 # that the band below the west windows stays open from the rings to the AHB
 # pins and the east edge below RW3 takes the results pins. The rings stand
 # under LB1, at the band's west end as on the compact outline. The strip
-# above the north row is two rows over the two stacked columns and four
-# elsewhere, for the AXI4 pins over RW0 and RW1.
+# above the north row is four rows, where the AXI4 pins and their port
+# buffers stand. The two stacked columns have no pin above them and keep the
+# one row that 498 rows leave over their 134.0 um.
 set west_strip 0.0
 set line_buffer_row north
 set line_buffer_orientation MY
 set line_buffer_columns {u_lb2 {u_lb0 u_lb1}}
 set north_clearance 1.08
-set stacked_clearance 0.54
+set stacked_clearance 0.27
 set block_corner_density {}
 set current_block_row sad
 set sad_max_density 55

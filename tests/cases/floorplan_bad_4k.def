@@ -3,8 +3,8 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN bayonne_me ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 204228 136890 ) ;
-TRACKS X 16 DO 3191 STEP 64 LAYER M7 ;
+DIEAREA ( 0 0 ) ( 204930 136620 ) ;
+TRACKS X 16 DO 3202 STEP 64 LAYER M7 ;
 COMPONENTS 3 ;
     - u_pyramid.u_lb2.u_macro fakeram_256x64 + FIXED ( 1080 92688 ) FN ;
     - u_pyramid.u_lb0.u_macro fakeram_256x64 + FIXED ( 25800 93264 ) S ;
