@@ -21,8 +21,12 @@ derivative plan of release 2.2, written before its first layout, against the
 requirements alone, with its cases worked on the kit's macro views and small
 router runs of one macro. R62 to R71 come from a reading of the power recovery
 plan of release 2.3 and its RTL change against the requirements alone, before
-their first layout, with random old-against-new runs of two changed units. Each failing case became a test or a run, named in
-the last column.
+their first layout, with random old-against-new runs of two changed units.
+R72 to R86 come from a reading of the 4K derivative's RTL change and plan of
+release 3.0, with its cases run on the released bench, on a short testbench of
+the pyramid alone and on the layout of run 40, and their fixes are open where
+the table says so. Each failing case became a test or a run, named in the last
+column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
 open are covered by layout and sign-off runs that have not been recorded in
@@ -664,3 +668,203 @@ runs/ yet.
      - low
      - The plan gives each its reason.
      - none (text)
+   * - R72
+     - ID [7:0] read the SAD columns in revision 2. The 4K build reads
+       0xBA7E0211 at the same version 2, with the row class in [7:4], so
+       revision 2 software reads 17 SAD columns. The bench does so itself.
+       On the 4K RTL the workload prints ``FIGURE sad_columns 17`` and
+       registers fails on the ID check.
+     - medium
+     - Open. The 4K build needs a version of its own in ID [15:8] (the base
+       keeps 2), or the ID row must state that [7:4] reads 0 in every earlier
+       build, so that software takes the SAD columns from [3:0].
+     - registers and workload (open), with the exact ID of each build
+       (0xBA7E0201 and 0xBA7E0211 at N = 1)
+   * - R73
+     - design_4k.json lists all twelve runs, but two of them fail on the 4K
+       RTL. registers reads ID 0xBA7E0211 and FRAME_SIZE 0x1FFF0F00 after
+       all ones are written, and wide_rows sends 7,680-pixel rows and loses
+       the row records after row 0. Bench, coverage, mutants and gatesim of
+       bayonne_me_4k therefore fail. No committed run takes a 4K row of
+       3,840 pixels (LB0 and LB1 entry 239, LB2 word 239) or of 3,808 (half
+       a quarter beat at the end of each quarter row).
+     - medium
+     - Open. registers and wide_rows need their 4K expectations before the
+       level is judged, or a row in tb/pending until then.
+     - wide_rows (open) on the 4K build at WIDTH 3,840 and 3,808 with
+       periodic write stalls, and registers with the 4K values
+   * - R74
+     - The 4K section states that a block takes at most 1,000 core cycles
+       "as in the base", but the base specification has no such figure. It
+       is the plan's goal at a mean read latency of 250 ns with res_ready
+       high, and without those conditions it cannot be verified. The 18
+       cycles of a row prediction are already given under Records. The
+       section also opens by saying that the two configurations differ only
+       in their line buffers, and then gives the ID and WIDTH differences.
+     - medium
+     - Open. The throughput subsection should go, or state the block figure
+       once with its conditions for both builds. The section should open
+       with what software sees, the row class and the WIDTH limit.
+     - workload (526 cycles a block on the 4K build at N = 1), none for the
+       text
+   * - R75
+     - The base's behaviour for WIDTH above 7,680 was not stated at the 4K
+       commit. quarter_row_beats is 7 bits (width[12:6] + width[5]) and
+       wraps to 0 from 8,160, while up to 8,128 the line buffers hold the row
+       (LB0 and LB1 entry 507, LB2 entry 253). A testbench of the pyramid
+       alone wrote both planes byte for byte at 8,128, and at 8,160 wrote the
+       half plane but not the quarter plane. The statement since added stands under "Row width" of
+       the 4K section, and the FRAME_SIZE row does not point to it.
+     - medium
+     - Open. The statement belongs to the base's FRAME_SIZE description or
+       to "Frames and buffers", with the rule that software keeps WIDTH at
+       or below 7,680.
+     - wide_rows (open) on the base build at 8,128 and 8,160
+   * - R76
+     - In both builds the writer cannot read LB2 while a half beat for LB2
+       is pending (lb2_busy includes half_lb2_pending), and that beat waits
+       for the writer to send quarter row z-1 from LB2. A testbench of the
+       pyramid alone at WIDTH 256, with wready held low from the moment the
+       writer reaches quarter row 0 until 40 cycles after pix_ready falls,
+       hung in both builds. In the block the FIFO then overflows, so the
+       frame aborts although the stall has ended. Only stalls longer than
+       the write buffer covers reach this, so the 210 ns statement holds.
+     - low
+     - Open. In the 4K build the writer's LB2 grant and low-word read can
+       test read_lb2, the half write and the quarter write instead of
+       half_lb2_pending, which keeps the LB2 data select a register. The
+       base stays as released, and the plan's write buffer text should state
+       the case.
+     - wstall (open), a 4K stall that ends 10 to 40 cycles after the stream
+       stops on the first half beat of a row 4z+1, with no overflow
+   * - R77
+     - The clamp is called write-any, read-legal, but only a WIDTH above
+       3,840 is changed, and 0, 100 or 3,839 are stored as written. The
+       table's "64 to 7680; 3840 in the 4K configuration" reads as a fixed
+       WIDTH. Of a frame with longer rows the section says that no write
+       leaves the rows of its planes. It writes nothing to its planes, gets
+       the record of row 0 and stays the next frame's reference with no
+       complete block row.
+     - low
+     - Open. The text should say that a WIDTH above 3,840 is stored as
+       3,840 and any other as written, the table row "64 to 7,680 (3,840 in
+       the 4K configuration, larger values stored as 3,840)", and the
+       long-row frame's outcome as above.
+     - registers (open) on the 4K build, with WIDTH 3,808, 3,839, 3,840,
+       3,841, 3,872, 4,096, 7,680 and 8,191 written and read back, which also
+       catches mutants of the compare constant
+   * - R78
+     - A quarter row is said to take WIDTH/4 bytes, but at a WIDTH that is an
+       odd multiple of 32 its last beat writes 8 zero bytes beyond that (24
+       in three quarter rows at 3,808 in the pyramid-alone testbench, in both
+       builds). "The 4K configuration leaves the upper half of each row
+       pitch unwritten" is not exact either. At 3,840 a half row leaves bytes
+       1,920 to 4,095 unwritten, and narrower rows leave more.
+     - low
+     - Open. For both builds the memory layout should say that a quarter row
+       takes WIDTH/4 bytes rounded up to 16, that the bytes past WIDTH/4 are
+       written as zero, and that the rest of each pitch is not written.
+     - wide_rows (open) at WIDTH 3,808, with a check of every byte written
+       in the buffer
+   * - R79
+     - One multiplexer drives lb01_ce, lb01_we, lb01_addr and lb01_wdata to
+       both LB0 and LB1 and to both wrappers' clock gate enables, where the
+       base has one per macro. The address is last_entry - pix_col[11:3]
+       through it. In the plan's arrangement LB0's clock and address corner
+       stands at the north edge and LB1's about 50 um lower. Run 40 has LB0
+       as the worst SRAM group at +89.9 ps, against the 80 ps that the SRAM
+       rule keeps at SS.
+     - low
+     - None needed while the group keeps 80 ps. If it falls below, one
+       address multiplexer per macro as in the base, or LB0 in R180 over
+       LB1 in MY, which puts both corners at the 8 um gap between them.
+     - flow SRAM pin groups at SS and sign-off slack, run 40
+   * - R80
+     - Clearing writer_low_pending and writer_low_ready on frame_abort
+       changes no data, because LB2 is not written again before the writer
+       ends its burst. It costs one LB2 read. A writer_low_ready stuck at 0
+       only makes the writer read the low word again. Both mutants change
+       only when W beats come, which the bench does not check, so they will
+       survive.
+     - low
+     - Open. frame_abort can come off the two flags, or the survivors are
+       listed with this reason.
+     - mutants on bayonne_me_4k (open)
+   * - R81
+     - CI runs bench, mutants and coverage on the base alone. ci-signoff
+       takes the base configuration, and ci-4k runs placement, the
+       floorplan check, the early sign-off and equivalence. The code that
+       only BAYONNE_4K compiles (the 4K line buffer ports, the WIDTH clamp,
+       the ID field) is therefore simulated by no landing, and equivalence
+       proves the 4K netlist equal to that RTL, not the RTL right.
+     - high
+     - Open. CI needs ``signoff run signoff/bayonne_me_4k.toml --only
+       lock,design,bench`` with mutants and coverage, as for the base, and
+       the plan must give the added CI time (a second bench build, which took
+       about 9 minutes on two threads for this reading).
+     - CI (open)
+   * - R82
+     - The AXI4 pins keep their base places, which puts axi_awready,
+       axi_wready and axi_arready (89.1 to 93.5 um) over RW0 and 85
+       axi_rdata pins (161.7 to 171.9 um) over RW2, whose strip is 0.54 um.
+       The plan derives neither. In run 40 the path from axi_wready to the
+       write buffer's out pointer in the gap, 53 um of wire, has +9.9 ps at
+       SS (+33.6 ps on the compact outline), the smallest port margin. The
+       0.54 um strip over RW2 is the condition that overflowed over RW0 in
+       run 39, and it has held in one layout, run 40.
+     - medium
+     - The AXI4 group's span on the 4K outline runs from LB0 and LB1 to
+       RW2's west edge, and the group rule centres it there, 20.35 um west
+       in the base order. The write data pins stand over the write buffer,
+       axi_wready at 71.0 um over the out pointer, and no pin over a stacked
+       column (41 over RW0).
+     - run 41: axi_wready path +22.7 ps in the flow, sign-off worst setup
+       +28.8 ps on it, no overflow and no router fault, pin order check
+   * - R83
+     - The die is 204.228 x 136.890 um, 1.492:1. The plan's 1.4998:1 is the
+       core's. A 1.5:1 die of at most 28,000 um2 allows 498 rows (134.46 um),
+       0.08 um short of the 134.54 um column of RW2 over CB0.
+     - low
+     - The channel rule holds every macro pair to 8 um, so the channel
+       stays. With no pin over the stacked columns after R82, their strip
+       is one row, and 498 rows and 3,755 sites give a die of 204.93 x
+       136.62 um, 27,997.5 um2 at 1.500:1, 64.8% at the start.
+     - run 41, ``make check-floorplan`` with the new die
+   * - R84
+     - The floorplan check divides the SAD region's cell area by 40 x
+       134.73 um, which now holds CB1 (702 um2) and the blocked 15.3 um
+       channel between the current blocks (642 um2). Run 40's 29.8% is 39.7%
+       of the 4,045 um2 that can take cells. The plan gives no figure for
+       the block's congestion peak.
+     - low
+     - The check leaves macros and soft-blocked channels inside the region
+       out of its area and prints that area. The plan quotes 39.4% of
+       4,034 um2 (run 41). Base and compact read as before.
+     - run 41, ``make check-floorplan`` on run 37's base and compact DEFs,
+       bad cases (no bad case trips the SAD rule yet)
+   * - R85
+     - Several figures of the part are expected where run 40 has measured
+       them. Insertion is expected under the compact's 322 ps because the
+       core is 11 um narrower, although the root moved from 38% to 33% of
+       the width, and run 40 measured 306.1 ps with 35.7 ps of skew at SS.
+       Spares and scan have no figures, where run 40 has 51 groups (1,071
+       cells), the farthest flop 35.1 um from a group against the stage's
+       36 um, and chains of 407, 614 and 6 x 2,162 flops. The compact's 2.7 mV is its worst drop at
+       sign-off, not the bulk, and its free area is 18,380 um2. A 16-beat
+       LB2 burst holds the write buffer's input for at least 48 cycles, not
+       up to 48.
+     - low
+     - The plan quotes runs 40 and 41 for the trees, spares and chains,
+       states the burst as at least 48 cycles, and keeps the static drop as
+       an estimate from the compact's worst 2.7 mV and 18,380 um2.
+     - runs 40 and 41, sign-off clocks; ir on the 4K layout (open)
+   * - R86
+     - The flow now derives the fwd_clk spine stages on every layout, so the
+       base's four stages become an outcome of each run (2.8 ps inside a
+       15 ps band today), while the released outlines must rebuild
+       unchanged. The compact outline fixes its four.
+     - low
+     - Open. The base should fix its four stages as the compact does, and
+       the 4K its three once they are settled, with the derivation kept as
+       a report.
+     - a base rebuild with four stages and an unchanged layout (open)
