@@ -1,14 +1,20 @@
 SIM_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..)))
-SIM_BUILD ?= $(SIM_ROOT)/build/bench
 SIM_THREADS ?= 4
 PYTHON ?= python3
 
-# FILE LISTS FROM DESIGN.JSON
-design_list = $(shell cd $(SIM_ROOT) && $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# FILE LISTS FROM THE DESIGN DESCRIPTION
+# The base configuration's design.json builds into build/bench, and
+# design_4k.json builds the same bench with its defines into build/bench_4k.
+DESIGN_JSON ?= design.json
+DESIGN_VARIANT = $(patsubst design%,%,$(basename $(notdir $(DESIGN_JSON))))
+SIM_BUILD ?= $(SIM_ROOT)/build/bench$(DESIGN_VARIANT)
+
+design_list = $(shell cd $(SIM_ROOT) && $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 DESIGN_FILES ?= $(call design_list,d["files"])
 BENCH_FILES ?= $(call design_list,d["bench"]["files"])
 BENCH_TOP ?= $(call design_list,[d["bench"]["top"]])
 BENCH_RUNS ?= $(call design_list,[a.split()[0].split("=")[1] for a in d["bench"]["plusargs"]])
+BENCH_DEFINES ?= $(call design_list,sorted(set(d.get("defines") or []) | set(d["bench"].get("defines") or [])))
 MODEL_FILES ?= $(wildcard $(SIM_ROOT)/models/*.v)
 CELL_FILES ?= $(SIM_ROOT)/tb/icg_cell.sv
 CORE_PERIOD ?= 0.833
@@ -19,7 +25,7 @@ SIM_SOURCES = $(CELL_FILES) $(MODEL_FILES) $(addprefix $(SIM_ROOT)/,$(DESIGN_FIL
 # VERILATOR BUILD
 VERILATOR ?= verilator
 VERILATOR_FLAGS = --binary --timing -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
-  --top-module $(BENCH_TOP) --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  --top-module $(BENCH_TOP) --timescale 1ns/1ps --x-initial unique --x-assign unique $(addprefix -D,$(BENCH_DEFINES)) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -I$(SIM_ROOT)/rtl -I$(SIM_ROOT)/tb --MAKEFLAGS "OPT_FAST=$(SIM_OPT) OPT_GLOBAL=$(SIM_OPT) OPT_SLOW=-O0"
 
@@ -28,7 +34,7 @@ SIM_OPT ?= -O1
 
 BENCH_BINARY = $(SIM_BUILD)/verilator/obj/bench
 
-$(BENCH_BINARY): $(SIM_SOURCES)
+$(BENCH_BINARY): $(SIM_SOURCES) $(wildcard $(SIM_ROOT)/tb/*.svh) $(SIM_ROOT)/$(DESIGN_JSON)
 	mkdir -p $(SIM_BUILD)/verilator
 	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(SIM_BUILD)/verilator/obj -o bench $(SIM_SOURCES) \
 	  > $(SIM_BUILD)/verilator/build.log 2>&1 || { tail -30 $(SIM_BUILD)/verilator/build.log; exit 1; }
@@ -47,7 +53,7 @@ bench-run: $(BENCH_BINARY)
 	    "$$(grep '^FIGURE' $(SIM_BUILD)/runs/$(TEST).log | tr '\n' ' ')"; \
 	  [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
 
-# Every run of design.json, side by side
+# Every run of the design description, side by side
 bench-all: $(BENCH_BINARY)
 	$(MAKE) -s -f $(SIM_ROOT)/tools/sim.mk -k -j $(SIM_THREADS) $(addprefix bench-run-,$(BENCH_RUNS))
 
@@ -61,7 +67,7 @@ bench-four-state:
 	mkdir -p $(SIM_BUILD)/poppy
 	printf '%s\n' $(SIM_SOURCES) > $(SIM_BUILD)/poppy/files.f
 	cd $(SIM_ROOT) && for test in $(FOUR_STATE_TESTS); do \
-	  $(POPPY) sim -f $(SIM_BUILD)/poppy/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(SEED) \
+	  $(POPPY) sim -f $(SIM_BUILD)/poppy/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(SEED) $(addprefix -D,$(BENCH_DEFINES)) \
 	    --threads 1 --build-threads $(SIM_THREADS) -I$(SIM_ROOT)/rtl -I$(SIM_ROOT)/tb +test=$$test +period_ns=$(CORE_PERIOD) \
 	    > $(SIM_BUILD)/poppy/$$test.log 2>&1; status=$$?; \
 	  verdict=$$(grep -x 'BENCH PASS\|BENCH FAIL' $(SIM_BUILD)/poppy/$$test.log | tail -n 1); \
