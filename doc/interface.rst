@@ -232,7 +232,10 @@ BASEn holds address bits [39:12] of buffer n.
      - prediction table, 16 bytes an entry; entry b at b * 16
 
 Pixel x of a row is at byte x, so a beat holds 16 pixels, pixel x at bits
-[8x+7:8x] of the beat's x mod 16.
+[8x+7:8x] of the beat's x mod 16. Rows are written in whole beats. Where
+WIDTH is an odd multiple of 32, a quarter-resolution row ends in a beat whose
+upper 8 bytes are written as zeros. The rest of each row pitch is never
+written.
 
 Half resolution: ``h[y][x] = (f[2y][2x] + f[2y][2x+1] + f[2y+1][2x] + f[2y+1][2x+1] + 2) >> 2``.
 Quarter resolution is the same reduction of the half-resolution plane. The
@@ -317,7 +320,7 @@ and 0x054 is unmapped there, so it reads 0.
      - FRAME_SIZE
      - RW
      - 0
-     - [12:0] WIDTH (multiple of 32, 64 to 7680; 3840 in the 4K configuration), [28:16] HEIGHT (even, 32 to 4320)
+     - [12:0] WIDTH (multiple of 32, 64 to 7680, see below for larger values; in the 4K configuration 64 to 3840, a larger value stored as 3840), [28:16] HEIGHT (even, 32 to 4320)
    * - 0x014
      - FOCAL
      - RW
@@ -378,6 +381,18 @@ FRAME_SIZE, FOCAL, QOS or BASEn is seen by the core within 20 core cycles plus
 4 hclk cycles, and a frame uses the copy that stood at its FRAME_START.
 Software changes FRAME_SIZE and BASEn only while ENABLE is clear or between
 frames.
+
+The base configuration stores a WIDTH above 7,680 as written, up to 8,191,
+and does not check it. A WIDTH that is a multiple of 32 from 7,712 to
+8,128 is processed as a legal one: planes, table and records follow this
+document, and a half-resolution row of up to 4,064 bytes still fits its pitch.
+A WIDTH from 8,160 to 8,191 is unsafe in this release. The pyramid writes
+half rows 0 and 1 of the frame, and then stops with the write port held. The
+frame is aborted with LINK_OVERFLOW and WBUF_OVERFLOW when the FIFO overflows,
+and its blocks are recorded as those of any aborted frame. From then on every
+frame header waits until the FIFO overflows, which sets LINK_OVERFLOW, and
+the frame is not taken. No further write is issued until a reset of the core
+domain clears the port. Software must keep WIDTH at or below 7,680.
 
 Link error count
 ~~~~~~~~~~~~~~~~
@@ -761,49 +776,49 @@ Where requests meet
 The 4K configuration
 --------------------
 
-The block is built in one of two configurations, which differ only in the
-size of their line buffers. The base configuration (and its compact outline)
-takes rows of up to 7,680 pixels. The 4K configuration takes rows of up to
-3,840 pixels (4K120 at half resolution, 979,200 blocks a second) and holds
-its line buffers in 256x64 memories, half the size of the base's. Every port,
-clock, reset, register, field, record and arithmetic rule of this document
-is the same in both, except for what this section states.
+The block is built in one of two configurations. The base configuration
+(and its compact outline) takes rows of up to 7,680 pixels. The 4K
+configuration takes rows of up to 3,840 pixels (4K120 at half resolution,
+979,200 blocks a second), and software sees two differences: the row class
+in ID and the limit on WIDTH. Inside, its line buffers are 256x64 memories,
+half the size of the base's. Every port, clock, reset, register, field,
+record and arithmetic rule of this document is the same in both, except for
+what this section states.
 
 Telling them apart
 ~~~~~~~~~~~~~~~~~~
 
 ID [7:4] reads the row class: 0 in the base configuration, 1 in the 4K
-configuration. The ID register of the 4K configuration therefore resets to
-0xBA7E0211 with one SAD column, and the base's to 0xBA7E0201. Software reads
-the row class before it writes FRAME_SIZE.
+configuration. With one SAD column, ID reads 0xBA7E0201 on the base and
+0xBA7E0211 on the 4K configuration. The number of SAD columns is ID [3:0].
+Every base build of revision 2 reads 0 in [7:4], so software written for it
+that takes [7:0] as the column count still works on the base, but must take
+[3:0] on the 4K configuration. Software reads the row class before it
+writes FRAME_SIZE.
 
 Row width
 ~~~~~~~~~
 
-In the 4K configuration WIDTH is a multiple of 32 from 64 to 3,840. WIDTH
-is a write-any, read-legal field there: a FRAME_SIZE write whose WIDTH
-exceeds 3,840 stores 3,840 in WIDTH, and HEIGHT as written. A read of
-FRAME_SIZE returns the stored value, so software sees the change, and the
+In the 4K configuration WIDTH is a multiple of 32 from 64 to 3,840. A
+FRAME_SIZE write whose WIDTH exceeds 3,840 stores 3,840 in WIDTH, and HEIGHT
+as written; every other WIDTH is stored as written, as in the base. A read
+of FRAME_SIZE returns the stored value, so software sees the change, and the
 core's copy, which every frame uses, never holds a WIDTH above 3,840. A frame
-can therefore never start with a larger WIDTH. Where the sensor still sends
-rows longer than 3,840 pixels, the link rule above (a pixel pair beyond
-WIDTH/2 pairs) sets LINK_ERROR, counts in LINK_ERRORS and ends the frame as
-aborted at the first pair beyond WIDTH/2 of its first row, which no line
-buffer takes; no write of that frame leaves the rows of its memory planes. A
-WIDTH of at most 3,840 is stored as written, as in the base.
+can therefore never start with a larger WIDTH.
+
+Where the sensor still sends rows longer than 3,840 pixels, the link rule
+above (a pixel pair beyond WIDTH/2 pairs) sets LINK_ERROR, counts in
+LINK_ERRORS and ends the frame as aborted at the first pair beyond WIDTH/2
+of its row 0, which no line buffer takes. Row 0 makes no beat, so the frame
+writes nothing to its planes. It has the record of row 0, and it stays the
+reference of the next frame with no complete block row.
 
 Memory layout
 ~~~~~~~~~~~~~
 
 The planes keep the base's layout and row pitches: a half-resolution row at
 y * 4096 and a quarter-resolution row at y * 2048 from its plane's offset,
-of which a 4K row uses WIDTH/2 and WIDTH/4 bytes. Keeping the pitches lets
-one driver and one buffer allocation serve both configurations; the 4K
-configuration leaves the upper half of each row pitch unwritten.
-
-Throughput
-~~~~~~~~~~
-
-The 4K configuration keeps the base's cycle counts: a block takes at most
-1,000 core cycles and a row prediction at most 18, as in the base.
+written as in the base. A 4K row of 3,840 pixels therefore leaves bytes
+1,920 to 4,095 of each half-resolution pitch unwritten. Keeping the pitches
+lets one driver and one buffer allocation serve both configurations.
 

@@ -360,7 +360,7 @@ module bayonne_me_tb;
   config_t config_now;
 
   task automatic configure(int width, int height, logic [15:0] focal, logic [27:0] base0);
-    config_now.width = width;
+    config_now.width = stored_width(13'(width));
     config_now.height = height;
     config_now.focal = focal;
     config_now.base[0] = base0;
@@ -377,6 +377,10 @@ module bayonne_me_tb;
     wait_core(40);
     qos_expected = 32'hC3;
   endtask
+
+  function automatic logic [31:0] frame_size_read(logic [31:0] written);
+    return {3'b000, written[28:16], 3'b000, 13'(stored_width(written[12:0]))};
+  endfunction
 
   task automatic wait_core(int cycles);
     repeat (cycles) begin
@@ -531,6 +535,7 @@ module bayonne_me_tb;
   typedef struct {
     int number;
     int width;
+    int link_width;                     // pixels a row that the sensor sends, if more than width
     int height;
     logic [15:0] timestamp;
     logic [15:0] row_time;
@@ -598,6 +603,7 @@ module bayonne_me_tb;
   function automatic frame_plan_t new_plan(int width = -1, int height = -1);
     frame_plan_t plan;
     plan.width = (width < 0) ? config_now.width : width;
+    plan.link_width = plan.width;
     plan.height = (height < 0) ? config_now.height : height;
     plan.timestamp = next_timestamp;
     plan.row_time = 16'(((ROWS_TICKS << 8) / plan.height > 65535) ? 65535 : (ROWS_TICKS << 8) / plan.height);
@@ -680,8 +686,8 @@ module bayonne_me_tb;
         plan.rows_marked = row + 1;
       end
 
-      pairs = plan.width / 2;
-      if (at_error && plan.error == ERROR_ROW_LONG) begin
+      pairs = (plan.link_width > plan.width) ? plan.link_width / 2 : plan.width / 2;
+      if (at_error && plan.error == ERROR_ROW_LONG && plan.link_width <= plan.width) begin
         pairs++;
       end
       if (at_error && plan.error == ERROR_ROW_SHORT) begin
@@ -1086,7 +1092,7 @@ module bayonne_me_tb;
       compare_bytes(half_address(frame.base, 0, y), frame.half_width, "half plane", mismatches);
     end
     for (int y = 0; y < rows / 2 && y < frame.quarter_height; y++) begin
-      compare_bytes(quarter_address(frame.base, 0, y), frame.quarter_width, "quarter plane", mismatches);
+      compare_bytes(quarter_address(frame.base, 0, y), (frame.quarter_width + 15) / 16 * 16, "quarter plane", mismatches);
     end
     for (int entry = 0; entry < block_rows; entry++) begin
       compare_bytes(table_address(frame.base, entry), ENTRY_BYTES, "table entry", mismatches);
@@ -1349,7 +1355,7 @@ module bayonne_me_tb;
     logic [31:0] id;
 
     reg_read(REG_ID, id);
-    $display("FIGURE sad_columns %0d", id[7:0]);
+    $display("FIGURE sad_columns %0d", id[3:0]);
     read_latency_ns = 250.0;
     configure(512, 64, 16'd735, 28'h0A00000);
     start_motion(1200, -400, 300, 300, next_timestamp - 16'd512);
@@ -1822,12 +1828,12 @@ module bayonne_me_tb;
     drain_checks();
   endtask
 
-  // 7,680-pixel rows, a frame height with half a block row left over, and
-  // frames of more than 256 rows.
+  // Rows at the configuration's widest, a frame height with half a block row
+  // left over, frames of more than 256 rows, and rows wider than the limit.
   task automatic test_wide_rows();
     frame_plan_t plan;
 
-    configure(7680, 32, 16'd700, 28'h1100000);
+    configure(WIDTH_LIMIT, 32, 16'd700, 28'h1100000);
     start_motion(400, 150, 50, 100, next_timestamp - 16'd512);
     for (int frame = 0; frame < 2; frame++) begin
       plan = new_plan();
@@ -1851,7 +1857,147 @@ module bayonne_me_tb;
       frame_with_samples(plan);
     end
     drain_checks();
+
+    // An odd multiple of 32, whose quarter rows end in half a beat
+    configure(224, 64, 16'd700, 28'h11A0000);
+    for (int frame = 0; frame < 2; frame++) begin
+      plan = new_plan();
+      frame_with_samples(plan);
+    end
+    drain_checks();
+`ifdef BAYONNE_4K
+    rows_beyond_limit();
+`else
+    widths_beyond_limit();
+`endif
   endtask
+
+  // Bytes written in a frame buffer must be exactly the first rows of its half
+  // plane, as the model has them.
+  function automatic void check_buffer_writes(logic [27:0] base, int half_rows, int row_bytes, string what);
+    longint first = longint'(base) << 12;
+    int in_rows = 0;
+    int past_rows = 0;
+    int differ = 0;
+    foreach (written_bytes[address]) begin
+      longint offset = address - first;
+      if (offset < 0 || offset >= 64'h190_0000) begin
+        continue;
+      end
+      if (offset < longint'(half_rows) * HALF_PITCH && offset % HALF_PITCH < row_bytes) begin
+        in_rows++;
+        if (!model.memory.exists(40'(address)) || memory_byte(address) != model.memory[40'(address)]) begin
+          differ++;
+        end
+      end else begin
+        past_rows++;
+        if (past_rows <= 4) begin
+          bench_error($sformatf("%s: write to 0x%010h, past the rows it may write", what, address));
+        end
+      end
+    end
+    $display("NOTE %s: %0d bytes written in its buffer, %0d beyond", what, in_rows, past_rows);
+    if (in_rows != half_rows * row_bytes || differ > 0 || past_rows > 0) begin
+      bench_error($sformatf("%s: %0d of %0d bytes written, %0d differ from the model, %0d beyond", what, in_rows,
+                            half_rows * row_bytes, differ, past_rows));
+    end
+  endfunction
+
+`ifdef BAYONNE_4K
+  // FRAME_SIZE holds 3,840 after a larger WIDTH is written, and a sensor that
+  // sends rows of 7,680 pixels gets a link error at the first pair beyond it.
+  task automatic rows_beyond_limit();
+    frame_plan_t plan;
+    logic [31:0] count;
+
+    clear_status();
+    reg_read(REG_LINK_ERRORS, count);
+    configure(7680, 32, 16'd700, 28'h11C0000);
+    reg_expect(REG_FRAME_SIZE, {3'b000, 13'd32, 3'b000, 13'(WIDTH_LIMIT)});
+    plan = new_plan();
+    plan.link_width = 7680;
+    plan.error = ERROR_ROW_LONG;
+    plan.error_row = 0;
+    plan.row_idle = 2;
+    frame_with_samples(plan);
+    wait_frame_sent(plan.number, 400);
+    while (plans_checked < plans.size()) begin
+      @(posedge clk_core);
+    end
+    expect_status(7'h04, 7'h0F, "rows of 7,680 pixels");
+    reg_expect(REG_LINK_ERRORS, count + 1);
+    check_buffer_writes(plans[plan.number].modelled.base, 0, 0, "frame of 7,680-pixel rows");
+    clear_status();
+
+    // The next frame takes the aborted one as its reference
+    plan = new_plan();
+    plan.row_idle = 2;
+    frame_with_samples(plan);
+    drain_checks();
+    expect_status(7'h01, 7'h0F, "frame after the long rows");
+  endtask
+`else
+  // Above 7,680 the base takes FRAME_SIZE as written. A WIDTH up to 8,128 is
+  // processed as any other. From 8,160 the writer stops after half rows 0 and
+  // 1 and holds the write port, so the frame overflows and no frame is taken
+  // until a core reset.
+  task automatic widths_beyond_limit();
+    frame_plan_t plan;
+    int held;
+
+    configure(8128, 32, 16'd700, 28'h11C0000);
+    reg_expect(REG_FRAME_SIZE, {3'b000, 13'd32, 3'b000, 13'd8128});
+    for (int frame = 0; frame < 2; frame++) begin
+      plan = new_plan();
+      plan.row_idle = 2;
+      frame_with_samples(plan);
+    end
+    drain_checks();
+
+    // WIDTH 8,160
+    clear_status();
+    configure(8160, 32, 16'd700, 28'h1200000);
+    reg_expect(REG_FRAME_SIZE, {3'b000, 13'd32, 3'b000, 13'd8160});
+    plan = new_plan();
+    plan.row_idle = 2;
+    plan.rows_prefix = 1'b1;
+    plan.latency_free = 1'b1;
+    plan.status_pending = 1'b1;
+    frame_with_samples(plan);
+    held = plan.number;
+    wait_frame_sent(held, 400);
+    aborted_by(held, EV_WBUF_OVERFLOW, "frame of WIDTH 8,160");
+    expect_status(7'h0A, 7'h1F, "frame of WIDTH 8,160");
+    wait_checked();
+    wait_quiet(QUIET_CYCLES);
+    compare_blocks(1'b0);
+    check_buffer_writes(plans[held].modelled.base, 2, 4080, "frame of WIDTH 8,160");
+    clear_status();
+
+    // A legal frame waits behind the held port until the FIFO overflows
+    configure(256, 32, 16'd700, 28'h1240000);
+    plan = new_plan();
+    plan.outcome = NOT_TAKEN;
+    plan.core_reset_after = 1'b1;
+    start_frame(plan);
+    wait_frame_sent(plan.number, 400);
+    expect_status(7'h02, 7'h1F, "frame after the held write port");
+    wait_checked();
+
+    // A core reset releases the port
+    core_rst_n = 1'b0;
+    wait_core(20);
+    core_rst_n = 1'b1;
+    wait_core(300);
+    clear_status();
+    for (int frame = 0; frame < 2; frame++) begin
+      plan = new_plan();
+      frame_with_samples(plan);
+    end
+    drain_checks();
+    expect_status(7'h01, 7'h1F, "frames after the core reset");
+  endtask
+`endif
 
   // Ring wrap, late, missing and just-arrived samples, and the gap rule.
   task automatic test_samples();
@@ -2141,12 +2287,14 @@ module bayonne_me_tb;
                                       REG_BASE0, REG_BASE1, REG_BASE2, REG_CTRL};
     logic [31:0] rw_masks [9] = '{32'h1, 32'h7F, 32'h1FFF_1FFF, 32'hFFFF, 32'hFF,
                                   32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'h1};
+    logic [12:0] widths [8] = '{13'd64, 13'd3840, 13'd3872, 13'd7680, 13'd7712, 13'd8128, 13'd8160, 13'd8191};
 
     // RESET VALUES
     reg_read(REG_ID, data);
-    if (data[31:8] != 24'hBA7E02 || data[7:0] < 1 || data[7:0] > 3) begin
+    if (data[31:8] != 24'hBA7E02 || data[7:4] != ID_ROW_CLASS || data[3:0] < 1 || data[3:0] > 3) begin
       bench_error($sformatf("ID reads 0x%08h", data));
     end
+    $display("NOTE ID 0x%08h, row class %0d", data, data[7:4]);
     reg_expect(REG_CTRL, 32'h0);
     reg_expect(REG_STATUS, 32'h0, 32'hFFFE_FFFF);
     reg_expect(REG_IRQ_MASK, 32'h0);
@@ -2168,10 +2316,18 @@ module bayonne_me_tb;
     // READ-WRITE FIELDS
     for (int index = 0; index < 8; index++) begin
       reg_write(rw_registers[index], 32'hFFFF_FFFF);
-      reg_expect(rw_registers[index], rw_masks[index]);
+      reg_expect(rw_registers[index], (rw_registers[index] == REG_FRAME_SIZE) ? frame_size_read(32'hFFFF_FFFF) : rw_masks[index]);
       reg_write(rw_registers[index], 32'h0);
       reg_expect(rw_registers[index], 32'h0);
     end
+
+    // WIDTH AROUND THE LIMIT
+    foreach (widths[index]) begin
+      logic [31:0] written = {3'b000, 13'(34 + 2 * index), 3'b000, widths[index]};
+      reg_write(REG_FRAME_SIZE, written);
+      reg_expect(REG_FRAME_SIZE, frame_size_read(written));
+    end
+    reg_write(REG_FRAME_SIZE, 32'h0);
 
     // READ-ONLY AND UNMAPPED
     reg_write(REG_ID, 32'h0);
@@ -2179,7 +2335,7 @@ module bayonne_me_tb;
     reg_write(REG_RING_STATUS, 32'hFFFF_FFFF);
     reg_write(LINK_ERRORS_ADDRESS, 32'hFFFF_FFFF);
     reg_write(12'h030, 32'hFFFF_FFFF);
-    reg_expect(REG_ID, 32'hBA7E_0200, 32'hFFFF_FF00);
+    reg_expect(REG_ID, {24'hBA7E02, ID_ROW_CLASS, 4'h0}, 32'hFFFF_FFF0);
     reg_expect(REG_FRAME_COUNT, 32'h0);
     reg_expect(REG_RING_STATUS, 32'h0);
     reg_expect(LINK_ERRORS_ADDRESS, 32'h0);

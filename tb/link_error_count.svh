@@ -276,8 +276,8 @@
 
     // IDENTITY AND RESET VALUE
     reg_read(REG_ID, data);
-    if (data[31:16] != 16'hBA7E || data[15:8] != 8'd2 || data[7:0] < 1 || data[7:0] > 3) begin
-      bench_error($sformatf("ID reads 0x%08h, expected 0xBA7E02nn", data));
+    if (data[31:16] != 16'hBA7E || data[15:8] != 8'd2 || data[7:4] != ID_ROW_CLASS || data[3:0] < 1 || data[3:0] > 3) begin
+      bench_error($sformatf("ID reads 0x%08h, expected 0xBA7E02%1h1 to 0xBA7E02%1h3", data, ID_ROW_CLASS, ID_ROW_CLASS));
     end
     link_errors_expected = errors_before;
     expect_link_errors("at the start");

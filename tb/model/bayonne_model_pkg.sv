@@ -15,6 +15,25 @@ package bayonne_model_pkg;
   localparam int QUARTER_PITCH = 2048;
   localparam int ENTRY_BYTES = 16;
 
+  // CONFIGURATION
+  // The 4K configuration stores a larger WIDTH as its limit.
+`ifdef BAYONNE_4K
+  localparam int WIDTH_LIMIT = 3840;            // full-resolution pixels a row
+  localparam bit [3:0] ID_ROW_CLASS = 4'd1;
+`else
+  localparam int WIDTH_LIMIT = 7680;
+  localparam bit [3:0] ID_ROW_CLASS = 4'd0;
+`endif
+
+  // WIDTH as FRAME_SIZE holds it after a write
+  function automatic int stored_width(bit [12:0] written);
+`ifdef BAYONNE_4K
+    if (int'(written) > WIDTH_LIMIT)
+      return WIDTH_LIMIT;
+`endif
+    return int'(written);
+  endfunction
+
   // TIMES
   // Times are ticks with 8 fractional bits, modulo 2^24.
   localparam longint TIME_MODULUS = 64'd1 << 24;
@@ -700,9 +719,13 @@ package bayonne_model_pkg;
       memory[half_address(frame.base, x, y)] = frame.half_pixel(x, y);
   endfunction
 
+  // Rows go out in whole beats, so a quarter row that ends in half a beat
+  // gets zeros in its upper half.
   function void bayonne_model::write_quarter_row(model_frame frame, int y);
     for (int x = 0; x < frame.quarter_width; x++)
       memory[quarter_address(frame.base, x, y)] = frame.quarter_pixel(x, y);
+    for (int x = frame.quarter_width; x % 16 != 0; x++)
+      memory[quarter_address(frame.base, x, y)] = 8'h00;
   endfunction
 
   function void bayonne_model::write_entry(bit [27:0] base, int entry, bit [127:0] word);
