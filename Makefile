@@ -77,7 +77,7 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: ci-compact ci-4k spares gate-banks gate-banks-test power-breakdown power-breakdown-test ir-report ir-report-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: ci-compact ci-4k ci-signoff-4k spares gate-banks gate-banks-test power-breakdown power-breakdown-test ir-report ir-report-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -452,15 +452,21 @@ ci-4k:
 # CI
 # The sign-off checks that need only the sources, and beside them the flow
 # through placement with its own checks. The mutants take most of the time,
-# and the flow needs few cores. Misses listed in signoff/pending leave the
-# verdict open, not failed.
-CI_JOBS := 10
+# and the flow needs few cores. The 4K configuration's RTL runs its own bench
+# and coverage; its mutants run in the whole sign-off, which CI leaves out
+# to stay near 20 minutes. Misses listed in signoff/pending leave the verdict
+# open, not failed.
+CI_JOBS := 8
+CI_4K_JOBS := 4
 
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-signoff ci-flow ci-compact ci-4k
+	$(MAKE) -j 5 --output-sync=target ci-signoff ci-signoff-4k ci-flow ci-compact ci-4k
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff-ci
+
+ci-signoff-4k:
+	signoff run signoff/$(TOP)_4k.toml --only design,bench,coverage -j $(CI_4K_JOBS) --out build/$(TOP)_4k/signoff-ci
 
 # The whole sign-off on the final layout, in its own folder, one outline
 # after the other. SIGNOFF_ARGS takes --record or --release.
