@@ -16,6 +16,23 @@ bayonne_me,setup_slack_ns,0.017692
 bayonne_me,synth_cells,50632
 bayonne_me,timed_endpoints,61790
 bayonne_me,wire_length_um,442201
+bayonne_me_4k,bench_block_cycles,526
+bayonne_me_4k,bench_prediction_latency,16
+bayonne_me_4k,bench_sad_columns,1
+bayonne_me_4k,cell_area_um2,10309.2
+bayonne_me_4k,core_area_um2,27264.5
+bayonne_me_4k,die_area_um2,27997.5
+bayonne_me_4k,excepted_endpoints,14851
+bayonne_me_4k,exceptions,16
+bayonne_me_4k,hold_slack_ns,0.008299
+bayonne_me_4k,logic_power_mw,12.0054
+bayonne_me_4k,max_delays_ns,4.583
+bayonne_me_4k,period_ns,0.833
+bayonne_me_4k,power_mw,31.5097
+bayonne_me_4k,setup_slack_ns,0.028803
+bayonne_me_4k,synth_cells,49743
+bayonne_me_4k,timed_endpoints,61414
+bayonne_me_4k,wire_length_um,386727
 bayonne_me_compact,bench_block_cycles,526
 bayonne_me_compact,bench_prediction_latency,16
 bayonne_me_compact,bench_sad_columns,1
