@@ -24,8 +24,7 @@ plan of release 2.3 and its RTL change against the requirements alone, before
 their first layout, with random old-against-new runs of two changed units.
 R72 to R86 come from a reading of the 4K derivative's RTL change and plan of
 release 3.0, with its cases run on the released bench, on a short testbench of
-the pyramid alone and on the layout of run 40, and their fixes are open where
-the table says so. Each failing case became a test or a run, named in the last
+the pyramid alone and on the layout of run 40. Each failing case became a test or a run, named in the last
 column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
@@ -675,10 +674,13 @@ runs/ yet.
        On the 4K RTL the workload prints ``FIGURE sad_columns 17`` and
        registers fails on the ID check.
      - medium
-     - Open. The 4K build needs a version of its own in ID [15:8] (the base
-       keeps 2), or the ID row must state that [7:4] reads 0 in every earlier
-       build, so that software takes the SAD columns from [3:0].
-     - registers and workload (open), with the exact ID of each build
+     - The ID row and the 4K section now give [7:4] as the row class and
+       [3:0] as the SAD columns, and state that every base build of
+       revision 2 reads 0 in [7:4], so software of revision 2 keeps working
+       on the base and must take [3:0] on the 4K build. The version stays 2
+       because the register map and its behaviour are revision 2's. The
+       bench takes the columns from [3:0].
+     - registers and workload on both builds, with the exact ID of each
        (0xBA7E0201 and 0xBA7E0211 at N = 1)
    * - R73
      - design_4k.json lists all twelve runs, but two of them fail on the 4K
@@ -702,9 +704,9 @@ runs/ yet.
        section also opens by saying that the two configurations differ only
        in their line buffers, and then gives the ID and WIDTH differences.
      - medium
-     - Open. The throughput subsection should go, or state the block figure
-       once with its conditions for both builds. The section should open
-       with what software sees, the row class and the WIDTH limit.
+     - The throughput subsection is gone, and the section opens with the
+       two differences that software sees. The plan's "Line buffers" part
+       gives the port rates that keep the base's cycles.
      - workload (526 cycles a block on the 4K build at N = 1), none for the
        text
    * - R75
@@ -716,10 +718,11 @@ runs/ yet.
        half plane but not the quarter plane. The statement since added stands under "Row width" of
        the 4K section, and the FRAME_SIZE row does not point to it.
      - medium
-     - Open. The statement belongs to the base's FRAME_SIZE description or
-       to "Frames and buffers", with the rule that software keeps WIDTH at
-       or below 7,680.
-     - wide_rows (open) on the base build at 8,128 and 8,160
+     - The statement now follows the register notes, the FRAME_SIZE row
+       points to it, and it ends with the rule that software keeps WIDTH at
+       or below 7,680. The unsafe range (8,160 to 8,191) is left in the
+       released RTL and listed as open for a later change.
+     - wide_rows on the base build at 8,128 and 8,160
    * - R76
      - In both builds the writer cannot read LB2 while a half beat for LB2
        is pending (lb2_busy includes half_lb2_pending), and that beat waits
@@ -730,13 +733,13 @@ runs/ yet.
        frame aborts although the stall has ended. Only stalls longer than
        the write buffer covers reach this, so the 210 ns statement holds.
      - low
-     - Open. In the 4K build the writer's LB2 grant and low-word read can
-       test read_lb2, the half write and the quarter write instead of
-       half_lb2_pending, which keeps the LB2 data select a register. The
-       base stays as released, and the plan's write buffer text should state
-       the case.
-     - wstall (open), a 4K stall that ends 10 to 40 cycles after the stream
-       stops on the first half beat of a row 4z+1, with no overflow
+     - Not changed in this release. The 4K configuration keeps the base's
+       behaviour, which the specification already gives for a stall that
+       outlasts the line buffers and the write buffer (the FIFO overflows
+       and the frame is aborted). A change would make the two builds differ
+       under long stalls; it is listed as open for both builds.
+     - wstall on both builds for the 210 ns statement; the long-stall case
+       stays open
    * - R77
      - The clamp is called write-any, read-legal, but only a WIDTH above
        3,840 is changed, and 0, 100 or 3,839 are stored as written. The
@@ -746,10 +749,8 @@ runs/ yet.
        the record of row 0 and stays the next frame's reference with no
        complete block row.
      - low
-     - Open. The text should say that a WIDTH above 3,840 is stored as
-       3,840 and any other as written, the table row "64 to 7,680 (3,840 in
-       the 4K configuration, larger values stored as 3,840)", and the
-       long-row frame's outcome as above.
+     - The text, the table row and the long-row frame's outcome now read as
+       proposed.
      - registers (open) on the 4K build, with WIDTH 3,808, 3,839, 3,840,
        3,841, 3,872, 4,096, 7,680 and 8,191 written and read back, which also
        catches mutants of the compare constant
@@ -761,9 +762,9 @@ runs/ yet.
        pitch unwritten" is not exact either. At 3,840 a half row leaves bytes
        1,920 to 4,095 unwritten, and narrower rows leave more.
      - low
-     - Open. For both builds the memory layout should say that a quarter row
-       takes WIDTH/4 bytes rounded up to 16, that the bytes past WIDTH/4 are
-       written as zero, and that the rest of each pitch is not written.
+     - The memory layout now says that rows are written in whole beats,
+       that a quarter row at an odd multiple of 32 ends in a beat whose upper
+       8 bytes are zero, and that the rest of each pitch is never written.
      - wide_rows (open) at WIDTH 3,808, with a check of every byte written
        in the buffer
    * - R79
@@ -775,10 +776,10 @@ runs/ yet.
        as the worst SRAM group at +89.9 ps, against the 80 ps that the SRAM
        rule keeps at SS.
      - low
-     - None needed while the group keeps 80 ps. If it falls below, one
-       address multiplexer per macro as in the base, or LB0 in R180 over
-       LB1 in MY, which puts both corners at the 8 um gap between them.
-     - flow SRAM pin groups at SS and sign-off slack, run 40
+     - None needed while the group keeps 80 ps. Run 41 keeps every group,
+       LB0's address worst at +85.7 ps. If it falls below, one address
+       multiplexer per macro as in the base, or LB0 in R180 over LB1 in MY.
+     - flow SRAM pin groups at SS and sign-off slack, runs 40 and 41
    * - R80
      - Clearing writer_low_pending and writer_low_ready on frame_abort
        changes no data, because LB2 is not written again before the writer
@@ -798,11 +799,11 @@ runs/ yet.
        the ID field) is therefore simulated by no landing, and equivalence
        proves the 4K netlist equal to that RTL, not the RTL right.
      - high
-     - Open. CI needs ``signoff run signoff/bayonne_me_4k.toml --only
-       lock,design,bench`` with mutants and coverage, as for the base, and
-       the plan must give the added CI time (a second bench build, which took
-       about 9 minutes on two threads for this reading).
-     - CI (open)
+     - CI now runs the 4K configuration's design, bench and coverage
+       checks beside the base's (``make ci-signoff-4k``). Its mutants run in
+       every whole sign-off of the 4K level but not in CI, which would
+       double CI's longest job; that choice is listed.
+     - CI, and the 4K sign-off runs
    * - R82
      - The AXI4 pins keep their base places, which puts axi_awready,
        axi_wready and axi_arready (89.1 to 93.5 um) over RW0 and 85
@@ -864,7 +865,10 @@ runs/ yet.
        15 ps band today), while the released outlines must rebuild
        unchanged. The compact outline fixes its four.
      - low
-     - Open. The base should fix its four stages as the compact does, and
-       the 4K its three once they are settled, with the derivation kept as
-       a report.
-     - a base rebuild with four stages and an unchanged layout (open)
+     - Kept as derived. The base derives its released four with 2.8 ps to
+       the mean, and the 4K derives four in run 41 (three in run 40), which
+       is what the derivation is for. A layout change that moved the base's
+       count would show in the sign-off's record and in the DEF comparison
+       that each release run makes against run 37.
+     - base and compact rebuilt byte for byte (runs 40 and 41), the release
+       run

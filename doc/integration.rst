@@ -476,6 +476,90 @@ The hand-off SDC of each mode times the compact layout as its constraints do
 (worst setup at SS 12.846 ps in func, hold 18.312 ps, all 617 port slacks
 equal), and the FF clock-to-output is at most 58% of SS.
 
+4K derivative
+-------------
+
+Release 3.0 adds the 4K configuration, for chips whose sensor gives rows of
+at most 3,840 pixels. It is the base RTL built with ``BAYONNE_4K``
+(design_4k.json), with its three line buffers in fakeram_256x64 macros, in
+an outline of its own: 204.93 by 136.62 um (27,997.5 um2, 1.5:1), routed on
+M1 to M7, with clk_core at 833 ps and every port budget of the base. Its
+views are committed in views/4k/ and built by ``make OUTLINE=4k views``; its
+GDS, netlist and SPEF stay in build/bayonne_me_4k/views. Everything in these
+notes holds for it except the following.
+
+- Software sees two differences (interface specification, "The 4K
+  configuration"). ID reads 0xBA7E0211, with the row class 1 in [7:4], and
+  the SAD columns must be read from ID [3:0]. A FRAME_SIZE write with a
+  WIDTH above 3,840 stores 3,840, so a sensor mode with longer rows ends each
+  frame with LINK_ERROR in row 0. The memory layout, the row pitches and
+  every record are the base's.
+- The outline is new, and so is every pin's place. Each interface keeps its
+  edge and the order of its pins along the edge, with the group spacing of
+  release 1.2. The AXI4 group stands 20.35 um west of its base place, over
+  the write buffer.
+- The timing models and SDCs are written from the 4K layout, so the top must
+  take views/4k, not the base's or the compact's. The port budgets are the
+  same.
+- The line buffers stand in the north-west corner (LB2 alone over the link,
+  LB0 over LB1 beside it), the windows in one row under the north edge, and
+  the current blocks at the south end of the SAD region. The AXI4 pins over
+  x 53.3 to 151.5 um lie above LB0, the gap, RW0, RW1 and the SAD region.
+
+=========  =============================  =====  =====  ====================  ====
+Interface  Ports                          Edge   Layer  Span (um)             Pins
+=========  =============================  =====  =====  ====================  ====
+Link       as the base                    west   M4     y 21.180 to 44.940    23
+AXI4       as the base                    north  M5     x 53.340 to 151.548   409
+Results    as the base                    east   M4     y 19.164 to 31.260    66
+AHB-Lite   as the base                    south  M5     x 86.748 to 124.668   96
+Core       clk_core, core_rst_n           south  M5     x 63.084 to 68.460    2
+Test       as the base                    south  M5     x 2.172 to 20.988     19
+=========  =============================  =====  =====  ====================  ====
+
+- clk_core is at x 68.460 on the south edge. The link and test pins keep
+  the base's coordinates.
+- Every third M7 track from the die's west edge is free, as on the base:
+  1,068 reserved tracks, with the LEF's M7 strips between them.
+
+The clock figures at SS and FF (``make measure``, run 41), with the SRAM
+clock pins counted:
+
+========  ======================  ======================
+Clock     Insertion, skew at SS   Insertion, skew at FF
+========  ======================  ======================
+clk_core  322.9 ps, 40.9 ps       188.1 ps, 29.4 ps
+hclk      166.9 ps, 14.7 ps       92.3 ps, 9.4 ps
+fwd_clk   155.2 ps                88.7 ps
+========  ======================  ======================
+
+fwd_clk reaches the capture flops through four BUFx2 stages ahead of the
+spine, the count that the flow derives on this layout (capture flops 2.1 ps
+after fwd_clk's mean arrival at SS). The lanes' spreads are at worst 0.66
+and 4.53 ps at SS (``views/4k/bayonne_me_lanes.rpt``).
+
+The block's power at TT on the workload, from the sign-off (run 42), with
+the 11 SRAMs at the 1.5 mW assumed for each plus their models:
+
+====================================  ==========  ==========
+Figure (mW)                           4K          Compact
+====================================  ==========  ==========
+power_mw                              31.51       31.11
+logic, power_mw less macro_power_mw   12.01       11.94
+clock group                           5.69        5.57
+sequential group                      4.43        4.41
+combinational group                   1.88        1.95
+====================================  ==========  ==========
+
+The static drop is at most 0.72% (5.04 mV, VSS), at a clock buffer on a
+rail's dead end beside a macro, as on the compact outline. The 4K line
+buffers make twice the base's accesses per pixel, which the assumed 1.5 mW
+a macro does not show, so the SRAMs' share rests on that assumption.
+
+Release 3.0 leaves the base and compact blocks as release 2.3 made them.
+Their netlists, layouts and views are unchanged byte for byte, and a chip
+that takes either keeps release 2.3's views.
+
 Release 2.3
 -----------
 
