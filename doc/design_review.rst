@@ -691,10 +691,13 @@ runs/ yet.
        3,840 pixels (LB0 and LB1 entry 239, LB2 word 239) or of 3,808 (half
        a quarter beat at the end of each quarter row).
      - medium
-     - Open. registers and wide_rows need their 4K expectations before the
-       level is judged, or a row in tb/pending until then.
-     - wide_rows (open) on the 4K build at WIDTH 3,840 and 3,808 with
-       periodic write stalls, and registers with the 4K values
+     - The bench takes the 4K expectations under BAYONNE_4K: wide_rows at
+       3,840 pixels and with 7,680-pixel rows against a clamped WIDTH, and
+       registers with the 4K ID and read-back. wide_rows also runs WIDTH
+       224, an odd multiple of 32, in both builds. The 3,808 case and the
+       periodic write stalls in wide_rows were not added.
+     - bench, coverage, mutants and gatesim of bayonne_me_4k, runs 42
+       and 43
    * - R74
      - The 4K section states that a block takes at most 1,000 core cycles
        "as in the base", but the base specification has no such figure. It
@@ -751,9 +754,10 @@ runs/ yet.
      - low
      - The text, the table row and the long-row frame's outcome now read as
        proposed.
-     - registers (open) on the 4K build, with WIDTH 3,808, 3,839, 3,840,
-       3,841, 3,872, 4,096, 7,680 and 8,191 written and read back, which also
-       catches mutants of the compare constant
+     - registers on both builds, with WIDTH 64, 3,840, 3,872, 7,680, 7,712,
+       8,128, 8,160 and 8,191 written and read back. The values just below
+       and above 3,840 (3,839, 3,841) are not among them, so a mutant of the
+       compare's low bits could survive; none did in the 4K draw
    * - R78
      - A quarter row is said to take WIDTH/4 bytes, but at a WIDTH that is an
        odd multiple of 32 its last beat writes 8 zero bytes beyond that (24
@@ -788,9 +792,10 @@ runs/ yet.
        only when W beats come, which the bench does not check, so they will
        survive.
      - low
-     - Open. frame_abort can come off the two flags, or the survivors are
-       listed with this reason.
-     - mutants on bayonne_me_4k (open)
+     - No change. The 4K draw of runs 42 and 43 holds no mutant of the two
+       flags among its survivors (1, 17 and 102), so the question did not
+       arise; a later draw that finds one gets this reason.
+     - mutants on bayonne_me_4k, run 42
    * - R81
      - CI runs bench, mutants and coverage on the base alone. ci-signoff
        takes the base configuration, and ci-4k runs placement, the
