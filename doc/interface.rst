@@ -597,8 +597,10 @@ reference gives INVALID and NO_PRED on every block, and its table entries are
 not read. The best quarter candidate is chosen on its full SAD; only the
 record field is limited to 4095.
 
-An aborted frame gives block records only for the block rows that it
-completed, and none of them carries LAST.
+An aborted frame still gives a record for every block of the frame, unless
+the core domain is reset first. The blocks of the block rows that it did not
+complete are INVALID, with a zero vector and SADs, and NO_PRED is undefined
+on them. The frame's last block carries LAST as usual.
 
 Records
 -------

@@ -165,8 +165,8 @@ Rows wider than the limit
 -------------------------
 
 The wide_rows run ends with frames whose WIDTH is above the configuration's
-limit. The interface specification gives the outcome for each configuration
-(section "The 4K configuration", "Row width").
+limit. The interface specification gives the outcome for the base in its
+section "Registers" and for the 4K configuration in "The 4K configuration".
 
 Ahead of those frames, wide_rows sends two frames of WIDTH 224, an odd
 multiple of 32. Each quarter-resolution row then ends in half a beat, which
@@ -443,10 +443,25 @@ running beside the runs. In the last full sign-off of release 2.3 the runs
 took 15.7 s together, and wide_rows 3.8 s. Most of the base's increase is the
 frames wider than 7,680 in wide_rows.
 
+These figures are from the bench before the two frames of WIDTH 224 were
+added to wide_rows. With them, the bench check passed again on both
+configurations (``--only design,bench``), with 24.7 s for all runs of the
+base and 26.3 s for those of the 4K configuration, each run beside the
+others. Mutants and coverage were not repeated on that bench.
+
 We applied mutants 102 and 110 by hand to a copy of the release 2.3 RTL
 (``tests/cases/mutant_104.patch`` and ``tests/cases/mutant_111.patch`` are
 the same changes) and ran the twelve runs of the base on each. All twelve
 passed on both.
+
+The gate-level check of the 4K configuration ran every run on the
+synthesized and the final netlist, from three random starts and from all
+ones::
+
+    signoff run signoff/bayonne_me_4k.toml --only gatesim -j 3
+
+All 96 runs passed (24 of 24 items, 50 minutes on 3 threads). The bench was
+the one of the table above, without the frames of WIDTH 224.
 
 Continuous integration
 ----------------------
