@@ -435,6 +435,24 @@ rest on typical-only views, so their slack is an estimate.
      - 0 / 0 tracks
      - 0 (router)
      - 20,157
+   * - 42
+     - release 3.0 4K, run 41's layout, whole sign-off with ``--record``
+     - SIGNOFF PASS (29 checks)
+     - +28.8
+     - 0
+     - +8.3
+     - 0 / 0 tracks
+     - 0
+     - 20,000
+   * - 43
+     - release 3.0, base, compact and 4K from a clean checkout, ``--release``
+     - SIGNOFF PASS on all three (30 checks each)
+     - +17.7 (compact +23.6, 4K +28.8)
+     - 0
+     - +11.6 (compact +7.4, 4K +8.3)
+     - 0
+     - 0
+     - 20,000 (4K)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
