@@ -39,48 +39,50 @@ module ahb_regs
 
   // ADDRESS PHASE
   logic transfer;
-  logic refused;
-  logic accepted;
   logic rst_last;              // h_rst in the previous cycle
 
   assign transfer = hsel & htrans[1] & hready;
-  assign refused = transfer & (h_rst | rst_last);
-  assign accepted = transfer & !h_rst & !rst_last;
 
   // RESET RESPONSE
   // These flops take no reset, so that they answer transfers while h_rst is
-  // high and in the first cycle after it falls.
+  // high and in the first cycle after it falls. error_first is the only flop
+  // that samples h_rst for a transfer, because h_rst rises at once with its
+  // pin. The wait state, the write and the second ERROR cycle follow from it,
+  // so they always agree.
   logic error_first;
+  logic hresp_second;
 
   always_ff @(posedge hclk) begin
     rst_last <= h_rst;
-    error_first <= refused;
-    hresp <= refused | error_first;
+    error_first <= transfer & (h_rst | rst_last);
+    hresp_second <= error_first;
   end
 
+  assign hresp = error_first | hresp_second;
+
   // DATA PHASE
+  logic       addressed;       // a transfer ended its address phase
+  logic       addressed_write;
   logic       read_wait;
   logic       write_phase;
   logic [9:0] word;            // address of the transfer in its data phase
 
   always_ff @(posedge hclk) begin
-    if (h_rst) begin
-      read_wait <= 1'b0;
-      write_phase <= 1'b0;
-    end else begin
-      read_wait <= accepted & !hwrite;
-      write_phase <= accepted & hwrite;
-    end
+    addressed <= transfer;
+    addressed_write <= hwrite;
   end
 
   always_ff @(posedge hclk) begin
-    if (accepted) begin
+    if (transfer) begin
       word <= haddr[11:2];
     end
   end
 
-  // HREADYOUT is the only port not driven straight from a flop. It joins the
-  // read wait state and the reset response, which is outside the h_rst group.
+  assign read_wait = addressed & !addressed_write & !error_first;
+  assign write_phase = addressed & addressed_write & !error_first;
+
+  // HREADYOUT and HRESP are not driven straight from flops. They join the read
+  // wait state and the reset response, which is outside the h_rst group.
   assign hreadyout = !(read_wait | error_first);
 
   // WRITE DECODE
@@ -293,7 +295,10 @@ module ahb_regs
       REG_ID[11:2]: read_value = {ID_CODE, ID_VERSION, 8'(SAD_COLUMNS)};
 `endif
       REG_CTRL[11:2]: read_value[0] = enable;
-      REG_STATUS[11:2]: read_value = {15'd0, core_active, 9'd0, status};
+      REG_STATUS[11:2]: begin
+        read_value[EVENTS-1:0] = status;
+        read_value[16] = core_active;
+      end
       REG_IRQ_MASK[11:2]: read_value[EVENTS-1:0] = irq_mask;
       REG_FRAME_SIZE[11:2]: read_value = {3'd0, height, 3'd0, width};
       REG_FOCAL[11:2]: read_value[15:0] = focal;

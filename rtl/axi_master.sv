@@ -81,12 +81,15 @@ module axi_master
   assign unused_inputs = ^{cfg.enable, cfg.width, cfg.height, cfg.focal, cfg.base0, cfg.base1, cfg.base2, bid[ID_W-1:1]};
 
   // ACCEPTANCE
+  // The core reset request rises at once with its pin, so it steers the port
+  // only through draining and core_rst, flops of this clock, and every
+  // register here sees the same stop.
   logic draining;
   logic stop;
   logic zero_strobes;
 
-  assign stop = core_rst_req | core_rst | draining;
-  assign zero_strobes = core_rst_req | draining;
+  assign stop = core_rst | draining;
+  assign zero_strobes = draining;
 
   // WRITE BUFFER POINTERS
   logic [PTR_W-1:0]  in_ptr;              // next free beat
@@ -150,9 +153,8 @@ module axi_master
 
   // ADDRESS REGISTER GATES
   // The burst, AW and AR registers have clock gates of their own, opened by
-  // their load conditions without the stop term. Synthesis refuses a gate on
-  // stop, because it carries the core reset request from its pin. The exact
-  // condition stays on the registers' multiplexers.
+  // their load conditions without the stop term. The exact condition stays on
+  // the registers' multiplexers.
   logic burst_clk;
   logic aw_clk;
   logic ar_clk;
@@ -473,14 +475,16 @@ module axi_master
   assign rready = port_up;
 
   // DRAIN
+  // A port reset clears the port with no drain, so drain_done stays high under
+  // it. The core then leaves reset in whichever order the two resets end.
   logic idle;
 
   assign idle = !awvalid & !arvalid & !wvalid & (out_ptr == release_ptr) & (writes_open == '0) & (reads_open == '0);
 
   always_ff @(posedge clk) begin
     if (axi_rst) begin
-      draining <= core_rst_req;
-      drain_done <= 1'b0;
+      draining <= 1'b0;
+      drain_done <= 1'b1;
     end else begin
       draining <= core_rst_req | (draining & !idle);
       drain_done <= draining & idle;

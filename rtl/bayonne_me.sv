@@ -169,6 +169,7 @@ module bayonne_me
 
   // CONFIGURATION AND STATUS CROSSINGS
   logic frame_done_pulse;
+  logic ring_rst;
 
   cfg_handshake u_cfg_handshake (
     .hclk          (hclk),
@@ -178,6 +179,7 @@ module bayonne_me
     .cfg_h_update  (cfg_h_update),
     .clk           (clk_core),
     .rst_req       (core_rst_req),
+    .h_rst_core    (ring_rst),
     .cfg           (cfg),
     .reload_done   (reload_done)
   );
@@ -197,7 +199,6 @@ module bayonne_me
   // RING POINTERS AND HCLK RESET STATE IN THE CORE
   logic [7:0] gyro_wptr;
   logic [7:0] ois_wptr;
-  logic       ring_rst;
 
   sync_bits #(.WIDTH(8)) u_gyro_wptr_sync (
     .clk  (clk_core),
@@ -307,7 +308,9 @@ module bayonne_me
   logic [12:0]  pix_row;
   logic [2:0]   buffers_busy;
   logic         link_error;
+  logic         wbuf_overflow;
   logic         buffer_busy_drop;
+  logic         pyr_begin_pending;
 
   stream_ctrl u_stream_ctrl (
     .clk           (clk_core),
@@ -333,7 +336,9 @@ module bayonne_me
     .pix_data      (pix_data),
     .pix_col       (pix_col),
     .pix_row       (pix_row),
+    .pyramid_pending (pyr_begin_pending),
     .link_error    (link_error),
+    .write_overflow (wbuf_overflow),
     .buffer_drop   (buffer_busy_drop)
   );
 
@@ -346,7 +351,9 @@ module bayonne_me
   logic [DATA_W-1:0] pyr_wdata;
   logic              pyr_wdone;
   logic [7:0]        pyr_block_rows;
-  logic              pyr_overflow;
+  logic              pyr_rows_start;
+  logic              pyr_rows_end;
+  logic              pyr_rows_abort;
 
   pyramid u_pyramid (
     .clk          (clk_core),
@@ -370,7 +377,10 @@ module bayonne_me
     .wdata        (pyr_wdata),
     .wdone        (pyr_wdone),
     .block_rows   (pyr_block_rows),
-    .overflow     (pyr_overflow)
+    .rows_start   (pyr_rows_start),
+    .rows_end     (pyr_rows_end),
+    .rows_abort   (pyr_rows_abort),
+    .begin_pending (pyr_begin_pending)
   );
 
   // TRAJECTORY
@@ -388,6 +398,7 @@ module bayonne_me
   logic              tab_pending;
   logic              tab_prior_pending;
   logic              sample_flag;
+  logic              row_lost;
 
   trajectory u_trajectory (
     .clk          (clk_core),
@@ -424,7 +435,8 @@ module bayonne_me
     .block_rows   (tab_block_rows),
     .table_pending (tab_pending),
     .table_prior_pending (tab_prior_pending),
-    .sample_flag  (sample_flag)
+    .sample_flag  (sample_flag),
+    .row_lost     (row_lost)
   );
 
   // MATCHER
@@ -447,9 +459,9 @@ module bayonne_me
     .scan_en        (scan_en),
     .cfg            (cfg),
     .frame          (frame),
-    .frame_start    (frame_start),
-    .frame_end      (frame_end),
-    .frame_abort    (frame_abort),
+    .frame_start    (pyr_rows_start),
+    .frame_end      (pyr_rows_end),
+    .frame_abort    (pyr_rows_abort),
     .pyr_block_rows (pyr_block_rows),
     .tab_block_rows (tab_block_rows),
     .tab_pending    (tab_pending),
@@ -560,10 +572,11 @@ module bayonne_me
     core_events[EV_FRAME_DONE] = frame_done_pulse;
     core_events[EV_LINK_OVERFLOW] = fifo_overflow;
     core_events[EV_LINK_ERROR] = link_error;
-    core_events[EV_WBUF_OVERFLOW] = pyr_overflow;
+    core_events[EV_WBUF_OVERFLOW] = wbuf_overflow;
     core_events[EV_BUFFER_BUSY] = buffer_busy_drop;
     core_events[EV_AXI_ERROR] = axi_error;
     core_events[EV_SAMPLE_FLAG] = sample_flag;
+    core_events[EV_ROW_LOST] = row_lost;
   end
 
   assign frame_done_pulse = frame_end;

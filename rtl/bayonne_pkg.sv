@@ -72,7 +72,8 @@ package bayonne_pkg;
   localparam int EV_BUFFER_BUSY = 4;
   localparam int EV_AXI_ERROR = 5;
   localparam int EV_SAMPLE_FLAG = 6;
-  localparam int EVENTS = 7;
+  localparam int EV_ROW_LOST = 7;
+  localparam int EVENTS = 8;
 
   // RECORD TYPES
   localparam logic [1:0] REC_ROW = 2'b01;
@@ -99,6 +100,7 @@ package bayonne_pkg;
     logic [15:0] row_time;     // ticks, 8 fractional bits
     logic [12:0] width;
     logic [12:0] height;
+    logic [27:0] base;         // BASEn of the buffer at FRAME_START
     logic        has_reference;// the previous accepted frame is in buffer - 1
   } frame_t;
 

@@ -9,6 +9,7 @@ module cfg_handshake
   input  logic cfg_h_update,   // a configuration register was written
   input  logic clk,
   input  logic rst_req,        // core reset request, synchronized
+  input  logic h_rst_core,     // h_rst through its synchronizer on clk
   output cfg_t cfg,
   output logic reload_done
 );
@@ -24,6 +25,7 @@ module cfg_handshake
   logic dirty;                 // written since the last snapshot
   logic busy;
   logic send;
+  logic h_rst_last;            // h_rst in the previous cycle
 
   sync_bits #(.WIDTH(1)) u_ack_sync (
     .clk  (hclk),
@@ -37,8 +39,14 @@ module cfg_handshake
     .q    (loaded_h)
   );
 
+  // h_rst rises at once with its pin, so the snapshot and the toggle take the
+  // send decision from a flop of hclk and always move together.
+  always_ff @(posedge hclk) begin
+    h_rst_last <= h_rst;
+  end
+
   assign busy = send_toggle != take_toggle_h;
-  assign send = !h_rst & !busy & (dirty | cfg_h_update | !loaded_h);
+  assign send = !h_rst_last & !busy & (dirty | cfg_h_update | !loaded_h);
 
   // The toggle is cleared by h_rst so that it starts known. A snapshot that is
   // in flight then arrives once more, which changes nothing, because it is a copy.
@@ -54,7 +62,7 @@ module cfg_handshake
     end
   end
 
-  // The snapshot has a gate of its own that opens without the h_rst term of
+  // The snapshot has a gate of its own that opens without the reset term of
   // send, because h_rst comes from its pin in test mode.
   logic held_clk;
 
@@ -83,10 +91,30 @@ module cfg_handshake
 
   assign arrived = send_toggle_core != take_toggle;
 
+  // From a reset of the register side until a copy with ENABLE set lands, the
+  // core keeps the copy that it holds with ENABLE clear, so that a frame in
+  // progress finishes with it and no new frame is taken. The copies of the
+  // reset values are not loaded then, except while the core reloads.
+  logic held_off;
+  logic load;
+
+  assign load = arrived & (!held_off | held.enable | !reload_done);
+
+  always_ff @(posedge clk) begin
+    if (h_rst_core) begin
+      held_off <= 1'b1;
+    end else if (arrived && held.enable) begin
+      held_off <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     take_toggle <= send_toggle_core;
-    if (arrived) begin
+    if (load) begin
       cfg <= held;
+    end
+    if (h_rst_core) begin
+      cfg.enable <= 1'b0;
     end
   end
 

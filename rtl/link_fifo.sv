@@ -96,7 +96,7 @@ module link_fifo
 
     clock_gate u_clock_gate (
       .clk     (fwd_clk),
-      .en      (wvalid && !full && !fwd_rst && write_bin[PTR_W-2:0] == (PTR_W-1)'(entry)),
+      .en      (wvalid && !full && write_bin[PTR_W-2:0] == (PTR_W-1)'(entry)),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );

@@ -52,6 +52,7 @@ module matcher_ctrl
   logic [2:0]  queued;
   logic [2:0]  with_reference;
   logic [2:0]  writing;
+  logic [2:0]  ended;             // the frame ended with FRAME_END, so its frame entry follows
   logic [7:0]  pyr_rows [3];
   logic [7:0]  tab_rows [3];
   logic [12:0] frame_width [3];
@@ -66,6 +67,7 @@ module matcher_ctrl
       abort_count <= 10'd0;
       queued <= 3'b000;
       writing <= 3'b000;
+      ended <= 3'b000;
       for (int n = 0; n < 3; n++) begin
         pyr_rows[n] <= 8'd0;
         tab_rows[n] <= 8'd0;
@@ -88,10 +90,14 @@ module matcher_ctrl
       if (frame_done) begin
         queued[head_buffer] <= 1'b0;
       end
+      if (frame_end) begin
+        ended[frame.buffer] <= 1'b1;
+      end
       if (frame_start) begin
         abort_count <= 10'd0;
         writing <= 3'b001 << frame.buffer;
         queued[frame.buffer] <= 1'b1;
+        ended[frame.buffer] <= 1'b0;
         pyr_rows[frame.buffer] <= 8'd0;
         tab_rows[frame.buffer] <= 8'd0;
       end
@@ -105,9 +111,9 @@ module matcher_ctrl
       frame_height[frame.buffer] <= frame.height;
       frame_sequence[frame.buffer] <= frame.seq_number;
       case (frame.buffer)
-        2'd0: frame_base[0] <= cfg.base0;
-        2'd1: frame_base[1] <= cfg.base1;
-        default: frame_base[2] <= cfg.base2;
+        2'd0: frame_base[0] <= frame.base;
+        2'd1: frame_base[1] <= frame.base;
+        default: frame_base[2] <= frame.base;
       endcase
     end
   end
@@ -226,6 +232,7 @@ module matcher_ctrl
   assign job_table = plan == PLAN_TABLE;
 
   // Centre from the three table entries
+  logic               entries_written;
   logic               entries_ok;
   logic signed [17:0] sum_x;
   logic signed [17:0] sum_y;
@@ -237,7 +244,8 @@ module matcher_ctrl
   logic signed [16:0] rounded_y;
 
   always_comb begin
-    entries_ok = entries[0][48] && entries[1][48] && entries[2][48]
+    entries_ok = entries_written
+              && entries[0][48] && entries[1][48] && entries[2][48]
               && entries[0][47:32] == sequence_number
               && entries[1][47:32] == sequence_number - 16'd1
               && entries[2][47:32] == sequence_number - 16'd1;
@@ -375,6 +383,14 @@ module matcher_ctrl
         centre_qy <= 12'sd0;
         centre_x_odd <= 1'b0;
         centre_y_odd <= 1'b0;
+      end
+      // Entries in memory outlive a core reset, and their valid bits and
+      // sequence numbers can match again, so an entry counts only if the block
+      // wrote it since the reset. A reference that ended with FRAME_END wrote
+      // its frame entry and an entry for each of its block rows, and the
+      // current block row wrote its own entry before it completed.
+      PLAN_TABLE: begin
+        entries_written <= ended[ref_buffer] && (13'({plan_row, 4'b0000}) <= ref_half_rows_last);
       end
       PLAN_CENTRE: begin
         row_no_pred <= !entries_ok;
@@ -1091,9 +1107,8 @@ module matcher_ctrl
     end
   end
 
-  // The record register's own gate opens on the state alone, because
-  // record_free carries the core reset request from its pin, on which
-  // synthesis puts no gate.
+  // The record register's own gate opens on the state alone, which keeps
+  // record_free, a ready from the results arbiter, off the gate's enable.
   logic record_clk;
 
   clock_gate u_record_gate (
@@ -1122,6 +1137,6 @@ module matcher_ctrl
 
   logic unused_ctrl;
 
-  assign unused_ctrl = ^{frame_end, frame.timestamp, frame.row_time, cfg.enable, cfg.width, cfg.height, cfg.focal, cfg.awqos, cfg.arqos};
+  assign unused_ctrl = ^{frame.timestamp, frame.row_time, cfg};
 
 endmodule

@@ -346,7 +346,7 @@ module matcher_fetch
   assign pre_take = pre_valid && slot_free && (!rq_valid || rq_ready);
 
   // The request register's own gate opens on pre_valid and slot_free alone,
-  // because rq_ready carries the core reset request from its pin.
+  // which keeps rq_ready, from the AXI4 master, off the gate's enable.
   logic request_clk;
 
   clock_gate u_request_gate (
@@ -412,9 +412,8 @@ module matcher_fetch
   end
 
   // The target is looked up on arrival, so that the write enables of the
-  // memories come from flops. The beat register has a gate of its own, because
-  // rd_valid carries the core reset request from its pin, on which synthesis
-  // puts no gate.
+  // memories come from flops. The beat register has a gate of its own, which
+  // keeps rd_valid, from the AXI4 master, off the shared gate's enable.
   logic beat_clk;
 
   clock_gate u_beat_gate (

@@ -27,8 +27,12 @@ module pyramid
   output logic [DATA_W-1:0] wdata,
   input  logic              wdone,
 
+  // FRAME EVENTS IN STEP WITH BLOCK_ROWS
   output logic [7:0]        block_rows,
-  output logic              overflow
+  output logic              rows_start,
+  output logic              rows_end,
+  output logic              rows_abort,
+  output logic              begin_pending   // the frame has started, its second row must wait
 );
 
   // Line buffer use, by full-resolution row 4z+n of the frame:
@@ -57,6 +61,42 @@ module pyramid
     .gclk    (gclk)
   );
 
+  // FRAME BEGIN
+  // A frame starts while the writer may still send the beats of the last one.
+  // Its first row only fills LB0 and LB1, so the pipeline and the writer take
+  // the frame once the last one is sent, and the stream controller holds the
+  // second row until then. An abort in the meantime belongs to the new frame
+  // and must leave the last frame's beats alone.
+  logic begin_frame;
+  logic abort;
+  logic abort_at_begin;
+  logic writer_abort;
+  logic drained;
+  logic writer_sent;
+  logic pipeline_empty;
+
+  assign begin_frame = (frame_start | begin_pending) & drained;
+  assign abort = frame_abort & ~begin_pending;
+  assign writer_abort = abort | (begin_frame & (abort_at_begin | frame_abort));
+
+  always_ff @(posedge gclk) begin
+    if (rst || begin_frame) begin
+      begin_pending <= 1'b0;
+      abort_at_begin <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        begin_pending <= 1'b1;
+      end
+      if (frame_abort && begin_pending) begin
+        abort_at_begin <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    drained <= pipeline_empty & writer_sent;
+  end
+
   // FRAME STATE
   logic        frame_open;
   logic        accept;
@@ -72,28 +112,27 @@ module pyramid
   logic [6:0]  last_quarter_beat;
 
   assign accept = pix_valid & pix_ready;
-  assign half_row_beats = frame.width[12:5];
-  assign quarter_row_beats = frame.width[12:6] + {6'd0, frame.width[5]};
-  assign half_row_count = frame.height[12:1];
 
   always_ff @(posedge gclk) begin
     if (frame_start) begin
-      last_col <= frame.width[12:1] - 1'b1;
       last_entry <= frame.width[12:4] - 1'b1;
-      last_half_beat <= half_row_beats - 1'b1;
-      last_quarter_beat <= quarter_row_beats - 1'b1;
     end
   end
 
-  always_comb begin
-    case (frame.buffer)
-      2'd0: frame_base = cfg.base0;
-      2'd1: frame_base = cfg.base1;
-      default: frame_base = cfg.base2;
-    endcase
+  always_ff @(posedge gclk) begin
+    if (begin_frame) begin
+      half_row_beats <= frame.width[12:5];
+      quarter_row_beats <= frame.width[12:6] + {6'd0, frame.width[5]};
+      half_row_count <= frame.height[12:1];
+      last_col <= frame.width[12:1] - 1'b1;
+      last_half_beat <= frame.width[12:5] - 1'b1;
+      last_quarter_beat <= frame.width[12:6] + {6'd0, frame.width[5]} - 1'b1;
+    end
   end
 
-  assign unused_inputs = ^{frame, cfg.enable, cfg.width, cfg.height, cfg.focal, cfg.awqos, cfg.arqos};
+  assign frame_base = frame.base;
+
+  assign unused_inputs = ^{frame, cfg};
 
   always_ff @(posedge gclk) begin
     if (rst || frame_abort || frame_end) begin
@@ -152,10 +191,13 @@ module pyramid
     end
   end
 
+  // Before the frame begins, row 0 checks against the last frame's odd half
+  // row, which stays in LB0 and LB1 until the writer is past its job.
   assign full_write = accept & even_row & (pair_slot == 3'd7);
-  assign full_hazard = even_row & ~pix_row[1] & (row_pair != 11'd0) & (pair_slot[2:1] == 2'b11)
+  assign full_hazard = even_row & ~pix_row[1] & (pair_slot[2:1] == 2'b11)
                      & (lb01_entry < {1'b0, half_row_beats})
-                     & unsent(row_pair - 1'b1, 2'd1, lb01_entry[7:0], job_pair, job_phase, job_beat);
+                     & ((row_pair != 11'd0) ? unsent(row_pair - 1'b1, 2'd1, lb01_entry[7:0], job_pair, job_phase, job_beat)
+                                            : begin_pending & ~job_phase[1]);
 
   // STAGE 1: EVEN ROW PIXELS AND PAIR SUMS
   logic        s1_valid;
@@ -177,7 +219,7 @@ module pyramid
 `endif
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort) begin
+    if (rst || abort) begin
       s1_valid <= 1'b0;
     end else begin
       s1_valid <= accept & ~even_row;
@@ -222,7 +264,7 @@ module pyramid
 `endif
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort) begin
+    if (rst || abort) begin
       s2_valid <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
@@ -272,7 +314,7 @@ module pyramid
 `endif
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort) begin
+    if (rst || abort) begin
       s3_valid <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
@@ -321,7 +363,7 @@ module pyramid
   assign half_written = half_write & (~half_to_lb2 | half_word);
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort) begin
+    if (rst || abort) begin
       half_valid <= 1'b0;
     end else if (half_done) begin
       half_valid <= 1'b1;
@@ -331,7 +373,7 @@ module pyramid
   end
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort || half_done) begin
+    if (rst || abort || half_done) begin
       half_word <= 1'b0;
     end else if (half_write && half_to_lb2) begin
       half_word <= ~half_word;
@@ -339,7 +381,7 @@ module pyramid
   end
 `else
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort) begin
+    if (rst || abort) begin
       half_valid <= 1'b0;
     end else if (half_done) begin
       half_valid <= 1'b1;
@@ -383,7 +425,7 @@ module pyramid
   end
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort) begin
+    if (rst || abort) begin
       s4_valid <= 1'b0;
     end else begin
       s4_valid <= s3_valid & s3_row[1] & s3_col[0];
@@ -430,7 +472,7 @@ module pyramid
   assign quarter_written = quarter_write & quarter_word;
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort) begin
+    if (rst || abort) begin
       quarter_valid <= 1'b0;
     end else if (quarter_done) begin
       quarter_valid <= 1'b1;
@@ -440,7 +482,7 @@ module pyramid
   end
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort || quarter_done) begin
+    if (rst || abort || quarter_done) begin
       quarter_word <= 1'b0;
     end else if (quarter_write) begin
       quarter_word <= ~quarter_word;
@@ -448,7 +490,7 @@ module pyramid
   end
 `else
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort) begin
+    if (rst || abort) begin
       quarter_valid <= 1'b0;
     end else if (quarter_done) begin
       quarter_valid <= 1'b1;
@@ -486,7 +528,7 @@ module pyramid
 
 `ifdef BAYONNE_4K
   always_ff @(posedge gclk) begin
-    if (rst || frame_start) begin
+    if (rst || begin_frame) begin
       half_rows <= '0;
       half_beats <= '0;
       quarter_rows <= '0;
@@ -512,7 +554,7 @@ module pyramid
   end
 `else
   always_ff @(posedge gclk) begin
-    if (rst || frame_start) begin
+    if (rst || begin_frame) begin
       half_rows <= '0;
       half_beats <= '0;
       quarter_rows <= '0;
@@ -591,7 +633,7 @@ module pyramid
   end
 
   always_ff @(posedge gclk) begin
-    if (rst || frame_abort) begin
+    if (rst || abort) begin
       writer_low_pending <= 1'b0;
       writer_low_ready <= 1'b0;
     end else begin
@@ -825,12 +867,14 @@ module pyramid
 
   // WRITER
   logic writer_idle;
+  logic rows_settled;
+  logic last_rows_done;
 
   pyramid_writer u_writer (
     .clk           (gclk),
     .rst           (rst),
-    .frame_start       (frame_start),
-    .frame_abort       (frame_abort),
+    .frame_start       (begin_frame),
+    .frame_abort       (writer_abort),
     .frame_base        (frame_base),
     .half_row_beats    (half_row_beats),
     .quarter_row_beats (quarter_row_beats),
@@ -854,25 +898,74 @@ module pyramid
     .wlast         (wlast),
     .wdata         (wdata),
     .wdone         (wdone),
+    .rows_restart  (rows_start),
     .block_rows    (block_rows),
+    .rows_settled  (rows_settled),
+    .last_rows_done (last_rows_done),
+    .sent          (writer_sent),
     .idle          (writer_idle)
   );
 
-  // READY, OVERFLOW AND IDLE
-  // Between frames pix_ready tells the stream controller that every write of
-  // the last frame is acknowledged, so that the next frame may start.
+  // BLOCK ROW COUNT
+  // block_rows stays with the last frame until its marks are popped. The
+  // matcher takes the frame start, end and abort in step with it, and a start
+  // is held for the cycle in which the count's last value first shows.
+  logic rows_ready;
+  logic count_pending;
+  logic rows_switch;
+  logic rows_end_held;
+  logic rows_abort_held;
+
+  assign rows_start = (frame_start & rows_ready) | rows_switch;
+  assign rows_end = ~count_pending & (frame_end | rows_end_held);
+  assign rows_abort = ~count_pending & (frame_abort | rows_abort_held);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      count_pending <= 1'b0;
+      rows_switch <= 1'b0;
+      rows_end_held <= 1'b0;
+      rows_abort_held <= 1'b0;
+    end else begin
+      if (frame_start && !rows_ready) begin
+        count_pending <= 1'b1;
+      end else if (rows_switch) begin
+        count_pending <= 1'b0;
+      end
+      rows_switch <= count_pending & ~begin_pending & last_rows_done & ~rows_switch;
+      rows_end_held <= count_pending & (rows_end_held | frame_end);
+      rows_abort_held <= count_pending & (rows_abort_held | frame_abort);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    rows_ready <= drained & rows_settled & ~begin_pending & ~count_pending & ~frame_start;
+  end
+
+  // READY AND IDLE
+  // Between frames pix_ready tells the stream controller that no frame start
+  // is still held here, so that the next frame may start. After an abort it
+  // also waits until the writer has sent its burst, so that a write port that
+  // never takes the burst keeps the next frame out.
   logic blocked;
-  logic pipeline_empty;
   logic idle;
+  logic aborted;
+
+  always_ff @(posedge gclk) begin
+    if (rst || frame_start || frame_end) begin
+      aborted <= 1'b0;
+    end else if (frame_abort) begin
+      aborted <= 1'b1;
+    end
+  end
 
   assign blocked = full_hazard | (half_valid & half_hazard) | (quarter_valid & quarter_hazard);
   assign pipeline_empty = ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & ~half_valid & ~quarter_valid;
-  assign idle = ~frame_open & pipeline_empty & writer_idle;
+  assign idle = ~frame_open & rows_ready & writer_idle;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       pix_ready <= 1'b1;
-      overflow <= 1'b0;
       busy <= 1'b0;
     end else begin
       if (frame_start) begin
@@ -880,9 +973,8 @@ module pyramid
       end else if (frame_open && !frame_end && !frame_abort) begin
         pix_ready <= ~blocked;
       end else begin
-        pix_ready <= idle & ~frame_end & ~frame_abort;
+        pix_ready <= ~begin_pending & ~count_pending & (~aborted | drained) & ~frame_end & ~frame_abort;
       end
-      overflow <= frame_abort & frame_open & ~pix_ready;
       busy <= ~idle | frame_start;
     end
   end

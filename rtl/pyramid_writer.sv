@@ -38,7 +38,11 @@ module pyramid_writer
   output logic [DATA_W-1:0] wdata,
   input  logic              wdone,
 
+  input  logic              rows_restart,    // block_rows moves to the frame begun last
   output logic [7:0]        block_rows,
+  output logic              rows_settled,    // no mark pending, for a cycle at least
+  output logic              last_rows_done,  // every mark of the frame before is popped
+  output logic              sent,
   output logic              idle
 );
 
@@ -177,7 +181,7 @@ module pyramid_writer
       job_beat <= '0;
     end else if (frame_start) begin
       state <= PLAN;
-      stopped <= 1'b0;
+      stopped <= frame_abort;
       planned <= 1'b0;
       in_flight <= 1'b0;
       job_pair <= '0;
@@ -268,7 +272,8 @@ module pyramid_writer
   // A block row is complete when the burst that ends its last quarter row is
   // acknowledged. A mark holds the number of bursts sent ahead of that burst.
   // Bursts of one block row number at least 24, far more than the write path
-  // can hold, so two pending marks are enough.
+  // can hold, so two pending marks are enough. The burst counts run on across
+  // frames, because a frame can begin before the last one is acknowledged.
   logic [7:0] bursts_sent;
   logic [7:0] bursts_done;
   logic       mark_push;
@@ -286,11 +291,10 @@ module pyramid_writer
   assign push_second = mark_push & marks_left[0];
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
+    if (rst) begin
       bursts_sent <= '0;
       bursts_done <= '0;
       mark_valid <= '0;
-      block_rows <= '0;
     end else begin
       if (wvalid && wready && wlast) begin
         bursts_sent <= bursts_sent + 1'b1;
@@ -298,12 +302,36 @@ module pyramid_writer
       if (wdone) begin
         bursts_done <= bursts_done + 1'b1;
       end
-      if (mark_pop) begin
-        block_rows <= block_rows + 1'b1;
-      end
       mark_valid <= marks_left | {push_second, push_first};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst || rows_restart) begin
+      block_rows <= '0;
+    end else if (mark_pop) begin
+      block_rows <= block_rows + 1'b1;
+    end
+  end
+
+  // Marks still pending when a frame begins belong to the frame before it.
+  logic [1:0] last_marks;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_marks <= '0;
+    end else if (frame_start) begin
+      last_marks <= {1'b0, marks_left[0]} + {1'b0, marks_left[1]};
+    end else if (mark_pop && last_marks != 2'd0) begin
+      last_marks <= last_marks - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rows_settled <= (mark_valid == 2'b00);
+  end
+
+  assign last_rows_done = (last_marks == 2'd0);
 
   always_ff @(posedge clk) begin
     if (push_first) begin
@@ -316,6 +344,7 @@ module pyramid_writer
     end
   end
 
-  assign idle = (state == STOPPED) & ~in_flight & ~wvalid & (bursts_sent == bursts_done);
+  assign sent = (state == STOPPED) & ~in_flight & ~wvalid;
+  assign idle = sent & (bursts_sent == bursts_done);
 
 endmodule

@@ -35,11 +35,28 @@ module result_arb
   logic [REC_W-1:0] skid_data;
   logic             row_accepted;
 
-  // Row records stop when the core reset is requested, because they belong to
-  // the frame that the reset ends. A block record that is complete in that
-  // cycle is still taken, past the hold-off, because its frame may be finished.
-  assign row_ready = !skid_valid & !rst & !core_rst_req;
-  assign blk_ready = !skid_valid & !rst & (core_rst_req | (!row_valid & !hold));
+  // RESET REQUESTS
+  // Both requests rise at once with their pins, so they steer the port only
+  // through flops of this clock. The first cycle of rst from a core reset
+  // request is the last one in which the matcher still holds its record.
+  logic rst_last;
+  logic core_request;
+  logic port_request;
+  logic request_cycle;
+
+  always_ff @(posedge clk) begin
+    rst_last <= rst;
+    core_request <= core_rst_req;
+    port_request <= axi_rst;
+  end
+
+  assign request_cycle = rst & !rst_last & !port_request;
+
+  // Row records stop with the core reset, because they belong to the frame
+  // that the reset ends. A block record that is complete in its first cycle is
+  // still taken, past the hold-off, because its frame may be finished.
+  assign row_ready = !skid_valid & !rst;
+  assign blk_ready = !skid_valid & (request_cycle | (!rst & !row_valid & !hold));
   assign take_row = row_valid & row_ready;
   assign take_block = blk_valid & blk_ready;
   assign port_free = !res_valid | res_ready;
@@ -49,7 +66,7 @@ module result_arb
   // they are accepted. Only both reset requests together, as at power-up,
   // clear them at once.
   always_ff @(posedge clk) begin
-    if (axi_rst && core_rst_req) begin
+    if (port_request && core_request) begin
       res_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -66,8 +83,7 @@ module result_arb
 
   always_ff @(posedge clk) begin
     // The port register loads only while a record is offered, since port_free
-    // alone is high whenever the port is ready. The take terms would put the
-    // core reset request on the gate's enable, so an untaken record is loaded
+    // alone is high whenever the port is ready. An untaken record is loaded
     // too and leaves res_valid low.
     if (port_free && (skid_valid || row_valid || blk_valid)) begin
       if (skid_valid) begin

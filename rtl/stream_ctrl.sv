@@ -31,9 +31,11 @@ module stream_ctrl
   output logic [15:0]       pix_data,     // odd pixel above even pixel
   output logic [11:0]       pix_col,      // pair index in the row
   output logic [12:0]       pix_row,
+  input  logic              pyramid_pending,  // the pyramid takes only row 0 so far
 
   // STATUS EVENTS
   output logic              link_error,
+  output logic              write_overflow,
   output logic              buffer_drop
 );
 
@@ -41,14 +43,14 @@ module stream_ctrl
     HUNT,       // drop words until FRAME_START
     BETWEEN,    // last frame ended, expect FRAME_START
     HEADER,     // FRAME_START taken, expect ROW_TIME
-    WAIT,       // header complete, wait for the pyramid to finish the last frame
+    WAIT,       // header complete, wait until the pyramid holds no earlier frame start
     ACTIVE      // frame started, rows and pairs
   } state_t;
 
   state_t state;
   logic   unused_fields;
 
-  assign unused_fields = ^{cfg.focal, cfg.awqos, cfg.arqos, cfg.base0, cfg.base1, cfg.base2};
+  assign unused_fields = ^{cfg.focal, cfg.awqos, cfg.arqos};
 
   // WORD DECODE
   logic        take;
@@ -77,6 +79,7 @@ module stream_ctrl
   logic [12:0] next_row;       // row in progress, or the next row between rows
   logic        row_open;
   logic [11:0] pair_count;
+  logic        later_row;      // row 0 is complete
   logic        last_pair;
   logic        rows_done;
 
@@ -124,13 +127,13 @@ module stream_ctrl
   assign header_time = header_timestamp;
 
   // FIFO READ
-  // Pairs wait for the pyramid. A complete header waits until the pyramid has
-  // every write of the last frame acknowledged, because the pyramid's count of
-  // complete block rows restarts with the frame start.
+  // Pairs wait for the pyramid, and the pairs after row 0 also wait until the
+  // pyramid has sent the last frame's beats. A complete header waits only
+  // while the pyramid still holds the start of an earlier frame.
   always_comb begin
     case (state)
       WAIT: fifo_rready = 1'b0;
-      ACTIVE: fifo_rready = ~pix_valid | pix_ready;
+      ACTIVE: fifo_rready = (~pix_valid | pix_ready) & ~(row_open & later_row & pyramid_pending);
       default: fifo_rready = ~rst;
     endcase
   end
@@ -139,6 +142,7 @@ module stream_ctrl
   logic [15:0] header_timestamp;
   logic [15:0] header_row_time;
   logic [12:0] header_width;
+  logic [27:0] header_base;
   logic [12:0] header_height;
   logic [1:0]  next_buffer;
   logic [15:0] next_sequence;
@@ -166,8 +170,13 @@ module stream_ctrl
     end else if (forced_stop) begin
       state <= HUNT;
     end else begin
+      // While ENABLE is clear between frames the capture side drops words, so
+      // the stream is picked up again only at a FRAME_START.
       if (!cfg.enable && (state == HUNT || state == BETWEEN)) begin
         chain <= 1'b0;
+      end
+      if (!cfg.enable && state == BETWEEN) begin
+        state <= HUNT;
       end
 
       if (word_error) begin
@@ -189,7 +198,7 @@ module stream_ctrl
 
       if (state == WAIT && pix_ready) begin
         state <= ACTIVE;
-        frame <= {next_buffer, next_sequence, header_timestamp, header_row_time, header_width, header_height, chain};
+        frame <= {next_buffer, next_sequence, header_timestamp, header_row_time, header_width, header_height, header_base, chain};
         chain <= 1'b1;
         next_buffer <= (next_buffer == 2'd2) ? 2'd0 : next_buffer + 1'b1;
         next_sequence <= next_sequence + 1'b1;
@@ -205,6 +214,11 @@ module stream_ctrl
     if (take && is_frame_start) begin
       header_timestamp <= payload;
       header_width <= cfg.width;
+      case (next_buffer)
+        2'd0: header_base <= cfg.base0;
+        2'd1: header_base <= cfg.base1;
+        default: header_base <= cfg.base2;
+      endcase
       header_height <= cfg.height;
     end
     if (take && is_row_time) begin
@@ -217,6 +231,7 @@ module stream_ctrl
     if (rst || state != ACTIVE) begin
       next_row <= 13'd0;
       row_open <= 1'b0;
+      later_row <= 1'b0;
       pair_count <= 12'd0;
     end else if (take && !forced_stop) begin
       if (is_row_start && row_start_ok) begin
@@ -227,6 +242,7 @@ module stream_ctrl
         pair_count <= pair_count + 1'b1;
         if (last_pair) begin
           row_open <= 1'b0;
+          later_row <= 1'b1;
           next_row <= next_row + 1'b1;
         end
       end
@@ -259,6 +275,7 @@ module stream_ctrl
       frame_end <= 1'b0;
       frame_abort <= 1'b0;
       link_error <= 1'b0;
+      write_overflow <= 1'b0;
       buffer_drop <= 1'b0;
       link_accept <= 1'b0;
     end else begin
@@ -267,6 +284,7 @@ module stream_ctrl
       frame_end <= take & is_frame_end & frame_end_ok & ~forced_stop;
       frame_abort <= (state == ACTIVE) & (forced_stop | word_error);
       link_error <= word_error & ~forced_stop;
+      write_overflow <= (state == ACTIVE) & fifo_overflow & ~fifo_rready;
       buffer_drop <= take & is_frame_start & cfg.enable & next_busy & ~forced_stop;
       link_accept <= cfg.enable | (state == HEADER) | (state == WAIT) | (state == ACTIVE);
     end

@@ -76,7 +76,7 @@ module traj_table (
   // entries in a row span at least 64 idle cycles and 16 rows, so this needs
   // the write channel stalled for several hundred cycles.
   // The offered entry has a gate of its own that opens without out_free,
-  // because wready carries the core reset request from its pin. The waiting
+  // which keeps wready, from the AXI4 master, off the gate's enable. The waiting
   // entry takes every new one, since it is read only while slot_valid.
   logic out_clk;
 

@@ -6,7 +6,7 @@ module trajectory
   input  logic              rst,
   input  logic              scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  cfg_t              cfg,      // focal scale and buffer bases only
+  input  cfg_t              cfg,      // focal scale only
 
   // FRAME AND ROW EVENTS
   input  frame_t            frame,    // width is not needed here
@@ -47,7 +47,8 @@ module trajectory
   output logic              table_pending,
   output logic              table_prior_pending,
 
-  output logic              sample_flag
+  output logic              sample_flag,
+  output logic              row_lost
 );
 
   localparam logic [27:0] TABLE_PAGE = TABLE_OFFSET[39:12];
@@ -82,24 +83,38 @@ module trajectory
   // The marker comes straight from the FIFO's read decode, so it is registered
   // before it fans out, and the row's cycles count from this register. Rows
   // come only inside a frame, which keeps the clock running for them.
+  // A marker in the cycle of a frame step's start or the next waits, so that
+  // row 0 reaches the shared operand registers only after the frame step has
+  // left them.
   logic        row_taken;
+  logic        row_waiting;
   logic [12:0] row_taken_index;
+  logic        step_start;
+  logic        step_entry;        // the frame step is in its first two cycles
+  logic        frame_ended;       // the last frame ended with FRAME_END
+  logic [9:1]  frame_stage;
+
+  assign step_start = frame_start && frame_ended && frame.has_reference;
+  assign step_entry = step_start || frame_stage[1];
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       row_taken <= 1'b0;
+      row_waiting <= 1'b0;
     end else begin
-      row_taken <= row_start;
+      row_taken <= (row_start || row_waiting) && !step_entry;
+      row_waiting <= (row_start || row_waiting) && step_entry;
     end
   end
 
   always_ff @(posedge gclk) begin
-    row_taken_index <= row_index;
+    if (!row_waiting) begin
+      row_taken_index <= row_index;
+    end
   end
 
   // FRAME CONTEXT
   logic        frame_active;
-  logic        frame_ended;       // the last frame ended with FRAME_END
   logic [15:0] row_time;
   logic [12:0] frame_height;
   logic [15:0] frame_seq;
@@ -107,15 +122,6 @@ module trajectory
   logic [27:0] frame_table;       // table page of the frame's buffer
   logic [15:0] frame_focal;
   logic        generation;        // toggles at every frame start
-  logic [27:0] buffer_base;
-
-  always_comb begin
-    case (frame.buffer)
-      2'd1: buffer_base = cfg.base1;
-      2'd2: buffer_base = cfg.base2;
-      default: buffer_base = cfg.base0;
-    endcase
-  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -140,7 +146,7 @@ module trajectory
       row_time <= frame.row_time;
       frame_height <= frame.height;
       frame_seq <= frame.seq_number;
-      frame_base <= buffer_base;
+      frame_base <= frame.base;
       frame_focal <= cfg.focal;
     end
   end
@@ -227,10 +233,11 @@ module trajectory
   );
 
   // OPERATIONS IN FLIGHT
-  // Rows and the frame step carry their own context, because a frame start
-  // after an abort can follow a row still in the pipeline.
+  // Rows and the frame step carry their own context. The frame step runs only
+  // when F is wanted, which needs the last frame to have ended with FRAME_END,
+  // so no row of that frame is still in the pipeline. A frame start after an
+  // abort runs no step, and a row of the aborted frame finishes undisturbed.
   logic [9:1] row_stage;
-  logic [9:1] frame_stage;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -238,7 +245,7 @@ module trajectory
       frame_stage <= '0;
     end else begin
       row_stage <= {row_stage[8:1], row_taken};
-      frame_stage <= {frame_stage[8:1], frame_start};
+      frame_stage <= {frame_stage[8:1], step_start};
     end
   end
 
@@ -286,7 +293,6 @@ module trajectory
 
   // FRAME STEP CONTEXT
   // F takes the focal scale, table and sequence number of the frame that ended.
-  logic        step_wanted;
   logic [23:0] step_end;          // t(H-1) + RT of the frame that ended
   logic [23:0] step_gap;
   logic [15:0] step_seq;
@@ -295,7 +301,6 @@ module trajectory
 
   always_ff @(posedge gclk) begin
     if (frame_start) begin
-      step_wanted <= frame_ended && frame.has_reference;
       step_seq <= frame_seq;
       step_table <= frame_table;
       step_focal <= frame_focal;
@@ -326,7 +331,7 @@ module trajectory
     end else begin
       select_gyro_frac <= row_taken || row_stage[2];
       select_inc_first <= row_stage[2] || frame_stage[2];
-      select_factor_gap <= frame_stage[2] && step_wanted;
+      select_factor_gap <= frame_stage[2];
     end
   end
 
@@ -421,8 +426,8 @@ module trajectory
   end
 
   // INTEGRATOR, CYCLES 5 AND 7
-  // The frame step leaves F in the integrator until the projection has read
-  // it, then clears all three axes.
+  // The frame step leaves F in the integrator, and row 0 clears all three axes
+  // in its cycle 4, after the frame step's projection has read F.
   logic signed [31:0] angle [3];
   logic signed [31:0] angle_next [3];
   logic signed [32:0] angle_sum [3];
@@ -447,7 +452,7 @@ module trajectory
 
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 3; i++) begin
-      if (rst || frame_stage[7]) begin
+      if (rst || (row_stage[4] && row_first)) begin
         angle[i] <= '0;
       end else if (angle_load[i]) begin
         angle[i] <= angle_next[i];
@@ -530,7 +535,10 @@ module trajectory
   assign record_saturated = row_saturated || proj_clipped || clips16(pred_diff_y);
 
   // ROW RECORDS
-  // A second entry holds a record that meets back-pressure until the next row.
+  // The output register and a held entry queue two records in order while the
+  // port is held. The link cannot be stalled, so a record that finds both
+  // taken is dropped and reported, even if the output is taken in that cycle.
+  // This keeps rec_ready off the held entry's enable.
   logic [REC_W-1:0] record;
   logic             record_new;
   logic             record_free;
@@ -545,24 +553,22 @@ module trajectory
       rec_valid <= 1'b0;
       held_valid <= 1'b0;
       sample_flag <= 1'b0;
+      row_lost <= 1'b0;
     end else begin
       sample_flag <= record_new && (row_gyro_flag || row_ois_flag);
+      row_lost <= record_new && held_valid;
       if (record_free) begin
-        if (held_valid) begin
-          rec_valid <= 1'b1;
-          held_valid <= record_new;
-        end else begin
-          rec_valid <= record_new;
-        end
+        rec_valid <= held_valid || record_new;
+        held_valid <= 1'b0;
       end else if (record_new) begin
         held_valid <= 1'b1;
       end
     end
   end
 
-  // The held entry takes every new record, since it is read only while
-  // held_valid. The port register has a gate of its own that opens without
-  // record_free, because rec_ready carries the core reset request from its pin.
+  // The output register has a gate of its own that opens without
+  // record_free, which keeps rec_ready, from the results arbiter, off the
+  // gate's enable.
   logic record_clk;
 
   clock_gate u_record_gate (
@@ -579,7 +585,7 @@ module trajectory
   end
 
   always_ff @(posedge gclk) begin
-    if (record_new) begin
+    if (record_new && !held_valid) begin
       held_data <= record;
     end
   end
@@ -593,7 +599,7 @@ module trajectory
 
   always_comb begin
     if (frame_stage[9]) begin
-      entry_new = step_wanted;
+      entry_new = 1'b1;
       entry_addr = {step_table, 8'(TABLE_FRAME_ENTRY)};
       entry_data = {step_seq, projected_y, projected_x};
       entry_counts = 1'b0;

@@ -60,8 +60,23 @@ reason = "outside pin, asynchronous; its reset_sync asserts at once and releases
 [[crossing]]
 scheme = "other"
 from = ["hrst_n"]
+to = ["u_ahb_regs.enable", "u_ahb_regs.width", "u_ahb_regs.height", "u_ahb_regs.focal", "u_ahb_regs.awqos", "u_ahb_regs.arqos", "u_ahb_regs.base0", "u_ahb_regs.base1", "u_ahb_regs.base2", "u_ahb_regs.cfg_update", "u_ahb_regs.status", "u_ahb_regs.irq_mask", "u_ahb_regs.irq", "u_ahb_regs.gyro_staged", "u_ahb_regs.ois_staged", "u_ahb_regs.gyro_wen", "u_ahb_regs.ois_wen", "u_ahb_regs.gyro_count", "u_ahb_regs.ois_count", "u_ahb_regs.gyro_wptr", "u_ahb_regs.ois_wptr", "u_ahb_regs.link_errors", "u_event_sync.h_events", "u_event_sync.frame_seen", "u_event_sync.h_frames_done", "u_cfg_handshake.send_toggle", "u_cfg_handshake.dirty"]
 modes = ["func"]
-reason = "assertion passes through the synchronizer's asynchronous set into its own domain, whose flops all take the reset synchronously, so a late or metastable edge only delays entry into reset by a cycle; release is synchronous"
+reason = "assertion passes through the synchronizer's asynchronous set, and each of these registers takes h_rst as its synchronous reset, so a late or metastable edge only delays its reset by a cycle; release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["hrst_n"]
+to = ["u_ahb_regs.rst_last", "u_ahb_regs.error_first", "u_cfg_handshake.h_rst_last"]
+modes = ["func"]
+reason = "h_rst sampled by a single flop for each use: error_first for the address phase, whose wait state, write and second ERROR cycle follow from it, rst_last for the first cycle after release, and h_rst_last for the configuration send, whose snapshot and toggle follow from it"
+
+[[crossing]]
+scheme = "reset"
+from = ["hrst_n"]
+to = ["u_ring_rst_sync.meta", "u_event_sync.u_h_rst_sync.meta"]
+modes = ["func"]
+reason = "h_rst follows the pin at once on assertion and enters clk_core only at the first stage of the ring reset and status handshake synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -101,8 +116,8 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_handshake.held"]
-to = ["u_cfg_handshake.cfg"]
-reason = "configuration snapshot held until acknowledged, loaded on the synchronized send toggle"
+to = ["u_cfg_handshake.cfg", "u_cfg_handshake.held_off"]
+reason = "configuration snapshot held until acknowledged, taken on the synchronized send toggle"
 
 [[crossing]]
 scheme = "qualified"
