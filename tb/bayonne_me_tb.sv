@@ -551,6 +551,7 @@ module bayonne_me_tb;
     int stop_after;                     // rows sent before the link falls silent, -1 for all
     outcome_t outcome;
     bit rows_prefix;                    // records may stop early (overflow, reset)
+    bit rows_lossy;                     // row records may be missing, each noted in rows_lost
     bit blocks_prefix;
     bit core_reset_after;               // the core was reset after the frame's last word
     bit latency_free;                   // rows not judged for latency
@@ -619,6 +620,7 @@ module bayonne_me_tb;
     plan.stop_after = -1;
     plan.outcome = TAKEN;
     plan.rows_prefix = 1'b0;
+    plan.rows_lossy = 1'b0;
     plan.blocks_prefix = 1'b0;
     plan.core_reset_after = 1'b0;
     plan.latency_free = 1'b0;
@@ -807,6 +809,8 @@ module bayonne_me_tb;
   int block_cycles_worst = -1;
   int hold_rows_checked = 0;
   int rows_either = 0;                  // rows with a sample committed too late to be sure of
+  int rows_lost[$];                     // marker keys of rows whose records never came
+  int rows_nearest = 0;                 // rows matched at a held sample before the brackets settled
   int lead_rows_checked = 0;
   longint block_offers[$];              // core cycles at which block records were offered
 
@@ -920,6 +924,7 @@ module bayonne_me_tb;
       int raw;
       longint offered_limit;
       bit judged = 1'b0;
+      bit settling;
 
       key = marker_key(plan.number, row);
       if (!marker_cycle.exists(key)) begin
@@ -937,7 +942,11 @@ module bayonne_me_tb;
 
       found = (row_records.size() > 0) && (row_records[0].data[57:45] == 13'(row)) &&
               (row_records[0].offered > capture);
-      if (!found) begin
+      if (!found && plan.rows_lossy) begin
+        rows_lost.push_back(key);
+        apply_ring_events(capture + 20);
+        void'(model.row_start(row));
+      end else if (!found) begin
         if (plan.rows_prefix) begin
           $display("NOTE frame %0d: row records stop at row %0d of %0d", plan.number, row, plan.rows_marked);
           break;
@@ -952,9 +961,13 @@ module bayonne_me_tb;
         if (late_commits(0, capture + FIFO_ALLOWANCE - COMMIT_LEAD) + late_commits(1, capture + FIFO_ALLOWANCE - COMMIT_LEAD) > 0) begin
           rows_either++;
         end
-        if (!model.row_check(row, actual.data,
-                             late_commits(0, capture + FIFO_ALLOWANCE - COMMIT_LEAD),
-                             late_commits(1, capture + FIFO_ALLOWANCE - COMMIT_LEAD), expected)) begin
+        // A ROW_START inside the 64 words after ROW_TIME may find the brackets unsettled.
+        settling = plan.header_idle + row * (plan.link_width / 2 + plan.row_idle + 1) < 64;
+        if (settling && model.row_check_nearest(row, actual.data, expected)) begin
+          rows_nearest++;
+        end else if (!model.row_check(row, actual.data,
+                                      late_commits(0, capture + FIFO_ALLOWANCE - COMMIT_LEAD),
+                                      late_commits(1, capture + FIFO_ALLOWANCE - COMMIT_LEAD), expected)) begin
           bench_error($sformatf("frame %0d row %0d: record %016h, model %016h", plan.number, row, actual.data, expected));
         end
         rows_checked++;
@@ -1522,6 +1535,7 @@ module bayonne_me_tb;
     plan = new_plan();
     frame_with_samples(plan);
     drain_checks();
+    stale_entries_after_reset();
   endtask
 
   // Link-side reset in mid-frame, then frames against the shortened reference.
@@ -1700,6 +1714,11 @@ module bayonne_me_tb;
       frame_with_samples(plan);
     end
     drain_checks();
+
+    // Whole frames inside an hclk reset
+    frame_inside_hclk_reset(200.0, 0.0, 28'h0E80000);
+    frame_inside_hclk_reset(1000.0, 700.0, 28'h0EC0000);
+    drain_checks();
   endtask
 
   // Interconnect reset with reads outstanding; the memory forgets them too.
@@ -1737,6 +1756,12 @@ module bayonne_me_tb;
       plan = new_plan();
       frame_with_samples(plan);
     end
+    drain_checks();
+
+    // Power-up and core resets released ahead of axi_aresetn
+    power_up_in_order('{0, 1, 2, 3}, '{5.0, 7.0, 3.0}, 28'h0F40000);
+    power_up_in_order('{0, 3, 2, 1}, '{2.1, 11.0, 19.0}, 28'h0F80000);
+    core_reset_inside_fabric_reset(3.0, 28'h0FC0000);
     drain_checks();
   endtask
 
@@ -1826,6 +1851,12 @@ module bayonne_me_tb;
     end
     reg_write(REG_FRAME_SIZE, {3'b000, 13'(config_now.height), 3'b000, 13'(config_now.width)});
     drain_checks();
+
+    // Aborts with a stale pixel position, and ENABLE set inside a dropped frame
+    link_error_then_stray_pair();
+    enable_inside_frame(8);
+    enable_inside_frame(-1);
+    drain_checks();
   endtask
 
   // Rows at the configuration's widest, a frame height with half a block row
@@ -1865,6 +1896,7 @@ module bayonne_me_tb;
       frame_with_samples(plan);
     end
     drain_checks();
+    frame_behind_wide_rows();
 `ifdef BAYONNE_4K
     rows_beyond_limit();
 `else
@@ -2121,6 +2153,7 @@ module bayonne_me_tb;
     plan = new_plan();
     frame_with_samples(plan);
     drain_checks();
+    rows_behind_frame_step();
   endtask
 
   // Periodic 200 ns stalls of the W channel, then one of 400 ns and one of 1 us.
@@ -2244,6 +2277,7 @@ module bayonne_me_tb;
       frame_with_samples(plan);
     end
     drain_checks();
+    held_row_records();
   endtask
 
   // Table write responses held across a frame start, with reads free. The
@@ -2276,6 +2310,8 @@ module bayonne_me_tb;
   endtask
 
   `include "link_error_count.svh"
+  `include "resets_and_link.svh"
+  `include "frames_and_records.svh"
 
   // Register map under the AHB-Lite checker.
   task automatic test_registers();
@@ -2285,7 +2321,7 @@ module bayonne_me_tb;
     logic [31:0] data;
     logic [11:0] rw_registers [9] = '{REG_CTRL, REG_IRQ_MASK, REG_FRAME_SIZE, REG_FOCAL, REG_QOS,
                                       REG_BASE0, REG_BASE1, REG_BASE2, REG_CTRL};
-    logic [31:0] rw_masks [9] = '{32'h1, 32'h7F, 32'h1FFF_1FFF, 32'hFFFF, 32'hFF,
+    logic [31:0] rw_masks [9] = '{32'h1, 32'hFF, 32'h1FFF_1FFF, 32'hFFFF, 32'hFF,
                                   32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'h1};
     logic [12:0] widths [8] = '{13'd64, 13'd3840, 13'd3872, 13'd7680, 13'd7712, 13'd8128, 13'd8160, 13'd8191};
 
@@ -2312,6 +2348,7 @@ module bayonne_me_tb;
     if (irq !== 1'b0) begin
       bench_error("irq high after reset");
     end
+    row_lost_fields();
 
     // READ-WRITE FIELDS
     for (int index = 0; index < 8; index++) begin

@@ -88,6 +88,8 @@ package bayonne_model_pkg;
     extern function bit [63:0] row_peek(int row, int gyro_late = 0, int ois_late = 0);  // no state change
     extern function bit row_check(int row, bit [63:0] actual, int gyro_window, int ois_window,
                                   output bit [63:0] expected);  // commits the outcome that matches
+    // A row before the brackets have settled may take a held sample of each flagged ring.
+    extern function bit row_check_nearest(int row, bit [63:0] actual, output bit [63:0] expected);
     extern function void row_pixels(int row, raw_row_t pixels);
 
     // blocks
@@ -97,6 +99,7 @@ package bayonne_model_pkg;
 
     // state the bench may read
     bit [7:0] memory[bit [39:0]];            // bytes written to system memory, and any preloaded table
+    bit entry_written[bit [39:0]];           // table entries written since the core reset
     model_frame current;                     // frame in progress, or null
     model_frame previous;                    // last taken frame
     int frame_count;                         // FRAME_COUNT
@@ -126,6 +129,10 @@ package bayonne_model_pkg;
     longint last_rate[3];
     bit have_previous_row;
     bit [23:0] previous_row_time;
+    bit use_gyro_sample;                     // row_check_nearest's choice of held samples
+    bit use_ois_sample;
+    sample_t gyro_sample;
+    sample_t ois_sample;
 
   endclass
 
@@ -503,6 +510,7 @@ package bayonne_model_pkg;
     previous_row_time = '0;
     gyro.clear_gap();
     ois.clear_gap();
+    entry_written.delete();
   endfunction
 
   // FRAMES
@@ -619,6 +627,51 @@ package bayonne_model_pkg;
     return 0;
   endfunction
 
+  // Each flagged ring may stand at any of its newest held samples, because the
+  // tracker has not yet found the row's bracket. The ring's gap state follows
+  // the rule as if the row had been bracketed.
+  function bit bayonne_model::row_check_nearest(int row, bit [63:0] actual, output bit [63:0] expected);
+    localparam int CANDIDATES = 32;
+    sample_t gyro_held[$];
+    sample_t ois_held[$];
+
+    expected = '0;
+    if (!actual[61] && !actual[60])
+      return 0;
+    for (int i = gyro.samples.size() - 1; i >= gyro.discarded && i >= gyro.samples.size() - CANDIDATES; i--)
+      gyro_held.push_back(gyro.samples[i]);
+    for (int i = ois.samples.size() - 1; i >= ois.discarded && i >= ois.samples.size() - CANDIDATES; i--)
+      ois_held.push_back(ois.samples[i]);
+    if (!actual[61]) begin
+      gyro_held.delete();
+      gyro_held.push_back('0);
+    end
+    if (!actual[60]) begin
+      ois_held.delete();
+      ois_held.push_back('0);
+    end
+    if (gyro_held.size() == 0 || ois_held.size() == 0)
+      return 0;
+
+    use_gyro_sample = actual[61];
+    use_ois_sample = actual[60];
+    foreach (gyro_held[g]) begin
+      foreach (ois_held[o]) begin
+        gyro_sample = gyro_held[g];
+        ois_sample = ois_held[o];
+        if (compute_row(row, 0, 0, 0) == actual) begin
+          expected = compute_row(row, 0, 0, 1);
+          use_gyro_sample = 0;
+          use_ois_sample = 0;
+          return 1;
+        end
+      end
+    end
+    use_gyro_sample = 0;
+    use_ois_sample = 0;
+    return 0;
+  endfunction
+
   function bit [63:0] bayonne_model::compute_row(int row, int gyro_late, int ois_late, bit update);
     model_frame frame = current;
     bit [23:0] t;
@@ -646,6 +699,14 @@ package bayonne_model_pkg;
     spacing = have_previous_row ? longint'(step) : 0;
     rates = gyro.evaluate(t, spacing, gyro_late, update, gyro_flag);
     shifts = ois.evaluate(t, spacing, ois_late, update, ois_flag);
+    if (use_gyro_sample) begin
+      rates = gyro_sample;
+      gyro_flag = 1;
+    end
+    if (use_ois_sample) begin
+      shifts = ois_sample;
+      ois_flag = 1;
+    end
 
     // integration
     limited = 0;
@@ -730,14 +791,18 @@ package bayonne_model_pkg;
 
   function void bayonne_model::write_entry(bit [27:0] base, int entry, bit [127:0] word);
     bit [39:0] address = table_address(base, entry);
+    entry_written[address] = 1;
     for (int i = 0; i < ENTRY_BYTES; i++)
       memory[address + 40'(i)] = word[8 * i +: 8];
   endfunction
 
-  // Bytes never written read as 0, so the valid bit of an unwritten entry is clear.
+  // An entry not written since the core reset reads as 0, so its valid bit is
+  // clear whatever memory still holds from before the reset.
   function bit [127:0] bayonne_model::read_entry(bit [27:0] base, int entry);
     bit [39:0] address = table_address(base, entry);
     bit [127:0] word = '0;
+    if (!entry_written.exists(address))
+      return word;
     for (int i = 0; i < ENTRY_BYTES; i++)
       if (memory.exists(address + 40'(i)))
         word[8 * i +: 8] = memory[address + 40'(i)];
