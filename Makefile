@@ -77,7 +77,7 @@ ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
-.PHONY: ci-compact ci-4k ci-signoff-4k spares gate-banks gate-banks-test power-breakdown power-breakdown-test ir-report ir-report-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test ci-flow clean FORCE
+.PHONY: ci-compact ci-4k ci-signoff-4k spares gate-banks gate-banks-test power-breakdown power-breakdown-test ir-report ir-report-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test reset-requests reset-requests-test ci-flow clean FORCE
 all: layout
 
 # The whole layout with its own measurements and gate-level runs
@@ -430,6 +430,27 @@ check-floorplan-test:
 		--expect-fail "the channel between u_pyramid.u_lb0.u_macro and u_pyramid.u_lb2.u_macro has no soft blockage" \
 		--expect-fail "clk_core enters at 41% of the width, outside 25% to 35%"
 
+# RESET REQUESTS
+# A raw reset request may reset or be sampled by a register, never hold one
+# that it does not reset or close the clock gate in front of it. Both
+# configurations are checked, each in its own folder.
+RESET_REQUESTS_BUILD := build/reset_requests
+RESET_REQUESTS := --request fwd_rst --request h_rst --request core_rst_req --request axi_rst
+
+reset-requests:
+	status=0; \
+	for design in design.json design_4k.json; do \
+		python3 scripts/check_reset_requests.py $$design --build $(RESET_REQUESTS_BUILD)/$${design%.json} \
+			--allow scripts/reset_requests.allow $(RESET_REQUESTS) || status=1; \
+	done; \
+	exit $$status
+
+# The bad case breaks the rule three ways on purpose.
+reset-requests-test:
+	python3 scripts/check_reset_requests.py tests/cases/reset_request_bad.json --build $(RESET_REQUESTS_BUILD)/bad \
+		--request data_rst --request gate_rst --expect-fail "data_rst qualifies register held" \
+		--expect-fail "data_rst qualifies 4 words of memory table_words" --expect-fail "gate_rst closes clock gate u_closed_gate"
+
 $(STAMPS)/equiv: $(BUILD)/3_place.odb FORCE
 	@$(stamp) $@ $(BUILD)/3_place_equiv.v $(RTL_FILES) $(MACRO_MODELS) tools/flow.mk tools/equiv.yaml
 
@@ -440,7 +461,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 equiv: $(EQUIV_DIR)/passed
 
 ci-flow: timing check-floorplan check-floorplan-test measure-test lanes-test gds-test views-test check-scan-enable-test pins-test hold-off-test \
-	gate-banks-test power-breakdown-test ir-report-test overflow-test early equiv
+	gate-banks-test power-breakdown-test ir-report-test overflow-test reset-requests reset-requests-test early equiv
 
 # The compact and 4K outlines through placement, with the checks that read them
 ci-compact:
