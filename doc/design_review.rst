@@ -24,7 +24,10 @@ plan of release 2.3 and its RTL change against the requirements alone, before
 their first layout, with random old-against-new runs of two changed units.
 R72 to R86 come from a reading of the 4K derivative's RTL change and plan of
 release 3.0, with its cases run on the released bench, on a short testbench of
-the pyramid alone and on the layout of run 40. Each failing case became a test or a run, named in the last
+the pyramid alone and on the layout of run 40. R87 to R95 come from
+simulation of release 3.0 at the ports against the interface specification
+and the integration notes, and from a reading of its reset crossings, and
+their fixes are the RTL of release 3.1. Each failing case became a test or a run, named in the last
 column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
@@ -186,7 +189,7 @@ runs/ yet.
        undefined at power-up.
      - high
      - axi_aresetn clears the port side at once, and the drain serves
-       core_rst_n alone.
+       core_rst_n alone. A port reset counts as a finished drain (R87).
      - fabric_reset
    * - R18
      - Dropping AWVALID or ARVALID at once on core_rst_n could leave the
@@ -194,8 +197,9 @@ runs/ yet.
        and breaks the AXI4 rule that VALID stays until READY.
      - high
      - The reset reaches the port through its synchronizer, and an asserted
-       VALID is held until READY, counted and then drained.
-     - core_reset
+       VALID is held until READY, counted and then drained. The request
+       steers the port only through flops of clk_core (R95).
+     - core_reset; make reset-requests
    * - R19
      - The 16-cycle hold-off of block records ended before the row
        prediction existed, so a block record stalled by res_ready could stand
@@ -877,3 +881,83 @@ runs/ yet.
        that each release run makes against run 37.
      - base and compact rebuilt byte for byte (runs 40 and 41), the release
        run
+   * - R87
+     - With core_rst_n released at least one clk_core cycle before
+       axi_aresetn, as at a power-up in any order, the drain flag was loaded
+       low under the port reset, drain_done never rose and the core stayed in
+       reset for good.
+     - high
+     - A port reset clears the port with no drain, so it holds drain_done
+       high and draining low.
+     - fabric_reset (two release orders and a core reset that ends inside a
+       port reset)
+   * - R88
+     - FRAME_START right after FRAME_END with rows of 800 to 1,536 pixels:
+       the header waited for the last frame's B responses longer than 64 IDLE
+       words and the FIFO cover, so the FIFO overflowed and the frame was
+       lost.
+     - high
+     - The header no longer waits for B responses. The pyramid takes the new
+       frame once the last one is sent, the last frame's count of complete
+       block rows finishes apart, and the matcher takes the frame events in
+       step with that count.
+     - wide_rows (two frames of 1,024 x 32, B responses at 60 ns)
+   * - R89
+     - A ROW_START 0 one or two cycles behind the frame start shared the
+       interpolation, integrator and projection registers with the frame
+       step: row 0 and F came out wrong without a flag.
+     - high
+     - A row marker in the frame step's first two cycles waits for it, the
+       step runs only when F is wanted, and row 0 clears the integrator
+       after the step's projection has read F.
+     - samples (no IDLE word after ROW_TIME, and headers held behind B
+       responses)
+   * - R90
+     - ENABLE set while a frame that was not taken still arrived: its words
+       were checked as stray words between frames and raised LINK_ERROR.
+     - medium
+     - While ENABLE is clear between frames the stream controller drops
+       words until the next FRAME_START.
+     - link_errors
+   * - R91
+     - After a core reset a table entry from before it, with a matching
+       valid bit and sequence number, stood in for a missing one.
+     - high
+     - An entry is present only if the block wrote it for that frame since
+       the reset, from a flag of each buffer set by FRAME_END.
+     - core_reset (an aborted reference after a second core reset)
+   * - R92
+     - A res_ready hold lost row records silently, because the held entry
+       took every new record.
+     - high
+     - Two row records wait in order, and a third is lost and sets the new
+       STATUS bit ROW_LOST.
+     - backpressure (a covered hold and a long one); registers
+   * - R93
+     - A link error inside a row set WBUF_OVERFLOW in about one case in five,
+       from a ready computed for the aborted frame's last pixel pair.
+     - medium
+     - WBUF_OVERFLOW comes only from a FIFO overflow while the core is held
+       by the pyramid.
+     - link_errors (five kinds of error)
+   * - R94
+     - A reset of the hclk domain alone left the core's copy of ENABLE set,
+       so a whole frame inside the reset was taken with the settings of
+       before it.
+     - high
+     - The core clears its copy of ENABLE on the synchronized hclk reset and
+       loads no copy until one with ENABLE set arrives.
+     - h_reset
+   * - R95
+     - The raw reset requests of core_rst_n and hrst_n, which rise as the
+       pin falls, qualified registers that they do not reset (AXI4 address
+       and beat registers, the results port, the configuration snapshot,
+       the AHB response), so an assertion near a clock edge could load some
+       and not others. The link FIFO's entry gates did the same with the
+       fwd_clk request.
+     - high
+     - Every request qualifies only through a flop of its clock. The
+       crossing entries from hrst_n list each register that takes it as a
+       synchronous reset.
+     - sign-off crossings check (the hclk domain); make reset-requests
+       (every domain, on the RTL of both configurations)

@@ -94,8 +94,16 @@ fwd_clk   1.250 ns  sensor front end, forwarded with the lanes  capture flops, F
 hclk      2.500 ns  fabric clock                                AHB-Lite slave, registers, samples
 ========  ========  ==========================================  ==================================
 
-- The three clocks are asynchronous to each other and need no phase or
-  frequency relation. Each must run at or below the rate in the table.
+- The three clocks are asynchronous to each other and need no phase
+  relation. Each must run at or below the rate in the table.
+- clk_core must run at least as fast as fwd_clk. The link FIFO holds 16
+  words and is read at most one word a clk_core cycle, and rows may follow
+  each other with no IDLE word, so a frame of up to 4,320 rows of 3,841 words
+  gives a slower clk_core no time to catch up. Without a write stall the
+  stream controller reads a word in every clk_core cycle of a frame, so its
+  longest stall is zero cycles and equal rates suffice. The stalls behind a
+  write stall are covered by the line buffers and the write buffer (see
+  "Pixel link").
 - fwd_clk must arrive with the lanes. At the block's pins each lane's data
   must be valid from 350 ps before to 300 ps after the rising edge of
   fwd_clk, with all bits of a lane within 30 ps of each other. Chip routing
@@ -140,6 +148,7 @@ through its own synchronizer, and its domain leaves reset on the second
 rising edge of its clock after the pin rises. Logic behind the synchronizer
 takes the reset on clock edges, so the domain's clock must run for at least
 two cycles while the pin is low and for at least four cycles after release.
+hrst_n must also stay low for at least two clk_core cycles.
 
 No order between the domains is needed. At power-up we assert all four and
 release them in any order. axi_aresetn must be asserted whenever the
@@ -222,7 +231,7 @@ Widths              128-bit data, 40-bit address, 4-bit ID
 Bursts              INCR, 16 bytes a beat, 1 to 16 beats, never across 4 KB
 Write IDs           0 for the image planes, 1 for the prediction table
 Read IDs            0 to 15, one for each outstanding burst, data may interleave
-Outstanding         16 reads, 4 writes
+Outstanding         16 reads, 8 writes
 Write buffer        16 beats
 QoS                 axi_awqos and axi_arqos from the QOS register
 BREADY, RREADY      high except in reset
@@ -269,8 +278,12 @@ record ahead of each expected row start is offered 24 cycles before it, and
 the next only after the row record is taken, so a warp engine that lowers
 res_ready within 23 cycles of the expected row start still finds the row
 record next. Release 1.2 held block records off for 16 cycles, releases 2.0
-and 2.1 for 24. Block records may be back-pressured freely at other times, but a long stall can make the next
-frame find its buffer busy, and that frame is then dropped.
+and 2.1 for 24. Block records may be back-pressured at other times as long
+as at most two row records complete during one hold of res_ready. A further
+row record is lost and sets STATUS ROW_LOST (interface specification,
+"Records"). At the shortest row (WIDTH 64, 41.25 ns a row) that allows a hold
+of about 80 ns, and at WIDTH 7,680 one of about 6.4 us. A long stall can also
+make the next frame find its buffer busy, and that frame is then dropped.
 
 AHB-Lite slave and interrupt
 ----------------------------

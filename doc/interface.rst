@@ -179,7 +179,13 @@ and drops lane words until the next FRAME_START:
   that is not IDLE;
 - FRAME_END before HEIGHT complete rows (a truncated frame);
 - FRAME_START during a frame (the frame in progress is aborted, and the new
-  FRAME_START is taken).
+  FRAME_START is taken);
+- a word other than IDLE and FRAME_START between FRAME_END and the next
+  FRAME_START, while the core's copy of ENABLE is set.
+
+While the core's copy of ENABLE is clear between frames, the core drops
+words until the next FRAME_START, so the rest of a frame whose FRAME_START
+was dropped raises no link error when ENABLE is set during it.
 
 FIFO overflow sets LINK_OVERFLOW and aborts the frame in the same way. The
 FIFO holds 16 words and is read at up to one word a clk_core cycle.
@@ -189,16 +195,25 @@ holds 16 beats more. A W-channel stall of up to 210 ns never loses data at
 the peak write rate of 1.2 bytes/ns, and a stall covers more where the row is
 wide. When a stall outlasts both, the pyramid stops reading the FIFO, the
 FIFO overflows, and LINK_OVERFLOW and WBUF_OVERFLOW are both set as the frame
-is aborted. A stall of 1 us at the peak rate always overflows.
+is aborted. WBUF_OVERFLOW is set only by such an overflow, in a frame, while
+the core is not reading the FIFO because a pixel pair waits for the pyramid
+or the pairs after row 0 are held (see "Link error count"). Whether a longer stall overflows depends on the rows that it
+covers.
 
 Frames and buffers
 ------------------
 
 A frame is taken only when ENABLE is set, the core's copy of the
-configuration is loaded, and the core is out of reset. WIDTH and HEIGHT are
-read from the core's copy at FRAME_START and held for the frame. Each taken
-frame gets the next of the three frame buffers in rotation (0, 1, 2, 0, ...)
-and the next frame sequence number (modulo 2^16, 0 after reset).
+configuration is loaded, and the core is out of reset. These and the buffer
+next in rotation are checked at FRAME_START, and WIDTH and HEIGHT are read
+from the core's copy there and held for the frame. The buffer, the sequence
+number and the reference are given when the frame's ROW_TIME is taken. Each
+taken frame gets the next of the three frame buffers in rotation (0, 1, 2,
+0, ...) and the next frame sequence number (modulo 2^16, 0 after reset). A
+frame that ends before its ROW_TIME is taken (a link error, a FIFO overflow
+or a reset of the fwd_clk domain) gets no buffer, sequence number or record
+and leaves the chain as it was, so the next frame references the last taken
+one.
 
 At FRAME_START the buffer that is next in rotation must be free: the matcher
 must have finished with it both as the current frame and as the reference.
@@ -208,7 +223,8 @@ and the next frame after it has no reference.
 
 The reference of frame k is frame k-1 if frame k-1 was taken directly before
 it, else frame k has no reference. A dropped frame, a FRAME_START that the
-core does not take, and a reset of the core domain break the chain. An
+core does not take, ENABLE clear between frames, and a reset of the core
+domain break the chain. An
 aborted frame (a link error, a truncated frame or a reset of the fwd_clk
 domain) does not: it stays the reference of the next frame with the block
 rows that it completed. The first frame taken after a core reset goes to
@@ -241,6 +257,9 @@ Half resolution: ``h[y][x] = (f[2y][2x] + f[2y][2x+1] + f[2y+1][2x] + f[2y+1][2x
 Quarter resolution is the same reduction of the half-resolution plane. The
 quarter plane has floor(HEIGHT/4) rows when HEIGHT/2 is odd.
 
+A frame is read where it was written, at the BASEn that stood at its own
+FRAME_START.
+
 Table entry b (block row b, 0 to 134) and entry 255 (the frame entry):
 
 .. list-table::
@@ -268,14 +287,17 @@ Table entry b (block row b, 0 to 134) and entry 255 (the frame entry):
 The middle row of block row b is full-resolution row
 ``32b + min(32, HEIGHT - 32b) / 2`` (integer division), so a partial last
 block row (4K: 16 rows) uses the middle of the rows present. The frame entry
-of frame k holds F of frame k and is written when the header of frame k+1 is
-taken, if frame k ended with FRAME_END and frame k+1 is taken directly after
-it.
+of taken frame k holds F of frame k and is written when the header of frame
+k+1 is taken, if frame k ended with FRAME_END and frame k+1 is taken directly
+after it.
 
 A block row of frame k is complete when every half and quarter plane write
 of its rows has its B response. The number of complete block rows of each
 buffer is kept, set to 0 when a frame starts in the buffer and after reset,
-and left where it stopped when a frame is aborted.
+and left where it stopped when a frame is aborted. The last frame's count
+still takes its B responses after the next frame starts, however long they
+take. After an abort the count takes the B responses of writes issued before
+it for 1,023 clk_core cycles.
 
 Registers
 ---------
@@ -283,7 +305,8 @@ Registers
 The AHB-Lite slave decodes 32-bit registers at word addresses. HSIZE other
 than a word, HPROT and HBURST are ignored; every transfer moves the whole
 register. Reads take one wait state; writes and IDLE take none. Unmapped
-addresses read 0 and ignore writes with an OKAY response.
+addresses read 0 and ignore writes with an OKAY response. Reserved bits and
+write-only registers read 0.
 
 The table gives revision 2 of the block. Revision 1 reads version 1 in ID,
 and 0x054 is unmapped there, so it reads 0.
@@ -310,12 +333,12 @@ and 0x054 is unmapped there, so it reads 0.
      - STATUS
      - RW1C
      - 0
-     - [0] FRAME_DONE, [1] LINK_OVERFLOW, [2] LINK_ERROR, [3] WBUF_OVERFLOW, [4] BUFFER_BUSY, [5] AXI_ERROR, [6] SAMPLE_FLAG; [16] ACTIVE (RO)
+     - [0] FRAME_DONE, [1] LINK_OVERFLOW, [2] LINK_ERROR, [3] WBUF_OVERFLOW, [4] BUFFER_BUSY, [5] AXI_ERROR, [6] SAMPLE_FLAG, [7] ROW_LOST; [16] ACTIVE (RO)
    * - 0x00C
      - IRQ_MASK
      - RW
      - 0
-     - [6:0] enables of STATUS [6:0]
+     - [7:0] enables of STATUS [7:0]
    * - 0x010
      - FRAME_SIZE
      - RW
@@ -372,8 +395,33 @@ and 0x054 is unmapped there, so it reads 0.
      - 0
      - [7:0] link errors counted since reset of the hclk domain, held at 255
 
-STATUS bits [6:0] are set by events and cleared by writing 1. An event in the
-same cycle as the clearing write wins. irq is high while any STATUS bit is set
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS bit
+     - Set when
+   * - [0] FRAME_DONE
+     - the core read the FRAME_END of a taken frame
+   * - [1] LINK_OVERFLOW
+     - the link FIFO overflowed ("Link errors")
+   * - [2] LINK_ERROR
+     - the core read a word in error ("Link errors")
+   * - [3] WBUF_OVERFLOW
+     - the FIFO overflowed behind a write stall that outlasted the line buffers and the write buffer
+   * - [4] BUFFER_BUSY
+     - a frame was dropped because its buffer was busy
+   * - [5] AXI_ERROR
+     - an AXI4 response other than OKAY arrived
+   * - [6] SAMPLE_FLAG
+     - a row record was formed with GYRO_FLAG or OIS_FLAG
+   * - [7] ROW_LOST
+     - a row record was lost because res_ready was held low ("Records")
+   * - [16] ACTIVE
+     - the core domain is out of reset (read only)
+
+ACTIVE follows the core, not hrst_n, and the reset value of STATUS covers
+bits [7:0]. STATUS bits [7:0] are set by events and cleared by writing 1. An
+event in the same cycle as the clearing write wins. irq is high while any STATUS bit is set
 together with its IRQ_MASK bit; it is driven from a flop.
 
 Configuration copies to the core through a handshake. A write to CTRL,
@@ -421,8 +469,18 @@ off their nominal periods should space the errors by 9 words (11.25 ns). A
 counted error shows in LINK_ERRORS no later than 28.5 ns after its word is
 captured at the pins.
 
-The core holds words in the FIFO while a pixel pair waits for the pyramid,
-and after a frame header until the last frame's writes are acknowledged.
+The core holds words in the FIFO in these cases:
+
+- while a pixel pair waits for the pyramid;
+- the pixel pairs after row 0, while the pyramid still sends the last
+  frame's beats (only behind a write stall);
+- after a frame header, while the pyramid still holds the start of an
+  earlier frame (a frame aborted before the last block row of the frame
+  ahead of it was acknowledged);
+- after an aborted frame, until the pyramid has sent its write burst in
+  progress.
+
+B responses are never waited for.
 Held words leave the FIFO one per clk_core cycle, so errors among them can
 count once however far apart they were sent.
 
@@ -496,9 +554,10 @@ a gap. A row exactly at the newest sample takes that sample with the flag but
 starts no gap. During a gap every row is flagged and takes the newest sample
 from before the gap, whatever the timestamps compare to, until a sample
 committed after the gap began is later than the row's time. The gap's length
-is the sum, from the row that started it, of each row's time step
-``(t(r) - t(previous row)) mod 2^24``, saturated at 16,384 ticks, and it is
-tested at the row where the gap ends. If it has reached 16,384 ticks, the
+is the sum of the time steps ``(t(r) - t(previous row)) mod 2^24`` of the
+rows after the one that started it, up to and including the row at which it
+is tested, saturated at 16,384 ticks. It is tested at the row where the gap
+ends. If it has reached 16,384 ticks, the
 samples from before the gap are discarded, and brackets start from the
 samples committed after it. The gap state is cleared by a reset of the core
 domain and of the hclk domain.
@@ -506,9 +565,12 @@ domain and of the hclk domain.
 A sample whose reciprocal is not yet computed counts as not yet committed.
 After a reset of the core domain alone, brackets use only the newest
 committed sample and later ones, because the commit count modulo 256 cannot
-tell how many older ones the ring holds. When timestamps are out of order,
-the bracket is the first consecutive pair in commit order that satisfies the
-rule; the block does not check the order.
+tell how many older ones the ring holds. When the count is a multiple of
+256, the ring is seen empty until the next commit.
+
+Timestamps must rise in commit order, and a ring must hold no sample more
+than 2^15 ticks from a row's time other than samples from before a gap. The
+block checks neither, and otherwise a row's values are undefined.
 
 After a reset of the hclk domain the rings are empty.
 
@@ -562,8 +624,16 @@ frame k+1 has started, the matcher waits until every table write issued for
 frame k has its response, however long the interconnect holds it. A read
 therefore never overtakes a table write in the interconnect.
 
-If any of the three entries is missing (valid bit clear or another sequence
-number), c is 0 and NO_PRED is set. The integer centre is
+An entry is present when the block wrote it for that frame since the last
+reset of the core domain, and the entry read back from memory has bit 48 set
+and that frame's sequence number. The block writes the frame entry of frame
+k-1 only when that frame ended with FRAME_END, and a block row entry of frame
+k-1 when that frame ended with FRAME_END and the block row is one of its
+ceil(HEIGHT/32). The current frame's own entry is always written before it
+is read. Entries left in memory from before a core reset, or beyond
+the last entry that a reference wrote, are never used, and software cannot
+make an entry present by writing it. If any of the three entries is missing,
+c is 0 and NO_PRED is set. The integer centre is
 ``cx = (c_x + 8) >>> 4`` and likewise cy; the quarter centre is ``qx = cx >>> 1``,
 ``qy = cy >>> 1``.
 
@@ -597,8 +667,8 @@ reference gives INVALID and NO_PRED on every block, and its table entries are
 not read. The best quarter candidate is chosen on its full SAD; only the
 record field is limited to 4095.
 
-An aborted frame still gives a record for every block of the frame, unless
-the core domain is reset first. The blocks of the block rows that it did not
+An aborted frame that was taken still gives a record for every block of the
+frame, unless the core domain is reset first. The blocks of the block rows that it did not
 complete are INVALID, with a zero vector and SADs, and NO_PRED is undefined
 on them. The frame's last block carries LAST as usual.
 
@@ -613,7 +683,10 @@ marker plus the last row-to-row spacing in core cycles. If no marker comes by
 64 cycles after the expected time, block records go on.
 
 With res_ready high, the record of row r is on res_data with res_valid high no
-later than 18 core cycles after its ROW_START leaves the FIFO.
+later than 18 core cycles after its ROW_START leaves the FIFO. A word that
+finds the FIFO empty leaves it 2 fwd_clk cycles plus 4 to 5 clk_core cycles
+after the fwd_clk edge that captures it at the pins. A held word leaves when
+the hold ends, one word a cycle.
 
 Row record:
 
@@ -673,8 +746,19 @@ Block record:
    * - [15:0]
      - half SAD of the best candidate
 
-A row record is emitted for every row of a taken frame. Block records come
-for every block of every taken frame, in raster order.
+A row record is emitted for every row of a taken frame, unless res_ready is
+held low past the rule below. Block records come for every block of every
+taken frame, in raster order.
+
+While res_ready is low, the record on res_data and one behind it stay in the
+port, and behind them up to two row records wait, in order and ahead of
+block records. A row record is complete 10 clk_core cycles after its
+ROW_START leaves the FIFO (12 for a row 0 that waited for the frame step).
+A row record that completes while two row records already wait is lost and
+sets ROW_LOST, even when the port takes a record in that cycle. A hold of
+res_ready during which at most two row records complete therefore loses
+none. A reset of the core domain drops the waiting row records without
+setting ROW_LOST.
 
 Resets of one domain
 --------------------
@@ -710,7 +794,16 @@ leaves reset when the drain is done, the configuration copy has reloaded and
 core_rst_n has been released. No frame is taken before that, and a
 FRAME_START on the link before it is dropped with its frame.
 
-hrst_n: an AHB transfer whose address phase falls while the hclk domain is in
+hrst_n: the core clears ENABLE in its copy of the configuration 2 to 3
+clk_core cycles after the hclk domain enters reset. Until a copy with ENABLE
+set arrives, it keeps the WIDTH, HEIGHT, FOCAL, QOS and BASEn that it held,
+which the frame in progress uses to its end, and loads no other copy: not the
+reset values after release, nor writes made while ENABLE is clear. The write
+that sets ENABLE copies every register as it then stands, and the first frame
+taken after it has no reference. A reload of the core's copy after a core
+reset is not held back.
+
+An AHB transfer whose address phase falls while the hclk domain is in
 reset, or in the first hclk cycle after release, is answered with a two-cycle
 ERROR response; a write has no effect. A sample is committed only when both
 its words arrived after release.
@@ -728,12 +821,12 @@ bounds of a row the outcome depends on the clock phases.
      - Error words not counted
    * - hrst_n
      - cleared
-     - 5.5 ns or less before the hclk domain leaves reset, and later
+     - 5.0 ns or less before the hclk domain leaves reset, and later
      - 6.5 ns or more before the hclk domain leaves reset
    * - core_rst_n, axi_aresetn
      - kept
      - 17.5 ns or more before the pin falls
-     - from 7.5 ns before the pin falls until the core leaves reset
+     - from 6.5 ns before the pin falls until the core leaves reset
    * - fwd_rst_n
      - kept
      - more than 5 ns before the pin falls

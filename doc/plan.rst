@@ -52,7 +52,7 @@ matcher_ctrl  clk_core   strip schedule, fetch, buffer swap, search           RW
 sad_column    clk_core   N copies of 64 absolute differences, adder tree,                   7,500    10,254
                          band registers
 best_select   clk_core   least SAD, quarter-to-half refinement                              800      1,236
-axi_master    clk_core   16 reads and 4 writes outstanding, 16-beat write                   5,500    9,455
+axi_master    clk_core   16 reads and 8 writes outstanding, 16-beat write                   5,500    9,455
                          buffer, drain
 result_arb    clk_core   record formats, row records first, hold-off                        600      747
 ahb_regs      hclk       registers, sample staging, interrupt, reset          RG0, RG1      2,500    1,238
@@ -167,7 +167,30 @@ once with no drain, and it is asserted at power-up.
 A frame cut short leaves its buffer's count of complete block rows where it
 stopped. A block of the next frame is searched only if every clamped reference
 row that its search may read lies in a complete block row and all three of its
-prediction table entries are present.
+prediction table entries are present. An entry is present only if the block
+wrote it for that frame since the core reset: matcher_ctrl keeps a flag for
+each buffer, set by FRAME_END and cleared at the buffer's frame start, since a
+core reset neither clears the table in memory nor makes sequence numbers
+unique.
+
+A new frame does not wait for the last frame's B responses. Row 0 fills only
+LB0 and LB1, so the pyramid lets it in while the writer still sends the last
+frame's beats, and takes the frame (geometry and writer) once they are sent.
+stream_ctrl holds the pairs after row 0 until then. The last frame's count of
+complete block rows runs on apart, and the matcher takes the frame start, end
+and abort from the pyramid in step with that count. Each frame carries the
+BASEn that stood at its FRAME_START, so every unit writes and reads it at one
+address.
+
+Every raw reset request rises as its pin falls, so it only resets or is
+sampled by registers. Where it must steer other registers (the AXI4 port's
+stop and strobes, the results port's readies, the configuration snapshot, the
+AHB response) it does so through a flop of its clock, so that all of them see
+it on the same edge. An axi_aresetn clears the port and counts as a finished
+drain, so the resets may end in any order. On the synchronized hclk reset the
+core clears its copy of ENABLE and keeps the rest of its copy until a copy
+with ENABLE set arrives. ``make reset-requests`` checks the first rule on the
+RTL.
 
 Memories
 --------
@@ -2170,7 +2193,11 @@ were too few (run 23). The hold-off is the largest lead plus 2 cycles, one
 for a marker that comes a cycle early and one for the block record that
 still stands on res_data in the hold-off's first cycle ("1.2 GHz grade").
 The shortest row (WIDTH 64) lasts 40 ns, so two rows do not share the
-pipeline.
+pipeline. The frame step (F of the ended frame) uses the same registers, so a
+row marker in its first two cycles waits for it, up to 2 cycles, and row 0
+clears the integrator after the step's projection has read F. The unit's
+output register and held entry keep two row records in order while res_ready
+is low, and a third is dropped and raises ROW_LOST.
 
 A sample needs about 30 core cycles from the end of its W1 write to a settled
 bracket. The ring write and its pointer take about 5 on hclk, the pointer

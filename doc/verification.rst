@@ -96,8 +96,11 @@ Each run is selected by +test=NAME.
        memory model keeps running. Checks that VALID stays until READY, the
        burst ends with WSTRB zero, every response is taken, and the next
        frame equals the model. A FRAME_START and an AHB access come in the
-       first cycle after release, over several clock phases.
-     - R8, R9, R18
+       first cycle after release, over several clock phases. Then a second
+       core reset after four frames, and an aborted reference of 64 x 128
+       in buffer 2: blocks must show NO_PRED with c = 0 whatever memory
+       holds from before the reset.
+     - R8, R9, R18, R91
    * - fwd_reset
      - fwd_rst_n alone mid-frame, and a frame truncated by an early
        FRAME_END. In the next frame, blocks whose displaced window reaches
@@ -108,34 +111,44 @@ Each run is selected by +test=NAME.
      - hrst_n alone during back-to-back sample writes, and a write in the
        first hclk cycle after release. Checks HRESP and HREADYOUT, the ring
        contents, the registers' reset values, the flagged rows, and that no
-       new frame is taken until ENABLE is set.
-     - R6
+       new frame is taken until ENABLE is set. Then a whole frame inside an
+       hclk reset (0.2 and 1 us after it falls), which must make no record
+       and no write, nor may a frame after release with ENABLE clear.
+     - R6, R94
    * - fabric_reset
      - axi_aresetn with the memory model reset mid-traffic, and both low at
        power-up. The port side clears without waiting for responses, the core
        stays in reset with it, and the first frame after release equals the
-       model.
-     - R17
+       model. Then power-up with core_rst_n released first in two orders of
+       the other resets, and a core reset that ends inside a port reset,
+       each followed by two frames that must equal the model.
+     - R17, R87
    * - link_errors
      - Each link error of the interface specification and a FIFO overflow
        forced by a write stall. Checks LINK_ERROR and LINK_OVERFLOW, the
        aborted frame, dropped words until FRAME_START, and a clean next
-       frame.
-     - none
+       frame. Five kinds of error inside a row followed by a pixel pair
+       before ROW_START 0 of the next frame must set LINK_ERROR alone, and
+       ENABLE set while a frame that was not taken arrives must set nothing.
+     - R90, R93
    * - wide_rows
      - Rows of the configuration's widest (7,680 pixels, 3,840 at 4K), and a
        height whose last block row is partial (16 rows, as at 4K). Checks
        both planes, clamping and CLAMPED at the right and bottom edges, and
        the table entry of the partial block row. Then a WIDTH that is an odd
        multiple of 32, and rows wider than the limit, as the section below
-       describes.
-     - R16 (partial row)
+       describes. Two frames of 1,024 x 32 with FRAME_START on the word after
+       FRAME_END and B responses at 60 ns must both be taken.
+     - R16 (partial row), R88
    * - samples
      - Ring wrap, late, missing and just-arrived samples, a header followed
        by row 0 after 64 IDLE words, long blanking with samples arriving, and
        gaps longer than 16,384 ticks and than half the timestamp range.
-       Checks every prediction and flag, and a latency of at most 18.
-     - R2, R22
+       Checks every prediction and flag, and a latency of at most 18. Then a
+       header with no IDLE word after ROW_TIME, and four frames whose headers
+       wait behind B responses, with every row record and F against the
+       model.
+     - R2, R22, R89
    * - wstall
      - Periodic W-channel stalls of 200 ns, which must lose nothing, then one
        of 400 ns, which must set WBUF_OVERFLOW and abort the frame, with the
@@ -149,8 +162,11 @@ Each run is selected by +test=NAME.
        rows. Checks the latency of every row against 18 cycles with res_ready
        high around rows, the block-record hold-off, that no read overtakes a
        table write, and a results stall long enough to keep a buffer busy,
-       which must drop the next frame with BUFFER_BUSY.
-     - R11, R19, R21, R23
+       which must drop the next frame with BUFFER_BUSY. Then holds of
+       res_ready behind a block record: one that two row records cover must
+       lose nothing, and one over 16 rows must lose rows, all in one run, and
+       set ROW_LOST, with irq following IRQ_MASK bit 7.
+     - R11, R19, R21, R23, R92
    * - registers
      - Every register through the AHB-Lite checker: reset values, the ID
        with its row class, access types, unmapped addresses, FRAME_SIZE
