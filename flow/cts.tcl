@@ -121,7 +121,7 @@ foreach iterm $capture_pins {
 
 # SRAM CLOCK GATES
 # Each SRAM's clock gate stands beside the macro's clock corner and is fed
-# from the input of the nearest leaf buffer of its own tree, so that the
+# from the input of a leaf buffer of its own tree near it, so that the
 # macro sees the edge its neighbouring flops see. The search stays on
 # buffers, so that it never passes a clock gate into another tree. Leaves
 # that drive only clock gates sit higher in the tree than those at the
@@ -165,6 +165,25 @@ set gate_count 0
 # slowed its driver so far that the gates and the flops under its other
 # leaves came 25 ps after the rest of the tree.
 set feeds_taken {}
+
+# The SRAM columns have no registers beside them, so the nearest free leaf
+# can lie 70 um away on a late branch, which put a macro clock pin 19 ps past
+# every flop of the base. A feed is therefore chosen by its late arrival at
+# SS on placed wires plus 0.15 ps a micron for the wire to the gate, the cost
+# of that 70 um wire.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc feed_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r \S+:(\S+)} $text -> late]} {
+    flow_error "no clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
 foreach entry $sram_gates {
   lassign $entry iterm gate net_name
   set source_net [[block] findNet $net_name]
@@ -179,13 +198,14 @@ foreach entry $sram_gates {
     set feed $source_net
   } else {
     set best {}
-    set best_distance inf
+    set best_cost inf
     foreach leaf $leaves {
       if {[dict exists $feeds_taken [[$leaf getNet] getName]]} continue
       lassign [[$leaf getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
+      set cost [expr {[feed_arrival $leaf] + 0.15 * $distance / [dbu 1.0]}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
         set best $leaf
       }
     }
