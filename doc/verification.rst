@@ -130,6 +130,10 @@ Each run is selected by +test=NAME.
        frame. Five kinds of error inside a row followed by a pixel pair
        before ROW_START 0 of the next frame must set LINK_ERROR alone, and
        ENABLE set while a frame that was not taken arrives must set nothing.
+       FRAME_SIZE and the frame's own BASEn are written in 1.5 us of IDLE
+       words between FRAME_START and ROW_TIME. That frame must keep the size
+       and base that stood at its FRAME_START, and the next frame must take
+       the new size.
      - R90, R93
    * - wide_rows
      - Rows of the configuration's widest (7,680 pixels, 3,840 at 4K), and a
@@ -408,16 +412,13 @@ control outputs are known, not their values.
 
 Until a check passes, its miss stands in signoff/pending with its figure.
 
-Results of release 3.0
+Results of release 3.1
 ----------------------
 
-We ran the source checks of the sign-off on each configuration, one after
-the other::
-
-    signoff run signoff/bayonne_me.toml --only design,bench,mutants,coverage -j 5
-    signoff run signoff/bayonne_me_4k.toml --only design,bench,mutants,coverage -j 5
-
-Both passed every item.
+The whole sign-off with ``--record`` of run 45 ran every check on the base
+and on the 4K configuration, on the layouts of run 44. The compact outline
+shares the base's RTL and bench, so its run left out design, bench,
+coverage and mutants.
 
 .. list-table::
    :header-rows: 1
@@ -430,54 +431,46 @@ Both passed every item.
      - 12 of 12
      - 12 of 12
    * - Time of all runs together (limit 40 s)
-     - 28.9 s
-     - 16.8 s
-   * - wide_rows alone
-     - 11.1 s
-     - 4.1 s
+     - 20.7 s
+     - 16.9 s
    * - block_cycles, prediction_latency
      - 526, 16
      - 526, 16
    * - Lines covered (at least 90%)
-     - 98.30%, 2,250 of 2,289
-     - 98.22%, 2,265 of 2,306
+     - 98.47%, 2,318 of 2,354
+     - 98.48%, 2,335 of 2,371
    * - Branches covered (at least 90%)
-     - 97.38%, 1,041 of 1,069
-     - 97.22%, 1,051 of 1,081
+     - 97.72%, 1,070 of 1,095
+     - 97.74%, 1,082 of 1,107
    * - Mutants caught, all modules (at least 85%)
      - 28 of 30, 1 set aside
      - 28 of 30, 2 set aside
    * - Mutants caught, control logic (at least 70%)
+     - 17 of 20, 2 proved equivalent
      - 18 of 20, 2 proved equivalent
-     - 19 of 20, 2 proved equivalent
    * - Survivors
-     - 1, 17, 102, 110
-     - 1, 17, 102
+     - 2, 17, 102, 104, 111
+     - 2, 17, 102, 104
+   * - Gate-level runs (synthesized and final netlist, three random starts and all ones)
+     - 24 of 24 items
+     - 24 of 24 items
 
-The run times are the sign-off's, with the coverage and mutant builds
-running beside the runs. In the last full sign-off of release 2.3 the runs
-took 15.7 s together, and wide_rows 3.8 s. Most of the base's increase is the
-frames wider than 7,680 in wide_rows.
+Survivor 104 was new in this draw: the stream controller's load of WIDTH at
+FRAME_START, which no run changed between FRAME_START and ROW_TIME. The
+link_errors run now writes FRAME_SIZE and the frame's BASEn in a pause of
+IDLE words between the two. On a copy of the RTL with the mutant applied by
+hand the run fails (86 errors), and so it does with the same change to the
+loads of HEIGHT and of the base. The table above is from the bench before
+that test. With it, the bench check passed again on both configurations
+(``--only design,bench``, 19.9 s for all runs of the base and 18.0 s for the 4K). The mutant check was not repeated on
+that bench before release; CI repeats it on the base.
 
-These figures are from the bench before the two frames of WIDTH 224 were
-added to wide_rows. With them, the bench check passed again on both
-configurations (``--only design,bench``), with 24.7 s for all runs of the
-base and 26.3 s for those of the 4K configuration, each run beside the
-others. Mutants and coverage were not repeated on that bench.
-
-We applied mutants 102 and 110 by hand to a copy of the release 2.3 RTL
-(``tests/cases/mutant_104.patch`` and ``tests/cases/mutant_111.patch`` are
-the same changes) and ran the twelve runs of the base on each. All twelve
-passed on both.
-
-The gate-level check of the 4K configuration ran every run on the
-synthesized and the final netlist, from three random starts and from all
-ones::
-
-    signoff run signoff/bayonne_me_4k.toml --only gatesim -j 3
-
-All 96 runs passed (24 of 24 items, 50 minutes on 3 threads). The bench was
-the one of the table above, without the frames of WIDTH 224.
+Survivors 2 and 111 are release 3.0's 1 and 110 under new numbers, and 17
+and 102 keep theirs. We applied release 2.3's mutants 102 and 110 by hand to
+a copy of the release 2.3 RTL (``tests/cases/mutant_104.patch`` and
+``tests/cases/mutant_111.patch`` are the same changes) and ran the twelve
+runs of the base on each. All twelve passed on both. The pyramid's
+pipeline_empty changed in release 3.1 and was not analysed again.
 
 Continuous integration
 ----------------------

@@ -1851,6 +1851,7 @@ module bayonne_me_tb;
     end
     reg_write(REG_FRAME_SIZE, {3'b000, 13'(config_now.height), 3'b000, 13'(config_now.width)});
     drain_checks();
+    frame_settings_after_start();
 
     // Aborts with a stale pixel position, and ENABLE set inside a dropped frame
     link_error_then_stray_pair();
@@ -2312,6 +2313,7 @@ module bayonne_me_tb;
   `include "link_error_count.svh"
   `include "resets_and_link.svh"
   `include "frames_and_records.svh"
+  `include "frame_settings.svh"
 
   // Register map under the AHB-Lite checker.
   task automatic test_registers();
