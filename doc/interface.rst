@@ -475,12 +475,14 @@ The core holds words in the FIFO in these cases:
 - the pixel pairs after row 0, while the pyramid still sends the last
   frame's beats (only behind a write stall);
 - after a frame header, while the pyramid still holds the start of an
-  earlier frame (a frame aborted before the last block row of the frame
-  ahead of it was acknowledged);
+  earlier frame: the last frame, when it started before the frame ahead of
+  it had every write acknowledged, is held for the search until those B
+  responses arrive;
 - after an aborted frame, until the pyramid has sent its write burst in
   progress.
 
-B responses are never waited for.
+B responses are waited for only in the third case.
+
 Held words leave the FIFO one per clk_core cycle, so errors among them can
 count once however far apart they were sent.
 
