@@ -453,6 +453,27 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 20,000 (4K)
+   * - 44
+     - release 3.1, repaired RTL on base, compact and 4K; SRAM gate feeds by
+       arrival and distance
+     - routed, GDS, views; measurements pass after the feed change (base
+       clk_core insertion 353.4 -> 344.8 ps)
+     - +18.3 (compact +12.4, 4K +16.9), flow's own timing
+     - 0
+     - +9.8 (compact +8.7, 4K +8.0)
+     - 0 / 0 tracks
+     - 0 (router)
+     - 22,310 (base, sign-off's cell area of run 45)
+   * - 45
+     - release 3.1, run 44's layouts, whole sign-off with ``--record`` on
+       base and 4K, layout checks alone on the compact
+     - SIGNOFF PASS on base and 4K (29 checks each); compact SIGNOFF PARTIAL
+     - +23.6 (4K +22.0, compact +15.5)
+     - 0
+     - +9.7 (4K +7.5, compact +7.2)
+     - 0
+     - 0
+     - 22,310 (4K 20,018)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

@@ -2,37 +2,37 @@ name,figure,value
 bayonne_me,bench_block_cycles,526
 bayonne_me,bench_prediction_latency,16
 bayonne_me,bench_sad_columns,1
-bayonne_me,cell_area_um2,10437.7
+bayonne_me,cell_area_um2,10512.3
 bayonne_me,core_area_um2,39501.7
 bayonne_me,die_area_um2,40382.7
-bayonne_me,excepted_endpoints,14849
+bayonne_me,excepted_endpoints,14649
 bayonne_me,exceptions,16
-bayonne_me,hold_slack_ns,0.011625
-bayonne_me,logic_power_mw,11.9119
+bayonne_me,hold_slack_ns,0.009708
+bayonne_me,logic_power_mw,12.1525
 bayonne_me,max_delays_ns,4.583
 bayonne_me,period_ns,0.833
-bayonne_me,power_mw,31.08
-bayonne_me,setup_slack_ns,0.017692
-bayonne_me,synth_cells,50632
-bayonne_me,timed_endpoints,61790
-bayonne_me,wire_length_um,442201
+bayonne_me,power_mw,31.3207
+bayonne_me,setup_slack_ns,0.023623
+bayonne_me,synth_cells,49038
+bayonne_me,timed_endpoints,62549
+bayonne_me,wire_length_um,433836
 bayonne_me_4k,bench_block_cycles,526
 bayonne_me_4k,bench_prediction_latency,16
 bayonne_me_4k,bench_sad_columns,1
-bayonne_me_4k,cell_area_um2,10309.2
+bayonne_me_4k,cell_area_um2,10327.3
 bayonne_me_4k,core_area_um2,27264.5
 bayonne_me_4k,die_area_um2,27997.5
-bayonne_me_4k,excepted_endpoints,14851
+bayonne_me_4k,excepted_endpoints,14651
 bayonne_me_4k,exceptions,16
-bayonne_me_4k,hold_slack_ns,0.008299
-bayonne_me_4k,logic_power_mw,12.0054
+bayonne_me_4k,hold_slack_ns,0.007501
+bayonne_me_4k,logic_power_mw,11.5763
 bayonne_me_4k,max_delays_ns,4.583
 bayonne_me_4k,period_ns,0.833
-bayonne_me_4k,power_mw,31.5097
-bayonne_me_4k,setup_slack_ns,0.028803
-bayonne_me_4k,synth_cells,49743
-bayonne_me_4k,timed_endpoints,61414
-bayonne_me_4k,wire_length_um,386727
+bayonne_me_4k,power_mw,31.0817
+bayonne_me_4k,setup_slack_ns,0.022022
+bayonne_me_4k,synth_cells,49056
+bayonne_me_4k,timed_endpoints,62173
+bayonne_me_4k,wire_length_um,390214
 bayonne_me_compact,bench_block_cycles,526
 bayonne_me_compact,bench_prediction_latency,16
 bayonne_me_compact,bench_sad_columns,1
