@@ -25,6 +25,7 @@ module traj_tracker #(
   output logic [15:0] snap_frac,
   output logic        snap_flag,
 
+  output logic        searching,      // a header's search is asked for or running
   output logic        active
 );
 
@@ -63,6 +64,8 @@ module traj_tracker #(
   logic [7:0]  seek_low;              // samples below this position are at or before the time
   logic [7:0]  seek_high;             // samples from this position on are later than the time
   logic [7:0]  probe_position;
+  logic [63:0] probe_data;            // the sample read by the last probe
+  logic [63:0] below_data;            // the last probed sample at or before the time
   logic [15:0] probe_stamp;
 
   logic        gap;
@@ -236,15 +239,22 @@ module traj_tracker #(
   // one sample a cycle cannot follow. The bracket is then found by halving the
   // held samples, one probe in three cycles, and the normal loads finish it.
   // An empty ring drops the request. Timestamps are taken as rising in commit order.
+  // The sample that the search returns was read by one of its probes: the
+  // last probe at or before the time, or, when every probe was later, the
+  // probe at the oldest held sample, which is then the last probe. It becomes
+  // lo in the cycle that ends the search, so a row never finds lo missing
+  // between the search and a new read.
   logic        probe_later;
   logic [7:0]  low_next;
   logic [7:0]  high_next;
   logic [8:0]  middle_sum;
   logic [7:0]  middle;
   logic [7:0]  found;
-  logic        searching;
+  logic        probe_running;
 
-  assign searching = (state == ISSUE) || (state == COMPARE) || (probing && (state == READ || state == CAPTURE));
+  assign probe_running = (state == ISSUE) || (state == COMPARE) || (probing && (state == READ || state == CAPTURE));
+  assign searching = seek_wanted || probe_running;
+  assign probe_stamp = probe_data[63:48];
   assign probe_later = earlier(track_ticks, probe_stamp);
   assign low_next = (state == COMPARE && !probe_later) ? probe_position + 8'd1 : seek_low;
   assign high_next = (state == COMPARE && probe_later) ? probe_position : seek_high;
@@ -255,7 +265,7 @@ module traj_tracker #(
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       seek_wanted <= 1'b0;
-    end else if (seek || (row && force_advance && searching)) begin
+    end else if (seek || (row && force_advance && probe_running)) begin
       seek_wanted <= 1'b1;
     end else if (!(row && force_advance) && (lo_valid || distance == 8'd0)) begin
       seek_wanted <= 1'b0;
@@ -294,7 +304,7 @@ module traj_tracker #(
       seek_low <= '0;
       seek_high <= held;
       seek_base <= committed - held;
-    end else if (overwritten && !searching) begin
+    end else if (overwritten && !probe_running) begin
       state <= IDLE;
       ren <= 1'b0;
       lo_index <= committed - 8'd128;
@@ -332,7 +342,7 @@ module traj_tracker #(
         end
         CAPTURE: begin
           if (probing) begin
-            probe_stamp <= rdata[63:48];
+            probe_data <= rdata;
             state <= COMPARE;
           end else begin
             lo <= rdata;
@@ -343,6 +353,9 @@ module traj_tracker #(
         ISSUE, COMPARE: begin
           seek_low <= low_next;
           seek_high <= high_next;
+          if (state == COMPARE && !probe_later) begin
+            below_data <= probe_data;
+          end
           if (low_next != high_next) begin
             probing <= 1'b1;
             probe_position <= middle;
@@ -352,7 +365,10 @@ module traj_tracker #(
           end else begin
             lo_index <= seek_base + found;
             behind <= found;
-            lo_valid <= 1'b0;
+            if (state == COMPARE) begin
+              lo <= (probe_later && low_next != 8'd0) ? below_data : probe_data;
+            end
+            lo_valid <= (state == COMPARE);
             hi_valid <= 1'b0;
             state <= IDLE;
           end

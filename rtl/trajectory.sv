@@ -85,25 +85,35 @@ module trajectory
   // come only inside a frame, which keeps the clock running for them.
   // A marker in the cycle of a frame step's start or the next waits, so that
   // row 0 reaches the shared operand registers only after the frame step has
-  // left them.
+  // left them. A marker also waits while either ring searches for the
+  // header's time, so that a row close behind the header takes the sample
+  // that the search finds (about 30 cycles at most, inside the 64 IDLE words
+  // that the link format puts after ROW_TIME), and while an earlier row is in
+  // cycles 1 to 8, whose context and snapshot a new row would replace. Rows
+  // come that close only when a frame restarts right behind a row marker.
   logic        row_taken;
   logic        row_waiting;
   logic [12:0] row_taken_index;
   logic        step_start;
   logic        step_entry;        // the frame step is in its first two cycles
+  logic        row_blocked;
+  logic        gyro_searching;
+  logic        ois_searching;
   logic        frame_ended;       // the last frame ended with FRAME_END
+  logic [9:1]  row_stage;
   logic [9:1]  frame_stage;
 
   assign step_start = frame_start && frame_ended && frame.has_reference;
   assign step_entry = step_start || frame_stage[1];
+  assign row_blocked = step_entry || gyro_searching || ois_searching || (|row_stage[8:1]);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       row_taken <= 1'b0;
       row_waiting <= 1'b0;
     end else begin
-      row_taken <= (row_start || row_waiting) && !step_entry;
-      row_waiting <= (row_start || row_waiting) && step_entry;
+      row_taken <= (row_start || row_waiting) && !row_blocked;
+      row_waiting <= (row_start || row_waiting) && row_blocked;
     end
   end
 
@@ -209,6 +219,7 @@ module trajectory
     .snap_diff  (gyro_diff),
     .snap_frac  (gyro_frac),
     .snap_flag  (gyro_flag),
+    .searching  (gyro_searching),
     .active     (gyro_active)
   );
 
@@ -229,6 +240,7 @@ module trajectory
     .snap_diff  (ois_diff),
     .snap_frac  (ois_frac),
     .snap_flag  (ois_flag),
+    .searching  (ois_searching),
     .active     (ois_active)
   );
 
@@ -237,7 +249,6 @@ module trajectory
   // when F is wanted, which needs the last frame to have ended with FRAME_END,
   // so no row of that frame is still in the pipeline. A frame start after an
   // abort runs no step, and a row of the aborted frame finishes undisturbed.
-  logic [9:1] row_stage;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
