@@ -909,9 +909,16 @@ runs/ yet.
      - high
      - A row marker in the frame step's first two cycles waits for it, the
        step runs only when F is wanted, and row 0 clears the integrator
-       after the step's projection has read F.
-     - samples (no IDLE word after ROW_TIME, and headers held behind B
-       responses)
+       after the step's projection has read F. A marker also waits while a
+       ring searches for the header's time, and the search loads lo from its
+       own probe reads, so a row close behind the header takes the sample
+       that the search found, flagged, never the last frame's bracket or
+       zeros; and a marker waits while an earlier row is in its first eight
+       cycles, which only a restart right behind a row marker can give.
+     - samples (no IDLE word after ROW_TIME, headers held behind B
+       responses, and headers with 4 to 40 IDLE words, each row checked
+       against the sample of the search); link_errors (a restart right
+       behind ROW_START 5, with the rings empty and with samples)
    * - R90
      - ENABLE set while a frame that was not taken still arrived: its words
        were checked as stray words between frames and raised LINK_ERROR.
@@ -947,7 +954,9 @@ runs/ yet.
      - high
      - The core clears its copy of ENABLE on the synchronized hclk reset and
        loads no copy until one with ENABLE set arrives.
-     - h_reset
+     - h_reset (whole frames inside the reset; resets at row 10 and row 20
+       of a taken frame, released inside it and after it: the frame
+       finishes with its held configuration and the next is not taken)
    * - R95
      - The raw reset requests of core_rst_n and hrst_n, which rise as the
        pin falls, qualified registers that they do not reset (AXI4 address

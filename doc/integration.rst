@@ -203,8 +203,11 @@ specification. The rules that the block depends on are:
   for each row r from 0 to HEIGHT-1 a ROW_START with index r followed by
   WIDTH/2 pixel pairs, and FRAME_END after the last pixel. The trajectory
   unit settles its sample brackets for the new frame in those 64 IDLE
-  cycles. A shorter gap is not reported as a link error, but the first rows
-  can then take the nearest sample, flagged in their records.
+  cycles. A shorter gap is not reported as a link error. Row 0 then waits
+  for the header's search of the rings, about 30 clk_core cycles at most,
+  and the first rows take for each ring the newest held sample at or before
+  the row's time (the oldest held one when all are later), flagged in their
+  records, until the bracket's upper sample is ready.
 - IDLE words may stand anywhere between rows. ROW_START payload bits
   [15:13] must be zero.
 - WIDTH and HEIGHT must match the FRAME_SIZE register of the frame (WIDTH a
@@ -259,7 +262,11 @@ The block is a real-time master, and the interconnect sees it as follows.
   holds it. The interconnect therefore need not order reads behind writes.
 - The matcher reads a block row of the image planes only after all its
   writes have their B responses, so slow B responses delay the search but
-  lose nothing.
+  lose nothing while each arrives within one frame of its last W beat (1.4
+  us for the smallest frame). A frame header waits in front of the FIFO for
+  the B responses of the frame two back (interface specification, "Link
+  error count"), so longer latencies can overflow the FIFO there, which sets
+  LINK_OVERFLOW alone.
 - On core_rst_n the port drains as described under Resets. On axi_aresetn
   it clears with no drain, and the interconnect must be reset with it.
 

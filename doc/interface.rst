@@ -565,6 +565,17 @@ samples committed after it. The gap state is cleared by a reset of the core
 domain and of the hclk domain.
 
 A sample whose reciprocal is not yet computed counts as not yet committed.
+
+A frame header moves the brackets to the frame's timestamp by a search of
+the held samples. A ROW_START that leaves the FIFO before the search ends,
+which only a header with fewer than 64 IDLE words after ROW_TIME allows,
+waits for it, up to about 30 clk_core cycles after the header, and the
+prediction latency does not apply to such a row. Until the upper sample of
+the new bracket has its reciprocal, a row then takes for each ring, with
+the flag set, the sample that the search found: the newest held sample at
+or before t(0), or the oldest held one when all are later. The gap rule
+applies to such a row as to any row whose time is later than the newest
+committed sample.
 After a reset of the core domain alone, brackets use only the newest
 committed sample and later ones, because the commit count modulo 256 cannot
 tell how many older ones the ring holds. When the count is a multiple of
@@ -807,7 +818,9 @@ reset is not held back.
 
 An AHB transfer whose address phase falls while the hclk domain is in
 reset, or in the first hclk cycle after release, is answered with a two-cycle
-ERROR response; a write has no effect. A sample is committed only when both
+ERROR response; a write has no effect. Status events and frame ends that
+reach the hclk domain while it is in reset are dropped, so a frame that ends
+then is not counted in FRAME_COUNT. A sample is committed only when both
 its words arrived after release.
 
 LINK_ERRORS under a reset of one domain is given below. An error word is

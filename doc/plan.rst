@@ -2192,10 +2192,19 @@ marker at 909 ps and 21 to 22 at 833 ps, so the 16 cycles of release 1.2
 were too few (run 23). The hold-off is the largest lead plus 2 cycles, one
 for a marker that comes a cycle early and one for the block record that
 still stands on res_data in the hold-off's first cycle ("1.2 GHz grade").
-The shortest row (WIDTH 64) lasts 40 ns, so two rows do not share the
-pipeline. The frame step (F of the ended frame) uses the same registers, so a
-row marker in its first two cycles waits for it, up to 2 cycles, and row 0
-clears the integrator after the step's projection has read F. The unit's
+The shortest row (WIDTH 64) lasts 40 ns, so two rows of a frame do not share
+the pipeline. Only a frame that restarts right behind a row marker brings two
+markers closer, and a marker waits while an earlier row is in cycles 1 to 8,
+whose context and snapshot it would replace. The frame step (F of the ended
+frame) uses the same registers, so a row marker in its first two cycles waits
+for it, up to 2 cycles, and row 0 clears the integrator after the step's
+projection has read F. A marker also waits while a ring searches for the
+header's time: the search halves the held samples, three cycles a probe and
+eight probes for a full ring, about 30 cycles in all, and ends with lo
+loaded from its own probe reads. A row 0 sent with fewer IDLE words than the
+format asks therefore takes, for each ring, the sample that the search found,
+flagged, since the bracket's upper sample and its reciprocal are not ready
+yet; it never takes a sample of the last frame's bracket or zeros. The unit's
 output register and held entry keep two row records in order while res_ready
 is low, and a third is dropped and raises ROW_LOST.
 

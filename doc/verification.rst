@@ -113,7 +113,12 @@ Each run is selected by +test=NAME.
        contents, the registers' reset values, the flagged rows, and that no
        new frame is taken until ENABLE is set. Then a whole frame inside an
        hclk reset (0.2 and 1 us after it falls), which must make no record
-       and no write, nor may a frame after release with ENABLE clear.
+       and no write, nor may a frame after release with ENABLE clear. Then
+       hrst_n falls at row 10 and at row 20 of a taken frame and rises 0.2 us
+       and 2.5 us later, inside the frame and after it: the frame must give
+       every row record, its planes and blocks as the model (its later rows
+       on the emptied rings), FRAME_COUNT must leave out a frame end that
+       came inside the reset, and the next frame must not be taken.
      - R6, R94
    * - fabric_reset
      - axi_aresetn with the memory model reset mid-traffic, and both low at
@@ -133,8 +138,11 @@ Each run is selected by +test=NAME.
        FRAME_SIZE and the frame's own BASEn are written in 1.5 us of IDLE
        words between FRAME_START and ROW_TIME. That frame must keep the size
        and base that stood at its FRAME_START, and the next frame must take
-       the new size.
-     - R90, R93
+       the new size. At its start, with the rings empty and again with
+       samples, a frame restarts with FRAME_START right behind ROW_START 5,
+       and ROW_START 0 of the new frame follows ROW_TIME at once: row 5's
+       record and the new frame's rows must equal the model.
+     - R89, R90, R93
    * - wide_rows
      - Rows of the configuration's widest (7,680 pixels, 3,840 at 4K), and a
        height whose last block row is partial (16 rows, as at 4K). Checks
@@ -149,9 +157,13 @@ Each run is selected by +test=NAME.
        by row 0 after 64 IDLE words, long blanking with samples arriving, and
        gaps longer than 16,384 ticks and than half the timestamp range.
        Checks every prediction and flag, and a latency of at most 18. Then a
-       header with no IDLE word after ROW_TIME, and four frames whose headers
-       wait behind B responses, with every row record and F against the
-       model.
+       header with no IDLE word after ROW_TIME, four frames whose headers
+       wait behind B responses, and 37 frames with 4 to 40 IDLE words after
+       ROW_TIME, with every row record and F against the model. A row inside
+       the 64 words after ROW_TIME must equal its bracket or, for each
+       flagged ring, the sample that the header's search finds (the newest
+       held sample at or before t(0), the oldest when all are later, or the
+       gap's sample), with any late commit left out or not.
      - R2, R22, R89
    * - wstall
      - Periodic W-channel stalls of 200 ns, which must lose nothing, then one

@@ -555,6 +555,7 @@ module bayonne_me_tb;
     bit blocks_prefix;
     bit core_reset_after;               // the core was reset after the frame's last word
     bit latency_free;                   // rows not judged for latency
+    bit restart_marker;                 // ERROR_RESTART comes right behind ROW_START error_row
     bit status_pending;                 // checked only once the test has read STATUS
     int rows_marked;                    // ROW_STARTs that may have records
     int rows_full;                      // rows whose pixels all went out
@@ -624,6 +625,7 @@ module bayonne_me_tb;
     plan.blocks_prefix = 1'b0;
     plan.core_reset_after = 1'b0;
     plan.latency_free = 1'b0;
+    plan.restart_marker = 1'b0;
     plan.status_pending = 1'b0;
     plan.modelled = null;
     next_timestamp += 16'(FRAME_TICKS);
@@ -680,6 +682,10 @@ module bayonne_me_tb;
         broken = 1'b1;
       end
       if (at_error && plan.error == ERROR_RESTART) begin
+        if (plan.restart_marker) begin
+          push_word(marker(CODE_ROW_START, payload, plan.number, row));
+          plan.rows_marked = row + 1;
+        end
         plan.last_word = link_words_queued;
         return;
       end
@@ -810,7 +816,7 @@ module bayonne_me_tb;
   int hold_rows_checked = 0;
   int rows_either = 0;                  // rows with a sample committed too late to be sure of
   int rows_lost[$];                     // marker keys of rows whose records never came
-  int rows_nearest = 0;                 // rows matched at a held sample before the brackets settled
+  int rows_searched = 0;                // rows matched at the sample of the header's search
   int lead_rows_checked = 0;
   longint block_offers[$];              // core cycles at which block records were offered
 
@@ -963,8 +969,10 @@ module bayonne_me_tb;
         end
         // A ROW_START inside the 64 words after ROW_TIME may find the brackets unsettled.
         settling = plan.header_idle + row * (plan.link_width / 2 + plan.row_idle + 1) < 64;
-        if (settling && model.row_check_nearest(row, actual.data, expected)) begin
-          rows_nearest++;
+        if (settling && model.row_check_searched(row, actual.data,
+                                                  late_commits(0, capture + FIFO_ALLOWANCE - COMMIT_LEAD),
+                                                  late_commits(1, capture + FIFO_ALLOWANCE - COMMIT_LEAD), expected)) begin
+          rows_searched++;
         end else if (!model.row_check(row, actual.data,
                                       late_commits(0, capture + FIFO_ALLOWANCE - COMMIT_LEAD),
                                       late_commits(1, capture + FIFO_ALLOWANCE - COMMIT_LEAD), expected)) begin
@@ -1718,6 +1726,10 @@ module bayonne_me_tb;
     // Whole frames inside an hclk reset
     frame_inside_hclk_reset(200.0, 0.0, 28'h0E80000);
     frame_inside_hclk_reset(1000.0, 700.0, 28'h0EC0000);
+
+    // hclk resets inside a taken frame
+    hclk_reset_inside_frame(10, 200.0, 28'h0F00000);
+    hclk_reset_inside_frame(20, 2500.0, 28'h0F40000);
     drain_checks();
   endtask
 
@@ -1773,7 +1785,9 @@ module bayonne_me_tb;
                                 ERROR_ROW_LONG, ERROR_ROW_SHORT, ERROR_ROW_TIME, ERROR_TRUNCATED, ERROR_RESTART};
 
     configure(64, 32, 16'd700, 28'h1000000);
+    restart_behind_row_marker(1'b0);
     start_motion(500, 100, 50, 100, next_timestamp - 16'd512);
+    restart_behind_row_marker(1'b1);
     plan = new_plan();
     frame_with_samples(plan);
     foreach (kinds[index]) begin
@@ -2155,6 +2169,7 @@ module bayonne_me_tb;
     frame_with_samples(plan);
     drain_checks();
     rows_behind_frame_step();
+    rows_across_header_search();
   endtask
 
   // Periodic 200 ns stalls of the W channel, then one of 400 ns and one of 1 us.

@@ -45,13 +45,13 @@
   endtask
 
   // Rows that follow the frame step closely. First a header with no IDLE word
-  // after ROW_TIME, whose row 0 may take a held sample, flagged. Then frames
+  // after ROW_TIME, whose row 0 takes the sample of the header's search, flagged. Then frames
   // whose header waits for the last write responses of the frame before, so
   // that ROW_START 0 leaves the FIFO a cycle or two after the frame start.
   task automatic rows_behind_frame_step();
     frame_plan_t frames[$];
     frame_plan_t plan;
-    int nearest_before = rows_nearest;
+    int searched_before = rows_searched;
     real read_before = read_latency_ns;
     real write_before = write_latency_ns;
 
@@ -66,7 +66,7 @@
     frames.push_back(plan);
     send_back_to_back(frames);
     drain_checks();
-    $display("NOTE header without IDLE words: %0d rows at a held sample", rows_nearest - nearest_before);
+    $display("NOTE header without IDLE words: %0d rows at the sample of the search", rows_searched - searched_before);
     reg_expect(REG_STATUS, 32'h0000_0001, FAULT_BITS | 32'h1);
 
     clear_status();
@@ -83,6 +83,66 @@
     read_latency_ns = read_before;
     write_latency_ns = write_before;
     reg_expect(REG_STATUS, 32'h0000_0001, FAULT_BITS | 32'h1);
+  endtask
+
+  // Row 0 at each distance from the header across the brackets' search: one
+  // frame for each count of IDLE words after ROW_TIME from 4 to 40, so that
+  // ROW_STARTs leave the FIFO during the brackets' search and in the cycles
+  // in which it ends. Each such row takes the sample that the search finds,
+  // with its flag, or its bracket.
+  task automatic rows_across_header_search();
+    frame_plan_t plan;
+    int searched_before = rows_searched;
+    int checked_before = rows_checked;
+
+    configure(64, 32, 16'd900, 28'h1280000);
+    clear_status();
+    for (int idle = 4; idle <= 40; idle++) begin
+      plan = new_plan();
+      plan.header_idle = idle;
+      plan.blanking = 40;
+      plan.latency_free = 1'b1;
+      frame_with_samples(plan);
+      wait_frame_sent(plan.number);
+    end
+    drain_checks();
+    $display("NOTE headers with 4 to 40 IDLE words: %0d rows checked, %0d at the sample of the search",
+             rows_checked - checked_before, rows_searched - searched_before);
+    reg_expect(REG_STATUS, 32'h0000_0001, FAULT_BITS | 32'h1);
+  endtask
+
+  // A frame that restarts right behind a row marker: ROW_START 5, then
+  // FRAME_START, ROW_TIME and ROW_START 0 of the next frame on the next
+  // fwd_clk edges, so that the two rows leave the FIFO a few cycles apart.
+  // Row 5's record belongs to the aborted frame and row 0's to the new one,
+  // and neither may take the other's context. With the rings empty no search
+  // holds row 0 back, so the rows come closest.
+  task automatic restart_behind_row_marker(bit with_samples);
+    frame_plan_t frames[$];
+    frame_plan_t plan;
+
+    clear_status();
+    plan = new_plan();
+    plan.error = ERROR_RESTART;
+    plan.error_row = 5;
+    plan.restart_marker = 1'b1;
+    plan.latency_free = 1'b1;
+    frames.push_back(plan);
+    plan = new_plan();
+    plan.header_idle = 0;
+    plan.latency_free = 1'b1;
+    frames.push_back(plan);
+    if (with_samples) begin
+      send_back_to_back(frames);
+    end else begin
+      foreach (frames[index]) begin
+        start_frame(frames[index]);
+      end
+    end
+    drain_checks();
+    expect_status(7'h05, 7'h07, with_samples ? "frame restarted behind a row marker"
+                                             : "frame restarted behind a row marker, rings empty");
+    clear_status();
   endtask
 
   // Core resets leave the prediction tables in memory as they were. Buffer 2

@@ -178,6 +178,62 @@
     wait_core_checked();
   endtask
 
+  // HCLK RESET INSIDE A TAKEN FRAME
+  // hrst_n falls as ROW_START at_row is sent and rises trail_ns later, inside
+  // the frame or after its FRAME_END. The frame must finish with its held
+  // configuration: every row record, both planes at its BASEn and its
+  // blocks, with the rows after the reset taken on the emptied rings. No
+  // frame may be taken after it until ENABLE is set again.
+  task automatic hclk_reset_inside_frame(int at_row, real trail_ns, logic [27:0] base);
+    frame_plan_t plan;
+    int bursts_before;
+    int rows_before;
+    string what = $sformatf("hclk reset at row %0d, released %0.1f ns later", at_row, trail_ns);
+    bit ended_in_reset;
+
+    quiet_between_frames("before the hclk reset inside a frame");
+    configure(64, 32, 16'd900, base);
+    plan = new_plan();
+    plan.latency_free = 1'b1;
+    rows_before = row_records_taken;
+    frame_with_samples(plan);
+    stop_samples();
+    wait_row_queued(plan.number, at_row);
+    hrst_n = 1'b0;
+    note_hclk_reset();
+    #(trail_ns);
+    ended_in_reset = (link_words_sent >= plan.last_word);
+    hrst_n = 1'b1;
+    wait_frame_sent(plan.number, 800);
+    wait_core_checked();
+    // A frame end that reaches the hclk domain in reset is not counted.
+    if (ended_in_reset) begin
+      model.frame_count = 0;
+    end
+    if (row_records_taken != rows_before + plan.height) begin
+      bench_error($sformatf("%s: %0d of %0d row records for the frame in progress", what,
+                            row_records_taken - rows_before, plan.height));
+    end
+    reg_expect(REG_CTRL, 32'h0);
+
+    rows_before = row_records_taken;
+    bursts_before = write_bursts;
+    plan = new_plan();
+    plan.outcome = NOT_TAKEN;
+    start_frame(plan);
+    wait_frame_sent(plan.number, 400);
+    if (row_records_taken != rows_before || write_bursts != bursts_before) begin
+      bench_error($sformatf("%s: the next frame was taken with ENABLE clear", what));
+    end
+
+    configure(64, 32, 16'd900, base);
+    restart_samples();
+    plan = new_plan();
+    frame_with_samples(plan);
+    wait_frame_sent(plan.number, 800);
+    wait_core_checked();
+  endtask
+
   // ENABLE SET DURING A FRAME THAT WAS NOT TAKEN
   // ENABLE is set at the given row of the frame, or in its header's IDLE
   // words for a negative row. The rest of the frame must be dropped with no

@@ -88,8 +88,10 @@ package bayonne_model_pkg;
     extern function bit [63:0] row_peek(int row, int gyro_late = 0, int ois_late = 0);  // no state change
     extern function bit row_check(int row, bit [63:0] actual, int gyro_window, int ois_window,
                                   output bit [63:0] expected);  // commits the outcome that matches
-    // A row before the brackets have settled may take a held sample of each flagged ring.
-    extern function bit row_check_nearest(int row, bit [63:0] actual, output bit [63:0] expected);
+    // A row that follows the header closely takes, for each flagged ring, the
+    // sample that the header's search finds; commits the outcome that matches.
+    extern function bit row_check_searched(int row, bit [63:0] actual, int gyro_window, int ois_window,
+                                           output bit [63:0] expected);
     extern function void row_pixels(int row, raw_row_t pixels);
 
     // blocks
@@ -129,7 +131,7 @@ package bayonne_model_pkg;
     longint last_rate[3];
     bit have_previous_row;
     bit [23:0] previous_row_time;
-    bit use_gyro_sample;                     // row_check_nearest's choice of held samples
+    bit use_gyro_sample;                     // row_check_searched's choice of samples
     bit use_ois_sample;
     sample_t gyro_sample;
     sample_t ois_sample;
@@ -353,6 +355,28 @@ package bayonne_model_pkg;
       samples.delete();
       clear_gap();
       discarded = 0;
+    endfunction
+
+    // The sample that a header's search at time t returns: the newest held
+    // sample at or before t, the oldest held one when all are later, and zero
+    // when the ring is empty. The newest late commits are left out.
+    function sample_t searched(bit [23:0] t, int late);
+      int visible = samples.size() - late;
+      int oldest;
+
+      if (visible < 0)
+        visible = 0;
+      oldest = visible - RING_ENTRIES;
+      if (oldest < discarded)
+        oldest = discarded;
+      if (oldest < 0)
+        oldest = 0;
+      if (visible <= oldest)
+        return '0;
+      for (int i = visible - 1; i >= oldest; i--)
+        if (later_or_equal(t, sample_time(samples[i].timestamp)))
+          return samples[i];
+      return samples[oldest];
     endfunction
 
     function void clear_gap();
@@ -627,43 +651,59 @@ package bayonne_model_pkg;
     return 0;
   endfunction
 
-  // Each flagged ring may stand at any of its newest held samples, because the
-  // tracker has not yet found the row's bracket. The ring's gap state follows
-  // the rule as if the row had been bracketed.
-  function bit bayonne_model::row_check_nearest(int row, bit [63:0] actual, output bit [63:0] expected);
-    localparam int CANDIDATES = 32;
-    sample_t gyro_held[$];
-    sample_t ois_held[$];
+  // A row marker waits while a ring searches for the header's time, and the
+  // search leaves lo at the sample that it found. Until the bracket's upper
+  // sample is ready, a row takes that sample, flagged, or during a gap the
+  // gap's sample. Each ring with its flag set is tried with those, and each
+  // ring with its flag clear with its bracket, for every count of late
+  // commits in its window. The ring's gap state follows the rule as if the
+  // row had been bracketed.
+  function bit bayonne_model::row_check_searched(int row, bit [63:0] actual, int gyro_window,
+                                                 int ois_window, output bit [63:0] expected);
+    sample_t gyro_choices[$];
+    sample_t ois_choices[$];
+    bit [23:0] header_time;
+    int gyro_windows;
+    int ois_windows;
 
     expected = '0;
-    if (!actual[61] && !actual[60])
+    if (current == null || (!actual[61] && !actual[60]))
       return 0;
-    for (int i = gyro.samples.size() - 1; i >= gyro.discarded && i >= gyro.samples.size() - CANDIDATES; i--)
-      gyro_held.push_back(gyro.samples[i]);
-    for (int i = ois.samples.size() - 1; i >= ois.discarded && i >= ois.samples.size() - CANDIDATES; i--)
-      ois_held.push_back(ois.samples[i]);
-    if (!actual[61]) begin
-      gyro_held.delete();
-      gyro_held.push_back('0);
-    end
-    if (!actual[60]) begin
-      ois_held.delete();
-      ois_held.push_back('0);
-    end
-    if (gyro_held.size() == 0 || ois_held.size() == 0)
-      return 0;
-
+    header_time = current.time_of(0);
     use_gyro_sample = actual[61];
     use_ois_sample = actual[60];
-    foreach (gyro_held[g]) begin
-      foreach (ois_held[o]) begin
-        gyro_sample = gyro_held[g];
-        ois_sample = ois_held[o];
-        if (compute_row(row, 0, 0, 0) == actual) begin
-          expected = compute_row(row, 0, 0, 1);
-          use_gyro_sample = 0;
-          use_ois_sample = 0;
-          return 1;
+    gyro_windows = use_gyro_sample ? 0 : gyro_window;
+    ois_windows = use_ois_sample ? 0 : ois_window;
+    if (use_gyro_sample) begin
+      for (int late = 0; late <= gyro_window; late++)
+        gyro_choices.push_back(gyro.searched(header_time, late));
+      if (gyro.in_gap)
+        gyro_choices.push_back(gyro.gap_sample);
+    end else begin
+      gyro_choices.push_back('0);
+    end
+    if (use_ois_sample) begin
+      for (int late = 0; late <= ois_window; late++)
+        ois_choices.push_back(ois.searched(header_time, late));
+      if (ois.in_gap)
+        ois_choices.push_back(ois.gap_sample);
+    end else begin
+      ois_choices.push_back('0);
+    end
+
+    foreach (gyro_choices[g]) begin
+      foreach (ois_choices[o]) begin
+        for (int gyro_late = 0; gyro_late <= gyro_windows; gyro_late++) begin
+          for (int ois_late = 0; ois_late <= ois_windows; ois_late++) begin
+            gyro_sample = gyro_choices[g];
+            ois_sample = ois_choices[o];
+            if (compute_row(row, gyro_late, ois_late, 0) == actual) begin
+              expected = compute_row(row, gyro_late, ois_late, 1);
+              use_gyro_sample = 0;
+              use_ois_sample = 0;
+              return 1;
+            end
+          end
         end
       end
     end
