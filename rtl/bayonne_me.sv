@@ -555,6 +555,7 @@ module bayonne_me
     .frame_end    (frame_end),
     .frame_abort  (frame_abort),
     .row_start    (row_start),
+    .row_lost     (row_lost),
     .row_valid    (row_rec_valid),
     .row_ready    (row_rec_ready),
     .row_data     (row_rec_data),

@@ -10,6 +10,7 @@ module result_arb
   input  logic             frame_end,
   input  logic             frame_abort,
   input  logic             row_start,
+  input  logic             row_lost,      // the trajectory dropped a row record
   input  logic             row_valid,
   output logic             row_ready,
   input  logic [REC_W-1:0] row_data,
@@ -110,7 +111,7 @@ module result_arb
   logic        spacing_valid;
   logic        first_row;      // the next marker opens a frame
   logic        expecting;      // a frame is open, so another marker will come
-  logic        row_pending;    // marker seen, its record not yet accepted
+  logic [2:0]  rows_pending;   // markers seen whose records are not yet accepted or lost
   logic        row_inside;
   logic        window;
   logic [16:0] window_open;
@@ -133,7 +134,7 @@ module result_arb
       spacing_valid <= 1'b0;
       first_row <= 1'b1;
       expecting <= 1'b0;
-      row_pending <= 1'b0;
+      rows_pending <= 3'd0;
       window <= 1'b0;
     end else begin
       if (row_start && !first_row) begin
@@ -150,17 +151,23 @@ module result_arb
         expecting <= 1'b1;
       end
 
-      // A record that never comes from the trajectory releases the hold after GRACE cycles.
-      if (row_start) begin
-        row_pending <= 1'b1;
-      end else if (row_accepted || (since >= 16'(GRACE) && !row_inside)) begin
-        row_pending <= 1'b0;
+      // Every marker holds block records back until its own record has been
+      // accepted, also when the record of an earlier marker is accepted in
+      // between, as after a res_ready hold over two markers. A record that
+      // the trajectory drops counts as done, and one that never comes
+      // releases the hold after GRACE cycles.
+      if (!row_start && since >= 16'(GRACE) && !row_inside) begin
+        rows_pending <= 3'd0;
+      end else begin
+        rows_pending <= rows_pending + 3'(row_start && rows_pending != 3'd7)
+                                     - 3'(row_accepted && rows_pending != 3'd0)
+                                     - 3'(row_lost && rows_pending > 3'(row_accepted));
       end
 
       window <= expecting & !frame_end & !frame_abort & spacing_valid & !row_start & ({1'b0, since_next} >= window_open) & ({1'b0, since_next} <= window_close);
     end
   end
 
-  assign hold = window | row_pending;
+  assign hold = window | (rows_pending != 3'd0);
 
 endmodule
