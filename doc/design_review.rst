@@ -938,8 +938,11 @@ runs/ yet.
        took every new record.
      - high
      - Two row records wait in order, and a third is lost and sets the new
-       STATUS bit ROW_LOST.
-     - backpressure (a covered hold and a long one); registers
+       STATUS bit ROW_LOST. The results port counts the markers whose
+       records are not yet accepted or lost, so after a hold over several
+       markers no block record goes between two row records.
+     - backpressure (a covered hold, a long one, and a covered hold released
+       after the next marker with eight blocks to a block row); registers
    * - R93
      - A link error inside a row set WBUF_OVERFLOW in about one case in five,
        from a ready computed for the aborted frame's last pixel pair.

@@ -693,7 +693,10 @@ is low. Row records go first: no block
 record is offered from 24 cycles (20.0 ns) before each expected row marker
 until that row's prediction has been accepted. The expected marker is the last row
 marker plus the last row-to-row spacing in core cycles. If no marker comes by
-64 cycles after the expected time, block records go on.
+64 cycles after the expected time, block records go on. After res_ready has
+been held low over several markers, every row record whose marker has come
+goes before the next block record, and a row record dropped for ROW_LOST
+holds nothing back.
 
 With res_ready high, the record of row r is on res_data with res_valid high no
 later than 18 core cycles after its ROW_START leaves the FIFO. A word that

@@ -2185,7 +2185,10 @@ Cycle   Step
 ======  ============================================================
 
 result_arb offers its last block record 24 cycles before each expected row
-marker and the next only after that row's record has been accepted. A warp
+marker and the next only after that row's record has been accepted. It
+counts the markers whose records are neither accepted nor dropped for
+ROW_LOST (three bits), so a hold over several markers releases no block
+record until the last of their records has gone. A warp
 engine that holds res_ready low around a marker must find the row record
 next. The bench's warp engine lowers res_ready 19 to 20 cycles ahead of the
 marker at 909 ps and 21 to 22 at 833 ps, so the 16 cycles of release 1.2

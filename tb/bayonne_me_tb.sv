@@ -12,6 +12,8 @@ module bayonne_me_tb;
   // the two-flop pointer synchronizer. The bench cannot see the FIFO, so the
   // latency it reports is never below the true one while the FIFO is empty.
   localparam int FIFO_ALLOWANCE = 3;
+  localparam int MARKER_SEEN = 40;     // capture to the design's row_start, at most
+  int marker_seen = MARKER_SEEN;        // less where a run keeps the FIFO from holding words
   localparam int HOLD_LEAD = 16;        // block records stop this many cycles before an expected marker
   localparam int LEAD_MARGIN = 11;
   localparam int COMMIT_LEAD = 40;      // core cycles a sample must lead a marker by
@@ -1007,6 +1009,21 @@ module bayonne_me_tb;
             if (block_offers[i] >= opens && block_offers[i] < actual.offered) begin
               bench_error($sformatf("frame %0d row %0d: block record offered in cycle %0d, inside the hold-off from %0d to the prediction in %0d",
                                     plan.number, row, block_offers[i], opens, actual.offered));
+            end
+          end
+        end
+        // NO BLOCK RECORD BETWEEN A MARKER AND ITS ROW RECORD
+        // Once the design has the marker, at most MARKER_SEEN cycles after its
+        // capture (the FIFO holds 16 words), no block record may be offered
+        // before the row's record, also when res_ready was held over several
+        // markers and the records of earlier rows are accepted in between.
+        // A run whose write and read channels never stall keeps the FIFO
+        // from holding words, and then the marker is there within 8 cycles.
+        if (!in_w_stall(marker_time[key])) begin
+          foreach (block_offers[i]) begin
+            if (block_offers[i] > capture + marker_seen && block_offers[i] < actual.offered) begin
+              bench_error($sformatf("frame %0d row %0d: block record offered in cycle %0d, after the marker captured in %0d and before the prediction in %0d",
+                                    plan.number, row, block_offers[i], capture, actual.offered));
             end
           end
         end

@@ -249,6 +249,7 @@
     frame_plan_t plan;
     int number;
     int covered;
+    int covered_late;
     int long_from;
     int lost_first;
     int lost_last;
@@ -264,6 +265,7 @@
     configure(64, 96, 16'd800, 28'h1700000);
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     rows_lost.delete();
+    marker_seen = 12;
 
     plan = new_plan();
     frame_with_samples(plan);
@@ -330,11 +332,32 @@
     reg_write(REG_STATUS, 32'h1 << ROW_LOST_BIT);
     reg_expect(REG_STATUS, 32'h0, 32'h1 << ROW_LOST_BIT);
 
-    // Records flow again in the next frame
+    // Records flow again in the next frames. In the second, whose rows of
+    // 256 pixels give eight blocks to a block row, a covered hold is
+    // released 12 cycles after the next marker's capture, when the design
+    // has that marker and its record is still being computed. After the two
+    // queued row records no block record may go ahead of it.
     plan = new_plan();
     frame_with_samples(plan);
+    configure(256, 96, 16'd800, 28'h1700000);
+    plan = new_plan();
+    frame_with_samples(plan);
+    number = plan.number;
+    hold_behind_block(number, 32, 88, covered_late);
+    if (covered_late < 0) begin
+      bench_error("no block record stood on the results port for the hold released after a marker");
+    end else begin
+      while (!marker_cycle.exists(marker_key(number, covered_late + ROW_QUEUE_DEPTH + 1))) begin
+        @(posedge clk_core);
+      end
+      wait_core(12);
+      release_results();
+      $display("NOTE results held behind a block record for rows %0d to %0d and released after the marker of row %0d",
+               covered_late + 1, covered_late + ROW_QUEUE_DEPTH, covered_late + ROW_QUEUE_DEPTH + 1);
+    end
     drain_checks();
     reg_expect(REG_STATUS, 32'h0, 32'h1 << ROW_LOST_BIT);
+    marker_seen = MARKER_SEEN;
   endtask
 
   // Ones written to STATUS clear its events and leave the reserved bits at zero.

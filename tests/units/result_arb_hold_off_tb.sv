@@ -16,6 +16,7 @@ module result_arb_hold_off_tb;
   logic             frame_end = 1'b0;
   logic             frame_abort = 1'b0;
   logic             row_start = 1'b0;
+  logic             row_lost = 1'b0;
   logic             row_valid = 1'b0;
   logic             row_ready;
   logic [REC_W-1:0] row_data = '0;
