@@ -8,8 +8,14 @@ source flow/outlines/$::env(OUTLINE).tcl
 # CLOCK WIRES
 # Clock nets are routed on M4 to M7, so the tree is sized for M5 wires rather
 # than the platform's average clock layer.
+# The clock slew limit is the sign-off's 60 ps at the typical corner. The
+# tree is built at SS, where the same edges are slower, and its leaves aim at
+# four fifths of the limit given here. With 60 ps at SS the base's clk_core
+# tree took 11 levels and its last SRAM clock pin came 357 ps after the pin,
+# past the 350 ps limit; 75 ps at SS took 30 ps off every clk_core sink with
+# the same skew.
 set_wire_rc -clock -layer M5
-set_max_transition 60 -clock_path [all_clocks]
+set_max_transition 75 -clock_path [all_clocks]
 
 # SINKS KEPT OFF THE TREE
 # The lane capture flops get their own spine and the SRAM clock gates are
