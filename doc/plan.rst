@@ -385,6 +385,13 @@ trunk and four or five buffer levels to give about 280 ps, and the clock
 gates of release 1.1 add about 40 ps behind them (331 ps measured, 19 ps
 under the limit). Insertion and skew count the SRAM clock pins.
 
+The tree's leaves aim at four fifths of the clock slew set at SS before the
+tree is built. The sign-off's limit is 60 ps at the typical corner, where
+the same edges are faster. With 60 ps set at SS the base's tree took 11
+levels, and on the RTL of release 3.2 its last SRAM clock pin came 357 ps
+after the pin. With 75 ps set at SS the same placement gave 328 ps and the
+same skew, so the flow sets 75 ps (run 46).
+
 Each SRAM clock pin is driven by a clock gate of its own, which drives nothing
 else. The SRAM gates and the 22 capture flops are taken off their clock nets
 while the trees are built. Each SRAM gate is then moved beside its macro's

@@ -8,9 +8,10 @@ Releases 2.1 and 2.2 run it at 1.2 GHz (833 ps): release 2.1 in the base
 outline (245.6 x 164.4 um) and release 2.2, its compact derivative, in
 215.5 x 143.6 um. Release 2.3 is the low-power revision of both, with the
 same function, period, outlines and pins and a logic power under 13.0 mW on
-each. Release 3.0 adds the 4K configuration in an outline of its own. The
-current release, and how to rebuild any of these from its commit,
-is in the README.
+each. Release 3.0 adds the 4K configuration in an outline of its own.
+Release 3.1 repairs nine faults of the RTL in all three, and release 3.2
+completes three of those repairs. The current release, and how to rebuild
+any of these from its commit, is in the README.
 
 The figures of each release below stand as they were recorded with it. The
 limits of the targets are the following. Where a limit changed between
@@ -78,6 +79,157 @@ releases, its entry says so.
 In the tables of releases 1.0 to 1.2, a clock figure that names no clock
 lists clk_core, hclk and fwd_clk in that order, and a port figure gives
 setup, then hold.
+
+Release 3.1
+-----------
+
+Release 3.1 repairs nine faults of the RTL that simulation at the ports and
+a reading of the reset crossings found in release 3.0, in every
+configuration, and rebuilds the three layouts on it (run 44). Outlines,
+pins, macros and the locked limits are release 3.0's. Back-to-back frames
+no longer wait for B responses, a res_ready hold loses row records only past
+a stated rule and then sets STATUS bit 7 (ROW_LOST), and the resets may end
+in any order; the review rows R87 to R95 give each fault, its repair and its
+test. Base and 4K were signed off with ``--record`` in run 45
+(``runs/45-release-3.1-record.rst``). The compact was not: its run left out
+the bench, and ended in SIGNOFF FAIL on goals alone. No release run was
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Target
+     - Limit
+     - Base (run 45 at 78f56a5)
+     - Compact (run 45 at 78f56a5, layout checks)
+     - 4K (run 45 at 78f56a5)
+   * - Core clock period (period_ns)
+     - 833 ps
+     - 833 ps
+     - 833 ps
+     - 833 ps
+   * - Sustained cycles per block (bench_block_cycles)
+     - at most 1,000
+     - 526
+     - 526 (base run, same RTL and bench)
+     - 526
+   * - Prediction latency (bench_max_prediction_latency)
+     - at most 18 core cycles
+     - 16
+     - 16 (base run, same RTL and bench)
+     - 16
+   * - Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV
+     - no negative slack
+     - +23.6, +9.7 ps
+     - +15.5, +7.2 ps
+     - +22.0, +7.5 ps
+   * - Link window (link_ lanes against fwd_clk, 900/300 ps), func
+     - met
+     - setup +377.4, hold +163.1 ps (SS)
+     - setup +381.3, hold +158.3 ps (SS)
+     - setup +380.8, hold +159.6 ps (SS)
+   * - AXI4 ports (450 ps budgets), func
+     - met
+     - setup +38.8 ps (SS), hold +19.2 ps (FF)
+     - setup +12.3 ps (SS), hold +15.9 ps (FF)
+     - setup +17.5 ps (SS), hold +25.2 ps (FF)
+   * - Results port (400 ps budgets), func
+     - met
+     - setup +47.0 ps (SS), hold +23.5 ps (FF)
+     - setup +72.4 ps (SS), hold +30.4 ps (FF)
+     - setup +92.9 ps (SS), hold +31.8 ps (FF)
+   * - AHB-Lite (1,250 ps budgets), func
+     - met
+     - setup +761.2 ps (SS), hold +12.9 ps (FF)
+     - setup +779.4 ps (SS), hold +8.0 ps (FF)
+     - setup +831.9 ps (SS), hold +6.4 ps (FF)
+   * - Scan ports in shift (4,000 ps budgets)
+     - met
+     - setup +5,364 ps (SS), hold +19.2 ps (FF)
+     - setup +5,366 ps (SS), hold +21.3 ps (FF)
+     - setup +5,394 ps (SS), hold +23.4 ps (FF)
+   * - Rotation integrator, 32-bit add and saturate
+     - met in one cycle
+     - +33.1 ps at SS
+     - +32.3 ps at SS
+     - +39.4 ps at SS
+   * - SRAM pin groups, extra setup slack at SS
+     - 80 ps
+     - 33 of 33 kept, worst +85.7 ps (estimate)
+     - 33 of 33 kept, worst +85.0 ps (estimate)
+     - 33 of 33 kept, worst +93.1 ps (estimate)
+   * - Power, typical corner, workload (power_mw)
+     - at most 42.0 mW
+     - 31.32 mW
+     - 31.08 mW
+     - 31.08 mW
+   * - Logic power, power_mw less macro_power_mw
+     - at most 13.0 mW
+     - 12.15 mW
+     - 11.90 mW
+     - 11.58 mW
+   * - Static IR drop
+     - 3% per rail
+     - 0.42% (2.93 mV, VDD)
+     - 0.46% (3.23 mV, VSS)
+     - 0.36% (2.54 mV, VDD)
+   * - Insertion delay, SRAM clock pins included, SS / FF
+     - 350 ps (fwd_clk 275)
+     - clk_core 345 / 209, hclk 247 / 147, fwd_clk 159 / 94 ps
+     - clk_core 327 / 189, hclk 228 / 129, fwd_clk 155 / 79 ps
+     - clk_core 314 / 180, hclk 221 / 125, fwd_clk 159 / 92 ps
+   * - Skew of clk_core and hclk, SS / FF
+     - 80 ps
+     - clk_core 46 / 37, hclk 25 / 19 ps
+     - clk_core 57 / 38, hclk 25 / 18 ps
+     - clk_core 40 / 27, hclk 20 / 15 ps
+   * - fwd_clk spread across each lane's capture flops, SS / FF
+     - 15 ps
+     - 0.64 / 0.67 ps at worst
+     - 0.67 / 0.69 ps at worst
+     - 0.66 / 0.68 ps at worst
+   * - Pin-to-D spread in each lane, SS / FF
+     - 25 ps
+     - 4.27 / 0.72 ps at worst
+     - 4.72 / 0.96 ps at worst
+     - 4.22 / 0.81 ps at worst
+   * - SLVT share
+     - at most 35% of cells
+     - 8.7%
+     - 9.6%
+     - 8.5%
+   * - Cells
+     - synth_cells at most 54,000; planned 48,000
+     - 49,038 synthesized, 64,102 final
+     - 49,038 synthesized, 62,952 final
+     - 49,056 synthesized, 62,390 final
+   * - Outline (die_area_um2) and pins
+     - base at most 40,400 um2; compact 31,000; 4K 28,000
+     - 40,383 um2, 615 of 615 pins kept, LEF unchanged
+     - 30,949 um2, 615 pins on their base edges in the base order, LEF unchanged
+     - 27,998 um2 (204.93 x 136.62 um), 615 pins on their base edges in the base order, LEF unchanged
+   * - Routing layers
+     - M1 to M7, every third M7 track free
+     - M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0
+     - the same as the base
+     - the same as the base
+   * - DRC, LVS
+     - clean
+     - 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes
+     - the same as the base
+     - the same as the base
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - not signed off: 24 checks of a run without the bench pass; goals could not judge the bench figures (base: 526, 16)
+     - SIGNOFF PASS, 29 checks
+
+The port, integrator, SRAM and clock figures come from ``make paths`` and
+``make measure`` on the layouts of run 44. Release 3.2 repairs what release
+3.1 left of three of the nine faults (row 0 behind the header's search, rows
+a few cycles apart after a restart, and a block record between two row
+records after a hold).
 
 Release 3.0
 -----------
