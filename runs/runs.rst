@@ -474,6 +474,17 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,310 (4K 20,018)
+   * - 46
+     - release 3.2, completed repairs on base, compact and 4K; clock slew aim
+       75 ps at SS
+     - routed, GDS, views; measurements pass after the slew aim change (base
+       clk_core insertion 357.0 -> 328.5 ps)
+     - +12.5 (compact +15.2, 4K +13.0), flow's own timing
+     - 0
+     - +8.7 (compact +6.7, 4K +8.0)
+     - 0 / 0 tracks
+     - 0 (router)
+     - 22,618 (base: 10,820 of cells and 11,798 of macros by make measure)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
