@@ -71,7 +71,10 @@ Final cells 62,340, 62,967 and 61,703, against 64,102, 62,952 and 62,390 in
 release 3.1, with SLVT at 11.2, 11.2 and 8.2%. Placement kept 59, 61 and 56
 spare groups. Global route ended with no overflow on all three (the
 compact's first route had 4 tracks, which repair cleared), and every
-measurement, floorplan, pin and GDS check passed. Starting utilization is
+measurement, floorplan, pin and GDS check passed. ``make paths`` finds
+every SRAM pin group of base and 4K with the plan's 80 ps of extra setup
+slack at SS (estimates); on the compact LB0's read data keeps 78.9 ps, 1.1
+ps short, and its other 32 groups keep it. Starting utilization is
 50.3% (base), 65.9% (compact) and 65.1% (4K). The LEFs are unchanged; the
 timing views and hand-off SDCs changed with the layouts.
 
