@@ -424,65 +424,68 @@ control outputs are known, not their values.
 
 Until a check passes, its miss stands in signoff/pending with its figure.
 
-Results of release 3.1
+Results of release 3.2
 ----------------------
 
-The whole sign-off with ``--record`` of run 45 ran every check on the base
-and on the 4K configuration, on the layouts of run 44. The compact outline
-shares the base's RTL and bench, so its run left out design, bench,
-coverage and mutants.
+The whole sign-off with ``--record`` of run 47 ran every check on the base,
+the compact and the 4K configuration, on the layouts of run 46. The compact
+shares the base's RTL and bench, and its run judged them again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Base
+     - Compact
      - 4K
    * - Runs passed
      - 12 of 12
      - 12 of 12
+     - 12 of 12
    * - Time of all runs together (limit 40 s)
-     - 20.7 s
-     - 16.9 s
+     - 32.1 s
+     - 29.5 s
+     - 21.6 s
    * - block_cycles, prediction_latency
      - 526, 16
      - 526, 16
+     - 526, 16
    * - Lines covered (at least 90%)
-     - 98.47%, 2,318 of 2,354
-     - 98.48%, 2,335 of 2,371
+     - 98.47%, 2,324 of 2,360
+     - 98.47%, 2,324 of 2,360
+     - 98.48%, 2,341 of 2,377
    * - Branches covered (at least 90%)
-     - 97.72%, 1,070 of 1,095
-     - 97.74%, 1,082 of 1,107
+     - 97.64%, 1,074 of 1,100
+     - 97.64%, 1,074 of 1,100
+     - 97.66%, 1,086 of 1,112
    * - Mutants caught, all modules (at least 85%)
+     - 28 of 30, 1 set aside
      - 28 of 30, 1 set aside
      - 28 of 30, 2 set aside
    * - Mutants caught, control logic (at least 70%)
-     - 17 of 20, 2 proved equivalent
      - 18 of 20, 2 proved equivalent
+     - 18 of 20, 2 proved equivalent
+     - 19 of 20, 2 proved equivalent
    * - Survivors
-     - 2, 17, 102, 104, 111
-     - 2, 17, 102, 104
+     - 2, 17, 101, 110
+     - 2, 17, 101, 110
+     - 2, 17, 101
    * - Gate-level runs (synthesized and final netlist, three random starts and all ones)
      - 24 of 24 items
      - 24 of 24 items
+     - 24 of 24 items
 
-Survivor 104 was new in this draw: the stream controller's load of WIDTH at
-FRAME_START, which no run changed between FRAME_START and ROW_TIME. The
-link_errors run now writes FRAME_SIZE and the frame's BASEn in a pause of
-IDLE words between the two. On a copy of the RTL with the mutant applied by
-hand the run fails (86 errors), and so it does with the same change to the
-loads of HEIGHT and of the base. The table above is from the bench before
-that test. With it, the bench check passed again on both configurations
-(``--only design,bench``, 19.9 s for all runs of the base and 18.0 s for the 4K). The mutant check was not repeated on
-that bench before release; CI repeats it on the base.
+The sign-off draws its mutants from the RTL, so a changed RTL renumbers
+them. Survivor 104 of release 3.1 (the stream controller's load of WIDTH at
+FRAME_START) is drawn again as 103 and caught by the link_errors run.
+Survivors 101 and 110 are release 3.1's 102 and 111 under new numbers, and
+2 and 17 keep theirs. The 4K's mutant 110 is another one (the table
+writer's retire), caught by h_reset.
 
-Survivors 2 and 111 are release 3.0's 1 and 110 under new numbers, and 17
-and 102 keep theirs. We applied release 2.3's mutants 102 and 110 by hand to
-a copy of the release 2.3 RTL (``tests/cases/mutant_104.patch`` and
-``tests/cases/mutant_111.patch`` are the same changes) and ran the twelve
-runs of the base on each. All twelve passed on both. The pyramid's
-pipeline_empty changed in release 3.1 and was not analysed again.
+The twelve runs took 32.1 s on the base, 29.5 s on the compact and 21.6 s
+on the 4K. The samples run grew by the 37 frames across the header's
+search, and wide_rows stays the longest.
 
 Continuous integration
 ----------------------

@@ -485,6 +485,16 @@ rest on typical-only views, so their slack is an estimate.
      - 0 / 0 tracks
      - 0 (router)
      - 22,618 (base: 10,820 of cells and 11,798 of macros by make measure)
+   * - 47
+     - release 3.2, run 46's layouts, whole sign-off with ``--record`` on
+       base, compact and 4K
+     - SIGNOFF PASS on all three (29 checks each)
+     - +11.3 (compact +24.1, 4K +17.7)
+     - 0
+     - +8.6 (compact +6.7, 4K +6.8)
+     - 0
+     - 0
+     - 22,177 (compact 22,205, 4K 19,999)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

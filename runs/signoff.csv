@@ -2,54 +2,54 @@ name,figure,value
 bayonne_me,bench_block_cycles,526
 bayonne_me,bench_prediction_latency,16
 bayonne_me,bench_sad_columns,1
-bayonne_me,cell_area_um2,10512.3
+bayonne_me,cell_area_um2,10379.4
 bayonne_me,core_area_um2,39501.7
 bayonne_me,die_area_um2,40382.7
-bayonne_me,excepted_endpoints,14649
+bayonne_me,excepted_endpoints,14843
 bayonne_me,exceptions,16
-bayonne_me,hold_slack_ns,0.009708
-bayonne_me,logic_power_mw,12.1525
+bayonne_me,hold_slack_ns,0.008647
+bayonne_me,logic_power_mw,12.0536
 bayonne_me,max_delays_ns,4.583
 bayonne_me,period_ns,0.833
-bayonne_me,power_mw,31.3207
-bayonne_me,setup_slack_ns,0.023623
-bayonne_me,synth_cells,49038
-bayonne_me,timed_endpoints,62549
-bayonne_me,wire_length_um,433836
+bayonne_me,power_mw,31.222
+bayonne_me,setup_slack_ns,0.011317
+bayonne_me,synth_cells,49537
+bayonne_me,timed_endpoints,63389
+bayonne_me,wire_length_um,439466
 bayonne_me_4k,bench_block_cycles,526
 bayonne_me_4k,bench_prediction_latency,16
 bayonne_me_4k,bench_sad_columns,1
-bayonne_me_4k,cell_area_um2,10327.3
+bayonne_me_4k,cell_area_um2,10308.2
 bayonne_me_4k,core_area_um2,27264.5
 bayonne_me_4k,die_area_um2,27997.5
-bayonne_me_4k,excepted_endpoints,14651
+bayonne_me_4k,excepted_endpoints,14845
 bayonne_me_4k,exceptions,16
-bayonne_me_4k,hold_slack_ns,0.007501
-bayonne_me_4k,logic_power_mw,11.5763
+bayonne_me_4k,hold_slack_ns,0.006761
+bayonne_me_4k,logic_power_mw,11.5214
 bayonne_me_4k,max_delays_ns,4.583
 bayonne_me_4k,period_ns,0.833
-bayonne_me_4k,power_mw,31.0817
-bayonne_me_4k,setup_slack_ns,0.022022
-bayonne_me_4k,synth_cells,49056
-bayonne_me_4k,timed_endpoints,62173
-bayonne_me_4k,wire_length_um,390214
+bayonne_me_4k,power_mw,31.0252
+bayonne_me_4k,setup_slack_ns,0.017713
+bayonne_me_4k,synth_cells,49380
+bayonne_me_4k,timed_endpoints,63013
+bayonne_me_4k,wire_length_um,385003
 bayonne_me_compact,bench_block_cycles,526
 bayonne_me_compact,bench_prediction_latency,16
 bayonne_me_compact,bench_sad_columns,1
-bayonne_me_compact,cell_area_um2,10461.4
+bayonne_me_compact,cell_area_um2,10407.1
 bayonne_me_compact,core_area_um2,30177.7
 bayonne_me_compact,die_area_um2,30948.7
-bayonne_me_compact,excepted_endpoints,14849
+bayonne_me_compact,excepted_endpoints,14843
 bayonne_me_compact,exceptions,16
-bayonne_me_compact,hold_slack_ns,0.007376
-bayonne_me_compact,logic_power_mw,11.9359
+bayonne_me_compact,hold_slack_ns,0.006698
+bayonne_me_compact,logic_power_mw,11.7141
 bayonne_me_compact,max_delays_ns,4.583
 bayonne_me_compact,period_ns,0.833
-bayonne_me_compact,power_mw,31.1101
-bayonne_me_compact,setup_slack_ns,0.023565
-bayonne_me_compact,synth_cells,50632
-bayonne_me_compact,timed_endpoints,61790
-bayonne_me_compact,wire_length_um,424414
+bayonne_me_compact,power_mw,30.8886
+bayonne_me_compact,setup_slack_ns,0.024099
+bayonne_me_compact,synth_cells,49537
+bayonne_me_compact,timed_endpoints,63389
+bayonne_me_compact,wire_length_um,425462
 bayonne_me_eco1,bench_block_cycles,518
 bayonne_me_eco1,bench_prediction_latency,16
 bayonne_me_eco1,bench_sad_columns,1
