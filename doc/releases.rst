@@ -124,7 +124,7 @@ made.
      - +23.6, +9.7 ps
      - +15.5, +7.2 ps
      - +22.0, +7.5 ps
-   * - Link window (link_ lanes against fwd_clk, 900/300 ps), func
+   * - Link window (``link_`` lanes against fwd_clk, 900/300 ps), func
      - met
      - setup +377.4, hold +163.1 ps (SS)
      - setup +381.3, hold +158.3 ps (SS)
@@ -274,7 +274,7 @@ signed off in release 3.0 (run 42 for the 4K, and the release run 43,
      - +17.7, +11.6 ps
      - +23.6, +7.4 ps
      - +28.8, +8.3 ps
-   * - Link window (link_ lanes against fwd_clk, 900/300 ps), func
+   * - Link window (``link_`` lanes against fwd_clk, 900/300 ps), func
      - met
      - setup +375.9, hold +164.8 ps (SS)
      - setup +388.6, hold +149.7 ps (SS)

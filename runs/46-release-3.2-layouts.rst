@@ -1,5 +1,5 @@
 46 Release 3.2: the three outlines on the completed repairs
-==========================================================
+===========================================================
 
 Run 46 builds base, compact and 4K from synthesis on the RTL of release 3.2,
 which completes three repairs of release 3.1: the trajectory's row markers
