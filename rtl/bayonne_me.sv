@@ -260,6 +260,7 @@ module bayonne_me
   logic              fifo_rready;
   logic [FIFO_W-1:0] fifo_rdata;
   logic              link_reset_seen;
+  logic              link_closing;
 
   link_capture u_link_capture (
     .fwd_clk     (fwd_clk),
@@ -283,13 +284,15 @@ module bayonne_me
     .scan_en     (scan_en),
     .wvalid      (fifo_wvalid),
     .wdata       (fifo_wdata),
+    .accept      (link_accept_fwd),
     .clk         (clk_core),
     .rst         (core_rst),
     .rvalid      (fifo_rvalid),
     .rready      (fifo_rready),
     .rdata       (fifo_rdata),
     .overflow    (fifo_overflow),
-    .link_reset  (link_reset_seen)
+    .link_reset  (link_reset_seen),
+    .closing     (link_closing)
   );
 
   // STREAM CONTROL
@@ -321,6 +324,7 @@ module bayonne_me
     .fifo_rdata    (fifo_rdata),
     .fifo_overflow (fifo_overflow),
     .link_reset    (link_reset_seen),
+    .link_closing  (link_closing),
     .link_accept   (link_accept),
     .buffers_busy  (buffers_busy),
     .frame         (frame),
@@ -352,7 +356,6 @@ module bayonne_me
   logic              pyr_wdone;
   logic [7:0]        pyr_block_rows;
   logic              pyr_rows_start;
-  logic              pyr_rows_end;
   logic              pyr_rows_abort;
 
   pyramid u_pyramid (
@@ -378,7 +381,6 @@ module bayonne_me
     .wdone        (pyr_wdone),
     .block_rows   (pyr_block_rows),
     .rows_start   (pyr_rows_start),
-    .rows_end     (pyr_rows_end),
     .rows_abort   (pyr_rows_abort),
     .begin_pending (pyr_begin_pending)
   );
@@ -397,6 +399,11 @@ module bayonne_me
   logic [7:0]        tab_block_rows;
   logic              tab_pending;
   logic              tab_prior_pending;
+  logic [7:0]        tab_lookup_row;
+  logic [1:0]        tab_lookup_current;
+  logic [1:0]        tab_lookup_reference;
+  logic              tab_current_written;
+  logic              tab_reference_written;
   logic              sample_flag;
   logic              row_lost;
 
@@ -435,6 +442,11 @@ module bayonne_me
     .block_rows   (tab_block_rows),
     .table_pending (tab_pending),
     .table_prior_pending (tab_prior_pending),
+    .lookup_row   (tab_lookup_row),
+    .lookup_current (tab_lookup_current),
+    .lookup_reference (tab_lookup_reference),
+    .current_written (tab_current_written),
+    .reference_written (tab_reference_written),
     .sample_flag  (sample_flag),
     .row_lost     (row_lost)
   );
@@ -460,12 +472,16 @@ module bayonne_me
     .cfg            (cfg),
     .frame          (frame),
     .frame_start    (pyr_rows_start),
-    .frame_end      (pyr_rows_end),
     .frame_abort    (pyr_rows_abort),
     .pyr_block_rows (pyr_block_rows),
     .tab_block_rows (tab_block_rows),
     .tab_pending    (tab_pending),
     .tab_prior_pending (tab_prior_pending),
+    .tab_lookup_row (tab_lookup_row),
+    .tab_lookup_current (tab_lookup_current),
+    .tab_lookup_reference (tab_lookup_reference),
+    .tab_current_written (tab_current_written),
+    .tab_reference_written (tab_reference_written),
     .buffers_busy   (buffers_busy),
     .rq_valid       (rq_valid),
     .rq_ready       (rq_ready),

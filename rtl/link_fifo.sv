@@ -8,6 +8,7 @@ module link_fifo
   input  logic              scan_en,
   input  logic              wvalid,
   input  logic [FIFO_W-1:0] wdata,
+  input  logic              accept,      // the capture side's permission to accept words
 
   // READ SIDE
   input  logic              clk,
@@ -16,7 +17,8 @@ module link_fifo
   input  logic              rready,
   output logic [FIFO_W-1:0] rdata,
   output logic              overflow,    // pulse, a word was lost
-  output logic              link_reset   // level, the write side is or was just in reset
+  output logic              link_reset,  // level, the write side is or was just in reset
+  output logic              closing      // level, words accepted before the last core reset may still arrive
 );
 
   localparam int PTR_W = $clog2(FIFO_DEPTH) + 1;
@@ -106,6 +108,19 @@ module link_fifo
     end
   end
 
+  // ACCEPT ECHO
+  // Falls at the edge that writes the last word accepted under the old
+  // permission, so the core knows when no such word is left in flight.
+  logic accept_echo;
+
+  always_ff @(posedge fwd_clk) begin
+    if (fwd_rst) begin
+      accept_echo <= 1'b0;
+    end else begin
+      accept_echo <= accept;
+    end
+  end
+
   // CROSSINGS INTO THE CORE
   logic [PTR_W-1:0] write_gray_sync;
   logic [PTR_W-1:0] write_gray_late;
@@ -126,6 +141,16 @@ module link_fifo
     .q   (reset_seen)
   );
 
+  logic             echo_sync;
+  logic             echo_late;
+  logic             echo_last;
+
+  sync_bits #(.WIDTH(1)) u_accept_echo_sync (
+    .clk (clk),
+    .d   (accept_echo),
+    .q   (echo_sync)
+  );
+
   sync_bits #(.WIDTH(1)) u_overflow_sync (
     .clk (clk),
     .d   (overflow_toggle),
@@ -141,6 +166,8 @@ module link_fifo
     overflow_late <= overflow_sync;
     overflow_last <= overflow_late;
     reset_held <= reset_seen;
+    echo_late <= echo_sync;
+    echo_last <= echo_late;
   end
 
   assign link_reset = reset_seen | reset_held;
@@ -156,18 +183,33 @@ module link_fifo
   assign empty = (read_gray == write_gray_late);
   assign read_next = read_bin + 1'b1;
 
+  // CORE RESET CLOSE
+  // A short core reset can end before the words that the capture side took
+  // as it began reach this side. The FIFO stays closed, and its words are
+  // dropped, until the echo shows that the capture side has stopped and the
+  // FIFO is empty. The echo runs a stage behind the write pointer, so the
+  // pointer seen here is complete by then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closing <= 1'b1;
+    end else if (!echo_last && empty) begin
+      closing <= 1'b0;
+    end
+  end
+
   // The flush flag is a register to keep the core reset off the read path.
   // It trails the reset by a cycle, which is still ahead of a jumped pointer.
   always_ff @(posedge clk) begin
-    flush <= rst | link_reset;
+    flush <= rst | closing | link_reset;
   end
 
   assign rvalid = head_valid & ~flush;
   assign take = rvalid & rready;
 
-  // In a core reset alone the words still held are read and dropped one a
-  // cycle, so the read pointer only ever moves in Gray steps.
-  assign load = ~empty & ~link_reset & (rst | (~flush & (~head_valid | take)));
+  // In a core reset alone, and while the FIFO is closed after it, the words
+  // still held are read and dropped one a cycle, so the read pointer only
+  // ever moves in Gray steps.
+  assign load = ~empty & ~link_reset & (rst | closing | (~flush & (~head_valid | take)));
 
   always_ff @(posedge clk) begin
     if (link_reset) begin

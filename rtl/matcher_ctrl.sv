@@ -8,12 +8,16 @@ module matcher_ctrl
   input  cfg_t              cfg,
   input  frame_t            frame,
   input  logic              frame_start,
-  input  logic              frame_end,
   input  logic              frame_abort,
   input  logic [7:0]        pyr_block_rows,
   input  logic [7:0]        tab_block_rows,
   input  logic              tab_pending,
   input  logic              tab_prior_pending,
+  output logic [7:0]        tab_lookup_row,
+  output logic [1:0]        tab_lookup_current,
+  output logic [1:0]        tab_lookup_reference,
+  input  logic              tab_current_written,
+  input  logic              tab_reference_written,
   output logic [2:0]        buffers_busy,
   output logic              rq_valid,
   input  logic              rq_ready,
@@ -52,7 +56,6 @@ module matcher_ctrl
   logic [2:0]  queued;
   logic [2:0]  with_reference;
   logic [2:0]  writing;
-  logic [2:0]  ended;             // the frame ended with FRAME_END, so its frame entry follows
   logic [7:0]  pyr_rows [3];
   logic [7:0]  tab_rows [3];
   logic [12:0] frame_width [3];
@@ -67,7 +70,6 @@ module matcher_ctrl
       abort_count <= 10'd0;
       queued <= 3'b000;
       writing <= 3'b000;
-      ended <= 3'b000;
       for (int n = 0; n < 3; n++) begin
         pyr_rows[n] <= 8'd0;
         tab_rows[n] <= 8'd0;
@@ -90,14 +92,10 @@ module matcher_ctrl
       if (frame_done) begin
         queued[head_buffer] <= 1'b0;
       end
-      if (frame_end) begin
-        ended[frame.buffer] <= 1'b1;
-      end
       if (frame_start) begin
         abort_count <= 10'd0;
         writing <= 3'b001 << frame.buffer;
         queued[frame.buffer] <= 1'b1;
-        ended[frame.buffer] <= 1'b0;
         pyr_rows[frame.buffer] <= 8'd0;
         tab_rows[frame.buffer] <= 8'd0;
       end
@@ -218,6 +216,9 @@ module matcher_ctrl
   logic [2:0]  plan_blocks;
   logic        plan_store;
 
+  assign tab_lookup_row = plan_row;
+  assign tab_lookup_current = cur_buffer;
+  assign tab_lookup_reference = ref_buffer;
   assign row_complete = pyr_rows[cur_buffer] > plan_row && tab_rows[cur_buffer] > plan_row;
   assign row_written = pyr_rows[cur_buffer] > plan_row;
 
@@ -386,11 +387,9 @@ module matcher_ctrl
       end
       // Entries in memory outlive a core reset, and their valid bits and
       // sequence numbers can match again, so an entry counts only if the block
-      // wrote it since the reset. A reference that ended with FRAME_END wrote
-      // its frame entry and an entry for each of its block rows, and the
-      // current block row wrote its own entry before it completed.
+      // wrote it since the reset.
       PLAN_TABLE: begin
-        entries_written <= ended[ref_buffer] && (13'({plan_row, 4'b0000}) <= ref_half_rows_last);
+        entries_written <= tab_current_written && tab_reference_written;
       end
       PLAN_CENTRE: begin
         row_no_pred <= !entries_ok;

@@ -30,7 +30,6 @@ module pyramid
   // FRAME EVENTS IN STEP WITH BLOCK_ROWS
   output logic [7:0]        block_rows,
   output logic              rows_start,
-  output logic              rows_end,
   output logic              rows_abort,
   output logic              begin_pending   // the frame has started, its second row must wait
 );
@@ -908,23 +907,20 @@ module pyramid
 
   // BLOCK ROW COUNT
   // block_rows stays with the last frame until its marks are popped. The
-  // matcher takes the frame start, end and abort in step with it, and a start
+  // matcher takes the frame start and abort in step with it, and a start
   // is held for the cycle in which the count's last value first shows.
   logic rows_ready;
   logic count_pending;
   logic rows_switch;
-  logic rows_end_held;
   logic rows_abort_held;
 
   assign rows_start = (frame_start & rows_ready) | rows_switch;
-  assign rows_end = ~count_pending & (frame_end | rows_end_held);
   assign rows_abort = ~count_pending & (frame_abort | rows_abort_held);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       count_pending <= 1'b0;
       rows_switch <= 1'b0;
-      rows_end_held <= 1'b0;
       rows_abort_held <= 1'b0;
     end else begin
       if (frame_start && !rows_ready) begin
@@ -933,7 +929,6 @@ module pyramid
         count_pending <= 1'b0;
       end
       rows_switch <= count_pending & ~begin_pending & last_rows_done & ~rows_switch;
-      rows_end_held <= count_pending & (rows_end_held | frame_end);
       rows_abort_held <= count_pending & (rows_abort_held | frame_abort);
     end
   end

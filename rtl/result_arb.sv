@@ -110,6 +110,7 @@ module result_arb
   logic [15:0] spacing;        // last row-to-row spacing
   logic        spacing_valid;
   logic        first_row;      // the next marker opens a frame
+  logic        opens_frame;    // a marker now would open a frame
   logic        expecting;      // a frame is open, so another marker will come
   logic [2:0]  rows_pending;   // markers seen whose records are not yet accepted or lost
   logic        row_inside;
@@ -117,6 +118,8 @@ module result_arb
   logic [16:0] window_open;
   logic [16:0] window_close;
 
+  // A marker in the cycle of the frame start is the frame's first.
+  assign opens_frame = first_row | frame_start;
   assign since_next = row_start ? 16'd1 : since + {15'd0, since != 16'hFFFF};
   assign window_open = (spacing > 16'(LEAD)) ? {1'b0, spacing} - 17'(LEAD) : 17'd0;
   assign window_close = {1'b0, spacing} + 17'(GRACE);
@@ -124,7 +127,7 @@ module result_arb
 
   always_ff @(posedge clk) begin
     since <= since_next;
-    if (row_start && !first_row) begin
+    if (row_start && !opens_frame) begin
       spacing <= since;
     end
   end
@@ -137,13 +140,13 @@ module result_arb
       rows_pending <= 3'd0;
       window <= 1'b0;
     end else begin
-      if (row_start && !first_row) begin
+      if (row_start && !opens_frame) begin
         spacing_valid <= since != 16'hFFFF;
       end
-      if (frame_start) begin
-        first_row <= 1'b1;
-      end else if (row_start) begin
+      if (row_start) begin
         first_row <= 1'b0;
+      end else if (frame_start) begin
+        first_row <= 1'b1;
       end
       if (frame_end || frame_abort) begin
         expecting <= 1'b0;

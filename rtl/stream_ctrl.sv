@@ -12,6 +12,7 @@ module stream_ctrl
   input  logic [FIFO_W-1:0] fifo_rdata,
   input  logic              fifo_overflow,
   input  logic              link_reset,
+  input  logic              link_closing,
   output logic              link_accept,
 
   // FRAMES
@@ -136,6 +137,23 @@ module stream_ctrl
       ACTIVE: fifo_rready = (~pix_valid | pix_ready) & ~(row_open & later_row & pyramid_pending);
       default: fifo_rready = ~rst;
     endcase
+  end
+
+  // READ HOLDS
+  // The overflow event comes a few cycles after the FIFO filled, through the
+  // write side's view of the read pointer and a crossing back, by which time
+  // the pyramid may take pairs again. A hold in the frame therefore counts
+  // until the core has read the FIFO empty.
+  logic read_held;
+
+  always_ff @(posedge clk) begin
+    if (rst || state != ACTIVE) begin
+      read_held <= 1'b0;
+    end else if (!fifo_rready) begin
+      read_held <= 1'b1;
+    end else if (!fifo_rvalid) begin
+      read_held <= 1'b0;
+    end
   end
 
   // FRAME STATE
@@ -284,9 +302,9 @@ module stream_ctrl
       frame_end <= take & is_frame_end & frame_end_ok & ~forced_stop;
       frame_abort <= (state == ACTIVE) & (forced_stop | word_error);
       link_error <= word_error & ~forced_stop;
-      write_overflow <= (state == ACTIVE) & fifo_overflow & ~fifo_rready;
+      write_overflow <= (state == ACTIVE) & fifo_overflow & (~fifo_rready | read_held);
       buffer_drop <= take & is_frame_start & cfg.enable & next_busy & ~forced_stop;
-      link_accept <= cfg.enable | (state == HEADER) | (state == WAIT) | (state == ACTIVE);
+      link_accept <= (cfg.enable | (state == HEADER) | (state == WAIT) | (state == ACTIVE)) & ~link_closing;
     end
   end
 

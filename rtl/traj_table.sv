@@ -1,10 +1,13 @@
-// Prediction table writer: single-beat bursts and the count of acknowledged block rows.
-module traj_table (
+// Prediction table writer: single-beat bursts, the count of acknowledged block rows and the entries written.
+module traj_table
+  import bayonne_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
   input  logic         frame_start,
   input  logic         generation,       // of the current frame
+  input  logic [1:0]   frame_buffer,     // of the frame begun at frame_start
 
   // NEW ENTRIES
   input  logic         entry_new,
@@ -12,6 +15,7 @@ module traj_table (
   input  logic [47:0]  entry_data,
   input  logic         entry_counts,     // a block row entry
   input  logic         entry_generation,
+  input  logic [1:0]   entry_buffer,
 
   // WRITE CHANNEL
   output logic         wvalid,
@@ -22,7 +26,14 @@ module traj_table (
   output logic [7:0]   block_rows,
 
   output logic         pending,
-  output logic         prior_pending     // an entry of an earlier frame is not yet acknowledged
+  output logic         prior_pending,    // an entry of an earlier frame is not yet acknowledged
+
+  // ENTRIES WRITTEN
+  input  logic [7:0]   lookup_row,
+  input  logic [1:0]   lookup_current,
+  input  logic [1:0]   lookup_reference,
+  output logic         current_written,
+  output logic         reference_written // the reference's block row entry and frame entry
 );
 
   // WAITING ENTRY
@@ -31,12 +42,14 @@ module traj_table (
   logic [47:0] slot_data;
   logic        slot_counts;
   logic        slot_generation;
+  logic [1:0]  slot_buffer;
 
   // OFFERED ENTRY
   logic [35:0] out_addr;
   logic [47:0] out_data;
   logic        out_counts;
   logic        out_generation;
+  logic [1:0]  out_buffer;
 
   // ACKNOWLEDGE ORDER
   // Table writes share one ID, so their responses come back in the order accepted.
@@ -93,11 +106,13 @@ module traj_table (
       out_data <= slot_data;
       out_counts <= slot_counts;
       out_generation <= slot_generation;
+      out_buffer <= slot_buffer;
     end else if (out_free && entry_new) begin
       out_addr <= entry_addr;
       out_data <= entry_data;
       out_counts <= entry_counts;
       out_generation <= entry_generation;
+      out_buffer <= entry_buffer;
     end
   end
 
@@ -107,6 +122,7 @@ module traj_table (
       slot_data <= entry_data;
       slot_counts <= entry_counts;
       slot_generation <= entry_generation;
+      slot_buffer <= entry_buffer;
     end
   end
 
@@ -146,6 +162,47 @@ module traj_table (
   end
 
   assign pending = wvalid || slot_valid || (tags_used != 3'd0);
+
+  // ENTRIES WRITTEN
+  // An entry counts as written once its write is accepted, because an entry
+  // can still be dropped from the waiting slot. The buffer's marks clear as
+  // its next frame starts, which the matcher allows only when it has finished
+  // with the frame and every table write of it has its response.
+  localparam int ENTRY_ROWS = (MAX_HEIGHT + 31) / 32;
+
+  logic [ENTRY_ROWS-1:0] rows_written [3];
+  logic [2:0]            frame_written;
+  logic [7:0]            written_index;
+
+  assign written_index = out_addr[7:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int n = 0; n < 3; n++) begin
+        rows_written[n] <= '0;
+      end
+      frame_written <= 3'b000;
+    end else begin
+      if (accept && written_index == 8'(TABLE_FRAME_ENTRY)) begin
+        frame_written[out_buffer] <= 1'b1;
+      end else if (accept && written_index < 8'(ENTRY_ROWS)) begin
+        rows_written[out_buffer][written_index] <= 1'b1;
+      end
+      if (frame_start) begin
+        rows_written[frame_buffer] <= '0;
+        frame_written[frame_buffer] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    current_written = 1'b0;
+    reference_written = 1'b0;
+    if (lookup_row < 8'(ENTRY_ROWS)) begin
+      current_written = rows_written[lookup_current][lookup_row];
+      reference_written = rows_written[lookup_reference][lookup_row] && frame_written[lookup_reference];
+    end
+  end
 
   // ENTRIES OF EARLIER FRAMES
   always_comb begin

@@ -46,6 +46,11 @@ module trajectory
   output logic [7:0]        block_rows,
   output logic              table_pending,
   output logic              table_prior_pending,
+  input  logic [7:0]        lookup_row,       // table entries written, for the matcher
+  input  logic [1:0]        lookup_current,
+  input  logic [1:0]        lookup_reference,
+  output logic              current_written,
+  output logic              reference_written,
 
   output logic              sample_flag,
   output logic              row_lost
@@ -130,6 +135,7 @@ module trajectory
   logic [15:0] frame_seq;
   logic [27:0] frame_base;
   logic [27:0] frame_table;       // table page of the frame's buffer
+  logic [1:0]  frame_buffer;
   logic [15:0] frame_focal;
   logic        generation;        // toggles at every frame start
 
@@ -158,6 +164,7 @@ module trajectory
       frame_seq <= frame.seq_number;
       frame_base <= frame.base;
       frame_focal <= cfg.focal;
+      frame_buffer <= frame.buffer;
     end
   end
 
@@ -272,6 +279,7 @@ module trajectory
   logic [7:0]  row_block;
   logic [15:0] row_seq;
   logic [27:0] row_table;
+  logic [1:0]  row_buffer;
   logic        row_generation;
   logic [15:0] row_focal;
   logic        row_gyro_flag;
@@ -290,6 +298,7 @@ module trajectory
       row_block <= row_taken_index[12:5];
       row_seq <= frame_seq;
       row_table <= frame_table;
+      row_buffer <= frame_buffer;
       row_generation <= generation;
       row_focal <= frame_focal;
     end
@@ -308,12 +317,14 @@ module trajectory
   logic [23:0] step_gap;
   logic [15:0] step_seq;
   logic [27:0] step_table;
+  logic [1:0]  step_buffer;
   logic [15:0] step_focal;
 
   always_ff @(posedge gclk) begin
     if (frame_start) begin
       step_seq <= frame_seq;
       step_table <= frame_table;
+      step_buffer <= frame_buffer;
       step_focal <= frame_focal;
     end
   end
@@ -607,6 +618,7 @@ module trajectory
   logic [47:0] entry_data;
   logic        entry_counts;
   logic        entry_generation;
+  logic [1:0]  entry_buffer;
 
   always_comb begin
     if (frame_stage[9]) begin
@@ -614,11 +626,13 @@ module trajectory
       entry_addr = {step_table, 8'(TABLE_FRAME_ENTRY)};
       entry_data = {step_seq, projected_y, projected_x};
       entry_counts = 1'b0;
+      entry_buffer = step_buffer;
     end else begin
       entry_new = row_stage[9] && row_middle;
       entry_addr = {row_table, row_block};
       entry_data = {row_seq, pred_y, pred_x};
       entry_counts = 1'b1;
+      entry_buffer = row_buffer;
     end
   end
 
@@ -630,11 +644,13 @@ module trajectory
     .scan_en          (scan_en),
     .frame_start      (frame_start),
     .generation       (generation),
+    .frame_buffer     (frame.buffer),
     .entry_new        (entry_new),
     .entry_addr       (entry_addr),
     .entry_data       (entry_data),
     .entry_counts     (entry_counts),
     .entry_generation (entry_generation),
+    .entry_buffer     (entry_buffer),
     .wvalid           (wvalid),
     .wready           (wready),
     .waddr            (waddr),
@@ -642,7 +658,12 @@ module trajectory
     .wdone            (wdone),
     .block_rows       (block_rows),
     .pending          (table_busy),
-    .prior_pending    (table_prior_pending)
+    .prior_pending    (table_prior_pending),
+    .lookup_row       (lookup_row),
+    .lookup_current   (lookup_current),
+    .lookup_reference (lookup_reference),
+    .current_written  (current_written),
+    .reference_written (reference_written)
   );
 
   assign table_pending = table_busy;

@@ -100,8 +100,8 @@ reason = "toggle handshakes through sync_bits, one bit each"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_fifo.reset_held", "u_link_fifo.restart_flag"]
-reason = "link FIFO reset handshake, one level each way through sync_bits"
+from = ["u_link_fifo.reset_held", "u_link_fifo.restart_flag", "u_link_fifo.accept_echo"]
+reason = "link FIFO reset handshakes, one level each way through sync_bits"
 
 [[crossing]]
 scheme = "synchroniser"
