@@ -71,10 +71,10 @@ PLACE_SCRIPTS := flow/setup.tcl flow/outlines/$(OUTLINE).tcl flow/place.tcl flow
 SPARES_SCRIPTS := flow/setup.tcl flow/spares.tcl
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl
 CTS_SCRIPTS := flow/setup.tcl flow/outlines/$(OUTLINE).tcl flow/cts.tcl
-GLOBAL_ROUTE_SCRIPTS := flow/setup.tcl flow/global_route.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/setup.tcl flow/outlines/$(OUTLINE).tcl flow/global_route.tcl
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
-ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
-SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/eco_shift.tcl
+ECO_SCRIPTS := flow/setup.tcl flow/outlines/$(OUTLINE).tcl flow/eco.tcl
+SHIFT_ECO_SCRIPTS := flow/setup.tcl flow/outlines/$(OUTLINE).tcl flow/eco_shift.tcl
 FINISH_SCRIPTS := flow/setup.tcl flow/finish.tcl
 
 .PHONY: ci-compact ci-4k ci-signoff-4k spares gate-banks gate-banks-test power-breakdown power-breakdown-test ir-report ir-report-test check-scan-enable check-scan-enable-test signoff ci ci-signoff all synth floorplan place timing cts global-route route eco finish measure measure-test gds views views-update gds-test views-test gate-sims layout early equiv check-floorplan check-floorplan-test reset-requests reset-requests-test ci-flow clean FORCE

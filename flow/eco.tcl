@@ -16,6 +16,12 @@ read_spef -corner SS $build/5_route.spef
 read_spef -corner FF $build/5_route.spef
 report_stage_timing 5_route
 
+# LANE BUFFERS
+# The port buffers of both lanes keep their sizes, which the spread of each
+# lane's pin-to-D delays depends on. The setup repair below otherwise
+# upsizes some of them.
+set_dont_touch [get_cells -of_objects [get_nets {link_lane0[*] link_lane1[*]}]]
+
 # TIMING ECO
 # The last hold misses, mostly at the SRAM inputs and the scan inputs, are
 # mended on the routed wires. Fillers make way for the new buffers and come

@@ -316,6 +316,18 @@ if {$block_corner_density ne ""} {
   $corner setMaxDensity $block_corner_density
 }
 
+# East of RG1 the rings' data nets come back over the macro from its west
+# pins, beside the cells that read and write them. Where an outline asks for
+# it, the cells in a box at the foot of that edge are held to half density,
+# which leaves their tracks to those nets.
+if {$ring_east_box ne ""} {
+  lassign $ring_east_box east_width east_height
+  set rg1_box [[lindex $rings 1] getBBox]
+  set ring_east [odb::dbBlockage_create [block] [$rg1_box xMax] [$rg1_box yMin] \
+    [expr {[$rg1_box xMax] + [dbu $east_width]}] [expr {[$rg1_box yMin] + [dbu $east_height]}]]
+  $ring_east setMaxDensity 50
+}
+
 # RING PIN FIELD
 # The register files have a signal pin on every third M4 track, between
 # supply stripes that end 24 nm inside the macro. Each pin can only be left

@@ -194,9 +194,10 @@ proc source_layout_hooks {} {
 # one gcell beyond the macros, which leaves M2 to M4 beside the line buffers'
 # edges to the wires that come down from M6 there.
 proc set_routing_resources {} {
+  source flow/outlines/$::env(OUTLINE).tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
-  set_global_routing_layer_adjustment M6 0.15
+  set_global_routing_layer_adjustment M6 $m6_adjustment
   set_macro_extension 1
 }
 

@@ -27,9 +27,13 @@ set block_corner_density {}
 set current_block_row sad
 set sad_max_density 55
 set ring_offset 24.72
+set ring_east_box {}
 
 # PLACEMENT
 set place_density 0.75
+
+# ROUTING
+set m6_adjustment 0.15
 
 # PINS
 set pin_rule groups

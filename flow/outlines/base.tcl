@@ -14,9 +14,13 @@ set block_corner_density {}
 set current_block_row east
 set sad_max_density {}
 set ring_offset {}
+set ring_east_box {30.0 8.0}
 
 # PLACEMENT
 set place_density 0.60
+
+# ROUTING
+set m6_adjustment 0.15
 
 # PINS
 set pin_rule table

@@ -20,12 +20,19 @@ set block_corner_density 50
 set current_block_row east
 set sad_max_density 55
 set ring_offset 22.0
+set ring_east_box {}
 
 # PLACEMENT
 # The cells fill 61% of the free area at placement, where the placer would
 # lift the base's 0.60 to a uniform spread and leave no unit its own
 # neighbourhood.
 set place_density 0.75
+
+# ROUTING
+# M6 is the one horizontal layer over the rings, and their data nets cross
+# RG1 on it beside its east edge, where the default reduction of 0.15 leaves
+# the global route one track short.
+set m6_adjustment 0.10
 
 # PINS
 set pin_rule groups
