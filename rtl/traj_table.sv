@@ -23,7 +23,7 @@ module traj_table
   output logic [39:0]  waddr,
   output logic [127:0] wdata,
   input  logic         wdone,
-  output logic [7:0]   block_rows,
+  output logic [7:0]   block_rows,       // block row entries acknowledged, and dropped once no write is open
 
   output logic         pending,
   output logic         prior_pending,    // an entry of an earlier frame is not yet acknowledged
@@ -87,7 +87,8 @@ module traj_table
 
   // A new entry that finds the waiting one still there replaces it. Three
   // entries in a row span at least 64 idle cycles and 16 rows, so this needs
-  // the write channel stalled for several hundred cycles.
+  // table B responses later than about three block-row intervals, or the
+  // write channel stalled for several hundred cycles.
   // The offered entry has a gate of its own that opens without out_free,
   // which keeps wready, from the AXI4 master, off the gate's enable. The waiting
   // entry takes every new one, since it is read only while slot_valid.
@@ -153,13 +154,32 @@ module traj_table
     end
   end
 
+  // BLOCK ROWS SETTLED
+  // A dropped entry never gets a response. It counts as settled once no table
+  // write is open, since every entry older than it has its response by then.
+  logic [7:0] rows_acknowledged;
+  logic [7:0] rows_dropped;
+  logic       dropped;
+
+  assign dropped = slot_valid && entry_new && !(out_free && room);
+
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
-      block_rows <= '0;
+      rows_acknowledged <= '0;
     end else if (retire && tag_counts[0] && (tag_generation[0] == generation)) begin
-      block_rows <= block_rows + 8'd1;
+      rows_acknowledged <= rows_acknowledged + 8'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      rows_dropped <= '0;
+    end else if (dropped && slot_counts && (slot_generation == generation)) begin
+      rows_dropped <= rows_dropped + 8'd1;
+    end
+  end
+
+  assign block_rows = (wvalid || tags_used != 3'd0) ? rows_acknowledged : rows_acknowledged + rows_dropped;
 
   assign pending = wvalid || slot_valid || (tags_used != 3'd0);
 
