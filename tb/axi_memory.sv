@@ -121,7 +121,7 @@ module axi_memory
         end
         if (writes[0].done == writes[0].length) begin
           burst = writes.pop_front();
-          burst.due = $realtime + write_latency_ns;
+          burst.due = $realtime + ((write_id_latency_ns[burst.id] > 0.0) ? write_id_latency_ns[burst.id] : write_latency_ns);
           responses.push_back(burst);
         end
         write_beats++;

@@ -43,6 +43,7 @@ package bayonne_bench_pkg;
   // MEMORY BEHAVIOUR
   real read_latency_ns = 250.0;
   real write_latency_ns = 30.0;
+  real write_id_latency_ns [16];        // B latency of one write ID where above zero
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
   int ar_ready_percent = 100;

@@ -1561,6 +1561,7 @@ module bayonne_me_tb;
     frame_with_samples(plan);
     drain_checks();
     stale_entries_after_reset();
+    table_entries_dropped();
   endtask
 
   // Link-side reset in mid-frame, then frames against the shortened reference.
@@ -1791,6 +1792,7 @@ module bayonne_me_tb;
     power_up_in_order('{0, 1, 2, 3}, '{5.0, 7.0, 3.0}, 28'h0F40000);
     power_up_in_order('{0, 3, 2, 1}, '{2.1, 11.0, 19.0}, 28'h0F80000);
     core_reset_inside_fabric_reset(3.0, 28'h0FC0000);
+    resets_at_frame_start();
     drain_checks();
   endtask
 
@@ -2311,6 +2313,7 @@ module bayonne_me_tb;
     end
     drain_checks();
     held_row_records();
+    markers_at_frame_start();
   endtask
 
   // Table write responses held across a frame start, with reads free. The
@@ -2346,6 +2349,9 @@ module bayonne_me_tb;
   `include "resets_and_link.svh"
   `include "frames_and_records.svh"
   `include "frame_settings.svh"
+  `include "table_entries.svh"
+  `include "reset_at_frame_start.svh"
+  `include "marker_at_frame_start.svh"
 
   // Register map under the AHB-Lite checker.
   task automatic test_registers();

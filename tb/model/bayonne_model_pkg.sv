@@ -102,6 +102,8 @@ package bayonne_model_pkg;
     // state the bench may read
     bit [7:0] memory[bit [39:0]];            // bytes written to system memory, and any preloaded table
     bit entry_written[bit [39:0]];           // table entries written since the core reset
+    bit follow_table_writes;                 // write only the entries in table_writes
+    bit table_writes[bit [55:0]];            // {sequence number, address} of each entry written since the core reset
     model_frame current;                     // frame in progress, or null
     model_frame previous;                    // last taken frame
     int frame_count;                         // FRAME_COUNT
@@ -390,6 +392,14 @@ package bayonne_model_pkg;
       samples.push_back(sample);
     endfunction
 
+    // After a core reset the newest commit and later ones are used, and none
+    // while the commit count is a multiple of 256.
+    function void keep_newest();
+      int first = (samples.size() % 256 == 0) ? samples.size() : samples.size() - 1;
+      if (discarded < first)
+        discarded = first;
+    endfunction
+
     // value of the ring at time t, seen without the newest late commits
     function sample_t evaluate(bit [23:0] t, longint spacing, int late, bit update, output bit flag);
       int visible = samples.size() - late;
@@ -534,7 +544,10 @@ package bayonne_model_pkg;
     previous_row_time = '0;
     gyro.clear_gap();
     ois.clear_gap();
+    gyro.keep_newest();
+    ois.keep_newest();
     entry_written.delete();
+    table_writes.delete();
   endfunction
 
   // FRAMES
@@ -774,8 +787,8 @@ package bayonne_model_pkg;
       frame.rows_started = row + 1;
       block_row = row / BLOCK_ROW_LINES;
       if (row == frame.middle_row(block_row)) begin
-        frame.own_entries[block_row] = table_word(16'(pred_x), 16'(pred_y), frame.sequence_number);
-        write_entry(frame.base, block_row, frame.own_entries[block_row]);
+        write_entry(frame.base, block_row, table_word(16'(pred_x), 16'(pred_y), frame.sequence_number));
+        frame.own_entries[block_row] = read_entry(frame.base, block_row);
       end
     end
 
@@ -829,8 +842,11 @@ package bayonne_model_pkg;
       memory[quarter_address(frame.base, x, y)] = 8'h00;
   endfunction
 
+  // An entry that the block dropped keeps what memory held and reads as missing.
   function void bayonne_model::write_entry(bit [27:0] base, int entry, bit [127:0] word);
     bit [39:0] address = table_address(base, entry);
+    if (follow_table_writes && !table_writes.exists({word[47:32], address}))
+      return;
     entry_written[address] = 1;
     for (int i = 0; i < ENTRY_BYTES; i++)
       memory[address + 40'(i)] = word[8 * i +: 8];
