@@ -17,10 +17,13 @@ read_spef -corner FF $build/5_route.spef
 report_stage_timing 5_route
 
 # LANE BUFFERS
-# The port buffers of both lanes keep their sizes, which the spread of each
-# lane's pin-to-D delays depends on. The setup repair below otherwise
-# upsizes some of them.
-set_dont_touch [get_cells -of_objects [get_nets {link_lane0[*] link_lane1[*]}]]
+# The port buffers of both lanes and their nets to the capture flops stay as
+# they are, which the spread of each lane's pin-to-D delays depends on. The
+# repairs below otherwise upsize some of the buffers and pad some of the nets
+# for hold, which the lanes do not need (over 200 ps of hold slack at FF).
+set lane_buffers [get_cells -of_objects [get_nets {link_lane0[*] link_lane1[*]}]]
+set_dont_touch $lane_buffers
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $lane_buffers -filter "direction == output"]]
 
 # TIMING ECO
 # The last hold misses, mostly at the SRAM inputs and the scan inputs, are

@@ -338,3 +338,12 @@ set ring_box [[lindex $rings 0] getBBox]
 set row_end [expr {[microns [$ring_box xMin]] - 1.5}]
 set escape 3.0
 odb::dbBlockage_create [block] [dbu [expr {$row_end - $escape}]] [$ring_box yMin] [dbu $row_end] [$ring_box yMax]
+
+# Where an outline asks for it, a strip of the channel at RG1's pins is kept
+# free of cells too, so that the hold buffers of its inputs stand back from
+# its escapes.
+if {$ring_channel_escape ne ""} {
+  set rg1_box [[lindex $rings 1] getBBox]
+  set rg1_edge [expr {[microns [$rg1_box xMin]] - 1.5}]
+  odb::dbBlockage_create [block] [dbu [expr {$rg1_edge - $ring_channel_escape}]] [$rg1_box yMin] [dbu $rg1_edge] [$rg1_box yMax]
+}

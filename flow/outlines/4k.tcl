@@ -28,6 +28,7 @@ set current_block_row sad
 set sad_max_density 55
 set ring_offset 24.72
 set ring_east_box {}
+set ring_channel_escape {}
 
 # PLACEMENT
 set place_density 0.75

@@ -15,6 +15,7 @@ set current_block_row east
 set sad_max_density {}
 set ring_offset {}
 set ring_east_box {30.0 8.0}
+set ring_channel_escape {}
 
 # PLACEMENT
 set place_density 0.60

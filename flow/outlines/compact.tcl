@@ -21,6 +21,9 @@ set current_block_row east
 set sad_max_density 55
 set ring_offset 22.0
 set ring_east_box {}
+# The hold buffers of RG1's write inputs crowded its pins and left global
+# route one track short there.
+set ring_channel_escape 3.0
 
 # PLACEMENT
 # The cells fill 61% of the free area at placement, where the placer would
