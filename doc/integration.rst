@@ -261,12 +261,17 @@ The block is a real-time master, and the interconnect sees it as follows.
   of the previous frame has its response, however long the interconnect
   holds it. The interconnect therefore need not order reads behind writes.
 - The matcher reads a block row of the image planes only after all its
-  writes have their B responses, so slow B responses delay the search but
-  lose nothing while each arrives within one frame of its last W beat (1.4
-  us for the smallest frame). A frame header waits in front of the FIFO for
+  writes have their B responses. The AXI4 master keeps at most 8 writes
+  outstanding, so B responses within about 440 ns of their last W beat lose
+  nothing at any width. That is 8 bursts at the burst rate of WIDTH 64 rows
+  sent with no IDLE word between them, the highest rate of bursts. Longer
+  latencies slow the write path and act as a write stall (interface
+  specification, "Link errors"). Table B responses later than about three
+  block-row intervals (3.9 us at WIDTH 64) also drop table entries, whose
+  blocks then have NO_PRED. A frame header waits in front of the FIFO for
   the B responses of the frame two back (interface specification, "Link
-  error count"), so longer latencies can overflow the FIFO there, which sets
-  LINK_OVERFLOW alone.
+  error count"), so latencies longer than a frame can overflow the FIFO
+  there, which sets LINK_OVERFLOW alone.
 - On core_rst_n the port drains as described under Resets. On axi_aresetn
   it clears with no drain, and the interconnect must be reset with it.
 
@@ -289,7 +294,7 @@ and 2.1 for 24. Block records may be back-pressured at other times as long
 as at most two row records complete during one hold of res_ready. A further
 row record is lost and sets STATUS ROW_LOST (interface specification,
 "Records"). At the shortest row (WIDTH 64, 41.25 ns a row) that allows a hold
-of about 80 ns, and at WIDTH 7,680 one of about 6.4 us. A long stall can also
+of about 80 ns, and at WIDTH 7,680 one of about 9.6 us. A long stall can also
 make the next frame find its buffer busy, and that frame is then dropped.
 
 AHB-Lite slave and interrupt

@@ -195,10 +195,12 @@ holds 16 beats more. A W-channel stall of up to 210 ns never loses data at
 the peak write rate of 1.2 bytes/ns, and a stall covers more where the row is
 wide. When a stall outlasts both, the pyramid stops reading the FIFO, the
 FIFO overflows, and LINK_OVERFLOW and WBUF_OVERFLOW are both set as the frame
-is aborted. WBUF_OVERFLOW is set only by such an overflow, in a frame, while
-the core is not reading the FIFO because a pixel pair waits for the pyramid
-or the pairs after row 0 are held (see "Link error count"). Whether a longer stall overflows depends on the rows that it
-covers.
+is aborted. WBUF_OVERFLOW is set only by such an overflow in a frame, once
+the core has stopped reading the FIFO because a pixel pair waited for the
+pyramid or the pairs after row 0 were held (see "Link error count"), and
+before it has read the FIFO empty again. The overflow can therefore be
+reported a few cycles after the pyramid takes pairs again. Whether a longer
+stall overflows depends on the rows that it covers.
 
 Frames and buffers
 ------------------
@@ -426,7 +428,9 @@ together with its IRQ_MASK bit; it is driven from a flop.
 
 Configuration copies to the core through a handshake. A write to CTRL,
 FRAME_SIZE, FOCAL, QOS or BASEn is seen by the core within 20 core cycles plus
-4 hclk cycles, and a frame uses the copy that stood at its FRAME_START.
+4 hclk cycles, and a frame uses the copy that stood at its FRAME_START,
+except QOS, which each transfer takes from the copy that stands when it is
+issued.
 Software changes FRAME_SIZE and BASEn only while ENABLE is clear or between
 frames.
 
@@ -631,19 +635,23 @@ centre, in 1/16 half-resolution pixel, is
 
 ``c = F_{k-1} + P_k(by) - P_{k-1}(by)``, computed in 18 bits and saturated to 16.
 
+The block writes the frame entry of frame k-1 only when that frame ended
+with FRAME_END, and a block row entry of frame k-1 when that frame ended with
+FRAME_END and the block row is one of its ceil(HEIGHT/32). Table writes wait
+for room behind three writes without a B response, and one entry waits in
+front of them. A new entry replaces a waiting one, which is then dropped and
+never written.
+
 The matcher reads a table entry only after the B response of its write has
-arrived. A block row of frame k waits for its own entry's response, and once
+arrived. A block row of frame k waits for its own entry's response, or, if
+that entry was dropped, until no table write is without its response. Once
 frame k+1 has started, the matcher waits until every table write issued for
 frame k has its response, however long the interconnect holds it. A read
 therefore never overtakes a table write in the interconnect.
 
 An entry is present when the block wrote it for that frame since the last
 reset of the core domain, and the entry read back from memory has bit 48 set
-and that frame's sequence number. The block writes the frame entry of frame
-k-1 only when that frame ended with FRAME_END, and a block row entry of frame
-k-1 when that frame ended with FRAME_END and the block row is one of its
-ceil(HEIGHT/32). The current frame's own entry is always written before it
-is read. Entries left in memory from before a core reset, or beyond
+and that frame's sequence number. A dropped entry is missing. Entries left in memory from before a core reset, or beyond
 the last entry that a reference wrote, are never used, and software cannot
 make an entry present by writing it. If any of the three entries is missing,
 c is 0 and NO_PRED is set. The integer centre is
@@ -808,7 +816,10 @@ reaches the core is still offered, because its frame may be finished, and
 row records stop in that cycle. The rest of the core
 leaves reset when the drain is done, the configuration copy has reloaded and
 core_rst_n has been released. No frame is taken before that, and a
-FRAME_START on the link before it is dropped with its frame.
+FRAME_START on the link before it is dropped with its frame. The words that
+the link side still takes as the reset begins are dropped as well, and the
+link side takes words again only once none of them is left in flight, which
+after a short axi_aresetn pulse is a few ns after the core leaves reset.
 
 hrst_n: the core clears ENABLE in its copy of the configuration 2 to 3
 clk_core cycles after the hclk domain enters reset. Until a copy with ENABLE
@@ -816,7 +827,8 @@ set arrives, it keeps the WIDTH, HEIGHT, FOCAL, QOS and BASEn that it held,
 which the frame in progress uses to its end, and loads no other copy: not the
 reset values after release, nor writes made while ENABLE is clear. The write
 that sets ENABLE copies every register as it then stands, and the first frame
-taken after it has no reference. A reload of the core's copy after a core
+taken after it has no reference if ENABLE was still clear when the frame in
+progress ended. A reload of the core's copy after a core
 reset is not held back.
 
 An AHB transfer whose address phase falls while the hclk domain is in
@@ -844,7 +856,7 @@ bounds of a row the outcome depends on the clock phases.
    * - core_rst_n, axi_aresetn
      - kept
      - 17.5 ns or more before the pin falls
-     - from 6.5 ns before the pin falls until the core leaves reset
+     - from 6.5 ns before the pin falls until the link side takes words again
    * - fwd_rst_n
      - kept
      - more than 5 ns before the pin falls
