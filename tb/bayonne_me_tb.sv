@@ -2249,6 +2249,7 @@ module bayonne_me_tb;
     frame_with_samples(plan);
     drain_checks();
     expect_status(7'h01, 7'h0F, "clean frame after the overflow");
+    stall_overflow_sweeps();
   endtask
 
   // Random back-pressure everywhere, a held results port, and a matcher two frames behind.
@@ -2352,6 +2353,7 @@ module bayonne_me_tb;
   `include "table_entries.svh"
   `include "reset_at_frame_start.svh"
   `include "marker_at_frame_start.svh"
+  `include "stall_overflow.svh"
 
   // Register map under the AHB-Lite checker.
   task automatic test_registers();
