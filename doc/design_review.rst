@@ -27,8 +27,9 @@ release 3.0, with its cases run on the released bench, on a short testbench of
 the pyramid alone and on the layout of run 40. R87 to R95 come from
 simulation of release 3.0 at the ports against the interface specification
 and the integration notes, and from a reading of its reset crossings, and
-their fixes are the RTL of release 3.1. Each failing case became a test or a run, named in the last
-column.
+their fixes are the RTL of release 3.1. R96 to R100 come from simulation of
+release 3.2 at the ports, and their fixes are the RTL of release 3.3. Each
+failing case became a test or a run, named in the last column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
 open are covered by layout and sign-off runs that have not been recorded in
@@ -931,7 +932,7 @@ runs/ yet.
        valid bit and sequence number, stood in for a missing one.
      - high
      - An entry is present only if the block wrote it for that frame since
-       the reset, from a flag of each buffer set by FRAME_END.
+       the reset, from the table writer's mark of each entry (R96).
      - core_reset (an aborted reference after a second core reset)
    * - R92
      - A res_ready hold lost row records silently, because the held entry
@@ -947,8 +948,8 @@ runs/ yet.
      - A link error inside a row set WBUF_OVERFLOW in about one case in five,
        from a ready computed for the aborted frame's last pixel pair.
      - medium
-     - WBUF_OVERFLOW comes only from a FIFO overflow while the core is held
-       by the pyramid.
+     - WBUF_OVERFLOW comes only from a FIFO overflow after the core was
+       held by the pyramid and before it read the FIFO empty (R98).
      - link_errors (five kinds of error)
    * - R94
      - A reset of the hclk domain alone left the core's copy of ENABLE set,
@@ -973,3 +974,50 @@ runs/ yet.
        synchronous reset.
      - sign-off crossings check (the hclk domain); make reset-requests
        (every domain, on the RTL of both configurations)
+   * - R96
+     - The table writer drops its waiting entry when a new one replaces it
+       (table B responses later than about three block-row intervals, or a
+       long write stall), and the matcher counted every entry of a frame
+       that ended with FRAME_END as written, so an entry left in memory with
+       a matching valid bit and sequence number stood in for a dropped one.
+     - high
+     - The table writer marks each entry when its write is accepted, per
+       buffer, and the matcher takes only marked entries.
+     - core_reset (two rounds of three frames with table B responses 7.8
+       and 5.5 us late, over matching entries planted in memory)
+   * - R97
+     - After a dropped block-row entry the rest of the last frame of a
+       stream was never searched, because its block rows waited for a count
+       of acknowledged entries that a dropped entry never adds to.
+     - high
+     - A dropped block-row entry counts as settled once no table write is
+       without its response.
+     - core_reset (every block record of the third frame within 1,000
+       cycles a block of the last table B response, with no frame after it)
+   * - R98
+     - WBUF_OVERFLOW was lost when the pyramid took pairs again in the few
+       cycles between the FIFO overflowing and the overflow event reaching
+       the stream controller.
+     - medium
+     - A hold of the FIFO in a frame counts until the core has read the
+       FIFO empty again.
+     - wstall (stalls of 1 us, of both write channels and of W alone,
+       moved in small steps to the first that overflows the FIFO)
+   * - R99
+     - A FRAME_START captured as a short axi_aresetn pulse began reached
+       the read side after the reset, so its frame was taken, or its
+       ROW_TIME was lost and the next word raised LINK_ERROR.
+     - high
+     - The capture side echoes its permission to accept words back to the
+       core, and the FIFO stays closed after a core reset, its words
+       dropped, until the echo is low and the FIFO is empty.
+     - fabric_reset (pulses of 2 to 6 cycles falling 0.05 to 3.5 ns ahead
+       of the capture of a FRAME_START, and two core_rst_n cases)
+   * - R100
+     - A ROW_START 0 read in the cycle of the frame start counted as a
+       later row of the last frame, so the hold-off before row 2 used the
+       spacing across the frame gap.
+     - medium
+     - A marker in the frame start cycle opens the frame.
+     - backpressure (seven pairs of frames whose ROW_START 0 follows
+       ROW_TIME directly, rows 41 to 43 ns apart)

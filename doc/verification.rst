@@ -99,8 +99,14 @@ Each run is selected by +test=NAME.
        first cycle after release, over several clock phases. Then a second
        core reset after four frames, and an aborted reference of 64 x 128
        in buffer 2: blocks must show NO_PRED with c = 0 whatever memory
-       holds from before the reset.
-     - R8, R9, R18, R91
+       holds from before the reset. Then two rounds of a core reset, entries
+       with matching valid bits and sequence numbers planted at every table
+       address, and three frames whose table B responses come 7.8 and 5.5 us
+       late, so that entries are dropped. The model writes only the entries
+       that the block wrote at its port, and every block record of the third
+       frame must come within 1,000 cycles a block of the last table B
+       response, with no frame after it.
+     - R8, R9, R18, R91, R96, R97
    * - fwd_reset
      - fwd_rst_n alone mid-frame, and a frame truncated by an early
        FRAME_END. In the next frame, blocks whose displaced window reaches
@@ -126,8 +132,12 @@ Each run is selected by +test=NAME.
        stays in reset with it, and the first frame after release equals the
        model. Then power-up with core_rst_n released first in two orders of
        the other resets, and a core reset that ends inside a port reset,
-       each followed by two frames that must equal the model.
-     - R17, R87
+       each followed by two frames that must equal the model. Then 18 core
+       resets, mostly axi_aresetn pulses of 2 to 6 cycles, falling 0.05 to
+       4.2 ns ahead of the capture of a FRAME_START: a frame whose FRAME_START
+       is captured inside the reset must give no record and no write, and
+       no case may set a STATUS error bit or count a link error.
+     - R17, R87, R99
    * - link_errors
      - Each link error of the interface specification and a FIFO overflow
        forced by a write stall. Checks LINK_ERROR and LINK_OVERFLOW, the
@@ -168,8 +178,12 @@ Each run is selected by +test=NAME.
    * - wstall
      - Periodic W-channel stalls of 200 ns, which must lose nothing, then one
        of 400 ns, which must set WBUF_OVERFLOW and abort the frame, with the
-       next frame clean.
-     - R4
+       next frame clean. Then two sweeps of 1 us stalls, of AWREADY and
+       WREADY together and of WREADY alone, with rows back to back: each
+       stall ends a little later after a ROW_START than the one before, until
+       the first that overflows the FIFO, which must set WBUF_OVERFLOW with
+       LINK_OVERFLOW.
+     - R4, R98
    * - backpressure
      - Opens with three frames whose table write responses (write ID 1) are
        held from the last block row of the second frame until the third is
@@ -181,8 +195,11 @@ Each run is selected by +test=NAME.
        which must drop the next frame with BUFFER_BUSY. Then holds of
        res_ready behind a block record: one that two row records cover must
        lose nothing, and one over 16 rows must lose rows, all in one run, and
-       set ROW_LOST, with irq following IRQ_MASK bit 7.
-     - R11, R19, R21, R23, R92
+       set ROW_LOST, with irq following IRQ_MASK bit 7. Last, seven pairs of
+       64 x 32 frames, the second with ROW_START 0 directly after ROW_TIME
+       and rows 41 to 43 ns apart: no block record may be offered from the
+       hold-off before each row from row 2 on until its record is taken.
+     - R11, R19, R21, R23, R92, R100
    * - registers
      - Every register through the AHB-Lite checker: reset values, the ID
        with its row class, access types, unmapped addresses, FRAME_SIZE

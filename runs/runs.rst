@@ -495,6 +495,17 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,177 (compact 22,205, 4K 19,999)
+   * - 48
+     - release 3.3, four RTL repairs and dropped table entries, on base,
+       compact and 4K
+     - routed, GDS, views; base and compact needed an overflow fix at RG1
+       and the compact its lane nets kept from the ECO's repairs
+     - +15.1 (compact +23.7, 4K +14.5), flow's own timing
+     - 0
+     - +8.9 (compact +7.8, 4K +7.8)
+     - 0 / 0 tracks
+     - 0 (router)
+     - 22,716 (base: 10,918 of cells and 11,798 of macros by make measure)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
