@@ -1001,8 +1001,8 @@ runs/ yet.
      - medium
      - A hold of the FIFO in a frame counts until the core has read the
        FIFO empty again.
-     - wstall (stalls of 1 us, of both write channels and of W alone,
-       moved in small steps to the first that overflows the FIFO)
+     - wstall (stalls of 1 us and 740 ns, of both write channels and of W
+       alone, moved in small steps to the first that overflows the FIFO)
    * - R99
      - A FRAME_START captured as a short axi_aresetn pulse began reached
        the read side after the reset, so its frame was taken, or its

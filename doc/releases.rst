@@ -9,8 +9,8 @@ outline (245.6 x 164.4 um) and release 2.2, its compact derivative, in
 215.5 x 143.6 um. Release 2.3 is the low-power revision of both, with the
 same function, period, outlines and pins and a logic power under 13.0 mW on
 each. Release 3.0 adds the 4K configuration in an outline of its own.
-Release 3.1 repairs nine faults of the RTL in all three, and release 3.2
-completes three of those repairs. The current release, and how to rebuild
+Release 3.1 repairs nine faults of the RTL in all three, release 3.2
+completes three of those repairs, and release 3.3 repairs four more. The current release, and how to rebuild
 any of these from its commit, is in the README.
 
 The figures of each release below stand as they were recorded with it. The
@@ -79,6 +79,152 @@ releases, its entry says so.
 In the tables of releases 1.0 to 1.2, a clock figure that names no clock
 lists clk_core, hclk and fwd_clk in that order, and a port figure gives
 setup, then hold.
+
+Release 3.2
+-----------
+
+Release 3.2 completes three of release 3.1's repairs (rows close behind the
+header's search, a frame restarted right behind a row marker, and a block
+record between two row records after a hold) in every configuration, and
+rebuilds the three layouts on it (run 46). The clock trees aim at 75 ps of
+clock slew at SS. Outlines, pins, macros and the locked limits are release
+3.0's. All three, the compact included, were signed off with ``--record`` in
+run 47 (``runs/47-release-3.2-record.rst``). No release run was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Target
+     - Limit
+     - Base (run 47 at 7dd00f8)
+     - Compact (run 47 at 7dd00f8)
+     - 4K (run 47 at 7dd00f8)
+   * - Core clock period (period_ns)
+     - 833 ps
+     - 833 ps
+     - 833 ps
+     - 833 ps
+   * - Sustained cycles per block (bench_block_cycles)
+     - at most 1,000
+     - 526
+     - 526
+     - 526
+   * - Prediction latency (bench_max_prediction_latency)
+     - at most 18 core cycles
+     - 16
+     - 16
+     - 16
+   * - Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV
+     - no negative slack
+     - +11.3, +8.6 ps
+     - +24.1, +6.7 ps
+     - +17.7, +6.8 ps
+   * - Link window (``link_`` lanes against fwd_clk, 900/300 ps), func
+     - met
+     - setup +378.5, hold +161.9 ps (SS)
+     - setup +380.8, hold +158.7 ps (SS)
+     - setup +377.9, hold +164.0 ps (SS)
+   * - AXI4 ports (450 ps budgets), func
+     - met
+     - setup +43.0 ps (SS), hold +22.5 ps (FF)
+     - setup +37.4 ps (SS), hold +12.9 ps (FF)
+     - setup +22.9 ps (SS), hold +18.4 ps (FF)
+   * - Results port (400 ps budgets), func
+     - met
+     - setup +11.8 ps (SS), hold +39.9 ps (FF)
+     - setup +68.5 ps (SS), hold +29.0 ps (FF)
+     - setup +50.3 ps (SS), hold +20.4 ps (FF)
+   * - AHB-Lite (1,250 ps budgets), func
+     - met
+     - setup +724.7 ps (SS), hold +17.3 ps (FF)
+     - setup +858.3 ps (SS), hold +8.5 ps (FF)
+     - setup +781.3 ps (SS), hold +6.5 ps (FF)
+   * - Scan ports in shift (4,000 ps budgets)
+     - met
+     - setup +5,341 ps (SS), hold +24.7 ps (FF)
+     - setup +5,344 ps (SS), hold +24.2 ps (FF)
+     - setup +5,382 ps (SS), hold +15.4 ps (FF)
+   * - Rotation integrator, 32-bit add and saturate
+     - met in one cycle
+     - +50.9 ps at SS
+     - +20.1 ps at SS
+     - +45.4 ps at SS
+   * - SRAM pin groups, extra setup slack at SS
+     - 80 ps
+     - 33 of 33 kept, worst +86.1 ps (estimate)
+     - 32 of 33 kept, worst +78.9 ps (estimate)
+     - 33 of 33 kept, worst +85.9 ps (estimate)
+   * - Power, typical corner, workload (power_mw)
+     - at most 42.0 mW
+     - 31.22 mW
+     - 30.89 mW
+     - 31.03 mW
+   * - Logic power, power_mw less macro_power_mw
+     - at most 13.0 mW
+     - 12.05 mW
+     - 11.71 mW
+     - 11.52 mW
+   * - Static IR drop
+     - 3% per rail
+     - 0.70% (4.92 mV, VSS)
+     - 0.66% (4.64 mV, VDD)
+     - 0.53% (3.72 mV, VSS)
+   * - Insertion delay, SRAM clock pins included, SS / FF
+     - 350 ps (fwd_clk 275)
+     - clk_core 329 / 201, hclk 251 / 154, fwd_clk 162 / 93 ps
+     - clk_core 305 / 178, hclk 215 / 125, fwd_clk 155 / 79 ps
+     - clk_core 302 / 175, hclk 205 / 115, fwd_clk 154 / 85 ps
+   * - Skew of clk_core and hclk, SS / FF
+     - 80 ps
+     - clk_core 33 / 33, hclk 29 / 21 ps
+     - clk_core 40 / 31, hclk 16 / 18 ps
+     - clk_core 41 / 27, hclk 18 / 11 ps
+   * - fwd_clk spread across each lane's capture flops, SS / FF
+     - 15 ps
+     - 0.64 / 0.67 ps at worst
+     - 0.81 / 0.84 ps at worst
+     - 0.82 / 0.86 ps at worst
+   * - Pin-to-D spread in each lane, SS / FF
+     - 25 ps
+     - 4.27 / 0.72 ps at worst
+     - 4.78 / 1.00 ps at worst
+     - 4.65 / 0.93 ps at worst
+   * - SLVT share
+     - at most 35% of cells
+     - 11.2%
+     - 11.2%
+     - 8.2%
+   * - Cells
+     - synth_cells at most 54,000; planned 48,000
+     - 49,537 synthesized, 62,340 final
+     - 49,537 synthesized, 62,967 final
+     - 49,380 synthesized, 61,703 final
+   * - Outline (die_area_um2) and pins
+     - base at most 40,400 um2; compact 31,000; 4K 28,000
+     - 40,383 um2, 615 of 615 pins kept, LEF unchanged
+     - 30,949 um2, 615 pins on their base edges in the base order, LEF unchanged
+     - 27,998 um2 (204.93 x 136.62 um), 615 pins on their base edges in the base order, LEF unchanged
+   * - Routing layers
+     - M1 to M7, every third M7 track free
+     - M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0
+     - the same as the base
+     - the same as the base
+   * - DRC, LVS
+     - clean
+     - 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes
+     - the same as the base
+     - the same as the base
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+
+The port, integrator, SRAM and clock figures come from ``make paths`` and
+``make measure`` on the layouts of run 46. Release 3.3 repairs four faults
+that simulation of release 3.2 at the ports found (review rows R96 to
+R100).
 
 Release 3.1
 -----------

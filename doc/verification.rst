@@ -178,11 +178,11 @@ Each run is selected by +test=NAME.
    * - wstall
      - Periodic W-channel stalls of 200 ns, which must lose nothing, then one
        of 400 ns, which must set WBUF_OVERFLOW and abort the frame, with the
-       next frame clean. Then two sweeps of 1 us stalls, of AWREADY and
-       WREADY together and of WREADY alone, with rows back to back: each
-       stall ends a little later after a ROW_START than the one before, until
-       the first that overflows the FIFO, which must set WBUF_OVERFLOW with
-       LINK_OVERFLOW.
+       next frame clean. Then three sweeps of stalls with rows of 256 pixels
+       back to back (1 us of AWREADY and WREADY, 1 us of WREADY alone, 740
+       ns of both): each stall ends a little later after a ROW_START than
+       the one before, until the first that overflows the FIFO, which must
+       set WBUF_OVERFLOW with LINK_OVERFLOW.
      - R4, R98
    * - backpressure
      - Opens with three frames whose table write responses (write ID 1) are
