@@ -8,8 +8,9 @@ OUTLINE=... layout views`` on 4 to 6 threads, the three side by side or one
 after the other, in about 4 to 5 minutes each.
 
 The table writer's entry marks (3 x 135 block rows and 3 frame entries)
-take synthesis from 49,537 to 51,561 cells on the base (limit 54,000) and
-from 49,380 to 51,500 on the 4K, 14,736 registers on the base.
+take synthesis from 49,537 to 51,561 cells on the base by the flow's count
+(51,550 by the sign-off's, limit 54,000) and to 51,500 on the 4K, with
+14,736 registers on the base.
 
 First passes
 ------------

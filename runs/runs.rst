@@ -506,6 +506,17 @@ rest on typical-only views, so their slack is an estimate.
      - 0 / 0 tracks
      - 0 (router)
      - 22,716 (base: 10,918 of cells and 11,798 of macros by make measure)
+   * - 49
+     - release 3.3, run 48's layouts, whole sign-off with ``--record`` on
+       base and 4K; partial runs on the compact
+     - SIGNOFF PASS on the base (29 checks); the compact's 22 physical and
+       logic checks pass; the 4K run had not finished at landing
+     - +19.1 (compact +29.3)
+     - 0
+     - +8.8 (compact +7.4)
+     - 0
+     - 0
+     - 22,716 (base)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

@@ -2,20 +2,20 @@ name,figure,value
 bayonne_me,bench_block_cycles,526
 bayonne_me,bench_prediction_latency,16
 bayonne_me,bench_sad_columns,1
-bayonne_me,cell_area_um2,10379.4
+bayonne_me,cell_area_um2,10707.2
 bayonne_me,core_area_um2,39501.7
 bayonne_me,die_area_um2,40382.7
-bayonne_me,excepted_endpoints,14843
+bayonne_me,excepted_endpoints,15274
 bayonne_me,exceptions,16
-bayonne_me,hold_slack_ns,0.008647
-bayonne_me,logic_power_mw,12.0536
+bayonne_me,hold_slack_ns,0.008754
+bayonne_me,logic_power_mw,12.5065
 bayonne_me,max_delays_ns,4.583
 bayonne_me,period_ns,0.833
-bayonne_me,power_mw,31.222
-bayonne_me,setup_slack_ns,0.011317
-bayonne_me,synth_cells,49537
-bayonne_me,timed_endpoints,63389
-bayonne_me,wire_length_um,439466
+bayonne_me,power_mw,31.6746
+bayonne_me,setup_slack_ns,0.019131
+bayonne_me,synth_cells,51550
+bayonne_me,timed_endpoints,65111
+bayonne_me,wire_length_um,446853
 bayonne_me_4k,bench_block_cycles,526
 bayonne_me_4k,bench_prediction_latency,16
 bayonne_me_4k,bench_sad_columns,1
