@@ -115,7 +115,7 @@ layouts.
 - The interface specification and the integration notes state the B
   latency bound, the reference after an hclk reset, the res_ready hold at
   WIDTH 7,680 and QOS as the design has them.
-- All three outlines are signed off with `--record` (run 49).
+- The base is signed off with `--record` (run 49).
 
 ### Open in release 3.3
 
