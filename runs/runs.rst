@@ -509,11 +509,11 @@ rest on typical-only views, so their slack is an estimate.
    * - 49
      - release 3.3, run 48's layouts, whole sign-off with ``--record`` on
        base and 4K; partial runs on the compact
-     - SIGNOFF PASS on the base (29 checks); the compact's 22 physical and
-       logic checks pass; the 4K run had not finished at landing
-     - +19.1 (compact +29.3)
+     - SIGNOFF PASS on base and 4K (29 checks each); the compact's 22
+       physical and logic checks pass
+     - +19.1 (compact +29.3, 4K +16.8)
      - 0
-     - +8.8 (compact +7.4)
+     - +8.8 (compact +7.4, 4K +7.3)
      - 0
      - 0
      - 22,716 (base)

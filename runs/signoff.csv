@@ -19,20 +19,20 @@ bayonne_me,wire_length_um,446853
 bayonne_me_4k,bench_block_cycles,526
 bayonne_me_4k,bench_prediction_latency,16
 bayonne_me_4k,bench_sad_columns,1
-bayonne_me_4k,cell_area_um2,10308.2
+bayonne_me_4k,cell_area_um2,10680.9
 bayonne_me_4k,core_area_um2,27264.5
 bayonne_me_4k,die_area_um2,27997.5
-bayonne_me_4k,excepted_endpoints,14845
+bayonne_me_4k,excepted_endpoints,15276
 bayonne_me_4k,exceptions,16
-bayonne_me_4k,hold_slack_ns,0.006761
-bayonne_me_4k,logic_power_mw,11.5214
+bayonne_me_4k,hold_slack_ns,0.007271
+bayonne_me_4k,logic_power_mw,12.2436
 bayonne_me_4k,max_delays_ns,4.583
 bayonne_me_4k,period_ns,0.833
-bayonne_me_4k,power_mw,31.0252
-bayonne_me_4k,setup_slack_ns,0.017713
-bayonne_me_4k,synth_cells,49380
-bayonne_me_4k,timed_endpoints,63013
-bayonne_me_4k,wire_length_um,385003
+bayonne_me_4k,power_mw,31.748
+bayonne_me_4k,setup_slack_ns,0.016831
+bayonne_me_4k,synth_cells,51489
+bayonne_me_4k,timed_endpoints,64735
+bayonne_me_4k,wire_length_um,395113
 bayonne_me_compact,bench_block_cycles,526
 bayonne_me_compact,bench_prediction_latency,16
 bayonne_me_compact,bench_sad_columns,1

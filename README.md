@@ -18,10 +18,11 @@ picture`, with its spare cell groups boxed in yellow.
 ## Release 3.3
 
 Release 3.3 repairs four faults that simulation of release 3.2 at the
-ports found, in RTL shared by all configurations, and signs off the base,
-its compact derivative (215.5 x 143.6 um) and the 4K configuration (rows of
-at most 3,840 pixels, `design_4k.json`, `make OUTLINE=4k`) on it. Review
-rows R96 to R100 give each fault, its repair and its test:
+ports found, in RTL shared by all configurations. It signs off the base
+and the 4K configuration (rows of at most 3,840 pixels, `design_4k.json`,
+`make OUTLINE=4k`) on it, and its compact derivative (215.5 x 143.6 um)
+passes the checks of partial runs. Review rows R96 to R100 give each
+fault, its repair and its test:
 
 - A table entry that the table writer drops, when table B responses come
   later than about three block-row intervals or the write channel stalls
@@ -64,30 +65,30 @@ commit f3c91ef. Older releases are in the
 
 | Target | Limit | Base (run 49) | Compact (run 49, partial runs) | 4K (run 49) |
 |---|---|---|---|---|
-| Core clock period (period_ns) | 833 ps | 833 ps | 833 ps | pending |
-| Sustained cycles per block (bench_block_cycles) | at most 1,000 | 526 | 526 (base run, same RTL and bench) | pending |
-| Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 16 (base run, same RTL and bench) | pending |
-| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +19.1, +8.8 ps | +29.3, +7.4 ps | pending |
-| Link window (link_ lanes against fwd_clk, 900/300 ps), func | met | setup +367.0, hold +175.8 ps (SS) | setup +394.8, hold +143.5 ps (SS) | pending |
-| AXI4 ports (450 ps budgets), func | met | setup +48.8 ps (SS), hold +16.9 ps (FF) | setup +42.0 ps (SS), hold +19.0 ps (FF) | pending |
-| Results port (400 ps budgets), func | met | setup +48.0 ps (SS), hold +23.7 ps (FF) | setup +69.1 ps (SS), hold +25.1 ps (FF) | pending |
-| AHB-Lite (1,250 ps budgets), func | met | setup +748.1 ps (SS), hold +11.6 ps (FF) | setup +809.2 ps (SS), hold +13.0 ps (FF) | pending |
-| Scan ports in shift (4,000 ps budgets) | met | setup +5,336 ps (SS), hold +15.0 ps (FF) | setup +5,367 ps (SS), hold +10.0 ps (FF) | pending |
-| Rotation integrator, 32-bit add and saturate | met in one cycle | +15.1 ps at SS | +56.3 ps at SS | pending |
-| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +86.3 ps (estimate) | 33 of 33 kept, worst +96.9 ps (estimate) | pending |
-| Power, typical corner, workload (power_mw) | at most 42.0 mW | 31.67 mW | 31.66 mW | pending |
-| Logic power, power_mw less macro_power_mw | at most 13.0 mW | 12.51 mW | 12.49 mW | pending |
-| Static IR drop | 3% per rail | 0.56% (3.93 mV, VDD) | 0.37% (2.61 mV, VSS) | pending |
-| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 321 / 188, hclk 239 / 142, fwd_clk 141 / 80 ps | clk_core 323 / 187, hclk 206 / 118, fwd_clk 170 / 84 ps | pending |
-| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 36 / 23, hclk 18 / 11 ps | clk_core 48 / 36, hclk 21 / 17 ps | pending |
-| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.64 / 0.67 ps at worst | 0.68 / 0.69 ps at worst | pending |
-| Pin-to-D spread in each lane, SS / FF | 25 ps | 4.27 / 0.72 ps at worst | 5.30 / 1.27 ps at worst | pending |
-| SLVT share | at most 35% of cells | 11.5% | 12.0% | pending |
-| Cells | synth_cells at most 54,000; planned 48,000 | 51,550 synthesized, 64,057 final | 51,550 synthesized, 64,427 final | pending |
+| Core clock period (period_ns) | 833 ps | 833 ps | 833 ps | 833 ps |
+| Sustained cycles per block (bench_block_cycles) | at most 1,000 | 526 | 526 (base run, same RTL and bench) | 526 |
+| Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 16 (base run, same RTL and bench) | 16 |
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +19.1, +8.8 ps | +29.3, +7.4 ps | +16.8, +7.3 ps |
+| Link window (link_ lanes against fwd_clk, 900/300 ps), func | met | setup +367.0, hold +175.8 ps (SS) | setup +394.8, hold +143.5 ps (SS) | setup +376.5, hold +165.3 ps (SS) |
+| AXI4 ports (450 ps budgets), func | met | setup +48.8 ps (SS), hold +16.9 ps (FF) | setup +42.0 ps (SS), hold +19.0 ps (FF) | setup +14.3 ps (SS), hold +16.5 ps (FF) |
+| Results port (400 ps budgets), func | met | setup +48.0 ps (SS), hold +23.7 ps (FF) | setup +69.1 ps (SS), hold +25.1 ps (FF) | setup +52.7 ps (SS), hold +25.9 ps (FF) |
+| AHB-Lite (1,250 ps budgets), func | met | setup +748.1 ps (SS), hold +11.6 ps (FF) | setup +809.2 ps (SS), hold +13.0 ps (FF) | setup +783.5 ps (SS), hold +11.5 ps (FF) |
+| Scan ports in shift (4,000 ps budgets) | met | setup +5,336 ps (SS), hold +15.0 ps (FF) | setup +5,367 ps (SS), hold +10.0 ps (FF) | setup +5,359 ps (SS), hold +24.9 ps (FF) |
+| Rotation integrator, 32-bit add and saturate | met in one cycle | +15.1 ps at SS | +56.3 ps at SS | +30.0 ps at SS |
+| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +86.3 ps (estimate) | 33 of 33 kept, worst +96.9 ps (estimate) | 33 of 33 kept, worst +93.9 ps (estimate) |
+| Power, typical corner, workload (power_mw) | at most 42.0 mW | 31.67 mW | 31.66 mW | 31.75 mW |
+| Logic power, power_mw less macro_power_mw | at most 13.0 mW | 12.51 mW | 12.49 mW | 12.24 mW |
+| Static IR drop | 3% per rail | 0.56% (3.93 mV, VDD) | 0.37% (2.61 mV, VSS) | 1.06% (7.40 mV, VSS) |
+| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 321 / 188, hclk 239 / 142, fwd_clk 141 / 80 ps | clk_core 323 / 187, hclk 206 / 118, fwd_clk 170 / 84 ps | clk_core 297 / 175, hclk 202 / 113, fwd_clk 151 / 83 ps |
+| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 36 / 23, hclk 18 / 11 ps | clk_core 48 / 36, hclk 21 / 17 ps | clk_core 39 / 31, hclk 17 / 12 ps |
+| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.64 / 0.67 ps at worst | 0.68 / 0.69 ps at worst | 0.69 / 0.72 ps at worst |
+| Pin-to-D spread in each lane, SS / FF | 25 ps | 4.27 / 0.72 ps at worst | 5.30 / 1.27 ps at worst | 4.71 / 0.95 ps at worst |
+| SLVT share | at most 35% of cells | 11.5% | 12.0% | 10.7% |
+| Cells | synth_cells at most 54,000; planned 48,000 | 51,550 synthesized, 64,057 final | 51,550 synthesized, 64,427 final | 51,489 synthesized, 64,181 final |
 | Outline (die_area_um2) and pins | base at most 40,400 um2; compact 31,000; 4K 28,000 | 40,383 um2, 615 of 615 pins kept, LEF unchanged | 30,949 um2, 615 pins on their base edges in the base order, LEF unchanged | 27,998 um2 (204.93 x 136.62 um), 615 pins on their base edges in the base order, LEF unchanged |
 | Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0 | the same as the base | the same as the base |
 | DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same as the base | the same as the base |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off as one run: 22 checks of a partial run pass, gatesim did not finish; function checks as the base (same RTL and bench) | not signed off in this release: the run did not finish before landing |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off as one run: 22 checks of a partial run pass, gatesim did not finish; function checks as the base (same RTL and bench) | SIGNOFF PASS, 29 checks |
 
 The figures come from the whole sign-off runs with `--record` of run 49 on
 the layouts of run 48 (commit 238abce); the port, integrator, SRAM and
@@ -115,7 +116,7 @@ layouts.
 - The interface specification and the integration notes state the B
   latency bound, the reference after an hclk reset, the res_ready hold at
   WIDTH 7,680 and QOS as the design has them.
-- The base is signed off with `--record` (run 49).
+- The base and the 4K are signed off with `--record` (run 49).
 
 ### Open in release 3.3
 
@@ -125,19 +126,16 @@ layouts.
   design, bench, coverage and mutant checks are the base's, on the same RTL
   and bench, and its goals and record were not judged. The gate-level runs
   did not finish before landing.
-- 4K: not signed off in release 3.3. Its whole sign-off run had not
-  finished when this release landed; its layout passed every own check (run
-  48).
 - The release run (`make signoff SIGNOFF_ARGS=--release` from a clean
   checkout) was not run for release 3.3, so no figure was compared with the
   record and no netlist or DEF with a rebuild.
-- Mutants: the bars pass on the base (28 of 30 and 18 of 20). The base's
-  survivors are 2 (matcher_feed filling, timing only), 17 (the table
-  writer's slot_counts stuck at 1: the only entry that does not count, the
-  frame entry, is made after the frame start and always carries the last
-  frame's generation, so it is never counted as a block row; reasoned, not
-  proved), 101 (the pyramid's pipeline_empty, unreachable) and 110
-  (row_clamped).
+- Mutants: the bars pass on the base (28 of 30 and 18 of 20) and the 4K (28
+  of 30 and 19 of 20, survivors 2, 17, 101). The base's survivors are 2
+  (matcher_feed filling, timing only), 17 (the table writer's slot_counts
+  stuck at 1: the only entry that does not count, the frame entry, is made
+  after the frame start and always carries the last frame's generation, so
+  it is never counted as a block row; reasoned, not proved), 101 (the
+  pyramid's pipeline_empty, unreachable) and 110 (row_clamped).
 - `make mutant-proofs`: mutants 100 and 101 are still proved equal to the
   RTL, but the induction for mutant 111 (row_clamped) no longer closes
   within 4 steps on the release 3.3 matcher, and `make mutant-equiv-104`
@@ -207,9 +205,10 @@ layouts.
   timed from the link must allow 2 cycles of crossing jitter (R53).
 - The bench's clk_core runs at 0.834 ns for +period_ns=0.833, because its
   time precision of 1 ps rounds the half period up.
-- Cell count: 64,057 final on the base, 64,427 on the compact, against
-  48,000 planned. The sign-off's size limit passes. The entry marks took
-  logic power on the base from 12.05 to 12.51 mW, under the 13.0 mW limit.
+- Cell count: 64,057 final on the base, 64,427 on the compact and 64,181 on
+  the 4K outline, against 48,000 planned. The sign-off's size limit passes.
+  The entry marks took logic power on the base from 12.05 to 12.51 mW,
+  under the 13.0 mW limit.
 - The revision 2 test runs inside the registers bench run, because the
   design description allows 12 runs. Run 19 found only four spare groups
   within 30 um of the AHB read data registers (R40), which was not measured
