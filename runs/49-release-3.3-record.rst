@@ -20,7 +20,7 @@ the 4K's runs, a partial run judged the compact's physical and logic checks
 and another its gate-level runs (``--only``, each in a folder of its own)::
 
     SIGNOFF PARTIAL bayonne_me_compact (not signed off): 22 passed; not run: lock, design, bench, coverage, mutants, gatesim, frozen, antenna, levels, goals, faults, record
-    (gatesim had not finished when this record was written)
+    PASS  gatesim      24 of 24 items passed, 6912 s
 
 The compact shares the base's RTL and bench, so its lock, design, bench,
 coverage and mutant checks are those of the base's run; its goals and

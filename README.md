@@ -88,7 +88,7 @@ commit f3c91ef. Older releases are in the
 | Outline (die_area_um2) and pins | base at most 40,400 um2; compact 31,000; 4K 28,000 | 40,383 um2, 615 of 615 pins kept, LEF unchanged | 30,949 um2, 615 pins on their base edges in the base order, LEF unchanged | 27,998 um2 (204.93 x 136.62 um), 615 pins on their base edges in the base order, LEF unchanged |
 | Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0 | the same as the base | the same as the base |
 | DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same as the base | the same as the base |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off as one run: 22 checks of a partial run pass, gatesim did not finish; function checks as the base (same RTL and bench) | SIGNOFF PASS, 29 checks |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off as one run: 22 checks of a partial run and gatesim of another pass; function checks as the base (same RTL and bench) | SIGNOFF PASS, 29 checks |
 
 The figures come from the whole sign-off runs with `--record` of run 49 on
 the layouts of run 48 (commit 238abce); the port, integrator, SRAM and
@@ -125,7 +125,7 @@ layouts.
   run (22 checks pass) and its gate-level runs in another; its lock,
   design, bench, coverage and mutant checks are the base's, on the same RTL
   and bench, and its goals and record were not judged. The gate-level runs
-  did not finish before landing.
+  pass.
 - The release run (`make signoff SIGNOFF_ARGS=--release` from a clean
   checkout) was not run for release 3.3, so no figure was compared with the
   record and no netlist or DEF with a rebuild.
