@@ -6,15 +6,14 @@ module traj_table
   input  logic         rst,
   input  logic         scan_en,
   input  logic         frame_start,
-  input  logic         generation,       // of the current frame
   input  logic [1:0]   frame_buffer,     // of the frame begun at frame_start
+  input  logic [1:0]   current_buffer,   // of the frame being written
 
   // NEW ENTRIES
   input  logic         entry_new,
   input  logic [35:0]  entry_addr,       // address bits 39:4
   input  logic [47:0]  entry_data,
   input  logic         entry_counts,     // a block row entry
-  input  logic         entry_generation,
   input  logic [1:0]   entry_buffer,
 
   // WRITE CHANNEL
@@ -41,20 +40,18 @@ module traj_table
   logic [35:0] slot_addr;
   logic [47:0] slot_data;
   logic        slot_counts;
-  logic        slot_generation;
   logic [1:0]  slot_buffer;
 
   // OFFERED ENTRY
   logic [35:0] out_addr;
   logic [47:0] out_data;
   logic        out_counts;
-  logic        out_generation;
   logic [1:0]  out_buffer;
 
   // ACKNOWLEDGE ORDER
   // Table writes share one ID, so their responses come back in the order accepted.
   logic [3:0]  tag_counts;
-  logic [3:0]  tag_generation;
+  logic [3:0][1:0] tag_buffer;
   logic [2:0]  tags_used;
   logic        accept;
   logic        retire;
@@ -106,13 +103,11 @@ module traj_table
       out_addr <= slot_addr;
       out_data <= slot_data;
       out_counts <= slot_counts;
-      out_generation <= slot_generation;
       out_buffer <= slot_buffer;
     end else if (out_free && entry_new) begin
       out_addr <= entry_addr;
       out_data <= entry_data;
       out_counts <= entry_counts;
-      out_generation <= entry_generation;
       out_buffer <= entry_buffer;
     end
   end
@@ -122,7 +117,6 @@ module traj_table
       slot_addr <= entry_addr;
       slot_data <= entry_data;
       slot_counts <= entry_counts;
-      slot_generation <= entry_generation;
       slot_buffer <= entry_buffer;
     end
   end
@@ -146,11 +140,11 @@ module traj_table
   always_ff @(posedge clk) begin
     if (retire) begin
       tag_counts <= {1'b0, tag_counts[3:1]};
-      tag_generation <= {1'b0, tag_generation[3:1]};
+      tag_buffer <= {2'b00, tag_buffer[3:1]};
     end
     if (accept) begin
       tag_counts[push_index] <= out_counts;
-      tag_generation[push_index] <= out_generation;
+      tag_buffer[push_index] <= out_buffer;
     end
   end
 
@@ -166,7 +160,7 @@ module traj_table
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       rows_acknowledged <= '0;
-    end else if (retire && tag_counts[0] && (tag_generation[0] == generation)) begin
+    end else if (retire && tag_counts[0] && (tag_buffer[0] == current_buffer)) begin
       rows_acknowledged <= rows_acknowledged + 8'd1;
     end
   end
@@ -174,7 +168,7 @@ module traj_table
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       rows_dropped <= '0;
-    end else if (dropped && slot_counts && (slot_generation == generation)) begin
+    end else if (dropped && slot_counts && (slot_buffer == current_buffer)) begin
       rows_dropped <= rows_dropped + 8'd1;
     end
   end
@@ -226,9 +220,9 @@ module traj_table
 
   // ENTRIES OF EARLIER FRAMES
   always_comb begin
-    prior_pending = (slot_valid && slot_generation != generation) || (wvalid && out_generation != generation);
+    prior_pending = (slot_valid && slot_buffer != current_buffer) || (wvalid && out_buffer != current_buffer);
     for (int n = 0; n < 3; n++) begin
-      if (3'(n) < tags_used && tag_generation[n] != generation) begin
+      if (3'(n) < tags_used && tag_buffer[n] != current_buffer) begin
         prior_pending = 1'b1;
       end
     end

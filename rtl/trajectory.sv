@@ -137,17 +137,14 @@ module trajectory
   logic [27:0] frame_table;       // table page of the frame's buffer
   logic [1:0]  frame_buffer;
   logic [15:0] frame_focal;
-  logic        generation;        // toggles at every frame start
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       frame_active <= 1'b0;
       frame_ended <= 1'b0;
-      generation <= 1'b0;
     end else if (frame_start) begin
       frame_active <= 1'b1;
       frame_ended <= 1'b0;
-      generation <= !generation;
     end else if (frame_end) begin
       frame_active <= 1'b0;
       frame_ended <= frame_active;
@@ -280,7 +277,6 @@ module trajectory
   logic [15:0] row_seq;
   logic [27:0] row_table;
   logic [1:0]  row_buffer;
-  logic        row_generation;
   logic [15:0] row_focal;
   logic        row_gyro_flag;
   logic        row_ois_flag;
@@ -299,7 +295,6 @@ module trajectory
       row_seq <= frame_seq;
       row_table <= frame_table;
       row_buffer <= frame_buffer;
-      row_generation <= generation;
       row_focal <= frame_focal;
     end
   end
@@ -617,7 +612,6 @@ module trajectory
   logic [35:0] entry_addr;
   logic [47:0] entry_data;
   logic        entry_counts;
-  logic        entry_generation;
   logic [1:0]  entry_buffer;
 
   always_comb begin
@@ -636,20 +630,17 @@ module trajectory
     end
   end
 
-  assign entry_generation = row_generation;
-
   traj_table u_table (
     .clk              (gclk),
     .rst              (rst),
     .scan_en          (scan_en),
     .frame_start      (frame_start),
-    .generation       (generation),
     .frame_buffer     (frame.buffer),
+    .current_buffer   (frame_buffer),
     .entry_new        (entry_new),
     .entry_addr       (entry_addr),
     .entry_data       (entry_data),
     .entry_counts     (entry_counts),
-    .entry_generation (entry_generation),
     .entry_buffer     (entry_buffer),
     .wvalid           (wvalid),
     .wready           (wready),
