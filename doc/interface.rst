@@ -643,11 +643,12 @@ front of them. A new entry replaces a waiting one, which is then dropped and
 never written.
 
 The matcher reads a table entry only after the B response of its write has
-arrived. A block row of frame k waits for its own entry's response, or, if
-that entry was dropped, until no table write is without its response. Once
-frame k+1 has started, the matcher waits until every table write issued for
-frame k has its response, however long the interconnect holds it. A read
-therefore never overtakes a table write in the interconnect.
+arrived. Block row b of frame k waits until b+1 of frame k's block-row
+entries have their B responses, and a dropped entry counts once no table
+write is without its response. Once frame k+1 has started, the matcher
+waits until every table write issued for frame k has its response, however
+long the interconnect holds it. A read therefore never overtakes a table
+write in the interconnect.
 
 An entry is present when the block wrote it for that frame since the last
 reset of the core domain, and the entry read back from memory has bit 48 set
