@@ -21,7 +21,7 @@ set ring_channel_escape {}
 set place_density 0.60
 
 # ROUTING
-set m6_adjustment 0.15
+set m6_adjustment 0.10
 
 # PINS
 set pin_rule table
