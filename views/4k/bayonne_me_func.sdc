@@ -42,43 +42,43 @@ set_input_delay -clock fwd_clk -max 900 [get_ports {link_lane0[*] link_lane1[*]}
 set_input_delay -clock fwd_clk -min 300 [get_ports {link_lane0[*] link_lane1[*]}]
 
 # AXI4 MASTER
-# clk_core budgets count from u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK, the register nearest the mean clk_core arrival (253.1 ps at SS)
-set_input_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -max 450 [get_ports {axi_awready axi_wready axi_bid[*] axi_bresp[*] axi_bvalid axi_arready axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {axi_awready axi_wready axi_bid[*] axi_bresp[*] axi_bvalid axi_arready axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -max 450 [get_ports {axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awqos[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_wvalid axi_bready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arqos[*] axi_arvalid axi_rready}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awqos[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_wvalid axi_bready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arqos[*] axi_arvalid axi_rready}]
+# clk_core budgets count from u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK, the register nearest the mean clk_core arrival (260.6 ps at SS)
+set_input_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -max 450 [get_ports {axi_awready axi_wready axi_bid[*] axi_bresp[*] axi_bvalid axi_arready axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -min 0 [get_ports {axi_awready axi_wready axi_bid[*] axi_bresp[*] axi_bvalid axi_arready axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -max 450 [get_ports {axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awqos[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_wvalid axi_bready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arqos[*] axi_arvalid axi_rready}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -min 0 [get_ports {axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awqos[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_wvalid axi_bready axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arqos[*] axi_arvalid axi_rready}]
 
 # RESULTS
-set_input_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -max 400 [get_ports res_ready]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports res_ready]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -max 400 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -max 400 [get_ports res_ready]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -min 0 [get_ports res_ready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -max 400 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -min 0 [get_ports {res_valid res_data[*]}]
 
 # AHB-LITE SLAVE AND INTERRUPT
-# hclk budgets count from u_cfg_handshake.held[75]$_DFFE_PP_/CLK, the register nearest the mean hclk arrival (178.3 ps at SS)
-set_input_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -max 1250 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -max 1250 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -max 1000 [get_ports irq]
-set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -min 0 [get_ports irq]
+# hclk budgets count from u_cfg_handshake.held[55]$_DFFE_PP_/CLK, the register nearest the mean hclk arrival (187.5 ps at SS)
+set_input_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -max 1250 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -max 1250 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -max 1000 [get_ports irq]
+set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -min 0 [get_ports irq]
 
 # SCAN PORTS
 # Chain 0 holds the fwd_clk flops, chain 1 the hclk flops, chains 2 to 7 the
 # clk_core flops, so each scan port is timed against its chain's clock.
-# fwd_clk budgets count from u_link_fifo.entries[154]$_DFF_P_/CLK, the register nearest the mean fwd_clk arrival (134.2 ps at SS)
-set_input_delay -clock fwd_clk -reference_pin [get_pins {u_link_fifo.entries[154]$_DFF_P_/CLK}] -max 500 [get_ports {scan_in[0]}]
-set_input_delay -clock fwd_clk -reference_pin [get_pins {u_link_fifo.entries[154]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0]}]
-set_output_delay -clock fwd_clk -reference_pin [get_pins {u_link_fifo.entries[154]$_DFF_P_/CLK}] -max 500 [get_ports {scan_out[0]}]
-set_output_delay -clock fwd_clk -reference_pin [get_pins {u_link_fifo.entries[154]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -max 1000 [get_ports {scan_in[1]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[1]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -max 1000 [get_ports {scan_out[1]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[75]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -max 400 [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_matcher_ctrl.u_matcher_fetch.context_word[0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# fwd_clk budgets count from u_link_capture.lane0_q[9]$_DFF_P_/CLK, the register nearest the mean fwd_clk arrival (136.6 ps at SS)
+set_input_delay -clock fwd_clk -reference_pin [get_pins {u_link_capture.lane0_q[9]$_DFF_P_/CLK}] -max 500 [get_ports {scan_in[0]}]
+set_input_delay -clock fwd_clk -reference_pin [get_pins {u_link_capture.lane0_q[9]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0]}]
+set_output_delay -clock fwd_clk -reference_pin [get_pins {u_link_capture.lane0_q[9]$_DFF_P_/CLK}] -max 500 [get_ports {scan_out[0]}]
+set_output_delay -clock fwd_clk -reference_pin [get_pins {u_link_capture.lane0_q[9]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -max 1000 [get_ports {scan_in[1]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[1]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -max 1000 [get_ports {scan_out[1]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_cfg_handshake.held[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -max 400 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -max 400 [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_axi_master.g_buffer[13].word[37]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # RESETS
 # core_rst_n and axi_aresetn are asynchronous and enter through reset_sync, bounded by the clk_core period

@@ -34,11 +34,11 @@ set_load 4 [all_outputs]
 
 # PORTS
 # Every data port, resets included, is timed at 40% of the test clock.
-# scan_clk budgets count from u_trajectory.u_gyro.frac_multiplicand[31]$_DFFE_PP_/CLK, the register nearest the mean scan_clk arrival (246.7 ps at SS)
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_trajectory.u_gyro.frac_multiplicand[31]$_DFFE_PP_/CLK}] -max 4000 [all_inputs -no_clocks]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_trajectory.u_gyro.frac_multiplicand[31]$_DFFE_PP_/CLK}] -min 0 [all_inputs -no_clocks]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_trajectory.u_gyro.frac_multiplicand[31]$_DFFE_PP_/CLK}] -max 4000 [all_outputs]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_trajectory.u_gyro.frac_multiplicand[31]$_DFFE_PP_/CLK}] -min 0 [all_outputs]
+# scan_clk budgets count from u_matcher_ctrl.u_matcher_feed.row_buffer[1][161]$_DFFE_PP_/CLK, the register nearest the mean scan_clk arrival (254.1 ps at SS)
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_matcher_ctrl.u_matcher_feed.row_buffer[1][161]$_DFFE_PP_/CLK}] -max 4000 [all_inputs -no_clocks]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_matcher_ctrl.u_matcher_feed.row_buffer[1][161]$_DFFE_PP_/CLK}] -min 0 [all_inputs -no_clocks]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_matcher_ctrl.u_matcher_feed.row_buffer[1][161]$_DFFE_PP_/CLK}] -max 4000 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_matcher_ctrl.u_matcher_feed.row_buffer[1][161]$_DFFE_PP_/CLK}] -min 0 [all_outputs]
 
 # SCAN FLOP DATA PINS
 # With scan_en at 1 on every SE pin, a scan flop loads SI: its next state in
