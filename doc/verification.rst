@@ -105,8 +105,13 @@ Each run is selected by +test=NAME.
        late, so that entries are dropped. The model writes only the entries
        that the block wrote at its port, and every block record of the third
        frame must come within 1,000 cycles a block of the last table B
-       response, with no frame after it.
-     - R8, R9, R18, R91, R96, R97
+       response, with no frame after it. Last, three rounds of a core reset
+       and three frames back to back (64 x 32, 64 x 40 and 128 x 32) whose
+       table B responses come 3.9 to 5.8 us late, so that the first frame
+       still has table writes open when the third starts. No table entry may
+       be read before the B response of its write, and every record must
+       equal the model.
+     - R8, R9, R18, R91, R96, R97, R101
    * - fwd_reset
      - fwd_rst_n alone mid-frame, and a frame truncated by an early
        FRAME_END. In the next frame, blocks whose displaced window reaches

@@ -1562,6 +1562,7 @@ module bayonne_me_tb;
     drain_checks();
     stale_entries_after_reset();
     table_entries_dropped();
+    table_reads_behind_writes();
   endtask
 
   // Link-side reset in mid-frame, then frames against the shortened reference.
@@ -2351,6 +2352,7 @@ module bayonne_me_tb;
   `include "frames_and_records.svh"
   `include "frame_settings.svh"
   `include "table_entries.svh"
+  `include "table_reads.svh"
   `include "reset_at_frame_start.svh"
   `include "marker_at_frame_start.svh"
   `include "stall_overflow.svh"
