@@ -28,8 +28,10 @@ the pyramid alone and on the layout of run 40. R87 to R95 come from
 simulation of release 3.0 at the ports against the interface specification
 and the integration notes, and from a reading of its reset crossings, and
 their fixes are the RTL of release 3.1. R96 to R100 come from simulation of
-release 3.2 at the ports, and their fixes are the RTL of release 3.3. Each
-failing case became a test or a run, named in the last column.
+release 3.2 at the ports, and their fixes are the RTL of release 3.3. R101
+comes from simulation of release 3.3 at the ports, and its fix is the RTL of
+release 3.4. Each failing case became a test or a run, named in the last
+column.
 
 Names in the last column are bench runs unless stated otherwise. Rows marked
 open are covered by layout and sign-off runs that have not been recorded in
@@ -1021,3 +1023,16 @@ runs/ yet.
      - A marker in the frame start cycle opens the frame.
      - backpressure (seven pairs of frames whose ROW_START 0 follows
        ROW_TIME directly, rows 41 to 43 ns apart)
+   * - R101
+     - The table writer told the frame of each open table write by a bit
+       that toggled at every frame start, so the open writes of frame k
+       counted as frame k+2's. Their B responses and drops then counted as
+       frame k+2's block rows, and frame k's open writes were not seen as
+       an earlier frame's, so the matcher read table entries before their
+       B responses.
+     - high
+     - Each table write carries its frame's buffer, compared with the
+       buffer of the frame being written.
+     - core_reset (three rounds of a core reset and three frames back to
+       back, 64 x 32, 64 x 40 and 128 x 32, with table B responses 3.9 to
+       5.8 us late)
