@@ -10,8 +10,9 @@ outline (245.6 x 164.4 um) and release 2.2, its compact derivative, in
 same function, period, outlines and pins and a logic power under 13.0 mW on
 each. Release 3.0 adds the 4K configuration in an outline of its own.
 Release 3.1 repairs nine faults of the RTL in all three, release 3.2
-completes three of those repairs, and release 3.3 repairs four more. The current release, and how to rebuild
-any of these from its commit, is in the README.
+completes three of those repairs, release 3.3 repairs four more and
+release 3.4 one more. The current release, and how to rebuild any of these
+from its commit, is in the README.
 
 The figures of each release below stand as they were recorded with it. The
 limits of the targets are the following. Where a limit changed between
@@ -79,6 +80,154 @@ releases, its entry says so.
 In the tables of releases 1.0 to 1.2, a clock figure that names no clock
 lists clk_core, hclk and fwd_clk in that order, and a port figure gives
 setup, then hold.
+
+Release 3.3
+-----------
+
+Release 3.3 repairs four faults that simulation of release 3.2 at the
+ports found (review rows R96 to R100): dropped table entries, the block rows
+after them, WBUF_OVERFLOW at the end of a write stall, a FRAME_START inside
+a short axi_aresetn pulse, and a ROW_START 0 in the frame start cycle. It
+rebuilds the three layouts on it (run 48). Outlines, pins, macros and the
+locked limits are release 3.0's. The base and the 4K were signed off with
+``--record`` in run 49 (``runs/49-release-3.3-record.rst``); the compact
+passed the physical and logic checks of one partial run and the gate-level
+runs of another, and was not run whole. No release run was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Target
+     - Limit
+     - Base (run 49 at 238abce)
+     - Compact (run 49, partial runs, at 238abce)
+     - 4K (run 49 at 238abce)
+   * - Core clock period (period_ns)
+     - 833 ps
+     - 833 ps
+     - 833 ps
+     - 833 ps
+   * - Sustained cycles per block (bench_block_cycles)
+     - at most 1,000
+     - 526
+     - 526 (base run, same RTL and bench)
+     - 526
+   * - Prediction latency (bench_max_prediction_latency)
+     - at most 18 core cycles
+     - 16
+     - 16 (base run, same RTL and bench)
+     - 16
+   * - Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV
+     - no negative slack
+     - +19.1, +8.8 ps
+     - +29.3, +7.4 ps
+     - +16.8, +7.3 ps
+   * - Link window (``link_`` lanes against fwd_clk, 900/300 ps), func
+     - met
+     - setup +367.0, hold +175.8 ps (SS)
+     - setup +394.8, hold +143.5 ps (SS)
+     - setup +376.5, hold +165.3 ps (SS)
+   * - AXI4 ports (450 ps budgets), func
+     - met
+     - setup +48.8 ps (SS), hold +16.9 ps (FF)
+     - setup +42.0 ps (SS), hold +19.0 ps (FF)
+     - setup +14.3 ps (SS), hold +16.5 ps (FF)
+   * - Results port (400 ps budgets), func
+     - met
+     - setup +48.0 ps (SS), hold +23.7 ps (FF)
+     - setup +69.1 ps (SS), hold +25.1 ps (FF)
+     - setup +52.7 ps (SS), hold +25.9 ps (FF)
+   * - AHB-Lite (1,250 ps budgets), func
+     - met
+     - setup +748.1 ps (SS), hold +11.6 ps (FF)
+     - setup +809.2 ps (SS), hold +13.0 ps (FF)
+     - setup +783.5 ps (SS), hold +11.5 ps (FF)
+   * - Scan ports in shift (4,000 ps budgets)
+     - met
+     - setup +5,336 ps (SS), hold +15.0 ps (FF)
+     - setup +5,367 ps (SS), hold +10.0 ps (FF)
+     - setup +5,359 ps (SS), hold +24.9 ps (FF)
+   * - Rotation integrator, 32-bit add and saturate
+     - met in one cycle
+     - +15.1 ps at SS
+     - +56.3 ps at SS
+     - +30.0 ps at SS
+   * - SRAM pin groups, extra setup slack at SS
+     - 80 ps
+     - 33 of 33 kept, worst +86.3 ps (estimate)
+     - 33 of 33 kept, worst +96.9 ps (estimate)
+     - 33 of 33 kept, worst +93.9 ps (estimate)
+   * - Power, typical corner, workload (power_mw)
+     - at most 42.0 mW
+     - 31.67 mW
+     - 31.66 mW
+     - 31.75 mW
+   * - Logic power, power_mw less macro_power_mw
+     - at most 13.0 mW
+     - 12.51 mW
+     - 12.49 mW
+     - 12.24 mW
+   * - Static IR drop
+     - 3% per rail
+     - 0.56% (3.93 mV, VDD)
+     - 0.37% (2.61 mV, VSS)
+     - 1.06% (7.40 mV, VSS)
+   * - Insertion delay, SRAM clock pins included, SS / FF
+     - 350 ps (fwd_clk 275)
+     - clk_core 321 / 188, hclk 239 / 142, fwd_clk 141 / 80 ps
+     - clk_core 323 / 187, hclk 206 / 118, fwd_clk 170 / 84 ps
+     - clk_core 297 / 175, hclk 202 / 113, fwd_clk 151 / 83 ps
+   * - Skew of clk_core and hclk, SS / FF
+     - 80 ps
+     - clk_core 36 / 23, hclk 18 / 11 ps
+     - clk_core 48 / 36, hclk 21 / 17 ps
+     - clk_core 39 / 31, hclk 17 / 12 ps
+   * - fwd_clk spread across each lane's capture flops, SS / FF
+     - 15 ps
+     - 0.64 / 0.67 ps at worst
+     - 0.68 / 0.69 ps at worst
+     - 0.69 / 0.72 ps at worst
+   * - Pin-to-D spread in each lane, SS / FF
+     - 25 ps
+     - 4.27 / 0.72 ps at worst
+     - 5.30 / 1.27 ps at worst
+     - 4.71 / 0.95 ps at worst
+   * - SLVT share
+     - at most 35% of cells
+     - 11.5%
+     - 12.0%
+     - 10.7%
+   * - Cells
+     - synth_cells at most 54,000; planned 48,000
+     - 51,550 synthesized, 64,057 final
+     - 51,550 synthesized, 64,427 final
+     - 51,489 synthesized, 64,181 final
+   * - Outline (die_area_um2) and pins
+     - base at most 40,400 um2; compact 31,000; 4K 28,000
+     - 40,383 um2, 615 of 615 pins kept, LEF unchanged
+     - 30,949 um2, 615 pins on their base edges in the base order, LEF unchanged
+     - 27,998 um2 (204.93 x 136.62 um), 615 pins on their base edges in the base order, LEF unchanged
+   * - Routing layers
+     - M1 to M7, every third M7 track free
+     - M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0
+     - the same as the base
+     - the same as the base
+   * - DRC, LVS
+     - clean
+     - 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes
+     - the same as the base
+     - the same as the base
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - not signed off as one run: 22 checks of a partial run and gatesim of another pass; function checks as the base (same RTL and bench)
+     - SIGNOFF PASS, 29 checks
+
+The port, integrator, SRAM and clock figures come from ``make paths`` and
+``make measure`` on the layouts of run 48. Release 3.4 repairs one fault
+that simulation of release 3.3 at the ports found (review row R101).
+
 
 Release 3.2
 -----------
