@@ -517,6 +517,17 @@ rest on typical-only views, so their slack is an estimate.
      - 0
      - 0
      - 22,716 (base)
+   * - 50
+     - release 3.4, table writes tagged with their frame's buffer, on base,
+       compact and 4K
+     - routed, GDS, views; the base needed an M6 reduction of 0.10 for an
+       overflow at LB1's foot
+     - +22.3 (compact +17.3, 4K +9.8), flow's own timing
+     - 0
+     - +9.1 (compact +5.9, 4K +7.7)
+     - 0 / 0 tracks
+     - 0 (router)
+     - 22,724 (base: 10,926 of cells and 11,798 of macros by make measure)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and
