@@ -1563,6 +1563,7 @@ module bayonne_me_tb;
     stale_entries_after_reset();
     table_entries_dropped();
     table_reads_behind_writes();
+    search_behind_next_frame();
   endtask
 
   // Link-side reset in mid-frame, then frames against the shortened reference.

@@ -195,3 +195,147 @@
       reg_expect(REG_STATUS, 32'h0000_0001, FAULT_BITS | 32'h1);
     end
   endtask
+
+  // SEARCH BEHIND THE NEXT FRAME'S TABLE WRITES
+  localparam logic [27:0] BEHIND_BASE = 28'h0CF0000;
+
+  bit behind_watched = 1'b0;
+  int behind_blocks = 0;                // block records of the middle frame (sequence number 1)
+  longint behind_last_block = 0;        // core edge that took the last of them
+
+  always @(posedge clk_core) begin
+    if (behind_watched && res_valid === 1'b1 && res_ready === 1'b1 && res_data[63:62] == REC_BLOCK &&
+        res_data[41:40] == 2'd1) begin
+      behind_blocks++;
+      behind_last_block = core_cycle;
+    end
+  end
+
+  function automatic int table_writes_open_of(int sequence_number);
+    int count = 0;
+    foreach (table_open_sequence[index]) begin
+      count += int'(table_open_sequence[index] == 16'(sequence_number));
+    end
+    return count;
+  endfunction
+
+  // Three frames back to back after a core reset. The first frame's table
+  // writes are answered at once, the middle frame's 4 us late and the last
+  // frame's 12 us late, so the middle frame still has block rows to search
+  // when the last one starts. From then on its block rows wait only for its
+  // own table writes, and every one of its block records must come within
+  // 1,000 core cycles a block, plus one block, of its last table B response,
+  // while the last frame's table writes are still open.
+  task automatic search_behind_next_frame();
+    frame_plan_t frames[$];
+    real plane_before = write_latency_ns;
+    real read_before = read_latency_ns;
+    int spacing_before = motion.spacing_ns;
+    int frame_blocks;
+    int first;
+    int waited = 0;
+    int owed = 0;
+    int next_open_at_settle = 0;
+    int next_open_at_deadline = 0;
+    longint next_start;
+    longint settled_cycle = -1;
+    longint deadline = 0;
+
+    configure(64, 64, 16'd900, BEHIND_BASE);
+    clear_status();
+    frame_blocks = (config_now.width / 32) * ((config_now.height + 31) / 32);
+
+    // Core reset, so that the frames take sequence numbers 0 to 2
+    wait_checked();
+    compare_blocks(1'b0);
+    core_rst_n = 1'b0;
+    table_writes_seen.delete();
+    wait_core(20);
+    @(posedge fwd_clk);
+    #(0.46);
+    core_rst_n = 1'b1;
+    model.core_reset();
+    wait_core(300);
+
+    for (int frame = 0; frame < 3; frame++) begin
+      frame_plan_t plan = new_plan();
+      plan.header_idle = 64;
+      plan.row_idle = 2;
+      plan.blanking = 8;
+      plan.status_pending = 1'b1;
+      frames.push_back(plan);
+    end
+    motion.spacing_ns = 0;
+    samples_up_to(frames[2].timestamp + 16'(FRAME_TICKS + 256));
+    motion.spacing_ns = spacing_before;
+    wait_core(400);
+    write_latency_ns = 40.0;
+    read_latency_ns = 80.0;
+    write_id_latency_ns[1] = 0.0;
+    behind_blocks = 0;
+    behind_watched = 1'b1;
+    first = plans.size();
+    foreach (frames[frame]) begin
+      start_frame(frames[frame]);
+    end
+
+    // Table B latency
+    // Raised on the falling edge after the W beat of each frame entry, so
+    // that the memory model has already timed that entry at the old latency.
+    // A frame's own block-row entries follow its frame entry by 16 rows.
+    for (int frame = 0; frame < 2 && waited < 40000; frame++) begin
+      while (!table_written(config_now.base[frame], FRAME_ENTRY, frame) && waited < 40000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      write_id_latency_ns[1] = (frame == 0) ? 4000.0 : 12000.0;
+    end
+    if (waited >= 40000) begin
+      bench_error("search behind the next frame: no frame entry was written for frames 0 and 1");
+    end
+
+    // Middle frame settled, then its deadline
+    waited = 0;
+    while ((settled_cycle < 0 || core_cycle < deadline) && waited < 40000) begin
+      @(negedge clk_core);
+      waited++;
+      if (settled_cycle < 0 && table_written(config_now.base[1], FRAME_ENTRY, 1) && table_writes_open_of(1) == 0) begin
+        settled_cycle = sequence_answered[1];
+        owed = frame_blocks - behind_blocks;
+        next_open_at_settle = table_writes_open_of(2);
+        deadline = settled_cycle + longint'(BLOCK_CYCLES_GOAL) * (owed + 1);
+      end
+    end
+    next_open_at_deadline = table_writes_open_of(2);
+    next_start = marker_cycle.exists(marker_key(first + 2, 8191)) ? marker_cycle[marker_key(first + 2, 8191)] + START_TRANSIT : -1;
+
+    if (settled_cycle < 0) begin
+      bench_error("search behind the next frame: the table writes of frame 1 never settled");
+    end else if (owed == 0 || next_open_at_settle == 0 || next_open_at_deadline == 0) begin
+      bench_error($sformatf("search behind the next frame: %0d blocks of frame 1 owed when its table writes settled, frame 2 had %0d and %0d table writes open then and at the deadline",
+                            owed, next_open_at_settle, next_open_at_deadline));
+    end else if (behind_blocks < frame_blocks) begin
+      bench_error($sformatf("search behind the next frame: %0d of %0d block records of frame 1 by %0d core cycles after its last table B response, with %0d owed then and %0d table writes of frame 2 open",
+                            behind_blocks, frame_blocks, core_cycle - settled_cycle, owed, next_open_at_deadline));
+    end else begin
+      $display("NOTE search behind the next frame: frame 1's last table B response %0d core cycles after frame 2 started, with %0d blocks owed; the last came %0d core cycles later (bound %0d), with %0d table writes of frame 2 open",
+               settled_cycle - next_start, owed, behind_last_block - settled_cycle, deadline - settled_cycle,
+               next_open_at_deadline);
+    end
+    behind_watched = 1'b0;
+    wait_quiet(QUIET_CYCLES);
+
+    // Records against the entries that the block wrote
+    model.table_writes = table_writes_seen;
+    model.follow_table_writes = 1'b1;
+    for (int frame = first; frame < first + 3; frame++) begin
+      plans[frame].status_pending = 1'b0;
+    end
+    wait_checked();
+    compare_blocks(1'b1);
+    model.follow_table_writes = 1'b0;
+    write_id_latency_ns[1] = 0.0;
+    write_latency_ns = plane_before;
+    read_latency_ns = read_before;
+    reg_expect(REG_STATUS, 32'h0000_0001, FAULT_BITS | 32'h1);
+  endtask
