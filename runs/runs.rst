@@ -528,6 +528,17 @@ rest on typical-only views, so their slack is an estimate.
      - 0 / 0 tracks
      - 0 (router)
      - 22,724 (base: 10,926 of cells and 11,798 of macros by make measure)
+   * - 51
+     - release 3.4, run 50's layouts, whole sign-off with ``--record`` on
+       base and 4K; partial runs on the compact
+     - SIGNOFF PASS on base and 4K (29 checks each); the compact's 20
+       physical and logic checks pass
+     - +28.8 (compact +24.2, 4K +16.2)
+     - 0
+     - +8.7 (compact +6.1, 4K +7.0)
+     - 0
+     - 0
+     - 22,724 (base)
 
 Stage times of run 05 on 6 threads, 65,000 cells at synthesis and 69,431
 placed: synthesis 19 s, floorplan 5 s, placement with scan stitching and

@@ -2,37 +2,37 @@ name,figure,value
 bayonne_me,bench_block_cycles,526
 bayonne_me,bench_prediction_latency,16
 bayonne_me,bench_sad_columns,1
-bayonne_me,cell_area_um2,10707.2
+bayonne_me,cell_area_um2,10715.8
 bayonne_me,core_area_um2,39501.7
 bayonne_me,die_area_um2,40382.7
 bayonne_me,excepted_endpoints,15274
 bayonne_me,exceptions,16
-bayonne_me,hold_slack_ns,0.008754
-bayonne_me,logic_power_mw,12.5065
+bayonne_me,hold_slack_ns,0.008705
+bayonne_me,logic_power_mw,12.5144
 bayonne_me,max_delays_ns,4.583
 bayonne_me,period_ns,0.833
-bayonne_me,power_mw,31.6746
-bayonne_me,setup_slack_ns,0.019131
-bayonne_me,synth_cells,51550
+bayonne_me,power_mw,31.6849
+bayonne_me,setup_slack_ns,0.028843
+bayonne_me,synth_cells,51562
 bayonne_me,timed_endpoints,65111
-bayonne_me,wire_length_um,446853
+bayonne_me,wire_length_um,447650
 bayonne_me_4k,bench_block_cycles,526
 bayonne_me_4k,bench_prediction_latency,16
 bayonne_me_4k,bench_sad_columns,1
-bayonne_me_4k,cell_area_um2,10680.9
+bayonne_me_4k,cell_area_um2,10725.1
 bayonne_me_4k,core_area_um2,27264.5
 bayonne_me_4k,die_area_um2,27997.5
 bayonne_me_4k,excepted_endpoints,15276
 bayonne_me_4k,exceptions,16
-bayonne_me_4k,hold_slack_ns,0.007271
-bayonne_me_4k,logic_power_mw,12.2436
+bayonne_me_4k,hold_slack_ns,0.006982
+bayonne_me_4k,logic_power_mw,12.38
 bayonne_me_4k,max_delays_ns,4.583
 bayonne_me_4k,period_ns,0.833
-bayonne_me_4k,power_mw,31.748
-bayonne_me_4k,setup_slack_ns,0.016831
-bayonne_me_4k,synth_cells,51489
+bayonne_me_4k,power_mw,31.8834
+bayonne_me_4k,setup_slack_ns,0.016199
+bayonne_me_4k,synth_cells,51694
 bayonne_me_4k,timed_endpoints,64735
-bayonne_me_4k,wire_length_um,395113
+bayonne_me_4k,wire_length_um,399139
 bayonne_me_compact,bench_block_cycles,526
 bayonne_me_compact,bench_prediction_latency,16
 bayonne_me_compact,bench_sad_columns,1
