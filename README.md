@@ -12,145 +12,144 @@ vectors leave on a 64-bit valid/ready results port, and the clocks
 
 <img src="doc/img/routed.png" width="320" alt="Base outline, routed">
 
-The routed base layout (245.6 x 164.4 um) of run 48, drawn by `make
+The routed base layout (245.6 x 164.4 um) of run 50, drawn by `make
 picture`, with its spare cell groups boxed in yellow.
 
-## Release 3.3
+## Release 3.4
 
-Release 3.3 repairs four faults that simulation of release 3.2 at the
-ports found, in RTL shared by all configurations. It signs off the base
-and the 4K configuration (rows of at most 3,840 pixels, `design_4k.json`,
-`make OUTLINE=4k`) on it, and its compact derivative (215.5 x 143.6 um)
-passes the checks of partial runs. Review rows R96 to R100 give each
-fault, its repair and its test:
+Release 3.4 repairs one fault that simulation of release 3.3 at the ports
+found, in RTL shared by all configurations. It signs off the base and the 4K
+configuration (rows of at most 3,840 pixels, `design_4k.json`, `make
+OUTLINE=4k`) on it, and its compact derivative (215.5 x 143.6 um) passes
+the checks of partial runs. Review row R101 gives the fault, its repair and
+its test:
 
-- A table entry that the table writer drops, when table B responses come
-  later than about three block-row intervals or the write channel stalls
-  for several hundred cycles, counted as written, so an entry left in
-  memory from before a core reset with a matching valid bit and sequence
-  number stood in for it (R96). The writer now marks each entry as its
-  write is accepted, and the matcher takes only marked entries, so a
-  dropped one is missing (NO_PRED). After a drop the remaining block rows
-  of a frame are searched once no table write is open; before, those of
-  the last frame of a stream were never searched (R97).
-- WBUF_OVERFLOW was lost when a write stall ended as the FIFO overflowed
-  (R98). A hold of the FIFO in a frame now counts until the core has read
-  the FIFO empty.
-- A FRAME_START that the link side took as a short axi_aresetn pulse
-  began reached the core after the reset, which raised LINK_ERROR or took
-  the frame (R99). After a core reset the link side now stays closed until
-  none of the words that it took before is in flight.
-- A ROW_START 0 read in the cycle of the frame start counted as a row of
-  the last frame, so the hold-off before row 2 used the wrong spacing
-  (R100).
+- The table writer told which frame an open table write belonged to by a
+  bit that toggled at every frame start, so the open writes of frame k
+  counted as those of frame k+2. Their B responses and drops counted as
+  frame k+2's block rows, and they were not seen as an earlier frame's
+  writes, so the matcher could read a table entry before the B response
+  of its write. An interconnect that does not order reads behind writes,
+  as the integration notes allow, would then return the entry's older
+  content: NO_PRED for a block that has a prediction, or after a core
+  reset a wrong centre with NO_PRED clear. Each table write now carries
+  the buffer of its frame, which the writer compares with the buffer of
+  the frame being written.
 
-The interface specification and the integration notes state what the ports
-show after these repairs, and correct four statements: the reference after
-an hclk reset, the longest res_ready hold at WIDTH 7,680 (about 9.6 us),
-the B latency under which nothing is lost (about 440 ns, from the AXI4
-master's 8 writes outstanding) and QOS, which each transfer takes when it
-is issued. The entry marks add about 2,000 cells (51,550 synthesized on the
-base, limit 54,000). Outlines, pins, macros and the locked limits are
-release 3.0's, and the LEFs are unchanged. To keep global route free of
-overflow at RG1, the base holds the cells east of RG1's foot at half
-density, and the compact reduces M6 by 0.10 and keeps a 3 um strip of its
-ring channel free of cells; the timing ECO now leaves the lane port buffers
-and their nets as they are (run 48). The layouts take no ECO or metal
-change of an earlier release; the timing ECO stages (`flow/eco.tcl`,
-`flow/eco_shift.tcl`) are part of every layout. The patches and scripts of
-release 1.2's revision 2 ECO, which no later layout needs, stand in
-`eco/release-1.2-revision-2/`, outside the build and CI; they run at
-commit f3c91ef. Older releases are in the
+The interface specification ("Search") now states when a block row is
+searched: block row b of a frame waits until b+1 of the frame's block-row
+entries have their B responses, and a dropped entry counts once no table
+write is open. The RTL repair changes nothing else at the ports, and the
+integration notes stand. Outlines, pins, macros and the locked limits are
+release 3.0's, and the LEFs are unchanged. The base's global route now
+reduces M6 by 0.10, as the compact's does, to keep LB1's foot free of
+overflow (run 50). The base holds the cells east of RG1's foot at half
+density, and the compact keeps a 3 um strip of its ring channel free of
+cells; the timing ECO leaves the lane port buffers and their nets as they
+are. The layouts take no ECO or metal change of an earlier release; the
+timing ECO stages (`flow/eco.tcl`, `flow/eco_shift.tcl`) are part of every
+layout. The patches and scripts of release 1.2's revision 2 ECO, which no
+later layout needs, stand in `eco/release-1.2-revision-2/`, outside the
+build and CI; they run at commit f3c91ef. Older releases are in the
 [release history](doc/releases.rst).
 
-| Target | Limit | Base (run 49) | Compact (run 49, partial runs) | 4K (run 49) |
+| Target | Limit | Base (run 51) | Compact (run 51, partial runs) | 4K (run 51) |
 |---|---|---|---|---|
 | Core clock period (period_ns) | 833 ps | 833 ps | 833 ps | 833 ps |
 | Sustained cycles per block (bench_block_cycles) | at most 1,000 | 526 | 526 (base run, same RTL and bench) | 526 |
 | Prediction latency (bench_max_prediction_latency) | at most 18 core cycles | 16 | 16 (base run, same RTL and bench) | 16 |
-| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +19.1, +8.8 ps | +29.3, +7.4 ps | +16.8, +7.3 ps |
-| Link window (link_ lanes against fwd_clk, 900/300 ps), func | met | setup +367.0, hold +175.8 ps (SS) | setup +394.8, hold +143.5 ps (SS) | setup +376.5, hold +165.3 ps (SS) |
-| AXI4 ports (450 ps budgets), func | met | setup +48.8 ps (SS), hold +16.9 ps (FF) | setup +42.0 ps (SS), hold +19.0 ps (FF) | setup +14.3 ps (SS), hold +16.5 ps (FF) |
-| Results port (400 ps budgets), func | met | setup +48.0 ps (SS), hold +23.7 ps (FF) | setup +69.1 ps (SS), hold +25.1 ps (FF) | setup +52.7 ps (SS), hold +25.9 ps (FF) |
-| AHB-Lite (1,250 ps budgets), func | met | setup +748.1 ps (SS), hold +11.6 ps (FF) | setup +809.2 ps (SS), hold +13.0 ps (FF) | setup +783.5 ps (SS), hold +11.5 ps (FF) |
-| Scan ports in shift (4,000 ps budgets) | met | setup +5,336 ps (SS), hold +15.0 ps (FF) | setup +5,367 ps (SS), hold +10.0 ps (FF) | setup +5,359 ps (SS), hold +24.9 ps (FF) |
-| Rotation integrator, 32-bit add and saturate | met in one cycle | +15.1 ps at SS | +56.3 ps at SS | +30.0 ps at SS |
-| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +86.3 ps (estimate) | 33 of 33 kept, worst +96.9 ps (estimate) | 33 of 33 kept, worst +93.9 ps (estimate) |
-| Power, typical corner, workload (power_mw) | at most 42.0 mW | 31.67 mW | 31.66 mW | 31.75 mW |
-| Logic power, power_mw less macro_power_mw | at most 13.0 mW | 12.51 mW | 12.49 mW | 12.24 mW |
-| Static IR drop | 3% per rail | 0.56% (3.93 mV, VDD) | 0.37% (2.61 mV, VSS) | 1.06% (7.40 mV, VSS) |
-| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 321 / 188, hclk 239 / 142, fwd_clk 141 / 80 ps | clk_core 323 / 187, hclk 206 / 118, fwd_clk 170 / 84 ps | clk_core 297 / 175, hclk 202 / 113, fwd_clk 151 / 83 ps |
-| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 36 / 23, hclk 18 / 11 ps | clk_core 48 / 36, hclk 21 / 17 ps | clk_core 39 / 31, hclk 17 / 12 ps |
-| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.64 / 0.67 ps at worst | 0.68 / 0.69 ps at worst | 0.69 / 0.72 ps at worst |
-| Pin-to-D spread in each lane, SS / FF | 25 ps | 4.27 / 0.72 ps at worst | 5.30 / 1.27 ps at worst | 4.71 / 0.95 ps at worst |
-| SLVT share | at most 35% of cells | 11.5% | 12.0% | 10.7% |
-| Cells | synth_cells at most 54,000; planned 48,000 | 51,550 synthesized, 64,057 final | 51,550 synthesized, 64,427 final | 51,489 synthesized, 64,181 final |
+| Setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +28.8, +8.7 ps | +24.2, +6.1 ps | +16.2, +7.0 ps |
+| Link window (link_ lanes against fwd_clk, 900/300 ps), func | met | setup +370.7, hold +172.1 ps (SS) | setup +388.6, hold +150.2 ps (SS) | setup +375.5, hold +165.5 ps (SS) |
+| AXI4 ports (450 ps budgets), func | met | setup +35.0 ps (SS), hold +19.0 ps (FF) | setup +52.4 ps (SS), hold +15.8 ps (FF) | setup +55.0 ps (SS), hold +14.9 ps (FF) |
+| Results port (400 ps budgets), func | met | setup +52.2 ps (SS), hold +31.2 ps (FF) | setup +50.4 ps (SS), hold +25.1 ps (FF) | setup +56.0 ps (SS), hold +24.3 ps (FF) |
+| AHB-Lite (1,250 ps budgets), func | met | setup +755.8 ps (SS), hold +11.0 ps (FF) | setup +785.6 ps (SS), hold +10.2 ps (FF) | setup +779.8 ps (SS), hold +11.8 ps (FF) |
+| Scan ports in shift (4,000 ps budgets) | met | setup +5,383 ps (SS), hold +25.4 ps (FF) | setup +5,345 ps (SS), hold +14.6 ps (FF) | setup +5,371 ps (SS), hold +17.1 ps (FF) |
+| Rotation integrator, 32-bit add and saturate | met in one cycle | +32.8 ps at SS | +31.2 ps at SS | +36.5 ps at SS |
+| SRAM pin groups, extra setup slack at SS | 80 ps | 33 of 33 kept, worst +87.4 ps (estimate) | 33 of 33 kept, worst +84.8 ps (estimate) | 33 of 33 kept, worst +108.3 ps (estimate) |
+| Power, typical corner, workload (power_mw) | at most 42.0 mW | 31.68 mW | 31.39 mW | 31.88 mW |
+| Logic power, power_mw less macro_power_mw | at most 13.0 mW | 12.51 mW | 12.21 mW | 12.38 mW |
+| Static IR drop | 3% per rail | 0.60% (4.18 mV, VSS) | 0.36% (2.55 mV, VSS) | 0.53% (3.70 mV, VDD) |
+| Insertion delay, SRAM clock pins included, SS / FF | 350 ps (fwd_clk 275) | clk_core 342 / 204, hclk 232 / 140, fwd_clk 146 / 81 ps | clk_core 306 / 176, hclk 198 / 112, fwd_clk 163 / 82 ps | clk_core 310 / 177, hclk 212 / 120, fwd_clk 154 / 86 ps |
+| Skew of clk_core and hclk, SS / FF | 80 ps | clk_core 52 / 36, hclk 15 / 15 ps | clk_core 51 / 33, hclk 16 / 13 ps | clk_core 44 / 28, hclk 19 / 14 ps |
+| fwd_clk spread across each lane's capture flops, SS / FF | 15 ps | 0.65 / 0.67 ps at worst | 0.69 / 0.71 ps at worst | 0.70 / 0.72 ps at worst |
+| Pin-to-D spread in each lane, SS / FF | 25 ps | 3.99 / 0.69 ps at worst | 4.94 / 1.06 ps at worst | 5.16 / 1.18 ps at worst |
+| SLVT share | at most 35% of cells | 11.7% | 8.7% | 8.8% |
+| Cells | synth_cells at most 54,000; planned 48,000 | 51,562 synthesized, 64,642 final | 51,562 synthesized, 64,184 final | 51,694 synthesized, 64,566 final |
 | Outline (die_area_um2) and pins | base at most 40,400 um2; compact 31,000; 4K 28,000 | 40,383 um2, 615 of 615 pins kept, LEF unchanged | 30,949 um2, 615 pins on their base edges in the base order, LEF unchanged | 27,998 um2 (204.93 x 136.62 um), 615 pins on their base edges in the base order, LEF unchanged |
 | Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0 | the same as the base | the same as the base |
 | DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same as the base | the same as the base |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off as one run: 22 checks of a partial run and gatesim of another pass; function checks as the base (same RTL and bench) | SIGNOFF PASS, 29 checks |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off as one run: 20 checks of a partial run pass; function checks as the base (same RTL and bench) | SIGNOFF PASS, 29 checks |
 
-The figures come from the whole sign-off runs with `--record` of run 49 on
-the layouts of run 48 (commit 238abce); the port, integrator, SRAM and
+The figures come from the whole sign-off runs with `--record` of run 51 on
+the base and the 4K, and from the compact's partial run, on the layouts of
+run 50 (commit c178c06, views of de2f114); the port, integrator, SRAM and
 clock figures come from `make paths` and `make measure` on the same
 layouts.
 
-### Closed in release 3.3
+### Closed in release 3.4
 
-- A dropped table entry is missing, whatever memory holds (R96, core_reset:
-  two rounds of a core reset over planted matching entries and three
-  frames with table B responses 7.8 and 5.5 us late). The test fails on
-  the release 3.2 RTL with 50 blocks that show NO_PRED clear.
-- Every block record of the last frame comes after dropped entries, within
-  1,000 cycles a block of the last table B response (R97, the same test).
-  On the release 3.2 RTL 10 and 8 records never came.
-- A write stall that ends as the FIFO overflows sets WBUF_OVERFLOW with
-  LINK_OVERFLOW (R98, wstall: three sweeps to the first overflowing
-  stall). Release 3.2 read LINK_OVERFLOW alone in all three.
-- A FRAME_START captured inside a short axi_aresetn pulse is dropped with
-  its frame, with no status bit (R99, fabric_reset: 18 resets around the
-  capture). Release 3.2 set LINK_ERROR four times and took two frames.
-- A ROW_START 0 in the frame start cycle opens the frame, and block records
-  keep out of the hold-off before row 2 (R100, backpressure: seven pairs of
-  frames). Release 3.2 offered 13 block records inside it.
-- The interface specification and the integration notes state the B
-  latency bound, the reference after an hclk reset, the res_ready hold at
-  WIDTH 7,680 and QOS as the design has them.
-- The base and the 4K are signed off with `--record` (run 49).
+- No table entry is read before the B response of its write (R101,
+  core_reset: three rounds of a core reset and three frames back to back,
+  64 x 32, 64 x 40 and 128 x 32, with table B responses 3.9, 4.4 and
+  5.8 us late). On the release 3.3 RTL the run fails with eight reads that
+  overtake their writes, frame 2's entry 0 in every round and frame 0's
+  own entries in one.
+- Once the next frame has started, a frame's remaining block rows are
+  searched as soon as its own table writes have their B responses,
+  without waiting for the next frame's (core_reset: three frames with
+  table B responses at once, 4 us and 12 us late; the last record of the
+  middle frame comes 2,840 cycles after its last response, bound 5,000).
+  This test was added after run 51, for a mutant that the run's mutant
+  check left alive (prior_pending raised by every open table write).
+- The interface specification states the wait of a block row after a
+  dropped table entry as the design has it.
+- The base and the 4K are signed off with `--record` (run 51).
 
-### Open in release 3.3
+### Open in release 3.4
 
-- Compact: not signed off as one whole run in release 3.3, for lack of time
-  before landing. Run 49 ran its physical and logic checks in one partial
-  run (22 checks pass) and its gate-level runs in another; its lock,
-  design, bench, coverage and mutant checks are the base's, on the same RTL
-  and bench, and its goals and record were not judged. The gate-level runs
-  pass.
+- Compact: not signed off as one whole run in release 3.4, for lack of time
+  before landing. Run 51 ran its physical and logic checks in one partial
+  run (20 checks pass); its design, bench, rtl, coverage and mutant checks
+  are the base's, on the same RTL and bench, and its goals and record were
+  not judged.
 - The release run (`make signoff SIGNOFF_ARGS=--release` from a clean
-  checkout) was not run for release 3.3, so no figure was compared with the
+  checkout) was not run for release 3.4, so no figure was compared with the
   record and no netlist or DEF with a rebuild.
-- Mutants: the bars pass on the base (28 of 30 and 18 of 20) and the 4K (28
-  of 30 and 19 of 20, survivors 2, 17, 101). The base's survivors are 2
+- Mutants: the bars pass on the base (28 of 30 and 17 of 20) and the 4K (28
+  of 30 and 18 of 20, survivors 2, 17, 93, 102). The base's survivors are 2
   (matcher_feed filling, timing only), 17 (the table writer's slot_counts
   stuck at 1: the only entry that does not count, the frame entry, is made
-  after the frame start and always carries the last frame's generation, so
-  it is never counted as a block row; reasoned, not proved), 101 (the
-  pyramid's pipeline_empty, unreachable) and 110 (row_clamped).
+  after the next frame's start and carries the buffer of the frame that
+  ended, so it is never counted as a block row of the frame being written;
+  reasoned, not proved), 93 (prior_pending raised by every open table
+  write), 102 (the pyramid's quarter_valid stuck at 0 in pipeline_empty)
+  and 110 (row_clamped). A core_reset test added after run 51 kills 93 when
+  the mutant is applied by hand; the sign-off's mutant check has not been
+  run again with it.
 - `make mutant-proofs`: mutants 100 and 101 are still proved equal to the
   RTL, but the induction for mutant 111 (row_clamped) no longer closes
-  within 4 steps on the release 3.3 matcher, and `make mutant-equiv-104`
-  stopped applying its patch with release 3.2's pyramid. Neither was
-  investigated; the sign-off's own mutant check does not use them.
+  within 4 steps on the matcher of release 3.3 and later, and `make
+  mutant-equiv-104` stopped applying its patch with release 3.2's pyramid.
+  Neither was investigated; the sign-off's own mutant check does not use
+  them.
 - Dropped table entries were simulated with late table B responses only.
   Under a write stall long enough to drop an entry, the FIFO would very
   likely overflow first at WIDTH 64 (an estimate, not simulated). The test
   judges the consequences of whatever entries the block drops, not which
   entries it may drop, and its bound of 1,000 cycles a block is about
   twice what the design takes.
-- After a dropped entry, a block row waits until no table write is open,
-  not only for its own entry's response, which the specification states.
-  With table B responses that late, the search of a frame can lag by
-  several block rows.
+- After a dropped entry, the block rows behind it wait until no table
+  write is open (interface specification, "Search"), so with table B
+  responses that late the search of a frame can lag by several block rows.
+- The test of table reads behind their writes (R101) judges the order of
+  reads and B responses only. The memory model stores write data at the W
+  beat, so a read that overtakes only the B response still returns the new
+  entry, and the consequence at the results port (NO_PRED, or a wrong
+  centre after a core reset) is not shown. On release 3.3 the early reads
+  fell on entries that were dropped anyway. Its third round (128 x 32,
+  5.8 us) lies about 7% above the table B latency from which release 3.3
+  fails, in a sweep of one seed with no IDLE words between rows. Each round
+  checks frames 0 and 2 of three, with no frame dropped for a busy buffer.
 - The hold-off test before row 2 cannot see the FIFO, so its window may
   open up to 3 cycles after the design's. It does not check row 1, nor a
   marker that meets the frame start after IDLE words behind a waiting
@@ -183,20 +182,19 @@ layouts.
   even when it ends before the FIFO would overflow (R76).
 - SRAM timing and power rest on typical-only views and the assumed 1.5 mW a
   macro, so SRAM slacks, power_mw and the IR drop are estimates.
-- CI runs the 4K mutants only in the whole sign-off (R81). A clean checkout
-  of 4347de8 ran the flow part of CI (`make ci-flow ci-compact ci-4k`),
-  which passed. CI's source checks (the base's lock, design, bench, mutants
-  and coverage, the 4K's design, bench and coverage) were not run as CI
-  jobs; the whole sign-off runs of run 49 ran them on the same sources.
-  CI's time at full job counts on an idle machine was not measured.
+- CI runs the 4K mutants only in the whole sign-off (R81). CI passed on a
+  clean checkout of release 3.3 (dc7e34d) in 94 minutes. On release 3.4
+  only its flow part (`make ci-flow ci-compact ci-4k`) was run before
+  landing, on a clean checkout of 647d007, and passed. CI's time at full
+  job counts on an idle machine was not measured.
 - 4K: the SAD-density rule of the floorplan check has not been seen to fail
   on a 4K bad case. The 4K starts at 65.1% and the compact at 65.9%
   utilization at release 3.0's netlist, not the requirements' 52%, which no
   die of their size can give this netlist (R54); the base keeps its outline
   of RTL freeze. The starting utilization of this release's netlist was
   not recorded.
-- The rtl check proves 14,330 of 14,750 registers' next states on the base;
-  420 compare points rest on its random runs.
+- The rtl check proves 14,329 of 14,750 registers' next states on the base;
+  421 compare points rest on its random runs.
 - Left ungated: the AXI4 read data input register, the fetch context words
   and AXI4 tags, the AHB base registers.
 - Synchronizer MTBF at 833 ps is not computed, because the kit gives no
@@ -205,10 +203,8 @@ layouts.
   timed from the link must allow 2 cycles of crossing jitter (R53).
 - The bench's clk_core runs at 0.834 ns for +period_ns=0.833, because its
   time precision of 1 ps rounds the half period up.
-- Cell count: 64,057 final on the base, 64,427 on the compact and 64,181 on
+- Cell count: 64,642 final on the base, 64,184 on the compact and 64,566 on
   the 4K outline, against 48,000 planned. The sign-off's size limit passes.
-  The entry marks took logic power on the base from 12.05 to 12.51 mW,
-  under the 13.0 mW limit.
 - The revision 2 test runs inside the registers bench run, because the
   design description allows 12 runs. Run 19 found only four spare groups
   within 30 um of the AHB read data registers (R40), which was not measured
@@ -216,7 +212,7 @@ layouts.
 
 ## Hand-off
 
-The committed views are release 3.3's, from run 48's layouts, in `views/`,
+The committed views are release 3.4's, from run 50's layouts, in `views/`,
 `views/compact/` and `views/4k/`.
 The [integration notes](doc/integration.rst) end with the compact's and the
 4K's differences.
@@ -253,13 +249,13 @@ bench.
     scripts/run_bench.sh workload  # one bench run
 
 `build/` holds every result and is made anew from the committed files. The
-flow takes about 4 to 5 minutes from synthesis to GDS on 4 threads for
-each outline (run 48), and a whole sign-off of one outline about 100
-minutes on 12 to 14 threads (run 49).
+flow takes about 5 minutes from synthesis to GDS on 4 threads for each
+outline (run 50), and a whole sign-off of one outline 100 to 130 minutes on
+10 to 14 threads (runs 49 and 51).
 
 To rebuild a release, check out its commit in a clean folder next to the
 locked limits and run `make signoff SIGNOFF_ARGS=--release` there:
-release 3.2 (all three signed off, no release run) at 7dd00f8, release 3.1 (base and 4K signed off, no release run) at 10ca766, release
+release 3.3 (base and 4K signed off, no release run) at dc7e34d, release 3.2 (all three signed off, no release run) at 7dd00f8, release 3.1 (base and 4K signed off, no release run) at 10ca766, release
 3.0 (all three outlines) at 93f3df0, release 2.3 (both outlines) at 985b1bb,
 releases 2.2 and 2.1 together at 04a18c0 (both outlines, one after the
 other), release 2.1 alone at 7d14c34, release 2.0 at d8f5b0f, release 1.2 and its revision 2 ECO at
