@@ -105,12 +105,12 @@ Each run is selected by +test=NAME.
        late, so that entries are dropped. The model writes only the entries
        that the block wrote at its port, and every block record of the third
        frame must come within 1,000 cycles a block of the last table B
-       response, with no frame after it. Last, three rounds of a core reset
+       response, with no frame after it. Then three rounds of a core reset
        and three frames back to back (64 x 32, 64 x 40 and 128 x 32) whose
        table B responses come 3.9 to 5.8 us late, so that the first frame
        still has table writes open when the third starts. No table entry may
        be read before the B response of its write, and every record must
-       equal the model. Then a core reset and three frames of 64 x 64 whose
+       equal the model. Last, a core reset and three frames of 64 x 64 whose
        table B responses come at once, 4 us late and 12 us late, so that the
        second frame's block rows are still unsearched when the third starts,
        and every block record of the second frame must come within 1,000
