@@ -21,7 +21,8 @@ beside the base's run, and another its gate-level runs, lock and rebuild
 check, beside the 4K's (``--only``, each in a folder of its own)::
 
     SIGNOFF PARTIAL bayonne_me_compact (not signed off): 20 passed; not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, antenna, rebuilt, levels, goals, faults, record
-    (its gatesim check had not finished when this record was written)
+    PASS  gatesim      24 of 24 items passed, 7895 s
+    SIGNOFF PARTIAL bayonne_me_compact (not signed off): 3 passed; not run: design, bench, coverage, mutants, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record
 
 The compact shares the base's RTL and bench, so its design, bench, rtl,
 coverage and mutant checks are those of the base's run; its goals and

@@ -78,7 +78,7 @@ build and CI; they run at commit f3c91ef. Older releases are in the
 | Outline (die_area_um2) and pins | base at most 40,400 um2; compact 31,000; 4K 28,000 | 40,383 um2, 615 of 615 pins kept, LEF unchanged | 30,949 um2, 615 pins on their base edges in the base order, LEF unchanged | 27,998 um2 (204.93 x 136.62 um), 615 pins on their base edges in the base order, LEF unchanged |
 | Routing layers | M1 to M7, every third M7 track free | M2 to M7 signal, reserved M7 tracks free, 0 router faults, global route overflow 0 | the same as the base | the same as the base |
 | DRC, LVS | clean | 0 DRC faults beyond the stock markers; LVS passes with the SRAMs as black boxes | the same as the base | the same as the base |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off as one run: 20 checks of a partial run pass; function checks as the base (same RTL and bench) | SIGNOFF PASS, 29 checks |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not signed off as one run: 20 checks of a partial run and gatesim, lock and rebuilt of another pass; function checks as the base (same RTL and bench) | SIGNOFF PASS, 29 checks |
 
 The figures come from the whole sign-off runs with `--record` of run 51 on
 the base and the 4K, and from the compact's partial run, on the layouts of
@@ -109,7 +109,8 @@ layouts.
 
 - Compact: not signed off as one whole run in release 3.4, for lack of time
   before landing. Run 51 ran its physical and logic checks in one partial
-  run (20 checks pass); its design, bench, rtl, coverage and mutant checks
+  run (20 checks pass) and its gate-level runs, lock and rebuild check in
+  another, which pass; its design, bench, rtl, coverage and mutant checks
   are the base's, on the same RTL and bench, and its goals and record were
   not judged.
 - The release run (`make signoff SIGNOFF_ARGS=--release` from a clean
