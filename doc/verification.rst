@@ -110,12 +110,12 @@ Each run is selected by +test=NAME.
        table B responses come 3.9 to 5.8 us late, so that the first frame
        still has table writes open when the third starts. No table entry may
        be read before the B response of its write, and every record must
-       equal the model. Last, a core reset and three frames of 64 x 64 whose
+       equal the model. Last, a core reset and three frames of 64 x 96 whose
        table B responses come at once, 4 us late and 12 us late, so that the
        second frame's block rows are still unsearched when the third starts,
        and every block record of the second frame must come within 1,000
        cycles a block, plus one block, of that frame's last table B response,
-       while the third frame's table writes are still open.
+       while the third frame's three table writes are still open.
      - R8, R9, R18, R91, R96, R97, R101
    * - fwd_reset
      - fwd_rst_n alone mid-frame, and a frame truncated by an early

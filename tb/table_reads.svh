@@ -241,7 +241,7 @@
     longint settled_cycle = -1;
     longint deadline = 0;
 
-    configure(64, 64, 16'd900, BEHIND_BASE);
+    configure(64, 96, 16'd900, BEHIND_BASE);
     clear_status();
     frame_blocks = (config_now.width / 32) * ((config_now.height + 31) / 32);
 
