@@ -68,16 +68,22 @@ pipeline_empty) and 110 (row_clamped). Mutant 17 stays reasoned, not
 proved: the only entry that does not count, the frame entry, is made after
 the next frame's start and carries the buffer of the frame that ended, so
 neither count of the frame being written takes it. Mutant 93 is new with
-this release: it raises prior_pending for every open table write, the
-current frame's too, so that a frame's remaining block rows also wait for
-the next frame's table writes. No bench run put a time bound on those rows.
-A test added after this run (commit a4ac561) sends three frames whose
-table B responses come at once, 4 us late and 12 us late, and requires every
-block record of the middle frame within 1,000 cycles a block of its last
-table B response while the third frame's writes are open. With the mutant
-applied by hand, core_reset fails on it (0 of 4 records of the middle frame
-by 5,000 cycles); the sign-off's mutant check has not been run again with
-it.
+this release: it raises prior_pending whenever a third table write is
+open, whatever its frame, so that a frame's remaining block rows can also
+wait for the next frame's table writes. No bench run put a time bound on
+those rows. A test added after this run (commit a4ac561) sends three frames
+whose table B responses come at once, 4 us late and 12 us late, and
+requires every block record of the middle frame within 1,000 cycles a
+block of its last table B response while the third frame's writes are
+open. With every compare of the loop stuck at 1 by hand, core_reset failed
+on it (0 of 4 records by 5,000 cycles), but a partial run of the sign-off's
+mutant check on that commit (``--only mutants``, 56 minutes) still left 93
+alive: its mutant is the third tag's compare alone, which two open writes
+of 64 x 64 frames never reach. With 64 x 96 frames the third frame has
+three table writes open; the RTL then passes (last record 3,849 cycles
+after the response, bound 7,000) and the third tag's compare stuck at 1,
+applied by hand, fails (2 of 6 records by 7,000 cycles). The sign-off's
+mutant check has not been run on that version.
 
 The 4K's draw passes at 28 of 30 and 18 of 20, with survivors 2, 17, 93
 and 102.

@@ -96,11 +96,12 @@ layouts.
   own entries in one.
 - Once the next frame has started, a frame's remaining block rows are
   searched as soon as its own table writes have their B responses,
-  without waiting for the next frame's (core_reset: three frames with
-  table B responses at once, 4 us and 12 us late; the last record of the
-  middle frame comes 2,840 cycles after its last response, bound 5,000).
-  This test was added after run 51, for a mutant that the run's mutant
-  check left alive (prior_pending raised by every open table write).
+  without waiting for the next frame's (core_reset: three frames of
+  64 x 96 with table B responses at once, 4 us and 12 us late; the last
+  record of the middle frame comes 3,849 cycles after its last response,
+  bound 7,000, with the third frame's three table writes open). This test
+  was added after run 51, for a mutant that the run's mutant check left
+  alive (prior_pending raised by the third open table write).
 - The interface specification states the wait of a block row after a
   dropped table entry as the design has it.
 - The base and the 4K are signed off with `--record` (run 51).
@@ -122,11 +123,14 @@ layouts.
   stuck at 1: the only entry that does not count, the frame entry, is made
   after the next frame's start and carries the buffer of the frame that
   ended, so it is never counted as a block row of the frame being written;
-  reasoned, not proved), 93 (prior_pending raised by every open table
-  write), 102 (the pyramid's quarter_valid stuck at 0 in pipeline_empty)
-  and 110 (row_clamped). A core_reset test added after run 51 kills 93 when
-  the mutant is applied by hand; the sign-off's mutant check has not been
-  run again with it.
+  reasoned, not proved), 93 (prior_pending raised by the third open table
+  write whatever its frame), 102 (the pyramid's quarter_valid stuck at 0
+  in pipeline_empty) and 110 (row_clamped). A core_reset test added after
+  run 51 fails with mutant 93 applied by hand to the RTL. A partial
+  sign-off run of the mutant check with the first version of that test
+  (64 x 64 frames, two open writes) still left 93 alive, since it needs
+  three table writes open; the test now uses 64 x 96 frames, and the
+  mutant check has not been run again with it.
 - `make mutant-proofs`: mutants 100 and 101 are still proved equal to the
   RTL, but the induction for mutant 111 (row_clamped) no longer closes
   within 4 steps on the matcher of release 3.3 and later, and `make
